@@ -1,0 +1,1164 @@
+==========================
+falconet-tex specification
+==========================
+
+falconet-tex decodes block-compressed neural textures in the texture unit of one
+shader cluster. A sample request carries a texture ID, normalized coordinates u and
+v, and a level of detail (LOD). The top, ``falconet_tex``, looks the texture up in
+its descriptor table and passes the request to one of eight identical slices
+(``falconet_slice``). The slice finds the 2x2 texel footprint on two adjacent mips,
+makes sure the decoded latents of those eight texels are in its latent cache,
+filters them trilinearly on an INT8 MAC array and feeds the eight filtered latents
+through an 8-8-4 perceptron on the same array. Four FP16 channels come back for
+each request, in request order.
+
+Compressed data comes from L2 in tiles of 4x4 blocks, each tile as eight 256-bit
+beats. The slices share the L2 bandwidth through per-slice token buckets in the top,
+after the bandwidth-partitioning scheme of "Joint Exploration of Hardware
+Prefetching and Bandwidth Partitioning in Chip Multiprocessors". Weights, shares and
+texture descriptors are written over a register ring with a separate clock.
+The GPU has 48 of these tops, one per shader cluster.
+
+The block is built in ASAP7 for 1.06 GHz and signed off at SS (0.63 V, 100 C) with
+5% OCV, hold also at FF. Its ports, registers and the cycle-level protocols are in
+the falconet-tex interface specification, which belongs with this document.
+
+
+Levels and units
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells (estimate)
+     - Cell ceiling
+   * - Top
+     - ``falconet_tex``
+     - 1
+     - 14,000
+     - 28,000
+   * - Partition
+     - ``falconet_slice``
+     - ``u_slice0`` to ``u_slice7``
+     - 27,000 at 20 lanes
+     - 54,000
+
+The whole block is about 230,000 placed cells and 96 SRAM macros. Each slice holds
+four ``fakeram_256x64`` macros for compressed blocks and eight
+``fakeregfile_64x64`` macros for decoded latents. The ceilings are twice the
+estimates and only guard against a runaway synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``LANES``
+     - 20 (16 to 20)
+     - MAC lanes per slice
+   * - ``CONTEXTS``
+     - 4
+     - pixel contexts in the MAC array
+   * - ``SLICES``
+     - 8
+     - slices
+   * - ``SPINE_STAGES``
+     - 2
+     - register stages between the top's hub logic and a slice pin, in each
+       direction
+
+``LANES`` sets the size of the design. We choose it between 16 and 20 so that the
+slice comes nearest 27,000 cells. More than 20 lanes would not help, because the
+ports take one pixel a cycle and could then keep only 20/``LANES`` of the lanes
+busy, while the power-virus workload needs every lane busy. The first synthesis
+sets ``LANES``, and its figures are in the run records.
+
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Logic
+   * - ``clk``
+     - 0.943 ns (1.06 GHz)
+     - 10 ns
+     - the slices and the top, except the ring side of the ring node
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - the ring ports and the ring side of the ring node
+
+The two modes are ``func`` and ``shift``. The slices see only ``clk``, and all
+crossings between the two clocks are in the top's ring node.
+
+Reset structure
+---------------
+
+Each domain has an active-low reset input, ``rst_n`` for ``clk`` and ``ring_rst_n``
+for ``ring_clk``. A reset is asserted asynchronously and released synchronously by a
+``reset_sync`` wrapper of three flops with asynchronous clear. ASAP7 has no scan
+flop with an asynchronous reset, so these are the only flops with one, and all
+other flops are reset synchronously. When ``test_mode`` is high the synchronized
+resets stay released, so scan shift is not disturbed. Functional tests keep
+``test_mode`` low.
+
+From its synchronized reset each domain makes a port reset, which clears the ready
+and valid flops at the ports, and a late reset, which clears the logic behind the
+ports one cycle later.
+
+Port handshake rule
+~~~~~~~~~~~~~~~~~~~
+
+Every ready and valid that the block drives at a top port comes straight from a
+flop. When a reset is asserted, that flop is cleared at the first clock edge at
+which the synchronized reset is seen. A transfer can therefore still complete at
+the edge that ends the cycle in which the reset was asserted, exactly as the outside
+sees it. The port register and the logic behind the port are reset one cycle later,
+so the transfer that completed is captured and counted on both sides. On release
+the logic behind the port leaves reset first, and the ready or valid flop is
+released at least one cycle later.
+
+For example, take one L2 beat offered with ``l2_fill_ready`` high, and ``rst_n``
+falling 300 ps before a ``clk`` edge. L2 retires the beat at that edge. The fill
+port register captures it in the same edge and the L2 tracker counts it, because
+their reset comes a cycle later. From that edge on ``l2_fill_ready`` is low.
+
+Note that the synchronizer output falls asynchronously. If the handshake flops and
+the flop that starts the late reset both sampled it, a reset close to an edge could
+reach them in different cycles, and the late reset could clear a transfer that the
+outside saw complete. To avoid this, the port reset is registered in its domain
+before it reaches the handshake flops, and the late reset is taken from the port
+reset one flop later.
+
+Slice reset and release order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice has only a synchronous active-low ``rst_n``, which the top drives from its
+synchronized core reset through a chain of ``SPINE_STAGES`` + 1 registers. The slice
+registers ``rst_n`` at its pin like its other inputs. A core reset is released in
+this order:
+
+#. ``rst_n`` rises, and the synchronized core reset follows two to three ``clk``
+   edges later.
+#. The slice pins see ``rst_n`` high ``SPINE_STAGES`` + 1 cycles after the
+   synchronized reset, and the slice logic one cycle after that.
+#. The top's slice-facing logic (distributor, result merge, L2 arbiter, the slice
+   side of the fill router and the clk side of the ring node) leaves reset at least
+   one cycle after the slice pins have seen ``rst_n`` high.
+#. Each port's ready or valid flop is released at least one cycle after the logic
+   behind it, so ``req_ready`` rises no earlier than the cycle after step 3.
+
+The RTL fixes the exact count, which follows from ``SPINE_STAGES``. A request can
+therefore not reach a slice that is still in reset.
+
+What each reset does
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_n`` alone
+     - All ``clk`` flops of the top and the slices except the L2 tracker.
+       Requests and results in flight are lost. Latent lines and tile slots become
+       invalid. Token buckets, epoch counts and the configuration registers
+       (descriptors, shares, control, weights) return to their reset values.
+     - The L2 tracker and its count, and the whole ring domain. The ring keeps
+       forwarding packets, and answers requests to this node with an error
+       response while the core is in reset.
+   * - ``ring_rst_n`` alone
+     - The ring ports, the packet path and the ring side of the crossing. Packets
+       held in the node are lost.
+     - All ``clk`` flops, configuration included. An access that the clk side has
+       already seen completes there, and its response is not sent.
+   * - Both together
+     - All of the above, and the L2 tracker.
+     - Nothing. L2 must be idle whenever both resets are asserted together,
+       because a beat arriving after the tracker is cleared would be taken for a
+       new one.
+
+After a core reset alone, a beat that arrives while the tracker count is above
+zero belongs to a request made before the reset. It is accepted and dropped, and no
+new L2 request is issued until the count is zero.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` must stay low for at least 16 ``clk`` cycles and ``ring_rst_n`` for at
+least 8 ``ring_clk`` cycles. When both are asserted together they must be low
+together for at least 8 ``ring_clk`` cycles. Resets may be asserted at any time and
+in any order.
+
+For the core reset the binding need is the ring node. Its ring side learns of a core
+reset only through a two-flop ``ring_clk`` synchronizer, and it must learn of each
+one, because the clk side ignores a request that is already high when it leaves
+reset (see Ring node, below). A level is caught by such a synchronizer only if it
+lasts longer than a ``ring_clk`` period plus the flop's setup and hold window. The
+level that the ring side watches starts with ``rst_n`` and ends after the release
+sequence, but we size ``rst_n`` so that it alone is long enough.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core reset needs
+     - ``clk`` cycles
+   * - handshake flops cleared, logic behind them one cycle later
+     - 2
+   * - the slices enter reset ``SPINE_STAGES`` + 2 cycles after the top, and the
+       spine stages in both directions must empty while both are in reset
+     - 4
+   * - the ring side must see the reset, 10 ns / 0.943 ns = 10.6
+     - 11
+   * - minimum used, 15.1 ns or 1.5 ``ring_clk`` periods
+     - 16
+
+The 5 ns above the ring period covers the untimed routes of the reset net to the
+two synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring reset needs
+     - ``ring_clk`` cycles
+   * - handshake flops cleared, logic behind them one cycle later
+     - 2
+   * - the request flop of the crossing clears at the second edge, the clk side
+       drops its acknowledge within three ``clk`` cycles, and the ring side's
+       two-flop synchronizer shows it low two edges later, so the first access after
+       the reset finds the crossing idle
+     - 5
+   * - the clk domain sees the ring reset through a three-flop synchronizer, under
+       3 ns, for the tracker clear
+     - 1
+   * - minimum used
+     - 8
+
+Held together for 8 ``ring_clk`` cycles (80 ns), the two resets cover both tables,
+and the clk domain sees them overlap for more than 80 ``clk`` cycles, long enough
+to clear the tracker.
+
+
+Data formats and arithmetic
+===========================
+
+This section is bit exact. The reference model and the RTL must agree on all
+of it. Bit ranges are written MSB first.
+
+Request and descriptor
+----------------------
+
+A request (``req_data[95:0]``) is ``{tex_id[15:0], lod[15:0], v[31:0], u[31:0]}``.
+The coordinates u and v are unsigned 0.32 fractions of the texture size. LOD is
+unsigned 8.8, with ``L = lod[15:8]`` and ``f = lod[7:0]``.
+
+A descriptor holds ``valid``, ``mips[3:0]``, ``log2_h[3:0]``, ``log2_w[3:0]`` and
+``tex_id[15:0]``. Supported values are 1 to 13 mips (0 is treated as 1) and sizes of
+2^0 to 2^12 texels. The request's ID is compared with all valid entries at once. A
+request whose ID matches no valid entry is a null request. Its result is zero, it
+keeps its place in the result order, and it sets the sticky ``unknown_id`` status
+bit.
+
+The top passes a known request to a slice as 108 bits,
+``{tex_id[15:0], mips[3:0], log2_h[3:0], log2_w[3:0], lod[15:0], v[31:0], u[31:0]}``,
+so ``u`` is at [31:0] and ``tex_id`` at [107:92].
+
+Footprint
+---------
+
+::
+
+   M = max(mips, 1)
+
+   M == 1          : m0 = 0,     frac = 0     (taps 4..7 absent)
+   L >= M - 1      : m0 = M - 2, frac = 256
+   otherwise       : m0 = L,     frac = f
+   m1 = m0 + 1
+
+   for mip m:
+     lw = max(log2_w - m, 0)     lh = max(log2_h - m, 0)     W = 1 << lw   H = 1 << lh
+     xs = u >> (24 - lw)         (texel position with 8 fraction bits)
+     xf = xs - 128               (signed)
+     x0 = (xf >>> 8) & (W - 1)   fx = xf & 255    x1 = (x0 + 1) & (W - 1)
+     y0, fy, y1 likewise from v, lh and H
+
+   tap t = 4s + 2dy + dx        (s, dy, dx in 0..1) reads texel (x_dx, y_dy) of mip m_s
+   ax0 = 256 - fx   ax1 = fx    ay0 = 256 - fy   ay1 = fy   az0 = 256 - frac   az1 = frac
+   w_t = min(255, (ax_dx * ay_dy * az_s) >> 16)
+
+Coordinates wrap (repeat addressing). An absent tap reads nothing and has weight 0
+and data 0.
+
+A texel (x, y) of mip m lies in block (bx, by) = (x >> 2, y >> 2) and in the tile
+whose 36-bit address, which is also the L2 address, is
+``{tex_id[15:0], m[3:0], (by >> 2)[7:0], (bx >> 2)[7:0]}``. Within the tile the
+block is ``block_in_tile = {by[1:0], bx[1:0]}``, and within the block the texel is
+``texel_in_block = {y[1:0], x[1:0]}``. The 40-bit block tag is
+``{tile address, block_in_tile}``, so the mip's low bit is tag bit 20.
+
+The block list of a pixel holds the distinct block tags of its present taps, in tap
+order by first appearance, and has one to eight entries.
+
+A tap is read from latent bank ``{m_s[0], y[0], x[0]}``. A block of a mip with low
+bit p lives in a line ``{p, index[3:0]}``, and its texel (x, y) is at bank word
+``{line[3:0], y[1], x[1]}``. A 2x2 footprint on one mip covers all four texel
+parities and the second mip has the other mip parity, so the eight taps of a pixel
+come from eight different banks. On a mip one texel wide or high, the two taps of
+that axis are the same texel. It is read once and a replicate mux copies it to both
+taps.
+
+Two examples for texture 5, 256x64 texels with nine mips, at u = 0x40000000 and
+v = 0x80000000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LOD
+     - m0, frac
+     - Taps
+     - Blocks
+   * - 0x0180
+     - 1, 128
+     - mip 1 texels x 31 and 32, y 15 and 16, mip 2 texels x 15 and 16, y 7 and 8,
+       all weights 32
+     - eight, from 0x510001f to 0x5200018, one per tap
+   * - 0x0900
+     - 7, 256
+     - mip 7 is 2x1, so its y taps repeat texels (0, 0) and (1, 0) with weight 0.
+       Mip 8 is 1x1 and all four taps read texel (0, 0), with weights 64, 192, 0
+       and 0.
+     - two, 0x5700000 and 0x5800000
+
+The second example is clamped to the last two mips, because L = 9 is past the last
+mip (8).
+
+Tiles, blocks and beats
+-----------------------
+
+A tile is 16 blocks of 128 bits (256 bytes, 16x16 texels). It comes as eight beats
+of 256 bits, and beat b holds block 2b in bits [127:0] and block 2b + 1 in bits
+[255:128].
+
+A block holds two endpoints and a weight per texel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [31:0]
+     - endpoint 0, latent c at [4c+3:4c]
+   * - [63:32]
+     - endpoint 1, latent c at [32+4c+3:32+4c]
+   * - [127:64]
+     - weight of texel i = ``texel_in_block`` at [64+4i+3:64+4i]
+
+Decompression
+-------------
+
+For each latent c of texel i, with endpoint nibbles q0, q1 and weight w::
+
+   E0 = q0 * 17      E1 = q1 * 17
+   value  = ((E0 << 4) + (E1 - E0) * w + 8) >> 4     (0..255)
+   latent = value - 128                               (INT8)
+
+For example q0 = 3, q1 = 12 and w = 5 give E0 = 51, E1 = 204, value 99 and latent
+-29. A texel is one 64-bit latent bank word with latent c at bits [8c+7:8c].
+
+Filter and perceptron
+---------------------
+
+::
+
+   filter   c = 0..7 : acc = sum_t w_t * lat_t[c]              x_c = sat8(acc >>> shift_f)
+   layer 1  j = 0..7 : acc = b1_j + sum_i W1[j][i] * x_i       h_j = max(0, sat8(acc >>> shift_1))
+   layer 2  k = 0..3 : acc = b2_k + sum_i W2[k][i] * h_i       o_k = sat8(acc >>> shift_2)
+
+The tap weights ``w_t`` are UINT8. Latents, ``W1`` and ``W2`` are INT8, and the
+biases are INT16, sign-extended into the accumulator. Shifts are 0 to 15 and ``>>>`` is an arithmetic
+shift. ``sat8`` clamps to [-128, 127]. Accumulators are 24 bits signed and cannot
+overflow. At reset the weights, biases, ``shift_1`` and ``shift_2`` are 0, and
+``shift_f`` is 8 because the trilinear weights sum to about 256. The register
+layout of these values is in the interface specification, section Configuration
+registers.
+
+Result
+------
+
+Channel k is the FP16 value of o_k x 2^-7, which is exact, and sits at
+``res_data[16k+15:16k]``. Zero gives +0 (16'h0000).
+
+.. list-table::
+   :header-rows: 1
+
+   * - o_k
+     - 1
+     - 64
+     - 127
+     - -3
+     - -128
+   * - FP16
+     - 16'h2000
+     - 16'h3800
+     - 16'h3BF0
+     - 16'hA600
+     - 16'hBC00
+
+Ring packets
+------------
+
+A ring packet is 56 bits, ``{cmd[3:0], hop[3:0], addr[15:0], data[31:0]}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cmd``
+     - Packet
+     - ``data``
+   * - 4'h1
+     - read request
+     - ignored
+   * - 4'h2
+     - write request
+     - value to write
+   * - 4'h9
+     - read response
+     - value read
+   * - 4'hA
+     - write response
+     - 0
+   * - 4'hD
+     - error response (core in reset)
+     - 0
+
+A response carries the address of its request and hop count 0. The rules by which a
+node executes or forwards a packet are in the interface specification, section
+Register ring.
+
+
+Slice
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``ingress``
+     - input registers, 8-entry request FIFO, a credit pulse to the top for each
+       entry freed
+   * - ``footprint``
+     - footprint math above, pipelined, one request at least every 2 cycles, one
+       pixel descriptor out
+   * - ``latent_tags``
+     - 32 fully associative latent lines with tags in flops, one block lookup a
+       cycle
+   * - ``pixel_queue``
+     - 16 pixels in order, each waiting until all lines it uses are ready
+   * - ``tile_tags``
+     - 32 fully associative tile slots with per-beat arrival bits, miss FIFO (4),
+       read queue (32), L2 requests
+   * - ``block_store``
+     - four ``sram_256x64_sp`` wrappers, address ``{slot, beat}``
+   * - ``decompress``
+     - one block in four cycles, four texels a cycle
+   * - ``latent_banks``
+     - eight ``sram_64x64_1r1w`` wrappers, bank ``{mip parity, y parity, x parity}``
+   * - ``mac_array``
+     - ``LANES`` INT8 lanes and ``CONTEXTS`` pixel contexts
+   * - ``weights``
+     - W1, b1, W2, b2 and the three shifts in flops, written over ``cfg_``
+   * - ``egress``
+     - layer-2 requantization, FP16, 8-entry result FIFO, answers to grants
+
+Inside the slice the handshakes are valid and ready, and a combinational ready is
+fine there.
+
+Latent lookup
+-------------
+
+``footprint`` hands each pixel to ``latent_tags`` as a descriptor with its block
+list, and for each tap the block index, the texel in the block, a present bit and
+the weight. ``latent_tags`` walks the block list one lookup per cycle. A line holds
+``{valid, tag[39:0], pending, ready, refcount[5:0]}``.
+
+In one cycle the stage compares the tag with all 32 lines, selects the hit, checks
+the pending bit and updates the tables at the end of the cycle, so the next lookup
+sees the update. A hit raises the line's reference count. On a miss the stage takes
+the victim chosen a cycle ahead from registered state. The victim is one of the 16
+lines of the block's mip parity (``line[4]`` equal to tag bit 20) that is not
+pending, has no references and is not the line allocated or hit in the current
+cycle. The stage writes the tag, sets valid and pending, sets the count to 1, clears
+ready and pushes ``{block_tag, line}`` into the miss FIFO of ``tile_tags``. It
+stalls while that FIFO is full or no victim exists. A later lookup of the same block
+hits the pending line and waits with it.
+
+After its last block the pixel goes to ``pixel_queue`` with its line and texel per
+tap, present mask, weights and the list of its distinct lines. A line becomes ready
+(pending cleared, ready set at the end of the cycle) when ``decompress`` signals
+its last write. ``pixel_queue`` watches the registered ready bits. Its head issues
+when the lines of all present taps are ready and the MAC array has a free context. In the
+issue cycle it reads the banks (one read per bank, once for two taps on one texel),
+releases the pixel's distinct lines, which lowers each count by one, and hands the
+pixel to ``mac_array``. The bank data arrives the next cycle. A released line can be
+chosen as victim from the next cycle on, but its first new texel write comes at the
+earliest after a block read, so the bank read of the issuing pixel is always done
+first.
+
+Tiles and fills
+---------------
+
+A tile slot holds ``{valid, tile address[35:0], arrived[7:0], reads[5:0]}``.
+``tile_tags`` looks up one miss a cycle. On a hit it pushes a block read
+``{slot, block_in_tile, line}`` into the read queue and raises the slot's read
+count. On a miss it takes a victim slot with all beats in (or an invalid one, which
+it prefers) and no queued read, writes the tile address, clears the arrival bits,
+sets the read count to 1, queues the slot for an L2 request, raises
+``l2_req_pending`` and pushes the read. Without a victim or with a full queue it
+stalls.
+
+A fill beat is registered at the slice pin. In the next cycle it is written into
+all four block-store macros at ``{slot, beat}``, and its arrival bit is set at the
+end of that cycle. A beat for a slot that is not waiting for it is not written and sets no bit.
+The head of the read queue issues a block read once its beat
+(``block_in_tile[3:1]``) has arrived, no fill is writing the block store in that
+cycle and ``decompress`` can take a block. Its read count drops at issue. Half 0 of
+the beat (``block_in_tile[0]`` = 0) is in macros 0 and 1, half 1 in macros 2 and 3.
+
+Decompression and banks
+-----------------------
+
+``decompress`` takes a block with its line and writes four texels a cycle for four
+cycles. In cycle k it writes the 2x2 quad with ``ty[1] = k[1]`` and
+``tx[1] = k[0]``, so each texel goes to bank ``{line[4], py, px}`` at address
+``{line[3:0], k[1], k[0]}``. The fourth write ends the line. A bank does not see a
+read and a write of one address in the same cycle, because a line that is being
+written is pending and no pixel reads it.
+
+MAC array
+---------
+
+A context takes a pixel at issue, captures its eight tap texels the next cycle (an
+absent tap gives 0) and then runs three groups of dot products: the filter (8), layer
+1 (8) and layer 2 (4). A group is ready when its inputs are. The filter waits for
+the texels, layer 1 for all requantized filter outputs and layer 2 for all
+requantized hidden outputs. Each cycle the scheduler issues at most one ready group,
+oldest context first, to the lowest free lanes, one lane per dot product. The lanes
+of a group run in lock step for eight cycles, one term a cycle. Per context an
+operand bus carries a byte vector V and a scalar S, and lane i of the group adds
+``V[i] * S``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Lanes
+     - Term t: V
+     - Term t: S
+   * - filter
+     - 8
+     - texel of tap t
+     - ``w_t``
+   * - layer 1
+     - 8
+     - column t of W1
+     - ``x_t``
+   * - layer 2
+     - 4
+     - column t of W2
+     - ``h_t``
+
+The context requantizes the filter and layer-1 outputs itself after the group ends.
+It hands the four layer-2 accumulators (bias included) to ``egress`` and retires
+contexts in the order they took pixels, so results leave in pixel order.
+``egress`` requantizes with ``shift_2``, converts to FP16 and pushes the result into
+its FIFO.
+
+
+Top
+===
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``reset_ctrl``
+     - both reset synchronizers, port and late resets, the slice reset chain and
+       the release order
+   * - ``req_intake``
+     - request port register, ``req_ready`` flop, 16-entry descriptor table
+   * - ``distributor``
+     - four consecutive known requests to one slice, then round robin to the next
+       slice with a credit, and an order FIFO of ``{null, slice}`` that also holds
+       the null requests
+   * - ``result_merge``
+     - grants results in order-FIFO order, ORs the slices' result buses, output
+       FIFO with credits so one result a cycle can leave, zero for null entries
+   * - ``l2_arbiter``
+     - raised-request counts, token buckets, pacer, adaptive shares, L2 request
+       port register
+   * - ``fill_router``
+     - fill port register, L2 tracker, drop of stale beats, the pipeline that
+       brings a beat to its slice
+   * - ``ring_node``
+     - ring packets in the ``ring_clk`` domain, the crossing to ``clk``, the
+       configuration registers and the ``cfg_`` broadcast
+   * - ``spine_stage``
+     - a plain register stage of parameter width
+
+The SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_256x64_sp``,
+``sram_64x64_1r1w``, ``clock_gate`` (``ICGx1_ASAP7_75t_R`` with ``SE`` on
+``scan_en``), ``synchronizer`` (two flops) and ``reset_sync``.
+
+Slice ports are registered inside the slice, so each top-level wire between a spine
+stage and a slice pin has a whole cycle. Flow control between the levels uses
+credits and pulse counts, never a combinational ready.
+
+L2 tracker
+----------
+
+The tracker counts beats outstanding at L2. It adds 8 for each request handshake
+at ``l2_req_valid`` and ``l2_req_ready`` and subtracts 1 for each beat accepted,
+and both can happen in one cycle. A core reset alone leaves the count alone and
+starts a drain. While draining, beats are accepted and dropped and the arbiter
+grants nothing. The drain ends when the count reaches zero. The count is cleared
+only when both resets are asserted together.
+
+Ring node
+---------
+
+The ring side handles one packet at a time, in arrival order. A request that this
+node executes crosses to the clk side through a four-phase request and acknowledge,
+each direction through a two-flop synchronizer. The rules below keep either side
+from waiting for the other forever.
+
+* The clk side is reset with the top's slice-facing logic, so it leaves reset only
+  after the slices have, and a configuration write always reaches slices that are
+  out of reset.
+* The clk side executes an access only on a rising edge of the synchronized request
+  that it sees after leaving reset. A request that is already high when it leaves
+  reset is ignored until it falls.
+* The ring side watches the clk side's reset through a two-flop synchronizer. While
+  it sees the core in reset it answers the requests it executes with 4'hD. If it
+  sees the core enter reset while an access is outstanding, it answers that access
+  with 4'hD and withdraws the request.
+* The ring side raises a new request only after it sees the acknowledge low.
+* On a ring reset the ring side's request falls. The clk side completes an access
+  it has already seen, so a write it has seen takes effect, then drops the
+  acknowledge and goes idle. No response leaves for that access.
+
+A request answered with 4'hD has no effect. Either the clk side never saw it, or it
+saw it just before the reset, which then returned the register to its reset value.
+
+Reads of the slices' registers return 0 from the top. A write to them is broadcast
+on ``cfg_`` to all slices, and its write response leaves once the broadcast has
+left the top.
+
+
+Throughput
+==========
+
+A pixel costs 20 dot products of eight terms, 8 for the filter, 8 for layer 1 and 4
+for layer 2, or 160 MACs. On hits a slice therefore needs at least 160/``LANES``
+cycles per pixel, and the scheduler is built to reach that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cycles per pixel in a slice
+     - Results per cycle at the top
+   * - 20
+     - 8
+     - 1.0
+   * - 16
+     - 10
+     - 0.8
+
+At 20 lanes the groups fall into a fixed split of 8, 8 and 4 lanes. Every 8 cycles
+one pixel starts its filter, the one before it starts layer 1 and the one before
+that starts layer 2, and the three group issues fall in different cycles. The top
+takes and returns one pixel a cycle, so eight slices at 8 cycles each keep it busy.
+The throughput goal in the specification's limits is 0.78 results per cycle on the
+sustained workload.
+
+``CONTEXTS`` follows from the time a pixel holds its context at 20 lanes, when no
+group has to wait for lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - context taken, bank read issued
+     - 1
+   * - tap texels captured
+     - 1
+   * - filter group
+     - 8
+   * - filter outputs requantized
+     - 1
+   * - layer-1 group
+     - 8
+   * - hidden outputs requantized
+     - 1
+   * - layer-2 group
+     - 8
+   * - accumulators handed to ``egress``
+     - 1
+   * - in flight
+     - 29
+
+To start a pixel every 8 cycles, 29/8 rounded up gives 4 contexts. Three would
+allow only 24 cycles, fewer than the 26 that the three groups and two
+requantizations take alone, and would give one pixel every 8.67 cycles. Four
+contexts allow 32 cycles, which leaves room for one register stage inside a lane
+(one cycle per group). A second lane stage would need a fifth context.
+
+The other units keep pace. A pixel touches at most eight blocks, so the tag stage
+needs at most 8 lookups per pixel. ``footprint`` takes a request at least every 2
+cycles, and the pixel queue and the banks serve one pixel a cycle. On misses the L2
+rate is one tile every 8 cycles for the whole top, which is one 256-bit beat a
+cycle, or about 34 GB/s at 1.06 GHz.
+
+
+L2 bandwidth partitioning
+=========================
+
+The scheme follows Section 3.3 of "Joint Exploration of Hardware Prefetching and
+Bandwidth Partitioning in Chip Multiprocessors" and the token-bucket enforcement
+of its evaluation (Section 4). A token generator fills a bucket per slice at the
+slice's share of the L2 rate, and a request may go to L2 only with a token from its
+bucket. We depart from the paper in one point. Results merge in order, so a slice
+that waits for a token stalls the others. A paced slot that no token holder
+can use therefore goes to a slice without a token.
+
+Pacer and buckets
+-----------------
+
+The pacer earns one slot every 8 cycles and holds at most two, so at most two
+grants can follow each other and the sustained rate is one tile per 8 cycles. A
+grant spends one slot.
+
+A bucket counts in 1/256 of a tile. Every 8 cycles, in the cycle in which the
+pacer earns a slot, each bucket gains its slice's share in force, and it saturates
+at 2048 (eight tiles). A token is 256. The pacer and the buckets start empty after a
+core reset. The depth of eight tokens matters. A slice waits at most seven slots
+for its round-robin turn among token holders and gains at most one token a slot,
+so it loses no tokens to saturation while it is backlogged. With a depth of two,
+a slice with half of the L2 rate would get little more than a third of it.
+
+Grants
+------
+
+In a cycle with a pacer slot the arbiter looks at the slices with raised requests
+not yet granted (pending slices):
+
+#. If a pending slice holds a token, the next such slice in round-robin order gets
+   the grant and spends a token.
+#. Otherwise the slot is spare. The next pending slice in a separate round-robin
+   order gets the grant and spends no token.
+
+The arbiter grants at most one request a cycle, and none while the L2 tracker
+drains or while the top's L2 request queue has no room for the request, counting
+the grants still in their round trip. Programmed shares should sum to at most 256.
+A larger sum oversubscribes the pacer, and the slices then get the rate in round
+robin rather than in proportion. A share of 0 is allowed, and such a slice is served
+by spare slots only.
+
+With all slices backlogged and shares summing to S at most 256, slice s receives
+``share_s / 256 + (1 - S/256) / 8`` of the grants. For example, with slice 0 at 128
+and the others at 18, slice 0 gets 0.501 of the L2 rate and each other slice 0.071.
+
+Adaptive shares
+---------------
+
+In adaptive mode (CONTROL bit 0) the arbiter sets the shares once per epoch from the
+requests that each slice raised in it, after the simplified optimum of Section 3.3
+of the paper with all C_i equal to 1. There a core's share grows with its request
+rate to the power 2/3. Per epoch:
+
+::
+
+   c_s      = requests raised by slice s, saturating at 255
+   f_s      = floor(cbrt(c_s * c_s))                          (0..40)
+   F        = sum of f_s
+   F == 0   : shares unchanged
+   F  > 0   : share_s = FLOOR + floor((256 - 8 * FLOOR) * f_s / F)
+
+We count raised requests, not grants, so that a starved slice still shows its
+demand. The floor keeps each share above zero, and an all-idle epoch keeps the
+previous shares instead of dividing by zero. The sum of the shares is at most 256,
+and the spare slots take up the rest. FLOOR must be at most 32. The shares are
+computed one slice at a time and replace the old ones together a few cycles after
+the epoch ends, so epochs must be longer than that. The epoch counter and the
+request counts run in both modes. Clearing CONTROL bit 0 puts the programmed shares
+back in force at once.
+
+For example, with FLOOR = 8 and counts (200, 50, 0, 0, 0, 0, 0, 10), f is (34, 13,
+0, 0, 0, 0, 0, 4), F = 51, and the shares are (136, 56, 8, 8, 8, 8, 8, 23), which
+sum to 255.
+
+
+Floorplan
+=========
+
+The top is an L around the cluster's L1 texture cache, which takes the northeast
+part of the bounding box. The slices stand upright with their long edge, which
+carries all signal pins, facing a vertical spine. The slices stand in mirrored
+pairs, ``R0`` west of a spine and ``MY`` east of it. Over a slice the top can route
+only on M7, which runs vertically, so the top's horizontal runs use two channels.
+The south channel carries the fill bus, L2 requests and configuration. The middle
+channel runs the full width between the bottom row and the left arm or the notch,
+and carries requests, results, grants and scan between the hub and the spines. The
+hub takes the slot left over at the notch's inner corner, next to the request and
+result pins.
+
+::
+
+   +--------------------------------------+ . . . . . . . . . . . . . . . . . . . .
+   |             north strip              |                                       .
+   |   |    S6   | sp |    S7   |   hub   |   L1 texture cache                    .
+   |   |    R0   | 1  |    MY   | req, res|   (not part of the block)             .
+   +------------------------------- middle channel -------------------------------+
+   |   |    S0   | sp |    S1   |    S2   | sp |    S3   |    S4   | sp |    S5   |
+   |   |    R0   | 1  |    MY   |    R0   | 2  |    MY   |    R0   | 3  |    MY   |
+   +----------- south channel: ring (west), L2 ports and clk (centre) ------------+
+
+Sizes
+-----
+
+The slice outline starts at about 80 x 210 um. The first synthesis settles it, and
+RTL freeze fixes the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - macros per slice
+     - 4 x 702.24 um2 (16.72 x 42 um) + 8 x 234.08 um2 (8.36 x 28 um)
+     - 4,682 um2
+   * - slice outline
+     - 80 x 210 um
+     - 16,800 um2
+   * - cell area at 54% utilization
+     - 0.54 x 16,800 - 4,682
+     - 4,390 um2
+   * - scan flops
+     - 5,800 to 7,700 at 0.365 um2 (``SDFHx1``)
+     - 2,110 to 2,810 um2
+   * - other cells
+     - about 19,000 to 21,000
+     - 1,580 to 2,280 um2
+   * - die width
+     - 8 um west strip + 6 x 80 + 3 x 12 um spines
+     - 524 um
+   * - die height
+     - 12 south + 210 + 12 middle + 210 + 12 north
+     - 456 um
+   * - notch
+     - east of the hub, north of the middle channel
+     - 264 x 222 um
+
+Other cells average 0.08 to 0.11 um2, which is plausible for ASAP7 logic but leaves
+little slack at the high end of the flop estimate. The 8 um west strip holds the
+ring and test pins and their port registers. The north strip is kept to the channel
+width as well.
+
+Channels
+--------
+
+A horizontal channel of 12 um offers 437 tracks on M4 and M6 (250 at 48 nm and 187
+at 64 nm). M2 is left to the cell rails and local wiring. The widest cross-sections
+are estimates from the port widths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Busiest cross-section
+     - Wires
+   * - south
+     - fill data, slot, beat and per-slice valids (268), L2 address and slot from
+       one spine (41), configuration (41), requests pending and grants, resets
+     - about 360
+   * - middle
+     - request bus and valids (112), results (64), credits, result and L2
+       handshakes, scan (32) for four slices
+     - about 250
+
+The spines run vertically between the slices of a pair. They use M5 and M7 in the
+12 um gap and M7 over the two slices, so they have room to spare.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - notch, west inner edge
+     - requests, climbing from the inner corner
+   * - notch, south inner edge
+     - results, running east from the inner corner
+   * - south
+     - L2 requests and fills, centred on spine 2, with ``clk`` and ``rst_n``
+   * - west
+     - ring ports at the south channel, test ports at the middle channel
+   * - slice, east edge in ``R0``
+     - all slice signal pins, in the top's spine order
+
+The pin order on the notch edges is agreed with the L1 texture cache before RTL
+freeze, and until then it follows the bit order of the buses.
+
+Inside a slice
+--------------
+
+The ports are on the long edge that faces the spine, with the tag and footprint
+logic next to them. The four compressed-block macros stand in a column along the
+opposite edge with their pins toward the logic. The kit macros have their pins on
+the west edge in ``R0``, so this column is placed ``MY``. The latent banks stand in
+two columns by mip parity on either side of the MAC array, pins facing it. The
+channels between macros are kept free of cells by placement blockages.
+
+
+Clocking
+========
+
+The slice builds a clock tree from its ``clk`` pin and publishes the
+insertion delay in its timing model. The top builds its tree from the ``clk`` port
+on the south edge and balances its sinks (spine stages, hub, fill router, ring
+node clk side) against the slice clock pins plus that insertion delay, so that
+flops that talk to each other across the boundary stay within the skew budget of
+Timing budgets. ``ring_clk`` has a small tree in the ring node. Clock gates are
+the kit's ICG behind the ``clock_gate`` wrapper.
+
+
+Power grid
+==========
+
+A slice has M1 and M2 rails, M5 and M6 straps, and its power pins on M6. The kit
+macros bring VDD and VSS out on M4 stripes, which the M5 straps pick up. The top has
+M1 and M2 rails and an M5 and M6 grid where its cells are, M7 straps that drop
+onto the slices' M6 pins, and an M8 and M9 mesh. M8 and M9 carry power only.
+
+Power enters from bumps. VDD and VSS each sit on a 50 um array, the two arrays offset
+by half a pitch in both directions, with 16 um pads. There are bumps over the L
+but none over the notch. Depending on where the array falls on the die, that gives
+about 60 to 75 bumps per rail. The slices at the notch's inner corner have the fewest
+bumps nearby. The first static IR runs set the strap pitches, and their figures
+are in the run records.
+
+IR drop budget
+--------------
+
+Static IR drop must stay within 3% per rail at 1.25 times the power-virus power.
+Drop in a resistive grid scales with current, so that is 2.4% at the workload's
+power. The drops of the two levels add, and the specification's limits share them
+out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Path
+     - Budget at 1x
+   * - top
+     - bumps to slice power pins, and to the top's cells
+     - 1.8%
+   * - slice
+     - slice power pins to its cells
+     - 0.6%
+
+The slice gets about twice the drop that a stock grid shows at this density, so
+that its MAC and bank hot spots need few extra straps. Each slice strap costs M5
+and M6 tracks that the tag and bank buses need. The top has to work harder for its
+share, but M8 and M9 carry no signals and can be widened freely. The design review
+kept this split for that reason (R12 of the falconet-tex design review), and the
+first static IR run at the top, with the real bumps as sources, checks it.
+
+Power virus
+-----------
+
+The power-virus workload runs the testbench with every lane busy, refills back to
+back at the full L2 rate and random data through all lanes and macros. A
+``fakeram_256x64`` counts 2.5 mW and a ``fakeregfile_64x64`` 1.6 mW at full rate, so
+the macros of one slice take 22.8 mW and those of the block 182.4 mW. The kit's
+macro Liberty already charges energy on each clock edge, and sign-off adds a
+macro's stated power to its Liberty power. The flow therefore builds Liberty copies
+with the internal power removed and gives the two figures as the macros' power
+(R10 of the falconet-tex design review).
+A figure that rests on these values, or on the macros' typical-only Liberty,
+is an estimate. The first power run gives the total, and its figure is in the run
+records.
+
+
+Timing budgets
+==============
+
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with extracted
+parasitics and 5% OCV early and late. Uncertainty is 30 ps for setup and 8 ps for
+hold in both modes. The SRAM Liberty files are typical only, so their instances
+take a 10% derate at both corners, and figures on SRAM paths are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget outside the block
+     - Left inside at 0.943 ns
+   * - requests and ``req_ready``
+     - 425 ps
+     - 488 ps
+   * - results and ``res_ready``
+     - 375 ps
+     - 538 ps
+   * - L2 ports
+     - 500 ps
+     - 413 ps
+   * - ring ports
+     - 5 ns, half the ring period
+     - 4.97 ns
+   * - scan and test ports
+     - 5 ns, half the shift period
+     - 4.97 ns
+   * - every port in shift mode
+     - 5 ns, half the period
+     - 4.97 ns
+
+Each port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 10 fF. Within the
+block the budgets below also hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Checked by
+   * - L2 beat from the top pin to its slice's pins
+     - 5 cycles
+     - RTL and testbench assertions
+   * - clock skew between communicating ``clk`` flops, through the hierarchy
+     - 100 ps
+     - the project's flat-timing script on the routed levels
+   * - SLVT cells
+     - at most 35% of cells
+     - a project script
+   * - top channel width
+     - at most 12 um
+     - the project's floorplan check
+
+The slice ports connect a flop in the slice to a spine stage in the top. Their
+budgets are in the slice's constraints, and the flat-timing run closes the
+path across the boundary. The first floorplan sets the split, and its figures are in
+the run records. The ring and ``clk`` domains meet only through synchronizers and
+the four-phase handshake, whose paths are bounded by a maximum delay with a written
+reason in the constraints.
+
+
+Design for test
+===============
+
+The design is full scan. All flops are on chains except the flops of the
+``reset_sync`` wrappers, which have an asynchronous clear and no scan version in the
+kit. The clock gates take ``scan_en`` as their test enable, and ``test_mode`` holds
+the synchronized resets released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Top ports
+     - Clock
+     - Flops
+   * - 0 to 31
+     - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - ``clk``
+     - slice s on chains 4s to 4s + 3, four per slice
+   * - 32 to 34
+     - ``scan_in[34:32]``, ``scan_out[34:32]``
+     - ``clk``
+     - the top's ``clk`` domain
+   * - 35
+     - ``scan_in[35]``, ``scan_out[35]``
+     - ``ring_clk``
+     - the ring domain
+
+In the RTL the slice's ``scan_in`` is unread and ``scan_out`` is tied to 0. Scan
+insertion connects them. The scan-insertion runs give the chain lengths, and their
+figures are in the run records. The project's scan shift simulation shifts a
+pattern through every chain.
+
+
+Verification
+============
+
+The reference model (``model/falconet_ref.py``) computes each result bit
+from this document, and the self-checking top-level testbench compares the RTL with
+it. The testbench is written from this specification and the interface
+specification by someone other than the RTL's author.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+   * - ``+test=workload``
+     - Sustained power-virus traffic. All lanes are busy, refills come back to
+       back at the full L2 rate, and the data is random. It prints
+       ``FIGURE pixels_per_cycle`` and requires 160/``LANES`` cycles per pixel per
+       slice on hits, and its activity feeds the power analysis.
+   * - ``+test=random_l2``
+     - Random requests with random L2 latency and beat order, tiles interleaved,
+       and tile eviction under heavy fill traffic.
+   * - ``+test=edges``
+     - LOD at and past the last mip, one-mip textures, a 256x64 texture at its last
+       mips, wrap at the texture edges, unknown IDs and duplicate descriptors.
+   * - ``+test=resets_core``
+     - Core resets at the minimum length in mid-traffic, back to back, with fills
+       outstanding, and ring accesses during them.
+   * - ``+test=resets_ring``
+     - Ring resets at the minimum length during accesses.
+   * - ``+test=resets_both``
+     - Both resets together at the minimum length, from a random start state.
+   * - ``+test=port_reset_edges``
+     - A reset asserted in each cycle of a transfer at every port and in each cycle
+       of a transfer between the clocks, and an access in the first cycle after
+       each reset ends.
+   * - ``+test=shares``
+     - Programmed shares with all slices backlogged. Each slice's measured
+       fraction of the L2 requests over at least 4,096 grants must be within 1% of
+       the L2 rate of the figure given under Grants.
+   * - ``+test=adaptive``
+     - Adaptive mode with a slice idle for an epoch, an epoch without requests and
+       shares at the floor.
+   * - ``+test=review_cases``
+     - The directed cases of the design review.
+
+``make model`` runs two Murphi models (rumur) outside CI. ``l2_messages`` covers
+the messages between the tile slots, the arbiter, the L2 tracker and L2, with
+tokens, beats in any order and core resets back to back. ``slice_pipeline`` covers
+the tag stage, the tile lookup and the pixel queue cycle by cycle, with the
+same-cycle table updates, the fill-bus compare and the victim rules as the only
+bypasses. Each counterexample they find becomes a directed test.
+
+The project's scripts cover what sign-off does not measure: a scan shift
+simulation through every chain, a short four-state Icarus run in which no control
+output is unknown after reset, flat timing across the hierarchy, the SLVT share,
+and a CI check of the placed design against the floorplan and scan targets.
+
+.. include:: protocol_models.rst
