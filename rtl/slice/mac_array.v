@@ -1,8 +1,10 @@
 // The MAC lanes that run the trilinear filter and both perceptron layers of every pixel.
-// A pixel takes a context and moves through three groups of eight-term dot products
-// (F, L1 and L2). A group runs on the lowest free quads of lanes for eight cycles, and one
-// group issues a cycle. Every group takes its terms in the order of one free-running term
-// counter, so all L1 groups read the same W1 column and all L2 groups the same W2 column.
+// A pixel takes a context and moves through three groups of eight-term dot products (F, L1
+// and L2), and one group a cycle issues to the lowest free quads of lanes for eight cycles.
+// An F or L1 group that finds only one free quad runs as two halves in consecutive issues,
+// which lets four quads stay busy with the mix of 8, 8 and 4 lanes. All groups take their
+// terms in the order of one free-running counter, so all L1 groups read the same W1 column
+// and all L2 groups the same W2 column.
 module mac_array #(
     parameter LANES = 20,
     parameter CONTEXTS = 4
@@ -151,7 +153,6 @@ module mac_array #(
     reg filter_active;
     reg [2:0] filter_count;
     reg [1:0] out_reserved;
-    wire filter_free = !filter_active || filter_count == 3'd7;
     wire out_space = out_reserved < OUT_DEPTH;
 
     // quad state
@@ -194,30 +195,29 @@ module mac_array #(
     always @(*) begin
         for (context_index = 0; context_index < CONTEXTS; context_index = context_index + 1) begin
             waiting = context_busy[context_index] && group_ready[context_index];
-            want_filter[context_index] = waiting && context_phase[context_index] == PHASE_F && filter_free && have_two;
-            want_layer1[context_index] = waiting && context_phase[context_index] == PHASE_L1 && have_two;
-            want_layer2[context_index] = waiting && context_phase[context_index] == PHASE_L2 && have_one && out_space;
+            want_filter[context_index] = waiting && context_phase[context_index] == PHASE_F;
+            want_layer1[context_index] = waiting && context_phase[context_index] == PHASE_L1;
+            want_layer2[context_index] = waiting && context_phase[context_index] == PHASE_L2 && out_space;
         end
     end
 
-    // The earliest phase goes first, and the oldest context within a phase. Oldest
-    // context first would leave quads idle at 16 lanes, where groups of eight and four
-    // lanes share four quads. Results still retire in order because L2 groups issue in order.
-    reg issue;
-    reg [CONTEXT_BITS-1:0] issue_context;
+    // The earliest phase goes first, and the oldest context within a phase. Results
+    // still retire in order because L2 groups issue in order.
+    reg found;
+    reg [CONTEXT_BITS-1:0] found_context;
     reg [CONTEXT_BITS:0] aged;
     integer age;
 
     always @(*) begin
-        issue = 1'b0;
-        issue_context = {CONTEXT_BITS{1'b0}};
+        found = 1'b0;
+        found_context = {CONTEXT_BITS{1'b0}};
         for (age = CONTEXTS - 1; age >= 0; age = age - 1) begin
             aged = oldest + age[CONTEXT_BITS:0];
             if (aged >= CONTEXT_COUNT)
                 aged = aged - CONTEXT_COUNT;
             if (want_layer2[aged[CONTEXT_BITS-1:0]]) begin
-                issue = 1'b1;
-                issue_context = aged[CONTEXT_BITS-1:0];
+                found = 1'b1;
+                found_context = aged[CONTEXT_BITS-1:0];
             end
         end
         for (age = CONTEXTS - 1; age >= 0; age = age - 1) begin
@@ -225,25 +225,46 @@ module mac_array #(
             if (aged >= CONTEXT_COUNT)
                 aged = aged - CONTEXT_COUNT;
             if (want_layer1[aged[CONTEXT_BITS-1:0]]) begin
-                issue = 1'b1;
-                issue_context = aged[CONTEXT_BITS-1:0];
+                found = 1'b1;
+                found_context = aged[CONTEXT_BITS-1:0];
             end
         end
         for (age = 0; age < CONTEXTS; age = age + 1) begin
             if (want_filter[age]) begin
-                issue = 1'b1;
-                issue_context = age[CONTEXT_BITS-1:0];
+                found = 1'b1;
+                found_context = age[CONTEXT_BITS-1:0];
             end
         end
     end
 
+    // The high half of a split group takes the next issue, ahead of every other group,
+    // so the two halves are collected one after the other and one holding register is enough.
+    reg split;
+    reg [CONTEXT_BITS-1:0] split_context;
+
+    wire issue = have_one && (split || found);
+    wire [CONTEXT_BITS-1:0] issue_context = split ? split_context : found_context;
     wire [1:0] issue_phase = context_phase[issue_context];
-    wire issue_filter = issue && issue_phase == PHASE_F;
+    wire issue_pair = !split && issue_phase != PHASE_L2 && have_two;
+    wire issue_low = issue && !split && issue_phase != PHASE_L2 && !have_two;
+    wire issue_done = issue && !issue_low;
+    wire issue_filter = issue_done && issue_phase == PHASE_F;
     wire issue_last = issue && issue_phase == PHASE_L2;
-    wire issue_pair = issue_phase != PHASE_L2;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            split <= 1'b0;
+            split_context <= {CONTEXT_BITS{1'b0}};
+        end else if (issue) begin
+            split <= issue_low;
+            split_context <= issue_context;
+        end
+    end
 
     // group records, one stage a cycle after issue
     reg [COLLECT_STAGE:1] record_valid;
+    reg [COLLECT_STAGE:1] record_low;
+    reg [COLLECT_STAGE:1] record_high;
     reg [1:0] record_phase [1:COLLECT_STAGE];
     reg [CONTEXT_BITS-1:0] record_context [1:COLLECT_STAGE];
     integer stage;
@@ -257,6 +278,8 @@ module mac_array #(
     end
 
     always @(posedge clk) begin
+        record_low <= {record_low[COLLECT_STAGE-1:1], issue_low};
+        record_high <= {record_high[COLLECT_STAGE-1:1], split};
         record_phase[1] <= issue_phase;
         record_context[1] <= issue_context;
         for (stage = 2; stage <= COLLECT_STAGE; stage = stage + 1) begin
@@ -265,7 +288,7 @@ module mac_array #(
         end
     end
 
-    wire ready_valid = record_valid[READY_STAGE] && record_phase[READY_STAGE] != PHASE_L2;
+    wire ready_valid = record_valid[READY_STAGE] && record_phase[READY_STAGE] != PHASE_L2 && !record_low[READY_STAGE];
     wire [CONTEXT_BITS-1:0] ready_context = record_context[READY_STAGE];
 
     // context updates
@@ -289,10 +312,10 @@ module mac_array #(
                 context_phase[newest] <= PHASE_F;
                 newest <= newest_next;
             end
-            if (issue) begin
+            if (issue)
                 group_ready[issue_context] <= 1'b0;
+            if (issue_done)
                 context_phase[issue_context] <= issue_phase + 2'd1;
-            end
             if (issue_last) begin
                 context_busy[issue_context] <= 1'b0;
                 oldest <= oldest_next;
@@ -302,8 +325,9 @@ module mac_array #(
         end
     end
 
-    // One texel buffer feeds the single filter group in flight. A pixel may be taken
-    // while that group runs its seventh term, because the texels land at the end of its last term.
+    // One texel buffer feeds the filter group in flight, both halves of it when split.
+    // A pixel may be taken once the group is fully issued and its last quad runs its
+    // seventh term, because the texels land at the end of its last term.
     wire pending_next = take || (filter_pending && !issue_filter);
     wire active_next = issue_filter || (filter_active && filter_count != 3'd7);
     wire [2:0] count_next = issue_filter ? 3'd0 : filter_count + 3'd1;
@@ -343,11 +367,11 @@ module mac_array #(
                     quad_busy[update_index] <= 1'b1;
                     quad_count[update_index] <= 3'd0;
                     quad_phase[update_index] <= issue_phase;
-                    quad_half[update_index] <= update_index[2:0] != first_quad;
+                    quad_half[update_index] <= split || update_index[2:0] != first_quad;
                     quad_context[update_index] <= issue_context;
                     quad_bias[update_index] <= {issue_phase == PHASE_L2,
-                        issue_phase == PHASE_L1 && update_index[2:0] != first_quad,
-                        issue_phase == PHASE_L1 && update_index[2:0] == first_quad};
+                        issue_phase == PHASE_L1 && (split || update_index[2:0] != first_quad),
+                        issue_phase == PHASE_L1 && !split && update_index[2:0] == first_quad};
                 end else if (quad_busy[update_index]) begin
                     quad_count[update_index] <= quad_count[update_index] + 3'd1;
                     quad_busy[update_index] <= quad_count[update_index] != 3'd7;
@@ -456,10 +480,29 @@ module mac_array #(
     wire collect = record_valid[COLLECT_STAGE];
     wire [1:0] collect_phase = record_phase[COLLECT_STAGE];
     wire [CONTEXT_BITS-1:0] collect_context = record_context[COLLECT_STAGE];
+    wire collect_low = collect && record_low[COLLECT_STAGE];
+    wire collect_high = record_high[COLLECT_STAGE];
     wire collect_layer = collect_phase == PHASE_L1;
     wire [3:0] collect_shift = collect_layer ? shift_1 : shift_f;
     wire [151:0] ranks = {rank_high, rank_low};
-    wire [63:0] activation_next;
+    wire [63:0] requantized;
+    wire held_clk;
+    reg [31:0] held;
+
+    // The low half of a split L1 group must not reach the context before the high
+    // half has read its last x, so both halves are written together.
+    clock_gate u_held_gate (
+        .CLK(clk),
+        .ENA(collect_low),
+        .SE(scan_en),
+        .GCLK(held_clk)
+    );
+
+    always @(posedge held_clk) begin
+        held <= requantized[31:0];
+    end
+
+    wire [63:0] activation_next = {requantized[63:32], collect_high ? held : requantized[31:0]};
 
     genvar channel;
     generate
@@ -470,7 +513,7 @@ module mac_array #(
                 .sum(ranks[19 * channel +: 19]),
                 .shift(collect_shift),
                 .rectify(collect_layer),
-                .result(activation_next[8 * channel +: 8])
+                .result(requantized[8 * channel +: 8])
             );
         end
 
@@ -480,7 +523,7 @@ module mac_array #(
 
             clock_gate u_activation_gate (
                 .CLK(clk),
-                .ENA(collect && collect_phase != PHASE_L2 && collect_context == slot),
+                .ENA(collect && !collect_low && collect_phase != PHASE_L2 && collect_context == slot),
                 .SE(scan_en),
                 .GCLK(activation_clk)
             );
