@@ -1,0 +1,1636 @@
+// Self-checking top-level testbench of falconet_tex
+`timescale 1ns/1ps
+module falconet_tb;
+  import falconet_model::*;
+
+  localparam int LANES = 20;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int RING_RESET_CYCLES = 8;
+  localparam int SETTLE_CYCLES = 64;
+  localparam int SHARE_WINDOW = 256;
+  localparam int SHARE_PIXELS = 1200;
+  localparam logic [31:0] ID_VALUE = 32'h46540001;
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  // Texture IDs
+  localparam logic [15:0] TEX_BIG = 16'h0A11;
+  localparam logic [15:0] TEX_WIDE = 16'h0256;
+  localparam logic [15:0] TEX_ONE = 16'h0001;
+  localparam logic [15:0] TEX_SLOW = 16'h0002;
+  localparam logic [15:0] TEX_ZERO = 16'h0C00;
+  localparam logic [15:0] TEX_DOT = 16'h0D07;
+  localparam logic [15:0] TEX_SMALL = 16'h0515;
+  localparam logic [15:0] TEX_TWICE = 16'h0D0B;
+  localparam logic [15:0] TEX_OFF = 16'h0BAD;
+  localparam logic [15:0] TEX_FLAT = 16'h0F1A;
+  localparam logic [15:0] TEX_NONE = 16'hDEAD;
+
+  // Ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b1;
+  logic req_valid = 1'b0;
+  wire req_ready;
+  logic [95:0] req_data = '0;
+  wire res_valid;
+  logic res_ready = 1'b0;
+  wire [63:0] res_data;
+  wire l2_req_valid;
+  logic l2_req_ready = 1'b0;
+  wire [35:0] l2_req_addr;
+  wire [7:0] l2_req_tag;
+  logic l2_fill_valid = 1'b0;
+  wire l2_fill_ready;
+  logic [10:0] l2_fill_tag = '0;
+  logic [255:0] l2_fill_data = '0;
+  logic ring_in_valid = 1'b0;
+  wire ring_in_ready;
+  logic [55:0] ring_in_data = '0;
+  wire ring_out_valid;
+  logic ring_out_ready = 1'b0;
+  wire [55:0] ring_out_data;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [35:0] scan_in = '0;
+  wire [35:0] scan_out;
+
+  falconet_tex dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_data       (req_data),
+    .res_valid      (res_valid),
+    .res_ready      (res_ready),
+    .res_data       (res_data),
+    .l2_req_valid   (l2_req_valid),
+    .l2_req_ready   (l2_req_ready),
+    .l2_req_addr    (l2_req_addr),
+    .l2_req_tag     (l2_req_tag),
+    .l2_fill_valid  (l2_fill_valid),
+    .l2_fill_ready  (l2_fill_ready),
+    .l2_fill_tag    (l2_fill_tag),
+    .l2_fill_data   (l2_fill_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_ready  (ring_in_ready),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_ready (ring_out_ready),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Run options
+  string test_name = "random_l2";
+  int seed = 1;
+  real period_ns = 0.943;
+  bit trace_pixels = 1'b0;
+  longint max_cycles = 100000;
+  int stall_limit = 8000;
+
+  // Clocks
+  initial begin
+    real low_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    low_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(period_ns - low_ns) clk = 1'b0;
+    end
+  end
+
+  // The ring clock starts at an odd phase so that its edges walk across the core clock.
+  initial begin
+    #3.217;
+    forever #5 ring_clk = ~ring_clk;
+  end
+
+  // Errors and progress
+  longint cycle = 0;
+  int errors = 0;
+  longint last_progress = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 30) $display("ERROR cycle %0d (%0.3f ns): %s", cycle, $realtime, text);
+  endfunction
+
+  // Configuration as the design should hold it
+  logic [31:0] table_now [16];
+  weights_t weights_now = reset_weights();
+  string weights_printed = "";
+  logic [31:0] control_now = 32'd0;
+  logic [31:0] epoch_now = 32'd1024;
+  logic [31:0] floor_now = 32'd8;
+  logic [31:0] share_now [8];
+  bit status_must = 1'b0;
+  bit status_may = 1'b0;
+  bit uncertain [logic [15:0]];
+  logic [31:0] known_textures [$];
+
+  function automatic void reset_configuration();
+    for (int entry = 0; entry < 16; entry++) table_now[entry] = 32'd0;
+    for (int slice = 0; slice < 8; slice++) share_now[slice] = 32'd32;
+    weights_now = reset_weights();
+    weights_printed = "";
+    control_now = 32'd0;
+    epoch_now = 32'd1024;
+    floor_now = 32'd8;
+    status_must = 1'b0;
+    status_may = 1'b0;
+  endfunction
+
+  function automatic logic [31:0] descriptor(bit valid, int mips, int log2_h, int log2_w, logic [15:0] tex_id);
+    return {3'd0, valid, 4'(mips), 4'(log2_h), 4'(log2_w), tex_id};
+  endfunction
+
+  function automatic logic [95:0] request(logic [15:0] tex_id, logic [15:0] lod, logic [31:0] u, logic [31:0] v);
+    return {tex_id, lod, v, u};
+  endfunction
+
+  // Coordinate for a position on a mip of 2**size_log2 texels, in 1/256 texel
+  function automatic logic [31:0] coordinate(longint position, int size_log2);
+    return 32'(position << (24 - size_log2));
+  endfunction
+
+  function automatic bit register_result(logic [15:0] address, output logic [31:0] value);
+    value = 32'd0;
+    if (uncertain.exists(address)) return 1'b0;
+    if (address == 16'h0000) value = ID_VALUE;
+    else if (address == 16'h0001) begin
+      if (status_must != status_may) return 1'b0;
+      value = {31'd0, status_must};
+    end
+    else if (address == 16'h0002) value = control_now;
+    else if (address == 16'h0003) value = epoch_now;
+    else if (address == 16'h0004) value = floor_now;
+    else if (address >= 16'h0010 && address < 16'h0018) value = share_now[address - 16'h0010];
+    else if (address >= 16'h0018 && address < 16'h0020) begin
+      if (control_now[0]) return 1'b0;
+      value = share_now[address - 16'h0018];
+    end
+    else if (address >= 16'h0020 && address < 16'h0030) value = table_now[address - 16'h0020];
+    return 1'b1;
+  endfunction
+
+  function automatic void register_written(logic [15:0] address, logic [31:0] data);
+    uncertain.delete(address);
+    if (address == 16'h0001 && data[0]) begin
+      status_must = 1'b0;
+      status_may = 1'b0;
+    end
+    else if (address == 16'h0002) control_now = {31'd0, data[0]};
+    else if (address == 16'h0003) epoch_now = {16'd0, data[15:0]};
+    else if (address == 16'h0004) floor_now = {24'd0, data[7:0]};
+    else if (address >= 16'h0010 && address < 16'h0018) share_now[address - 16'h0010] = {23'd0, data[8:0]};
+    else if (address >= 16'h0020 && address < 16'h0030) begin
+      table_now[address - 16'h0020] = {3'd0, data[28:0]};
+      if (data[28]) known_textures.push_back({3'd0, data[28:0]});
+    end
+    else if (address >= 16'h0100 && address <= 16'h011E) begin
+      weights_now = write_weight(weights_now, address, data);
+      weights_printed = "";
+    end
+  endfunction
+
+  // Requests and results
+  typedef struct {
+    logic [95:0] request;
+    logic [63:0] result;
+    longint accepted;
+  } expected_t;
+
+  logic [95:0] request_queue [$];
+  expected_t expected [$];
+  int request_gap_pct = 0;
+  int result_ready_pct = 100;
+  longint requests_accepted = 0;
+  longint results_checked = 0;
+  longint unknown_requests = 0;
+
+  function automatic bit request_accepted(logic [95:0] data);
+    expected_t entry;
+    entry.request = data;
+    entry.result = sample(data, table_now, weights_now);
+    entry.accepted = cycle;
+    expected.push_back(entry);
+    requests_accepted++;
+    last_progress = cycle;
+    if (known(data, table_now)) return 1'b0;
+    unknown_requests++;
+    status_must = 1'b1;
+    status_may = 1'b1;
+    return 1'b1;
+  endfunction
+
+  function automatic void result_seen(logic [63:0] data);
+    expected_t entry;
+    last_progress = cycle;
+    if (expected.size() == 0) begin
+      fail($sformatf("result %h with no request outstanding", data));
+      return;
+    end
+    entry = expected.pop_front();
+    results_checked++;
+    if (trace_pixels) begin
+      string table_text;
+      table_text = "";
+      for (int index = 0; index < 16; index++) table_text = {table_text, $sformatf("%08x", table_now[index])};
+      if (weights_printed == "") weights_printed = weights_text(weights_now);
+      $display("PIXEL %024x %s %s %016x %016x", entry.request, table_text, weights_printed, entry.result, data);
+    end
+    if (data !== entry.result)
+      fail($sformatf("result %0d for request %h (accepted at cycle %0d): expected %h, seen %h",
+                     results_checked, entry.request, entry.accepted, entry.result, data));
+  endfunction
+
+  // L2: requests in, eight beats per tile out
+  typedef struct {
+    logic [7:0] tag;
+    logic [2:0] beat;
+    longint ready;
+  } beat_t;
+
+  beat_t l2_pool [$];
+  logic [35:0] l2_address [256];
+  logic [7:0] l2_left [256];
+  longint l2_epoch [256];
+  int l2_outstanding = 0;
+  int l2_stale = 0;
+  beat_t l2_offered;
+  int l2_latency_min = 12;
+  int l2_latency_max = 12;
+  int l2_spread = 0;
+  bit l2_in_order = 1'b1;
+  int l2_request_ready_pct = 100;
+  logic [15:0] l2_slow_texture = 16'hFFFF;
+  int l2_slow_latency = 0;
+  logic [35:0] l2_held [$];
+  longint tiles_requested = 0;
+  longint beats_taken = 0;
+  longint slice_requests [8];
+  longint core_epoch = 0;
+  longint core_busy_until = 0;
+
+  function automatic void l2_check_address(logic [35:0] address);
+    for (int index = 0; index < known_textures.size(); index++) begin
+      logic [31:0] entry;
+      int mip;
+      int width;
+      int height;
+      entry = known_textures[index];
+      if (entry[15:0] != address[35:20]) continue;
+      mip = int'(address[19:16]);
+      width = 1 << (desc_log2_w(entry) > mip ? desc_log2_w(entry) - mip : 0);
+      height = 1 << (desc_log2_h(entry) > mip ? desc_log2_h(entry) - mip : 0);
+      if (mip < (desc_mips(entry) < 1 ? 1 : desc_mips(entry)) && int'(address[7:0]) * 16 < width && int'(address[15:8]) * 16 < height)
+        return;
+    end
+    fail($sformatf("L2 request for tile %h, which no texture holds", address));
+  endfunction
+
+  function automatic void l2_request(logic [35:0] address, logic [7:0] tag, bit in_reset);
+    int latency;
+    bit held;
+    last_progress = cycle;
+    if (l2_stale > 0 && !in_reset)
+      fail($sformatf("L2 request %h tag %h while %0d beats of requests from before the core reset are outstanding",
+                     address, tag, l2_stale));
+    if (l2_left[tag] != 8'd0)
+      fail($sformatf("L2 request %h on tag %h, which still waits for beats %b of %h", address, tag, l2_left[tag], l2_address[tag]));
+    l2_check_address(address);
+    l2_outstanding += 8;
+    l2_address[tag] = address;
+    l2_left[tag] = 8'hFF;
+    l2_epoch[tag] = in_reset ? core_epoch - 1 : core_epoch;
+    if (in_reset) l2_stale += 8;
+    tiles_requested++;
+    slice_requests[tag[7:5]]++;
+    latency = $urandom_range(l2_latency_max, l2_latency_min);
+    if (address[35:20] == l2_slow_texture) latency += l2_slow_latency;
+    held = 1'b0;
+    foreach (l2_held[index])
+      if (l2_held[index] == address) held = 1'b1;
+    for (int beat = 0; beat < 8; beat++) begin
+      beat_t entry;
+      entry.tag = tag;
+      entry.beat = beat[2:0];
+      entry.ready = held ? NEVER : cycle + latency + (l2_in_order ? beat : $urandom_range(l2_spread, 0));
+      l2_pool.push_back(entry);
+    end
+  endfunction
+
+  function automatic int l2_pick();
+    int ready [$];
+    for (int index = 0; index < l2_pool.size(); index++)
+      if (l2_pool[index].ready <= cycle) begin
+        if (l2_in_order) return index;
+        ready.push_back(index);
+      end
+    if (ready.size() == 0) return -1;
+    return ready[$urandom_range(ready.size() - 1, 0)];
+  endfunction
+
+  function automatic void l2_beat_taken(beat_t entry);
+    last_progress = cycle;
+    beats_taken++;
+    l2_left[entry.tag][entry.beat] = 1'b0;
+    l2_outstanding--;
+    if (l2_epoch[entry.tag] != core_epoch) l2_stale--;
+  endfunction
+
+  // Beats of a held tile are released at a chosen cycle.
+  function automatic void l2_release(logic [35:0] address, int beat, longint when);
+    foreach (l2_pool[index])
+      if (l2_address[l2_pool[index].tag] == address && l2_pool[index].beat == beat[2:0]) l2_pool[index].ready = when;
+  endfunction
+
+  function automatic bit l2_requested(logic [35:0] address);
+    foreach (l2_pool[index])
+      if (l2_address[l2_pool[index].tag] == address) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A reset of both domains stands for a reset of the whole GPU, so L2 drops its work too.
+  function automatic void l2_flush();
+    l2_pool.delete();
+    for (int tag = 0; tag < 256; tag++) l2_left[tag] = 8'd0;
+    l2_outstanding = 0;
+    l2_stale = 0;
+  endfunction
+
+  function automatic void core_reset_seen();
+    if (expected.size() > 0 || l2_outstanding > 0)
+      $display("core reset at cycle %0d with %0d results and %0d L2 beats outstanding", cycle, expected.size(), l2_outstanding);
+    core_epoch++;
+    expected.delete();
+    reset_configuration();
+    l2_stale = l2_outstanding;
+  endfunction
+
+  // Core clock domain: port checks, handshakes and drivers
+  bit core_low_before = 1'b0;
+  bit both_low_before = 1'b0;
+  bit l2_flushing = 1'b0;
+
+  always @(posedge clk) begin
+    bit core_low;
+    bit both_low;
+    bit unknown_now;
+    int pick;
+    cycle = cycle + 1;
+    core_low = !rst_n;
+    both_low = core_low && !ring_rst_n;
+
+    // Port flops cleared from the first edge of a reset
+    if (core_low_before && (req_ready || res_valid || l2_req_valid || l2_fill_ready))
+      fail($sformatf("core port active in reset: req_ready %b res_valid %b l2_req_valid %b l2_fill_ready %b",
+                     req_ready, res_valid, l2_req_valid, l2_fill_ready));
+    if (!core_low && cycle > core_busy_until && !l2_fill_ready)
+      fail("l2_fill_ready low outside reset");
+
+    // Transfers of this edge. One that the port should no longer have taken is reported above
+    // and then left out, so that the run goes on.
+    unknown_now = 1'b0;
+    if (req_valid && req_ready && !core_low_before) unknown_now = request_accepted(req_data);
+    if (res_valid && res_ready && !core_low_before) result_seen(res_data);
+    if (l2_req_valid && l2_req_ready) l2_request(l2_req_addr, l2_req_tag, core_low_before);
+    if (l2_fill_valid && l2_fill_ready) l2_beat_taken(l2_offered);
+
+    // A request taken in the first edge of a reset may or may not set the status bit.
+    if (core_low && !core_low_before) begin
+      core_reset_seen();
+      status_may = unknown_now;
+    end
+    if (core_low) core_busy_until = cycle + SETTLE_CYCLES;
+    l2_flushing = both_low && !both_low_before;
+    if (l2_flushing) l2_flush();
+
+    // Requests
+    if (!req_valid || req_ready) begin
+      if (request_queue.size() > 0 && $urandom_range(99, 0) >= request_gap_pct) begin
+        req_valid <= 1'b1;
+        req_data <= request_queue.pop_front();
+      end else
+        req_valid <= 1'b0;
+    end
+
+    // Results and L2 requests
+    res_ready <= $urandom_range(99, 0) < result_ready_pct;
+    l2_req_ready <= $urandom_range(99, 0) < l2_request_ready_pct;
+
+    // L2 fill
+    if (l2_flushing)
+      l2_fill_valid <= 1'b0;
+    else if (!l2_fill_valid || l2_fill_ready) begin
+      pick = l2_pick();
+      if (pick >= 0) begin
+        l2_offered = l2_pool[pick];
+        l2_pool.delete(pick);
+        l2_fill_valid <= 1'b1;
+        l2_fill_tag <= {l2_offered.tag, l2_offered.beat};
+        l2_fill_data <= tile_beat(l2_address[l2_offered.tag], l2_offered.beat);
+      end else
+        l2_fill_valid <= 1'b0;
+    end
+
+    core_low_before = core_low;
+    both_low_before = both_low;
+  end
+
+  // Register ring host
+  typedef struct {
+    logic [55:0] packet;
+    int id;
+    longint epoch;
+    bit settling;
+    bit executed;
+    longint unknowns;
+  } ring_entry_t;
+
+  ring_entry_t ring_queue [$];
+  ring_entry_t ring_offered;
+  ring_entry_t ring_inside [$];
+  logic [31:0] ring_data [int];
+  int ring_next_id = 1;
+  int ring_ready_pct = 100;
+  longint ring_responses = 0;
+  longint ring_errors_seen = 0;
+
+  function automatic bit is_request(logic [3:0] command);
+    return command == 4'h1 || command == 4'h2;
+  endfunction
+
+  // Packets leave in arrival order, each response in the place of its request.
+  function automatic void ring_sent(ring_entry_t entry);
+    entry.epoch = core_epoch;
+    entry.settling = !rst_n || cycle <= core_busy_until;
+    entry.executed = is_request(entry.packet[55:52]) && entry.packet[51:48] == 4'd0;
+    entry.unknowns = unknown_requests;
+    ring_inside.push_back(entry);
+  endfunction
+
+  function automatic void ring_answered(ring_entry_t entry, logic [55:0] packet);
+    logic [3:0] command;
+    logic [31:0] value;
+    command = packet[55:52];
+    ring_responses++;
+    if (packet[51:32] != {4'd0, entry.packet[47:32]})
+      fail($sformatf("ring response %h to %h has a hop count or another address", packet, entry.packet));
+    if (command == 4'hD) begin
+      ring_errors_seen++;
+      ring_data[entry.id] = packet[31:0];
+      if (!(entry.settling || entry.epoch != core_epoch || !rst_n || cycle <= core_busy_until))
+        fail($sformatf("ring error response %h to %h while the core was out of reset", packet, entry.packet));
+      if (packet[31:0] != 32'd0) fail($sformatf("ring error response %h carries data", packet));
+      return;
+    end
+    ring_data[entry.id] = packet[31:0];
+    if (entry.packet[55:52] == 4'h1) begin
+      if (command != 4'h9) fail($sformatf("ring read %h answered by %h", entry.packet, packet));
+      else if (register_result(entry.packet[47:32], value) && entry.epoch == core_epoch && packet[31:0] != value &&
+               !(entry.packet[47:32] == 16'h0001 && entry.unknowns != unknown_requests))
+        fail($sformatf("ring read of %h: expected %h, seen %h", entry.packet[47:32], value, packet[31:0]));
+    end else begin
+      if (command != 4'hA || packet[31:0] != 32'd0) fail($sformatf("ring write %h answered by %h", entry.packet, packet));
+      else if (entry.epoch == core_epoch) register_written(entry.packet[47:32], entry.packet[31:0]);
+      else uncertain[entry.packet[47:32]] = 1'b1;
+    end
+  endfunction
+
+  function automatic void ring_received(logic [55:0] packet);
+    ring_entry_t entry;
+    logic [3:0] hop;
+    if (ring_inside.size() == 0) begin
+      fail($sformatf("ring packet %h with none expected", packet));
+      return;
+    end
+    entry = ring_inside.pop_front();
+    if (entry.executed) begin
+      ring_answered(entry, packet);
+      return;
+    end
+    hop = entry.packet[51:48];
+    hop = hop == 4'd0 ? 4'd0 : hop - 4'd1;
+    if (packet != {entry.packet[55:52], hop, entry.packet[47:0]})
+      fail($sformatf("ring packet %h forwarded: expected %h, seen %h", entry.packet, {entry.packet[55:52], hop, entry.packet[47:0]}, packet));
+  endfunction
+
+  // Packets inside the node at a ring reset are lost, and a write among them may or may not have taken effect.
+  function automatic void ring_reset_seen();
+    foreach (ring_inside[index]) begin
+      if (!ring_inside[index].executed) continue;
+      ring_data[ring_inside[index].id] = 32'd0;
+      if (ring_inside[index].packet[55:52] == 4'h2) uncertain[ring_inside[index].packet[47:32]] = 1'b1;
+    end
+    ring_inside.delete();
+  endfunction
+
+  bit ring_low_before = 1'b0;
+
+  always @(posedge ring_clk) begin
+    bit ring_low;
+    ring_low = !ring_rst_n;
+
+    if (ring_low_before && (ring_in_ready || ring_out_valid))
+      fail($sformatf("ring port active in reset: ring_in_ready %b ring_out_valid %b", ring_in_ready, ring_out_valid));
+
+    if (ring_in_valid && ring_in_ready && !ring_low_before) ring_sent(ring_offered);
+    else if (ring_in_valid && ring_in_ready) ring_data[ring_offered.id] = 32'd0;
+    if (ring_out_valid && ring_out_ready && !ring_low_before) ring_received(ring_out_data);
+    if (ring_low && !ring_low_before) ring_reset_seen();
+
+    if (!ring_in_valid || ring_in_ready) begin
+      if (ring_queue.size() > 0) begin
+        ring_offered = ring_queue.pop_front();
+        ring_in_valid <= 1'b1;
+        ring_in_data <= ring_offered.packet;
+      end else
+        ring_in_valid <= 1'b0;
+    end
+    ring_out_ready <= $urandom_range(99, 0) < ring_ready_pct;
+    ring_low_before = ring_low;
+  end
+
+  // Ring accesses
+  function automatic int ring_post(logic [3:0] command, logic [3:0] hop, logic [15:0] address, logic [31:0] data);
+    ring_entry_t entry;
+    entry.packet = {command, hop, address, data};
+    entry.id = ring_next_id++;
+    entry.epoch = core_epoch;
+    entry.settling = 1'b0;
+    ring_queue.push_back(entry);
+    return entry.id;
+  endfunction
+
+  function automatic bit ring_busy();
+    return ring_queue.size() > 0 || ring_in_valid || ring_inside.size() > 0;
+  endfunction
+
+  task automatic ring_idle();
+    longint start;
+    start = cycle;
+    while (ring_busy()) begin
+      @(posedge ring_clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("ring access not answered: %0d queued, %0d inside the node", ring_queue.size(), ring_inside.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic ring_wait(int id);
+    longint start;
+    start = cycle;
+    while (!ring_data.exists(id)) begin
+      @(posedge ring_clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("ring access %0d not answered", id));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic ring_write(logic [15:0] address, logic [31:0] data);
+    void'(ring_post(4'h2, 4'h0, address, data));
+  endtask
+
+  task automatic ring_read(logic [15:0] address, output logic [31:0] data);
+    int id;
+    id = ring_post(4'h1, 4'h0, address, 32'd0);
+    ring_wait(id);
+    data = ring_data[id];
+  endtask
+
+  // Read a register and compare it with the value the design should hold
+  task automatic ring_check(logic [15:0] address);
+    void'(ring_post(4'h1, 4'h0, address, 32'd0));
+  endtask
+
+  // Configuration
+  function automatic void default_table(output logic [31:0] entries [16]);
+    entries[0] = descriptor(1, 13, 12, 12, TEX_BIG);
+    entries[1] = descriptor(1, 9, 6, 8, TEX_WIDE);
+    entries[2] = descriptor(1, 1, 5, 6, TEX_ONE);
+    entries[3] = descriptor(1, 1, 6, 6, TEX_SLOW);
+    entries[4] = descriptor(1, 0, 4, 4, TEX_ZERO);
+    entries[5] = descriptor(1, 1, 0, 0, TEX_DOT);
+    entries[6] = descriptor(1, 3, 3, 5, TEX_SMALL);
+    entries[7] = descriptor(1, 8, 7, 7, TEX_TWICE);
+    entries[8] = descriptor(0, 2, 4, 4, TEX_OFF);
+    entries[9] = descriptor(1, 2, 4, 4, TEX_TWICE);
+    entries[10] = descriptor(1, 1, 12, 12, TEX_FLAT);
+    for (int entry = 11; entry < 16; entry++) entries[entry] = 32'd0;
+  endfunction
+
+  function automatic weights_t random_weights();
+    weights_t weights;
+    for (int index = 0; index < 16; index++) weights.w1[32 * index +: 32] = $urandom();
+    for (int index = 0; index < 8; index++) weights.w2[32 * index +: 32] = $urandom();
+    for (int index = 0; index < 8; index++) weights.b1[16 * index +: 16] = 16'($signed(12'($urandom())));
+    for (int index = 0; index < 4; index++) weights.b2[16 * index +: 16] = 16'($signed(12'($urandom())));
+    weights.shift_f = 4'($urandom_range(9, 7));
+    weights.shift_1 = 4'($urandom_range(9, 7));
+    weights.shift_2 = 4'($urandom_range(8, 6));
+    return weights;
+  endfunction
+
+  task automatic load_table();
+    logic [31:0] entries [16];
+    default_table(entries);
+    for (int entry = 0; entry < 16; entry++)
+      if (entries[entry] != table_now[entry]) ring_write(16'h0020 + 16'(entry), entries[entry]);
+  endtask
+
+  task automatic load_weights(weights_t weights);
+    logic [15:0] addresses [31];
+    logic [31:0] values [31];
+    weight_registers(weights, addresses, values);
+    for (int index = 0; index < 31; index++) ring_write(addresses[index], values[index]);
+  endtask
+
+  task automatic configure(weights_t weights);
+    load_table();
+    load_weights(weights);
+    ring_idle();
+  endtask
+
+  // A ring write takes about 75 core cycles, so after a reset only the textures that the
+  // resets and review cases use are loaded, with two rows of W1 and all of W2. Every output
+  // then still depends on all eight filtered latents.
+  task automatic configure_quick();
+    logic [31:0] entries [16];
+    logic [15:0] addresses [31];
+    logic [31:0] values [31];
+    default_table(entries);
+    for (int entry = 0; entry < 16; entry++)
+      if ((entry <= 1 || entry == 3 || entry == 5 || entry == 6 || entry == 10) && entries[entry] != table_now[entry])
+        ring_write(16'h0020 + 16'(entry), entries[entry]);
+    weight_registers(random_weights(), addresses, values);
+    for (int index = 0; index < 31; index++)
+      if (index < 4 || (index >= 16 && index < 24) || index >= 28) ring_write(addresses[index], values[index]);
+    ring_idle();
+  endtask
+
+  // Traffic
+  task automatic send(logic [95:0] data);
+    request_queue.push_back(data);
+  endtask
+
+  task automatic drain();
+    longint start;
+    start = cycle;
+    while (request_queue.size() > 0 || req_valid || expected.size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > 60000) begin
+        fail($sformatf("no drain: %0d requests queued, %0d results outstanding", request_queue.size(), expected.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_results(longint count);
+    while (results_checked < count) @(posedge clk);
+  endtask
+
+  // Keep the request port busy from a generator
+  task automatic feed(int count, int kind);
+    for (int index = 0; index < count; index++) begin
+      while (request_queue.size() >= 8) @(posedge clk);
+      send(generated(kind, index));
+    end
+  endtask
+
+  // Resets, asserted and released at a random point of a cycle
+  task automatic core_reset(int cycles);
+    real offset;
+    @(posedge clk);
+    offset = period_ns * real'($urandom_range(85, 15)) / 100.0;
+    #(offset) rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #(offset) rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(int cycles);
+    real offset;
+    @(posedge ring_clk);
+    offset = 10.0 * real'($urandom_range(85, 15)) / 100.0;
+    #(offset) ring_rst_n = 1'b0;
+    repeat (cycles) @(posedge ring_clk);
+    #(offset) ring_rst_n = 1'b1;
+  endtask
+
+  task automatic both_reset(int ring_cycles, int stagger_ns);
+    real offset;
+    @(posedge ring_clk);
+    offset = 1.3 + real'($urandom_range(300, 0)) / 100.0;
+    #(offset) rst_n = 1'b0;
+    #(stagger_ns) ring_rst_n = 1'b0;
+    repeat (ring_cycles) @(posedge ring_clk);
+    #(offset + stagger_ns) ring_rst_n = 1'b1;
+    #(stagger_ns) rst_n = 1'b1;
+  endtask
+
+  // Stop the generators, let the port run dry and the ring settle
+  task automatic quiet();
+    request_queue.delete();
+    drain();
+    wait_cycles(SETTLE_CYCLES);
+    ring_idle();
+  endtask
+
+  // After a core reset the configuration is back at its reset values.
+  task automatic check_reset_values();
+    ring_check(16'h0000);
+    ring_check(16'h0002);
+    ring_check(16'h0003);
+    ring_check(16'h0004);
+    ring_check(16'h0010 + 16'($urandom_range(7, 0)));
+    ring_check(16'h0018 + 16'($urandom_range(7, 0)));
+    ring_check(16'h0020 + 16'($urandom_range(15, 0)));
+    ring_idle();
+  endtask
+
+  // Request generators
+  localparam int WORKLOAD = 0;
+  localparam int HITS = 1;
+  localparam int RANDOM = 2;
+  localparam int CORNERS = 3;
+
+  longint anchor_x [16];
+  longint anchor_y [16];
+
+  // The walk crosses one new tile every eight pixels of each slice at 1/6 texel a pixel on mip 2,
+  // which asks exactly the L2 rate of one tile every eight cycles at one pixel a cycle. Quad q is
+  // moved 2(q mod 8) texels ahead, so that the slices cross tile edges one after another instead
+  // of all in one burst that the pacer would serve over 64 cycles.
+  function automatic logic [95:0] workload_request(int index);
+    longint x;
+    longint y;
+    x = longint'(index) * 256 / 6 + longint'((index / 4) % 8) * 512 + longint'($urandom_range(127, 0)) - 64;
+    y = 330 * 256 + 64 + longint'($urandom_range(511, 0)) - 256;
+    return request(TEX_BIG, {8'd2, 8'($urandom())}, coordinate(x, 10), coordinate(y, 10));
+  endfunction
+
+  // Hits on four by one blocks of mip 2 and two of mip 3, all cached after the first pass
+  function automatic logic [95:0] hit_request();
+    longint x;
+    longint y;
+    x = 601 * 256 + longint'($urandom_range(14 * 256 - 1, 0));
+    y = 329 * 256 + longint'($urandom_range(639, 0));
+    return request(TEX_BIG, {8'd2, 8'($urandom())}, coordinate(x, 10), coordinate(y, 10));
+  endfunction
+
+  function automatic logic [15:0] random_lod(int mips);
+    int level;
+    int pick;
+    pick = $urandom_range(99, 0);
+    if (pick < 70) level = $urandom_range(mips < 2 ? 1 : mips - 1, 0);
+    else if (pick < 95) level = $urandom_range(mips + 2, mips < 2 ? 0 : mips - 2);
+    else level = $urandom_range(255, 0);
+    return {8'(level), 8'($urandom())};
+  endfunction
+
+  function automatic logic [95:0] random_request();
+    int pick;
+    int entry;
+    logic [31:0] entries [16];
+    logic [15:0] lod;
+    int level;
+    int size_w;
+    int size_h;
+    longint x;
+    longint y;
+    default_table(entries);
+    pick = $urandom_range(99, 0);
+    if (pick < 4) return request($urandom_range(1, 0) ? TEX_NONE : TEX_OFF, 16'($urandom()), $urandom(), $urandom());
+    if (pick < 40) entry = 0;
+    else if (pick < 52) entry = 1;
+    else if (pick < 60) entry = 2;
+    else if (pick < 64) entry = 3;
+    else if (pick < 68) entry = 4;
+    else if (pick < 71) entry = 5;
+    else if (pick < 80) entry = 6;
+    else if (pick < 92) entry = 7;
+    else entry = 10;
+    lod = random_lod(desc_mips(entries[entry]));
+    if ($urandom_range(99, 0) < 25) return request(entries[entry][15:0], lod, $urandom(), $urandom());
+
+    // Walk around an anchor so that most blocks are found in the cache
+    level = int'(lod[15:8]);
+    if (level > 12) level = 12;
+    size_w = desc_log2_w(entries[entry]) > level ? desc_log2_w(entries[entry]) - level : 0;
+    size_h = desc_log2_h(entries[entry]) > level ? desc_log2_h(entries[entry]) - level : 0;
+    if ($urandom_range(99, 0) < 3) begin
+      anchor_x[entry] = longint'($urandom());
+      anchor_y[entry] = longint'($urandom());
+    end
+    anchor_x[entry] += longint'($urandom_range(2047, 0)) - 1000;
+    anchor_y[entry] += longint'($urandom_range(1023, 0)) - 500;
+    x = (anchor_x[entry] >>> 8) + longint'($urandom_range(1535, 0));
+    y = (anchor_y[entry] >>> 8) + longint'($urandom_range(1535, 0));
+    return request(entries[entry][15:0], lod, coordinate(x, size_w), coordinate(y, size_h));
+  endfunction
+
+  // Footprints across four tiles of mip 0 and four of mip 1, each tile new
+  function automatic logic [95:0] corner_request(int index, int region);
+    longint x;
+    longint y;
+    x = longint'(32 * (index % 120) + 32) * 256 + 128 - 256 + longint'($urandom_range(255, 0));
+    y = longint'(32 * (index / 120 + 8 * region) + 32) * 256 + 128 - 256 + longint'($urandom_range(255, 0));
+    return request(TEX_BIG, {8'd0, 8'($urandom())}, coordinate(x, 12), coordinate(y, 12));
+  endfunction
+
+  function automatic logic [95:0] generated(int kind, int index);
+    if (kind == WORKLOAD) return workload_request(index);
+    if (kind == HITS) return hit_request();
+    if (kind == CORNERS) return corner_request(index, 0);
+    return random_request();
+  endfunction
+
+  // Position in 1/256 texel that puts a tap pair inside block b, or across blocks b and b+1
+  function automatic longint in_block(int block);
+    return longint'(4 * block + 1) * 256 + 128 + longint'($urandom_range(255, 0));
+  endfunction
+
+  function automatic longint across_blocks(int block);
+    return longint'(4 * block + 3) * 256 + 128 + longint'($urandom_range(255, 0));
+  endfunction
+
+  function automatic logic [95:0] one_mip(logic [15:0] tex_id, int log2_w, int log2_h, longint x, longint y);
+    return request(tex_id, 16'($urandom()), coordinate(x, log2_w), coordinate(y, log2_h));
+  endfunction
+
+  // Tests
+
+  // Sustained power-virus workload, then a phase of hits only
+  task automatic test_workload();
+    longint first;
+    longint start_cycle;
+    longint start_beats;
+    real start_ns;
+    real pixels_per_cycle;
+    real tiles_per_cycle;
+    real hit_rate;
+    configure(random_weights());
+
+    l2_latency_min = 10;
+    l2_latency_max = 10;
+    l2_in_order = 1'b1;
+    l2_request_ready_pct = 100;
+    result_ready_pct = 100;
+    request_gap_pct = 0;
+    first = results_checked;
+    fork
+      feed(9000, WORKLOAD);
+    join_none
+    wait_results(first + 2000);
+    start_cycle = cycle;
+    start_beats = beats_taken;
+    start_ns = $realtime;
+    wait_results(first + 8000);
+    pixels_per_cycle = 6000.0 / real'(cycle - start_cycle);
+    tiles_per_cycle = real'(beats_taken - start_beats) / 8.0 / real'(cycle - start_cycle);
+    $display("FIGURE pixels_per_cycle %0.4f", pixels_per_cycle);
+    $display("FIGURE lane_occupancy_pct %0.2f", 100.0 * pixels_per_cycle * 160.0 / (8.0 * LANES));
+    $display("FIGURE l2_tiles_per_cycle %0.4f", tiles_per_cycle);
+    $display("FIGURE workload_start_ns %0.1f", start_ns);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    drain();
+
+    // All eight slices on hits must give about one result a cycle (8 cycles a pixel each).
+    first = results_checked;
+    fork
+      feed(3000, HITS);
+    join_none
+    wait_results(first + 600);
+    start_cycle = cycle;
+    wait_results(first + 2600);
+    hit_rate = 2000.0 / real'(cycle - start_cycle);
+    $display("FIGURE hit_pixels_per_cycle %0.4f", hit_rate);
+    $display("workload: %0.4f pixels a cycle with %0.4f tiles a cycle, hits alone %0.4f pixels a cycle (%0.2f cycles a pixel in a slice)",
+             pixels_per_cycle, tiles_per_cycle, hit_rate, 8.0 / hit_rate);
+    if (hit_rate < 0.97)
+      fail($sformatf("hits give %0.4f pixels a cycle, so a slice takes %0.2f cycles a pixel where 160/LANES = %0d is required",
+                     hit_rate, 8.0 / hit_rate, 160 / LANES));
+    drain();
+  endtask
+
+  // Random traffic, L2 latency, beat order and back-pressure
+  task automatic test_random_l2();
+    logic [31:0] value;
+    configure(random_weights());
+    l2_latency_min = 4;
+    l2_latency_max = 300;
+    l2_spread = 60;
+    l2_in_order = 1'b0;
+    l2_request_ready_pct = 70;
+    result_ready_pct = 60;
+    request_gap_pct = 20;
+    feed(1600, RANDOM);
+    drain();
+    ring_check(16'h0001);
+    ring_idle();
+    if (unknown_requests == 0) fail("no unknown texture ID was sent");
+
+    // New weights between two bursts, and the status bit cleared
+    ring_write(16'h0001, 32'd1);
+    configure(random_weights());
+    ring_check(16'h0001);
+    ring_idle();
+    l2_latency_max = 40;
+    l2_spread = 16;
+    result_ready_pct = 85;
+    request_gap_pct = 0;
+    feed(1000, RANDOM);
+    drain();
+    ring_read(16'h0001, value);
+    if (value[0] !== 1'b1) fail("STATUS.unknown_id not set after unknown texture IDs");
+  endtask
+
+  // Registers, ring forwarding, LOD limits, small and one-mip textures, duplicate IDs
+  task automatic test_edges();
+    logic [31:0] entries [16];
+    logic [31:0] value;
+    check_reset_values();
+    for (int index = 0; index < 8; index++) begin
+      ring_check(16'h0010 + 16'(index));
+      ring_check(16'h0018 + 16'(index));
+    end
+    for (int index = 0; index < 16; index++) ring_check(16'h0020 + 16'(index));
+    ring_check(16'h0005);
+    ring_check(16'h0030);
+    ring_check(16'h0100);
+    ring_check(16'h011E);
+    ring_check(16'h0200);
+    ring_check(16'hFFFF);
+    ring_write(16'h0000, 32'h12345678);
+    ring_check(16'h0000);
+    ring_idle();
+
+    // Read-write registers keep what is written, within their fields
+    ring_write(16'h0002, 32'd1);
+    ring_write(16'h0003, 32'h0000_0400 + $urandom_range(255, 0));
+    ring_write(16'h0004, 32'($urandom_range(31, 1)));
+    for (int index = 0; index < 8; index++) ring_write(16'h0010 + 16'(index), 32'($urandom_range(511, 0)));
+    ring_check(16'h0002);
+    ring_check(16'h0003);
+    ring_check(16'h0004);
+    for (int index = 0; index < 8; index++) ring_check(16'h0010 + 16'(index));
+    ring_write(16'h0002, 32'd0);
+    ring_write(16'h0004, 32'd8);
+    for (int index = 0; index < 8; index++) ring_write(16'h0010 + 16'(index), 32'd32);
+    for (int index = 0; index < 8; index++) ring_check(16'h0018 + 16'(index));
+    ring_idle();
+
+    // Forwarded packets: requests with a hop count, responses and unknown commands
+    void'(ring_post(4'h1, 4'h3, 16'h0000, 32'd0));
+    void'(ring_post(4'h2, 4'h1, 16'h0020, 32'h1000_0123));
+    void'(ring_post(4'h9, 4'h0, 16'h0000, 32'h4654_0001));
+    void'(ring_post(4'hA, 4'h7, 16'h0003, 32'd0));
+    void'(ring_post(4'hD, 4'h0, 16'h0010, 32'd0));
+    void'(ring_post(4'h5, 4'h2, 16'h1234, 32'hCAFE_F00D));
+    void'(ring_post(4'h1, 4'hF, 16'h0001, 32'd0));
+    ring_check(16'h0020);
+    ring_idle();
+
+    configure(random_weights());
+    default_table(entries);
+    l2_latency_min = 4;
+    l2_latency_max = 60;
+    l2_spread = 10;
+    l2_in_order = 1'b0;
+    result_ready_pct = 70;
+
+    // 256x64 with nine mips: mip 6 is 4x1, mip 8 is 1x1, and LOD at and past the last mip
+    for (int level = 5; level <= 12; level++)
+      for (int index = 0; index < 6; index++)
+        send(request(TEX_WIDE, {8'(level), 8'($urandom())}, $urandom(), $urandom()));
+    send(request(TEX_WIDE, 16'h0800, $urandom(), $urandom()));
+    send(request(TEX_WIDE, 16'h0880, $urandom(), $urandom()));
+    send(request(TEX_WIDE, 16'h0900, $urandom(), $urandom()));
+    send(request(TEX_WIDE, 16'hFFFF, $urandom(), $urandom()));
+    send(request(TEX_BIG, 16'h0C00, $urandom(), $urandom()));
+    send(request(TEX_BIG, 16'h0BFF, $urandom(), $urandom()));
+    send(request(TEX_BIG, 16'h0D80, $urandom(), $urandom()));
+    send(request(TEX_SMALL, 16'h0280, $urandom(), $urandom()));
+    send(request(TEX_SMALL, 16'h0300, $urandom(), $urandom()));
+    send(request(TEX_SMALL, 16'h0740, $urandom(), $urandom()));
+
+    // One-mip textures (mips 1 and 0) and a single texel
+    for (int index = 0; index < 24; index++) begin
+      send(request(TEX_ONE, 16'($urandom()), $urandom(), $urandom()));
+      send(request(TEX_ZERO, 16'($urandom()), $urandom(), $urandom()));
+      send(request(TEX_DOT, 16'($urandom()), $urandom(), $urandom()));
+      send(request(TEX_FLAT, 16'($urandom()), $urandom(), $urandom()));
+    end
+
+    // Coordinates at the wrap
+    for (int index = 0; index < 16; index++) begin
+      logic [31:0] corner;
+      corner = index[0] ? 32'hFFFF_FFFF : index[1] ? 32'h0000_0000 : index[2] ? 32'h0080_0000 : 32'hFF7F_FFFF;
+      send(request(TEX_BIG, {8'(index % 13), 8'($urandom())}, corner, index[3] ? corner : ~corner));
+      send(request(TEX_SMALL, {8'(index % 4), 8'($urandom())}, corner, ~corner));
+    end
+
+    // The lower of two entries with one ID wins, an invalid entry matches nothing
+    for (int index = 0; index < 16; index++) begin
+      send(request(TEX_TWICE, {8'($urandom_range(9, 0)), 8'($urandom())}, $urandom(), $urandom()));
+      send(request(TEX_OFF, 16'($urandom()), $urandom(), $urandom()));
+      send(request(TEX_NONE, 16'($urandom()), $urandom(), $urandom()));
+    end
+    drain();
+    ring_check(16'h0001);
+    ring_write(16'h0001, 32'd1);
+    ring_check(16'h0001);
+    ring_idle();
+
+    // Moving an entry changes which texture an ID reads
+    ring_write(16'h0027, 32'd0);
+    ring_write(16'h0028, descriptor(1, 2, 4, 4, TEX_OFF));
+    ring_idle();
+    for (int index = 0; index < 32; index++) begin
+      send(request(TEX_TWICE, {8'($urandom_range(3, 0)), 8'($urandom())}, $urandom(), $urandom()));
+      send(request(TEX_OFF, {8'($urandom_range(3, 0)), 8'($urandom())}, $urandom(), $urandom()));
+    end
+    drain();
+    ring_read(16'h0001, value);
+    if (value[0] !== 1'b0) fail("STATUS.unknown_id set with every ID known");
+  endtask
+
+  // Core resets alone: mid-traffic, at minimum length, twice within one L2 round trip
+  task automatic test_resets_core();
+    logic [31:0] value;
+    configure_quick();
+    l2_latency_min = 20;
+    l2_latency_max = 400;
+    l2_spread = 40;
+    l2_in_order = 1'b0;
+    result_ready_pct = 80;
+    for (int round = 0; round < 3; round++) begin
+      fork
+        feed(2000, RANDOM);
+      join_none
+      wait_cycles(300 + $urandom_range(1200, 0));
+      if (round == 2) begin
+        // Two minimum-length resets with fills outstanding
+        core_reset(CORE_RESET_CYCLES);
+        wait_cycles($urandom_range(40, 2));
+      end
+      fork
+        core_reset(CORE_RESET_CYCLES + (round == 1 ? $urandom_range(30, 1) : 0));
+        begin
+          // A ring access and a request in the first cycle after the reset ends
+          @(posedge rst_n);
+          void'(ring_post(4'h1, 4'h0, 16'h0000, 32'd0));
+          request_queue.push_front(request(TEX_BIG, 16'h0100, $urandom(), $urandom()));
+        end
+      join
+      disable fork;
+      quiet();
+      check_reset_values();
+      ring_check(16'h0001);
+      configure_quick();
+      feed(120, RANDOM);
+      drain();
+    end
+    if (l2_stale != 0) fail($sformatf("%0d beats from before the resets were never taken", l2_stale));
+    ring_read(16'h0000, value);
+  endtask
+
+  // Ring resets alone: across every cycle of an access, with core traffic running
+  task automatic test_resets_ring();
+    logic [31:0] value;
+    weights_t weights;
+    logic [15:0] addresses [31];
+    logic [31:0] values [31];
+    weights = random_weights();
+    configure(weights);
+    weight_registers(weights, addresses, values);
+    l2_latency_min = 4;
+    l2_latency_max = 80;
+    l2_spread = 20;
+    l2_in_order = 1'b0;
+    result_ready_pct = 80;
+    ring_ready_pct = 70;
+    fork
+      feed(3000, RANDOM);
+    join_none
+    for (int delay = 0; delay < 14; delay++) begin
+      int index;
+      // An access that writes what the register already holds, so the traffic is not disturbed
+      index = $urandom_range(30, 0);
+      @(posedge ring_clk);
+      ring_write(addresses[index], values[index]);
+      ring_check(16'h0020 + 16'($urandom_range(15, 0)));
+      repeat (delay / 2) @(posedge ring_clk);
+      if (delay % 2) #(real'($urandom_range(900, 100)) / 100.0);
+      fork
+        ring_reset(RING_RESET_CYCLES + (delay == 5 ? 7 : 0));
+        begin
+          @(posedge ring_rst_n);
+          ring_check(16'h0000);
+        end
+      join
+      ring_idle();
+      ring_write(addresses[index], values[index]);
+      ring_check(16'h0000);
+      ring_check(16'h0010);
+      ring_idle();
+    end
+    disable fork;
+    quiet();
+    ring_read(16'h0000, value);
+    ring_ready_pct = 100;
+  endtask
+
+  // Both resets together, from random states, at minimum length
+  task automatic test_resets_both();
+    logic [31:0] value;
+    configure_quick();
+    l2_latency_min = 20;
+    l2_latency_max = 300;
+    l2_spread = 40;
+    l2_in_order = 1'b0;
+    result_ready_pct = 80;
+    for (int round = 0; round < 3; round++) begin
+      fork
+        feed(2000, RANDOM);
+      join_none
+      wait_cycles(300 + $urandom_range(1200, 0));
+      ring_check(16'h0000);
+      ring_check(16'h0003);
+      fork
+        both_reset(RING_RESET_CYCLES, round == 1 ? 3 : 0);
+        begin
+          @(posedge ring_rst_n);
+          ring_check(16'h0000);
+        end
+        begin
+          @(posedge rst_n);
+          request_queue.push_front(request(TEX_WIDE, 16'h0300, $urandom(), $urandom()));
+        end
+      join
+      disable fork;
+      quiet();
+      check_reset_values();
+      configure_quick();
+      feed(120, RANDOM);
+      drain();
+    end
+    ring_read(16'h0000, value);
+  endtask
+
+  // A core reset started in each cycle of one ring access
+  task automatic test_reset_sweep();
+    longint start;
+    int length;
+    logic [31:0] value;
+    configure_quick();
+
+    // Length of an undisturbed access in core cycles
+    start = cycle;
+    ring_read(16'h0003, value);
+    length = int'(cycle - start) + 4;
+    $display("a ring read takes %0d core cycles", length - 4);
+    for (int delay = 0; delay < length; delay++) begin
+      int id;
+      @(posedge ring_clk);
+      id = ring_post(delay % 2 ? 4'h2 : 4'h1, 4'h0, delay % 2 ? 16'h002F : 16'h0003, descriptor(1, 1, 0, 0, 16'h7777));
+      while (!ring_in_valid) @(posedge clk);
+      repeat (delay) @(posedge clk);
+      core_reset(CORE_RESET_CYCLES);
+      ring_wait(id);
+      ring_check(16'h0000);
+      if (delay % 8 == 7) begin
+        ring_check(16'h0004);
+        ring_write(16'h0011, 32'(delay));
+        ring_check(16'h0011);
+      end
+      ring_idle();
+    end
+    configure_quick();
+    l2_in_order = 1'b0;
+    l2_latency_max = 100;
+    feed(200, RANDOM);
+    drain();
+  endtask
+
+  // A reset asserted in the cycle of a transfer at each port
+  task automatic reset_in_transfer(int port);
+    longint start;
+    bit seen;
+    start = cycle;
+    seen = 1'b0;
+    while (!seen) begin
+      if (port < 4) @(posedge clk);
+      else @(posedge ring_clk);
+      #0.05;
+      case (port)
+        0: seen = req_valid && req_ready;
+        1: seen = res_valid && res_ready;
+        2: seen = l2_req_valid && l2_req_ready;
+        3: seen = l2_fill_valid && l2_fill_ready;
+        4: seen = ring_in_valid && ring_in_ready;
+        default: seen = ring_out_valid && ring_out_ready;
+      endcase
+      if (cycle - start > 20000) begin
+        fail($sformatf("no transfer on port %0d to reset in", port));
+        return;
+      end
+    end
+    if (port < 4) begin
+      #(period_ns * 0.4) rst_n = 1'b0;
+      repeat (CORE_RESET_CYCLES) @(posedge clk);
+      #(period_ns * 0.5) rst_n = 1'b1;
+    end else begin
+      #4.0 ring_rst_n = 1'b0;
+      repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+      #4.1 ring_rst_n = 1'b1;
+    end
+  endtask
+
+  task automatic test_port_reset_edges();
+    logic [31:0] value;
+    string names [6] = '{"request", "result", "L2 request", "L2 fill", "ring in", "ring out"};
+    l2_latency_min = 20;
+    l2_latency_max = 200;
+    l2_spread = 30;
+    l2_in_order = 1'b0;
+    result_ready_pct = 70;
+    configure_quick();
+    for (int port = 0; port < 6; port++) begin
+      fork
+        feed(2000, RANDOM);
+        begin
+          if (port >= 4)
+            for (int index = 0; index < 200; index++) begin
+              ring_check(16'h0000);
+              ring_write(16'h0004, 32'd8);
+              @(posedge ring_clk);
+            end
+        end
+      join_none
+      wait_cycles(200 + $urandom_range(400, 0));
+      $display("reset in a transfer at the %s port, cycle %0d", names[port], cycle);
+      fork
+        reset_in_transfer(port);
+        begin
+          // A request and a ring access in the first cycle after the reset ends
+          if (port < 4) @(posedge rst_n);
+          else @(posedge ring_rst_n);
+          request_queue.push_front(request(TEX_SMALL, 16'h0100, $urandom(), $urandom()));
+          void'(ring_post(4'h1, 4'h0, 16'h0000, 32'd0));
+        end
+      join
+      disable fork;
+      ring_queue.delete();
+      quiet();
+      if (port < 4) begin
+        check_reset_values();
+        configure_quick();
+      end
+      feed(80, RANDOM);
+      drain();
+    end
+
+    // A core reset in a ring transfer and a ring reset in core transfers
+    fork
+      feed(1500, RANDOM);
+      for (int index = 0; index < 100; index++) begin
+        ring_check(16'h0004);
+        @(posedge ring_clk);
+      end
+    join_none
+    wait_cycles(300);
+    reset_in_transfer(4);
+    wait_cycles(200);
+    ring_idle();
+    fork
+      begin
+        wait_cycles(100);
+        void'(ring_post(4'h1, 4'h0, 16'h0000, 32'd0));
+        @(posedge ring_clk);
+        while (!(ring_in_valid && ring_in_ready)) @(posedge ring_clk);
+        #2.0 rst_n = 1'b0;
+        repeat (CORE_RESET_CYCLES + 1) @(posedge clk);
+        #0.3 rst_n = 1'b1;
+      end
+    join
+    disable fork;
+    quiet();
+    configure_quick();
+    feed(80, RANDOM);
+    drain();
+    ring_read(16'h0000, value);
+  endtask
+
+  // Programmed L2 shares with every slice backlogged
+  task automatic test_shares();
+    longint counts [8];
+    longint first;
+    longint total;
+    real share;
+    configure_quick();
+    for (int slice = 0; slice < 8; slice++) ring_write(16'h0010 + 16'(slice), 32'd0);
+    ring_idle();
+    l2_latency_min = 30;
+    l2_latency_max = 50;
+    l2_spread = 8;
+    l2_in_order = 1'b0;
+    result_ready_pct = 100;
+    fork
+      feed(SHARE_PIXELS, CORNERS);
+    join_none
+
+    // With every share at 0 the saved tokens go first and then every grant is spare, so all
+    // slices advance alike and their buckets are empty when the shares are written. Slice 0
+    // comes last, and the window opens at its write response.
+    while (tiles_requested < 72) @(posedge clk);
+    for (int slice = 1; slice < 8; slice++) ring_write(16'h0010 + 16'(slice), 32'd18);
+    ring_write(16'h0010, 32'd128);
+    ring_idle();
+    for (int slice = 0; slice < 8; slice++) counts[slice] = slice_requests[slice];
+    first = tiles_requested;
+    while (tiles_requested < first + SHARE_WINDOW) @(posedge clk);
+    total = tiles_requested - first;
+    for (int slice = 0; slice < 8; slice++) begin
+      real expected_share;
+      counts[slice] = slice_requests[slice] - counts[slice];
+      share = real'(counts[slice]) / real'(total);
+      expected_share = (slice == 0 ? 128.0 : 18.0) / 256.0 + (1.0 - 254.0 / 256.0) / 8.0;
+      $display("slice %0d: %0d of %0d L2 requests, share %0.4f, expected %0.4f", slice, counts[slice], total, share, expected_share);
+      if (share < expected_share - 0.01 || share > expected_share + 0.01)
+        fail($sformatf("slice %0d took %0.4f of the L2 requests, expected %0.4f within 0.01", slice, share, expected_share));
+    end
+    $display("FIGURE l2_share_slice0 %0.4f", real'(counts[0]) / real'(total));
+
+    // End the backlog with a reset instead of fetching it all
+    disable fork;
+    request_queue.delete();
+    core_reset(CORE_RESET_CYCLES);
+    quiet();
+
+    // A slice with share 0 still gets the spare request slots
+    configure_quick();
+    ring_write(16'h0013, 32'd0);
+    for (int slice = 0; slice < 8; slice++)
+      if (slice != 3) ring_write(16'h0010 + 16'(slice), 32'd36);
+    ring_idle();
+    for (int slice = 0; slice < 8; slice++) counts[slice] = slice_requests[slice];
+    feed(48, CORNERS);
+    drain();
+    if (slice_requests[3] == counts[3]) fail("slice 3 with share 0 made no L2 request");
+  endtask
+
+  // Adaptive shares: idle epochs, an idle slice that starts missing
+  task automatic test_adaptive();
+    logic [31:0] earlier [8];
+    logic [31:0] later [8];
+    int floor_share;
+    int idle_slice;
+    int total;
+    longint counts [8];
+    configure_quick();
+    floor_share = 12;
+    ring_write(16'h0003, 32'd512);
+    ring_write(16'h0004, 32'(floor_share));
+    for (int slice = 0; slice < 8; slice++) ring_write(16'h0010 + 16'(slice), 32'(20 + 4 * slice));
+    ring_write(16'h0002, 32'd1);
+    ring_idle();
+    l2_latency_min = 20;
+    l2_latency_max = 60;
+    l2_spread = 10;
+    l2_in_order = 1'b0;
+
+    // Epochs with no request keep the programmed shares
+    wait_cycles(2 * 512);
+    for (int slice = 0; slice < 8; slice++) ring_read(16'h0018 + 16'(slice), earlier[slice]);
+    for (int slice = 0; slice < 8; slice++)
+      if (earlier[slice] != 32'(20 + 4 * slice))
+        fail($sformatf("after idle epochs SHARE_NOW[%0d] is %0d, not the programmed %0d", slice, earlier[slice], 20 + 4 * slice));
+
+    // Slow quads, so that quad n goes to slice (n + first) mod 8, and one position always hits
+    for (int slice = 0; slice < 8; slice++) counts[slice] = slice_requests[slice];
+    for (int quad = 0; quad < 40; quad++) begin
+      for (int pixel = 0; pixel < 4; pixel++) begin
+        if (quad % 8 == 5) send(request(TEX_SMALL, 16'h0000, 32'h4000_0000, 32'h4000_0000));
+        else send(corner_request(quad, 1));
+      end
+      wait_cycles(64);
+    end
+    drain();
+    idle_slice = -1;
+    for (int slice = 0; slice < 8; slice++)
+      if (slice_requests[slice] - counts[slice] <= 2) idle_slice = slice;
+    if (idle_slice < 0) fail("no slice stayed idle");
+    total = 0;
+    for (int slice = 0; slice < 8; slice++) begin
+      ring_read(16'h0018 + 16'(slice), later[slice]);
+      total += int'(later[slice]);
+      if (later[slice] < 32'(floor_share)) fail($sformatf("SHARE_NOW[%0d] is %0d, below the floor %0d", slice, later[slice], floor_share));
+    end
+    $display("adaptive shares %0d %0d %0d %0d %0d %0d %0d %0d, idle slice %0d", later[0], later[1], later[2], later[3],
+             later[4], later[5], later[6], later[7], idle_slice);
+    if (idle_slice >= 0 && later[idle_slice] != 32'(floor_share))
+      fail($sformatf("idle slice %0d has SHARE_NOW %0d, not the floor %0d", idle_slice, later[idle_slice], floor_share));
+
+    // The idle slice starts missing and must be served, then idle epochs keep the shares
+    for (int quad = 0; quad < 16; quad++) begin
+      for (int pixel = 0; pixel < 4; pixel++) send(corner_request(quad + 64, 1));
+      wait_cycles(48);
+    end
+    drain();
+    wait_cycles(2 * 512);
+    for (int slice = 0; slice < 8; slice++) ring_read(16'h0018 + 16'(slice), earlier[slice]);
+    wait_cycles(2 * 512);
+    total = 0;
+    for (int slice = 0; slice < 8; slice++) begin
+      ring_read(16'h0018 + 16'(slice), later[slice]);
+      total += int'(later[slice]);
+      if (later[slice] != earlier[slice])
+        fail($sformatf("SHARE_NOW[%0d] changed from %0d to %0d over epochs with no request", slice, earlier[slice], later[slice]));
+    end
+    if (total < 249 || total > 256) fail($sformatf("adaptive shares add up to %0d", total));
+    ring_write(16'h0002, 32'd0);
+    ring_idle();
+  endtask
+
+  // Cases from the design review that the ports can provoke
+  task automatic test_review_cases();
+    logic [35:0] tile;
+    configure_quick();
+    l2_latency_min = 30;
+    l2_latency_max = 60;
+    l2_spread = 8;
+    l2_in_order = 1'b0;
+
+    // R1: pixel p0 spans blocks A and B, p1 spans B and C, so the tag stage looks up the missing
+    // block B in two consecutive cycles. A quad of one block repeats it four times.
+    for (int round = 0; round < 16; round++) begin
+      int column;
+      column = 3 * round;
+      send(one_mip(TEX_FLAT, 12, 12, across_blocks(column), in_block(2 * round + 100)));
+      send(one_mip(TEX_FLAT, 12, 12, across_blocks(column + 1), in_block(2 * round + 100)));
+      send(one_mip(TEX_FLAT, 12, 12, in_block(column + 5), in_block(2 * round + 101)));
+      send(one_mip(TEX_FLAT, 12, 12, in_block(column + 5), in_block(2 * round + 101)));
+    end
+    drain();
+
+    // R1: a hit, then a miss with exactly one free line. In one slice, p_a holds X and Z (fast
+    // tiles) while 14 slow blocks fill the other lines of the only mip parity. When Z arrives p_a
+    // releases X and Z, the stalled miss V takes one of them, and p_s then hits X (or Z) and
+    // misses Y in the next cycle, with that line as the only candidate victim.
+    l2_slow_texture = TEX_SLOW;
+    l2_slow_latency = 1500;
+    for (int round = 0; round < 2; round++) begin
+      longint row;
+      row = 4 * round;
+      for (int slice = 0; slice < 8; slice++) begin
+        longint base;
+        base = 4 * slice;
+        send(one_mip(TEX_FLAT, 12, 12, across_blocks(base), in_block(row + 200)));
+        send(one_mip(TEX_SLOW, 6, 6, across_blocks(0), across_blocks(row)));
+        send(one_mip(TEX_SLOW, 6, 6, across_blocks(2), across_blocks(row)));
+        send(one_mip(TEX_SLOW, 6, 6, across_blocks(4), across_blocks(row)));
+      end
+      for (int slice = 0; slice < 8; slice++) begin
+        longint base;
+        base = 4 * slice;
+        send(one_mip(TEX_SLOW, 6, 6, across_blocks(6), in_block(row)));
+        send(one_mip(TEX_FLAT, 12, 12, in_block(base + 2), in_block(row + 201)));
+        send(one_mip(TEX_FLAT, 12, 12, across_blocks(base), in_block(row + 202)));
+        send(one_mip(TEX_FLAT, 12, 12, across_blocks(base + 1), in_block(row + 202)));
+      end
+      drain();
+    end
+    l2_slow_texture = 16'hFFFF;
+
+    // R3: a line miss on a tile that is still filling, with the beat that holds the block
+    // arriving a swept number of cycles after the request, so that in some round it lands in
+    // the cycle of the tile lookup and in another in the cycle before.
+    for (int round = 0; round < 36; round++) begin
+      longint x;
+      longint y;
+      x = 16 * (round % 16);
+      y = 16 * (round / 16 + 40);
+      tile = {TEX_FLAT, 4'd0, 8'(y >> 4), 8'(x >> 4)};
+      l2_held.push_back(tile);
+      for (int pixel = 0; pixel < 4; pixel++) send(one_mip(TEX_FLAT, 12, 12, (x + 1) * 256 + 128, (y + 1) * 256 + 128));
+      for (int quad = 1; quad < 8; quad++)
+        for (int pixel = 0; pixel < 4; pixel++) send(request(TEX_DOT, 16'h0000, 32'd0, 32'd0));
+      while (!l2_requested(tile)) @(posedge clk);
+      l2_release(tile, 0, cycle);
+      l2_release(tile, 1, cycle);
+      wait_cycles(30);
+      for (int pixel = 0; pixel < 4; pixel++) send(one_mip(TEX_FLAT, 12, 12, in_block(x / 4 + 1), in_block(y / 4 + 1)));
+      l2_release(tile, 2, cycle + round);
+      for (int beat = 3; beat < 8; beat++) l2_release(tile, beat, cycle + round + 4 * beat);
+      void'(l2_held.pop_front());
+      drain();
+    end
+
+    // R3: tile slots evicted under heavy fill traffic with beats out of order and reads queued
+    l2_latency_min = 20;
+    l2_latency_max = 300;
+    l2_spread = 100;
+    l2_request_ready_pct = 80;
+    result_ready_pct = 90;
+    for (int index = 0; index < 240; index++) begin
+      while (request_queue.size() >= 8) @(posedge clk);
+      if ($urandom_range(99, 0) < 40) send(corner_request($urandom_range(index, 0), 2));
+      else send(corner_request(index, 2));
+    end
+    drain();
+  endtask
+
+  // Run
+
+  task automatic finish_run();
+    $display("%s: %0d requests, %0d results checked, %0d unknown IDs, %0d L2 tiles, %0d ring responses (%0d errors), %0d cycles, %0d failed checks",
+             test_name, requests_accepted, results_checked, unknown_requests, tiles_requested, ring_responses,
+             ring_errors_seen, cycle, errors);
+    if (errors == 0 && results_checked == 0) fail("no result was checked");
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: still running after %0d cycles", max_cycles));
+      finish_run();
+    end
+    if (!rst_n || (expected.size() == 0 && request_queue.size() == 0)) last_progress = cycle;
+    if (cycle - last_progress > stall_limit) begin
+      fail($sformatf("no progress for %0d cycles: %0d requests queued, %0d results outstanding, %0d L2 beats outstanding",
+                     stall_limit, request_queue.size(), expected.size(), l2_outstanding));
+      finish_run();
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    trace_pixels = $test$plusargs("trace_pixels");
+    void'($urandom(seed));
+    reset_configuration();
+    for (int tag = 0; tag < 256; tag++) begin
+      l2_left[tag] = 8'd0;
+      l2_epoch[tag] = 0;
+      l2_address[tag] = '0;
+    end
+    for (int slice = 0; slice < 8; slice++) slice_requests[slice] = 0;
+    for (int entry = 0; entry < 16; entry++) begin
+      anchor_x[entry] = longint'($urandom());
+      anchor_y[entry] = longint'($urandom());
+    end
+    begin
+      logic [31:0] entries [16];
+      default_table(entries);
+      foreach (entries[entry])
+        if (entries[entry][28]) known_textures.push_back(entries[entry]);
+    end
+
+    // Both resets from the start
+    #0.2;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (RING_RESET_CYCLES + 2) @(posedge ring_clk);
+    #1.3 ring_rst_n = 1'b1;
+    rst_n = 1'b1;
+    wait_cycles(SETTLE_CYCLES);
+    last_progress = cycle;
+
+    case (test_name)
+      "workload": test_workload();
+      "random_l2": test_random_l2();
+      "edges": test_edges();
+      "resets_core": test_resets_core();
+      "resets_ring": test_resets_ring();
+      "resets_both": test_resets_both();
+      "reset_sweep": test_reset_sweep();
+      "port_reset_edges": test_port_reset_edges();
+      "shares": test_shares();
+      "adaptive": test_adaptive();
+      "review_cases": test_review_cases();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    ring_idle();
+    finish_run();
+  end
+
+endmodule
