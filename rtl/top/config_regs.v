@@ -10,6 +10,10 @@ module config_regs (
   output [31:0] bus_rdata,
 
   input         unknown_id,
+  output        invalidate_start,
+  input         invalidate_busy,
+  input         clear_request,
+  output        clear_sent,
   output        adaptive,
   output [15:0] epoch_length,
   output [7:0]  share_floor,
@@ -36,6 +40,7 @@ module config_regs (
   wire select_control = page_top && bus_addr[5:0] == 6'h02;
   wire select_epoch = page_top && bus_addr[5:0] == 6'h03;
   wire select_floor = page_top && bus_addr[5:0] == 6'h04;
+  wire select_invalidate = page_top && bus_addr[5:0] == 6'h05;
   wire select_share = page_top && bus_addr[5:3] == 3'b010;
   wire select_share_now = page_top && bus_addr[5:3] == 3'b011;
   wire select_desc = page_top && bus_addr[5:4] == 2'b10;
@@ -107,7 +112,7 @@ module config_regs (
     if (select_id)
       read_value = ID_VALUE;
     if (select_status)
-      read_value = {31'd0, status_unknown};
+      read_value = {30'd0, invalidate_busy, status_unknown};
     if (select_control)
       read_value = {31'd0, control_adaptive};
     if (select_epoch)
@@ -129,7 +134,17 @@ module config_regs (
 
   assign bus_rdata = rdata;
 
+  // Invalidation
+  assign invalidate_start = write && select_invalidate && bus_wdata[0];
+
   // Slice broadcast
+  // The cache clear goes out at slice offset 0xFF in a cycle without a ring write
+  // to the slices, so neither is lost.
+  localparam [7:0] CLEAR_OFFSET = 8'hFF;
+
+  wire slice_write = write && select_slice;
+  assign clear_sent = clear_request && !slice_write;
+
   reg        broadcast_valid;
   reg [7:0]  broadcast_addr;
   reg [31:0] broadcast_data;
@@ -138,13 +153,16 @@ module config_regs (
     if (!rst_n)
       broadcast_valid <= 1'b0;
     else
-      broadcast_valid <= write && select_slice;
+      broadcast_valid <= slice_write || clear_sent;
   end
 
   always @(posedge clk) begin
-    if (write && select_slice) begin
+    if (slice_write) begin
       broadcast_addr <= bus_addr[7:0];
       broadcast_data <= bus_wdata;
+    end else if (clear_sent) begin
+      broadcast_addr <= CLEAR_OFFSET;
+      broadcast_data <= 32'd1;
     end
   end
 

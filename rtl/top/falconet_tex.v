@@ -122,6 +122,10 @@ module falconet_tex #(
     .bus_wdata    (bus_wdata),
     .bus_rdata    (bus_rdata),
     .unknown_id   (unknown_id),
+    .invalidate_start (invalidate_start),
+    .invalidate_busy  (invalidate_busy),
+    .clear_request    (clear_request),
+    .clear_sent       (clear_sent),
     .adaptive     (adaptive),
     .epoch_length (epoch_length),
     .share_floor  (share_floor),
@@ -134,6 +138,27 @@ module falconet_tex #(
     .cfg_valid    (hub_cfg_valid),
     .cfg_addr     (hub_cfg_addr),
     .cfg_data     (hub_cfg_data)
+  );
+
+  // Cache invalidation
+  wire invalidate_start;
+  wire invalidate_busy;
+  wire hold_requests;
+  wire clear_request;
+  wire clear_sent;
+  wire l2_idle;
+
+  invalidate_ctrl u_invalidate_ctrl (
+    .clk           (clk),
+    .rst_n         (core_rst_late_n),
+    .start         (invalidate_start),
+    .request_taken (req_valid && req_ready),
+    .result_taken  (res_valid && res_ready),
+    .l2_idle       (l2_idle),
+    .hold_requests (hold_requests),
+    .clear_request (clear_request),
+    .clear_sent    (clear_sent),
+    .busy          (invalidate_busy)
   );
 
   // Requests
@@ -154,6 +179,7 @@ module falconet_tex #(
     .rst_late_n   (core_rst_late_n),
     .rst_port_n   (core_rst_port_n),
     .scan_en      (scan_en),
+    .hold         (hold_requests),
     .req_valid    (req_valid),
     .req_ready    (req_ready),
     .req_data     (req_data),
@@ -256,6 +282,7 @@ module falconet_tex #(
     .l2_fill_data     (l2_fill_data),
     .l2_req_fire      (l2_req_fire),
     .l2_draining      (l2_draining),
+    .l2_idle          (l2_idle),
     .slice_fill_valid (hub_fill_valid),
     .slice_fill_slot  (hub_fill_slot),
     .slice_fill_beat  (hub_fill_beat),

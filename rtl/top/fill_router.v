@@ -20,6 +20,7 @@ module fill_router (
 
   input          l2_req_fire,
   output         l2_draining,
+  output         l2_idle,
 
   output [7:0]   slice_fill_valid,
   output [4:0]   slice_fill_slot,
@@ -71,6 +72,7 @@ module fill_router (
   end
 
   assign l2_draining = draining;
+  assign l2_idle = outstanding == 12'd0;
 
   // Routing
   genvar slice;

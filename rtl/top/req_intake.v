@@ -12,6 +12,8 @@ module req_intake (
   input          rst_port_n,
   input          scan_en,
 
+  input          hold,
+
   input          req_valid,
   output         req_ready,
   input  [95:0]  req_data,
@@ -167,7 +169,7 @@ module req_intake (
     if (!rst_port_n)
       ready <= 1'b0;
     else
-      ready <= next_held < FIFO_DEPTH;
+      ready <= next_held < FIFO_DEPTH && !hold;
   end
 
   assign req_ready = ready;
