@@ -1,17 +1,12 @@
-// Texture slice: footprint, latent cache, miss path, MAC array and result queue
-//
-// Requests come in on the broadcast bus, pass the footprint unit and the latent
-// tag stage, and wait in the pixel queue until their lines are ready. Misses go
-// through the tile slots to L2, and returned blocks are decompressed into the
-// latent banks. Every input is registered at the pin and every output leaves a flop.
+// One slice: footprint, latent cache, block store, decompressor and the MAC array
 module falconet_slice #(
-    parameter LANES = 20,
+    parameter LANES = 16,
     parameter CONTEXTS = 4
 ) (
     input  wire         clk,
     input  wire         rst_n,
-
     input  wire         scan_en,
+    // Chains are stitched after synthesis.
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [3:0]   scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -40,62 +35,82 @@ module falconet_slice #(
     input  wire [31:0]  cfg_data
 );
 
-    // Scan chains are stitched after placement
     assign scan_out = 4'd0;
 
-    // Fill and configuration pin registers
-    reg         fill_valid;
-    reg [4:0]   fill_slot;
-    reg [2:0]   fill_beat;
-    reg [255:0] fill_data;
+    // Reset pin register
+    // The reset is registered like every other input, so the slice enters and leaves
+    // reset one cycle after its pin.
+    reg slice_rst_n;
 
     always @(posedge clk) begin
-        if (!rst_n)
-            fill_valid <= 1'b0;
-        else
-            fill_valid <= l2_fill_valid;
+        slice_rst_n <= rst_n;
     end
 
+    // Fill and configuration pin registers
+    // Both buses go to every slice, so the data registers load only on our own valid.
+    reg          fill_valid;
+    reg  [4:0]   fill_slot;
+    reg  [2:0]   fill_beat;
+    reg  [255:0] fill_data;
+    reg          config_valid;
+    reg  [7:0]   config_addr;
+    reg  [31:0]  config_data;
+    wire         fill_clk;
+    wire         config_clk;
+
     always @(posedge clk) begin
+        if (!slice_rst_n) begin
+            fill_valid <= 1'b0;
+            config_valid <= 1'b0;
+        end else begin
+            fill_valid <= l2_fill_valid;
+            config_valid <= cfg_valid;
+        end
+    end
+
+    clock_gate u_fill_gate (
+        .CLK  (clk),
+        .ENA  (l2_fill_valid),
+        .SE   (scan_en),
+        .GCLK (fill_clk)
+    );
+
+    always @(posedge fill_clk) begin
         fill_slot <= l2_fill_slot;
         fill_beat <= l2_fill_beat;
         fill_data <= l2_fill_data;
     end
 
-    reg        config_valid;
-    reg [7:0]  config_addr;
-    reg [31:0] config_data;
+    clock_gate u_config_gate (
+        .CLK  (clk),
+        .ENA  (cfg_valid),
+        .SE   (scan_en),
+        .GCLK (config_clk)
+    );
 
-    always @(posedge clk) begin
-        if (!rst_n)
-            config_valid <= 1'b0;
-        else
-            config_valid <= cfg_valid;
-    end
-
-    always @(posedge clk) begin
+    always @(posedge config_clk) begin
         config_addr <= cfg_addr;
         config_data <= cfg_data;
     end
 
-    // Ingress
-    wire         request_valid;
-    wire         request_ready;
-    wire [107:0] request;
+    // Requests to footprint
+    wire         pix_valid;
+    wire         pix_ready;
+    wire [107:0] pix_req;
 
     ingress u_ingress (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (slice_rst_n),
         .scan_en    (scan_en),
         .req_valid  (req_valid),
         .req_data   (req_data),
         .req_credit (req_credit),
-        .pix_valid  (request_valid),
-        .pix_ready  (request_ready),
-        .pix_req    (request)
+        .pix_valid  (pix_valid),
+        .pix_ready  (pix_ready),
+        .pix_req    (pix_req)
     );
 
-    // Footprint
+    // Footprint to latent tags
     wire         desc_valid;
     wire         desc_ready;
     wire [39:0]  desc_first_tag;
@@ -108,11 +123,11 @@ module falconet_slice #(
 
     footprint u_footprint (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (slice_rst_n),
         .scan_en          (scan_en),
-        .pix_valid        (request_valid),
-        .pix_ready        (request_ready),
-        .pix_req          (request),
+        .pix_valid        (pix_valid),
+        .pix_ready        (pix_ready),
+        .pix_req          (pix_req),
         .desc_valid       (desc_valid),
         .desc_ready       (desc_ready),
         .desc_first_tag   (desc_first_tag),
@@ -124,21 +139,19 @@ module falconet_slice #(
         .desc_weight      (desc_weight)
     );
 
-    // Latent tag stage
+    // Latent tags
     wire         miss_valid;
     wire         miss_ready;
     wire [39:0]  miss_tag;
     wire [4:0]   miss_line;
-
-    wire         queue_push_valid;
-    wire         queue_push_ready;
-    wire [3:0]   queue_nblocks;
-    wire [39:0]  queue_block_line;
-    wire [23:0]  queue_tap_block;
-    wire [31:0]  queue_tap_texel;
-    wire [7:0]   queue_tap_present;
-    wire [63:0]  queue_weight;
-
+    wire         push_valid;
+    wire         push_ready;
+    wire [3:0]   push_nblocks;
+    wire [39:0]  push_block_line;
+    wire [23:0]  push_tap_block;
+    wire [31:0]  push_tap_texel;
+    wire [7:0]   push_tap_present;
+    wire [63:0]  push_weight;
     wire         line_done_valid;
     wire [4:0]   line_done_line;
     wire         release_valid;
@@ -148,7 +161,7 @@ module falconet_slice #(
 
     latent_tags u_latent_tags (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (slice_rst_n),
         .scan_en          (scan_en),
         .desc_valid       (desc_valid),
         .desc_ready       (desc_ready),
@@ -163,14 +176,14 @@ module falconet_slice #(
         .miss_ready       (miss_ready),
         .miss_tag         (miss_tag),
         .miss_line        (miss_line),
-        .pix_valid        (queue_push_valid),
-        .pix_ready        (queue_push_ready),
-        .pix_nblocks      (queue_nblocks),
-        .pix_block_line   (queue_block_line),
-        .pix_tap_block    (queue_tap_block),
-        .pix_tap_texel    (queue_tap_texel),
-        .pix_tap_present  (queue_tap_present),
-        .pix_weight       (queue_weight),
+        .pix_valid        (push_valid),
+        .pix_ready        (push_ready),
+        .pix_nblocks      (push_nblocks),
+        .pix_block_line   (push_block_line),
+        .pix_tap_block    (push_tap_block),
+        .pix_tap_texel    (push_tap_texel),
+        .pix_tap_present  (push_tap_present),
+        .pix_weight       (push_weight),
         .line_done_valid  (line_done_valid),
         .line_done_line   (line_done_line),
         .release_valid    (release_valid),
@@ -187,20 +200,19 @@ module falconet_slice #(
     wire [7:0]   px_tap_present;
     wire [7:0]   bank_rd_en;
     wire [47:0]  bank_rd_addr;
-    wire [511:0] bank_rd_data;
 
     pixel_queue u_pixel_queue (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (slice_rst_n),
         .scan_en          (scan_en),
-        .push_valid       (queue_push_valid),
-        .push_ready       (queue_push_ready),
-        .push_nblocks     (queue_nblocks),
-        .push_block_line  (queue_block_line),
-        .push_tap_block   (queue_tap_block),
-        .push_tap_texel   (queue_tap_texel),
-        .push_tap_present (queue_tap_present),
-        .push_weight      (queue_weight),
+        .push_valid       (push_valid),
+        .push_ready       (push_ready),
+        .push_nblocks     (push_nblocks),
+        .push_block_line  (push_block_line),
+        .push_tap_block   (push_tap_block),
+        .push_tap_texel   (push_tap_texel),
+        .push_tap_present (push_tap_present),
+        .push_weight      (push_weight),
         .line_ready       (line_ready),
         .px_valid         (px_valid),
         .ctx_ready        (ctx_ready),
@@ -214,17 +226,17 @@ module falconet_slice #(
         .release_line     (release_line)
     );
 
-    // Miss path
+    // Tile slots and L2 requests
     wire         fill_write;
-    wire         block_rd_valid;
-    wire [7:0]   block_rd_addr;
-    wire         block_rd_half;
-    wire [4:0]   block_rd_line;
+    wire         rd_valid;
+    wire [7:0]   rd_addr;
+    wire         rd_half;
+    wire [4:0]   rd_line;
     wire         blk_ready;
 
     tile_tags u_tile_tags (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (slice_rst_n),
         .scan_en        (scan_en),
         .miss_valid     (miss_valid),
         .miss_ready     (miss_ready),
@@ -234,10 +246,10 @@ module falconet_slice #(
         .fill_slot      (fill_slot),
         .fill_beat      (fill_beat),
         .fill_write     (fill_write),
-        .rd_valid       (block_rd_valid),
-        .rd_addr        (block_rd_addr),
-        .rd_half        (block_rd_half),
-        .rd_line        (block_rd_line),
+        .rd_valid       (rd_valid),
+        .rd_addr        (rd_addr),
+        .rd_half        (rd_half),
+        .rd_line        (rd_line),
         .blk_ready      (blk_ready),
         .l2_req_pending (l2_req_pending),
         .l2_req_grant   (l2_req_grant),
@@ -245,35 +257,36 @@ module falconet_slice #(
         .l2_req_slot    (l2_req_slot)
     );
 
-    // Block store
+    // Compressed blocks
     wire         blk_valid;
     wire [127:0] blk_data;
     wire [4:0]   blk_line;
 
     block_store u_block_store (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (slice_rst_n),
         .fill_write (fill_write),
         .fill_slot  (fill_slot),
         .fill_beat  (fill_beat),
         .fill_data  (fill_data),
-        .rd_valid   (block_rd_valid),
-        .rd_addr    (block_rd_addr),
-        .rd_half    (block_rd_half),
-        .rd_line    (block_rd_line),
+        .rd_valid   (rd_valid),
+        .rd_addr    (rd_addr),
+        .rd_half    (rd_half),
+        .rd_line    (rd_line),
         .blk_valid  (blk_valid),
         .blk_data   (blk_data),
         .blk_line   (blk_line)
     );
 
-    // Decompressor
+    // Decoded latents
     wire [7:0]   bank_wr_en;
     wire [47:0]  bank_wr_addr;
     wire [511:0] bank_wr_data;
+    wire [511:0] bank_rd_data;
 
     decompress u_decompress (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (slice_rst_n),
         .scan_en         (scan_en),
         .blk_valid       (blk_valid),
         .blk_data        (blk_data),
@@ -286,7 +299,6 @@ module falconet_slice #(
         .line_done_line  (line_done_line)
     );
 
-    // Latent banks
     latent_banks u_latent_banks (
         .clk     (clk),
         .wr_en   (bank_wr_en),
@@ -297,7 +309,7 @@ module falconet_slice #(
         .rd_data (bank_rd_data)
     );
 
-    // Weights
+    // Network weights
     wire [511:0] w1;
     wire [127:0] b1;
     wire [255:0] w2;
@@ -308,7 +320,7 @@ module falconet_slice #(
 
     weights u_weights (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (slice_rst_n),
         .scan_en   (scan_en),
         .cfg_valid (config_valid),
         .cfg_addr  (config_addr),
@@ -322,17 +334,17 @@ module falconet_slice #(
         .shift_2   (shift_2)
     );
 
-    // MAC array
-    wire        mac_valid;
-    wire        mac_ready;
-    wire [95:0] mac_acc;
+    // Filter and network
+    wire         out_valid;
+    wire         out_ready;
+    wire [95:0]  out_acc;
 
     mac_array #(
         .LANES    (LANES),
         .CONTEXTS (CONTEXTS)
     ) u_mac_array (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (slice_rst_n),
         .scan_en        (scan_en),
         .px_valid       (px_valid),
         .ctx_ready      (ctx_ready),
@@ -346,19 +358,19 @@ module falconet_slice #(
         .b2             (b2),
         .shift_f        (shift_f),
         .shift_1        (shift_1),
-        .out_valid      (mac_valid),
-        .out_ready      (mac_ready),
-        .out_acc        (mac_acc)
+        .out_valid      (out_valid),
+        .out_ready      (out_ready),
+        .out_acc        (out_acc)
     );
 
-    // Result queue
+    // Results
     egress u_egress (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (slice_rst_n),
         .scan_en   (scan_en),
-        .out_valid (mac_valid),
-        .out_ready (mac_ready),
-        .out_acc   (mac_acc),
+        .out_valid (out_valid),
+        .out_ready (out_ready),
+        .out_acc   (out_acc),
         .shift_2   (shift_2),
         .res_avail (res_avail),
         .res_grant (res_grant),

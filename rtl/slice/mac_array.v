@@ -6,7 +6,7 @@
 // terms in the order of one free-running counter, so all L1 groups read the same W1 column
 // and all L2 groups the same W2 column.
 module mac_array #(
-    parameter LANES = 20,
+    parameter LANES = 16,
     parameter CONTEXTS = 4
 ) (
     input clk,
