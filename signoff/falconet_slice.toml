@@ -1,0 +1,53 @@
+include = "signoff/falconet_slice.limits.toml"
+design = "designs/falconet_slice.json"
+
+[files]
+synth = "build/falconet_slice/1_synth.v"
+odb = "build/falconet_slice/6_final.odb"
+gds = "build/falconet_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/falconet_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/falconet_slice.sdc"]
+
+# The kit's SRAM Liberty charges every clock edge and pin toggle. These copies carry
+# no internal power, so each macro counts once at the specification's figure below.
+[[macro]]
+name = "fakeram_256x64"
+lib = { slow = "build/macros/fakeram_256x64.lib", typical = "build/macros/fakeram_256x64.lib", fast = "build/macros/fakeram_256x64.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+lib = { slow = "build/macros/fakeregfile_64x64.lib", typical = "build/macros/fakeregfile_64x64.lib", fast = "build/macros/fakeregfile_64x64.lib" }
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[power]
+mode = "func"
+macro_mw.fakeram_256x64 = 2.5
+macro_mw.fakeregfile_64x64 = 1.6
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by location after global placement"
+
+# Port budgets
+# Each pin meets a spine_stage flop of the top, which takes 450 ps of the cycle outside
+# in the functional mode and half the shift period in the shift mode.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 6
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
