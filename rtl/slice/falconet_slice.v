@@ -93,6 +93,9 @@ module falconet_slice #(
         config_data <= cfg_data;
     end
 
+    // Cache clear from the top's INVALIDATE sequence, sent at offset 0xFF
+    wire cache_clear = config_valid && config_addr == 8'hFF;
+
     // Requests to footprint
     wire         pix_valid;
     wire         pix_ready;
@@ -162,6 +165,7 @@ module falconet_slice #(
     latent_tags u_latent_tags (
         .clk              (clk),
         .rst_n            (slice_rst_n),
+        .clear            (cache_clear),
         .scan_en          (scan_en),
         .desc_valid       (desc_valid),
         .desc_ready       (desc_ready),
@@ -237,6 +241,7 @@ module falconet_slice #(
     tile_tags u_tile_tags (
         .clk            (clk),
         .rst_n          (slice_rst_n),
+        .clear          (cache_clear),
         .scan_en        (scan_en),
         .miss_valid     (miss_valid),
         .miss_ready     (miss_ready),

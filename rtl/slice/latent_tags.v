@@ -6,6 +6,7 @@
 module latent_tags (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         clear,
     input  wire         scan_en,
 
     input  wire         desc_valid,
@@ -139,7 +140,7 @@ module latent_tags (
             assign match[g] = line_valid[g] & (tag == lookup_tag);
 
             always @(posedge clk) begin
-                if (!rst_n) begin
+                if (!rst_n || clear) begin
                     line_valid[g] <= 1'b0;
                     line_pending[g] <= 1'b0;
                     line_ready_bit[g] <= 1'b0;

@@ -6,6 +6,7 @@
 module tile_tags (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         clear,
     input  wire         scan_en,
 
     input  wire         miss_valid,
@@ -248,7 +249,7 @@ module tile_tags (
             assign slot_tags[g * 36 +: 36] = tag;
 
             always @(posedge clk) begin
-                if (!rst_n) begin
+                if (!rst_n || clear) begin
                     slot_valid[g] <= 1'b0;
                     slot_arrived[g] <= 8'd0;
                     slot_reads[g] <= 5'd0;
