@@ -3,7 +3,7 @@ falconet-tex design review
 ==========================
 
 The plan was reviewed against the requirements before design work started, and
-fixed. A second review of the fixed plan added S1 to S3. Runs named ``+test=...``
+fixed. A second review of the fixed plan added S1 to S6. Runs named ``+test=...``
 are testbench runs, and ``l2_messages`` and ``slice_pipeline`` are the Murphi models
 that ``make model`` runs.
 
@@ -86,17 +86,18 @@ that ``make model`` runs.
        and the slices left reset after the top, so the first request after reset
        reached a slice still in reset and its credit was lost.
      - moderate
-     - The top's slice-facing logic and ``req_ready`` are released after the
+     - The top's logic behind the ports and ``req_ready`` are released after the
        slices, and the specification gives each reset's minimum length. The port
        side of the fix was replaced by the handshake rule of S1.
-     - ``+test=port_reset_edges``, ``+test=resets_core``
+     - ``+test=port_reset_edges``, ``+test=resets_core``, ``+test=reset_sweep``
    * - R8
      - Above 20 lanes the ports, at one pixel a cycle, keep only 20/LANES of the
        lanes busy, so the power virus with all lanes busy could not happen.
      - moderate
-     - LANES is chosen between 16 and 20, nearest 27,000 slice cells.
-     - first synthesis record in the runs, ``+test=workload`` (lane occupancy from
-       throughput)
+     - LANES is chosen between 16 and 20, nearest 27,000 slice cells. The trial
+       synthesis gave 16.
+     - the trial synthesis record in the run records, ``+test=workload`` (lane
+       occupancy from throughput)
    * - R9
      - A 24 um south trunk broke the 12 um limit on top channels, and one trunk of
        12 um cannot carry about 540 horizontal wires (437 tracks on M4 and M6).
@@ -133,28 +134,31 @@ that ``make model`` runs.
      - moderate
      - Kept as a guard against a runaway synthesis. LANES sets the size, which is
        reported against the estimates.
-     - first synthesis record in the runs, the README's table
+     - the trial synthesis record in the run records, the README's table
    * - S1
      - A ready gated by the asynchronous reset miscounted L2 beats. With one beat
        offered and ``rst_n`` falling 300 ps before the edge, L2 still sampled ready
        high across its 500 ps and retired the beat, while the tracker saw ready low
-       and did not count it. The count then never reached zero and no L2 request
+       and did not count it. The count then never reached zero, and no L2 request
        was issued until both resets. Taking ready from before the gate gave the
        opposite miscount, and the ring ports had the same race.
      - serious
-     - Each ready and valid at a top port comes from a flop that the registered
-       reset clears, and the logic behind the port is reset one cycle later and
-       released first, so a transfer at the reset edge is counted on both sides.
-     - ``+test=port_reset_edges``, ``+test=resets_core``, ``+test=resets_ring``
+     - Each domain's reset is synchronized and registered once more before it
+       reaches the ready and valid flops at the ports. A transfer can still
+       complete at the edges before those flops clear, and it is counted on both
+       sides, because the logic behind the ports is reset a cycle after them and
+       released before them.
+     - ``+test=port_reset_edges``, ``+test=resets_core``, ``+test=resets_both``,
+       ``+test=reset_sweep``, ``l2_messages``
    * - S2
      - Spare L2 slots bypassed the token buckets. With slice 0 at half the L2 rate
        and the others at 1/14, tokens came at one per 8 cycles, but the request port
        could take one every cycle, so most slots were spare. Each slice soon had
        its 32 slots outstanding and got about 1/8 of the beats.
      - serious
-     - Grants are paced at one tile per 8 cycles with a burst of 2, and a paced
-       slot is spare only when no pending slice holds a token. Buckets hold eight
-       tokens, so a backlogged slice loses none while it waits for its turn.
+     - Grants are paced at the L2 rate with a burst of two. A pending request takes
+       a token as soon as its bucket holds one, and a paced slot is spare only when
+       no pending slice holds a taken token.
      - ``+test=shares`` (measured shares with all slices backlogged),
        ``l2_messages``
    * - S3
@@ -164,6 +168,42 @@ that ``make model`` runs.
        passed the 0.78 goal but left lanes idle 8% of the time in the power virus,
        so IR drop would have been signed off at too low a power.
      - serious
-     - CONTEXTS is 4, sized from the in-flight time of a pixel (29 cycles, 32
-       allowed), and the testbench requires 160/LANES cycles per pixel on hits.
-     - ``+test=workload``
+     - ``CONTEXTS`` is 4, sized from the time a pixel holds its context, with room
+       for groups that wait for lanes. The testbench requires 160/``LANES`` cycles
+       per pixel on hits.
+     - ``+test=workload`` (its hits-only phase)
+   * - S4
+     - The macro Liberty is typical (0.70 V), and a 10% derate does not cover SS
+       at 0.63 V and 100 C. A latent-bank read of 300 ps typical is timed at 330
+       ps, but takes 420 ps if the macro slows by 40% as logic may there, so a
+       path closed with 20 ps of slack fails by 70 ps. At FF the macro outputs can
+       change earlier than the hold check assumes.
+     - serious
+     - Slow and fast copies of the macro Liberty, scaled by the largest slow and
+       the smallest fast delay ratio measured on the kit's own cells, with the
+       typical hold requirements kept where scaling would shrink them. The 10%
+       derate and the 5% OCV apply on top, and SRAM figures stay estimates.
+     - the flow's scaled macro views, checked by timing sign-off at both corners
+   * - S5
+     - The GPU chains 48 tops on the ring. A read with hop 0 is executed by the
+       first top and its response leaves with hop 0. The second top, by the rule
+       that a packet with hop 0 is executed, executes the response and can replace
+       its data or return an error. A testbench with one top does not see it.
+     - serious
+     - A node executes only a request (read or write) with hop 0 and forwards
+       other requests with the count lowered by one. Responses and unknown
+       commands pass unchanged whatever their hop count.
+     - ``+test=edges`` (a response with hop 0 passes unchanged, as the next top
+       sees it)
+   * - S6
+     - Reusing a texture ID returned old texels. Texture 5 is sampled, software
+       writes a new texture behind ID 5 and its descriptor, and samples the same
+       coordinates. Lines and tile slots are tagged by ID, mip and position, so the
+       lookups hit the old latents. Only a core reset, which discards all traffic,
+       cleared them.
+     - serious
+     - The INVALIDATE register holds the request port, waits until the results
+       and L2 have drained, clears every latent line and tile slot in all slices
+       and reports completion in STATUS. Software issues it before it reuses an ID
+       for new data.
+     - ``+test=random_l2`` (the texture ID reuse check at its end)

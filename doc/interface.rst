@@ -288,7 +288,9 @@ The block takes at most one request a cycle and returns one result for each
 request it has taken, in the order taken. A null request (unknown texture ID) gives
 a result of zero in its place. There is no fixed latency. If ``res_ready`` stays
 low, requests back up inside the block and ``req_ready`` falls. The result port can
-send one result a cycle for as long as ``res_ready`` is high.
+send one result a cycle for as long as ``res_ready`` is high. ``req_ready`` is
+also low while an invalidation runs (see INVALIDATE under Configuration
+registers).
 
 L2 requests and fills
 ---------------------
@@ -319,13 +321,13 @@ handles a packet from ``ring_in`` as follows.
    * - read or write request with hop above 0
      - forwards it with hop lowered by one
    * - response, or any other command
-     - forwards it with hop lowered by one, and left at 0 if it is 0
+     - forwards it unchanged, whatever its hop
 
-Responses are never executed, so a response that leaves a node with hop 0 passes
-the following nodes unchanged. Packets leave ``ring_out`` in the order in which they
-came in, and a response takes the place of its request. The node may hold
-``ring_in_ready`` low while it executes a request, and the ring latency is not
-fixed.
+Only requests are executed, so a response that leaves a node with hop 0 passes the
+following nodes unchanged and reaches the host as it was sent. Packets leave
+``ring_out`` in the order in which they came in, and a response takes the place of
+its request. The node may hold ``ring_in_ready`` low while it executes a request,
+and the ring latency is not fixed.
 
 A read returns the register's value (see Configuration registers). A read of a
 slice register or an unmapped address returns 0, and a write to an unmapped address
@@ -377,8 +379,6 @@ cycle across all slices, because the result buses are ORed together.
    * - t+2
      - ``res_data`` carries the oldest result, and is zero in other cycles
 
-Seen from the hub, the round trip of a grant is 2 x ``SPINE_STAGES`` + 2 cycles, so
-it is set by ``SPINE_STAGES`` (6 cycles at 2 stages).
 
 L2 requests
 -----------
@@ -388,18 +388,36 @@ grants only raised requests that it has counted, at most one a cycle across all
 slices. Two cycles after ``l2_req_grant`` is high at the pin, ``l2_req_addr`` and
 ``l2_req_slot`` carry the oldest raised request not yet granted, and they are zero
 in other cycles. The top ORs them and forms ``l2_req_tag`` from the slice
-number and the slot. The grant round trip is the same as for results and is set by
-``SPINE_STAGES``.
+number and the slot.
 
 Fills
 -----
 
 The top raises ``l2_fill_valid`` of the slice named in ``l2_fill_tag`` and drives
 the slot, beat and data on the shared fill bus. The slice can take a beat each cycle
-and does not push back. A beat reaches the slice's pins within the budget given in
-the specification, section Timing budgets, and the exact figure is set by
-``SPINE_STAGES`` and the fill router. Beats dropped after a core reset do not
-reach a slice.
+and does not push back. Beats dropped after a core reset do not reach a slice.
+
+Fixed latencies
+---------------
+
+The paths between the top pins and the slice pins have these latencies at
+``SPINE_STAGES`` = 2. A path listed with "at least" can take longer when a queue on
+the way is not empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+   * - a beat taken at ``l2_fill_*`` to the slice's ``l2_fill_*`` pins
+     - 3 (the budget is 5)
+   * - a grant leaving the hub's grant register to the slice's answer back at the
+       hub (2 x ``SPINE_STAGES`` + 2)
+     - 6
+   * - a request taken at ``req_*`` to the slice's ``req_valid`` pin
+     - at least 7
+   * - ``res_avail`` at a slice pin to ``res_valid``
+     - at least 12
 
 Configuration
 -------------
@@ -407,22 +425,25 @@ Configuration
 A ring write anywhere in 0x0100 to 0x01FF appears as one ``cfg_valid`` pulse with
 the low byte of the address on ``cfg_addr`` and the data on ``cfg_data``, at all
 slices. There is no response at this port. The slice decodes the offsets listed in
-Configuration registers and ignores the others.
+Configuration registers and ignores the others, except offset 0xFF. A write there,
+whatever its data, clears the valid, pending, ready, reference and arrival state of
+every latent line and tile slot. The top sends it at the end of an invalidation.
 
 Slice reset
 -----------
 
 ``rst_n`` is registered at the pin like the other inputs. While its logic is in
 reset, the slice drives its outputs low and ignores its inputs. The top holds
-the slice-facing logic in reset until the slice pins have seen ``rst_n`` high, as
+its logic behind the ports in reset until the slice pins have seen ``rst_n`` high, as
 the specification lays out under Slice reset and release order.
 
 
 Configuration registers
 =======================
 
-The top's registers are in the ``clk`` domain and return to their reset values on
-a core reset. Bits not listed read as 0 and ignore writes.
+The top's registers are in the ``clk`` domain. A core reset returns every register,
+in the top and in the slices, to its reset value. Bits not listed read as 0 and
+ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -440,8 +461,9 @@ a core reset. Bits not listed read as 0 and ignore writes.
      - 32'h46540001
    * - 0x0001
      - STATUS
-     - RW1C
-     - [0] ``unknown_id``, set by a request whose ID matches no valid descriptor
+     - RW1C, RO
+     - [0] ``unknown_id`` (RW1C), set by a request whose ID matches no valid
+       descriptor. [1] ``INVALIDATE_BUSY`` (RO), 1 while an invalidation runs
      - 0
    * - 0x0002
      - CONTROL
@@ -451,13 +473,19 @@ a core reset. Bits not listed read as 0 and ignore writes.
    * - 0x0003
      - EPOCH
      - RW
-     - [15:0] epoch length in cycles, 0 meaning 65,536
+     - [15:0] epoch length in cycles, 0 meaning 65,536, used from the next epoch
      - 1024
    * - 0x0004
      - FLOOR
      - RW
-     - [7:0] least share in adaptive mode, 32 at most
+     - [7:0] least share in adaptive mode
      - 8
+   * - 0x0005
+     - INVALIDATE
+     - WO
+     - [0] write 1 to clear the latent lines and tile slots of every slice after
+       the traffic has drained, reads 0
+     -
    * - 0x0010 + s
      - SHARE[s]
      - RW
@@ -503,14 +531,26 @@ W2[k][i], j and k are the output and i the input.
 
 For example, writing 32'h00FF0180 to 0x0118 sets b1_0 to 384 and b1_1 to 255.
 
+A write takes effect as soon as it reaches its register. The limits on writes
+under traffic are listed under Where requests meet. The ring address 0x01FF must
+not be written, because the slices take offset 0xFF as a cache clear.
+
+A write of 1 to INVALIDATE runs the sequence of Cache invalidation in the
+specification. ``INVALIDATE_BUSY`` reads 1 from the write until ``req_ready`` is
+released, and a second write of 1 in that time is ignored. ``req_ready`` falls
+within two cycles of the write reaching the register, and a request taken before
+that is drained with the others. Software writes INVALIDATE before it reuses a
+texture ID for new data, and waits for ``INVALIDATE_BUSY`` to read 0 before it
+sends requests.
+
 
 Resets at the ports
 ===================
 
-A reset asserted in the cycle of a transfer lets the transfer complete, and both
-sides count it, by the port handshake rule of the specification. From the next edge
-the port's ready or valid is low, and it stays low until the release sequence has
-ended.
+The port handshake rule of the specification gives the edges at which a port can
+still complete a transfer after its reset input falls. Such a transfer is counted
+on both sides. After those edges every ready and valid that the block drives is
+low, and it stays low until the release sequence has ended.
 
 .. list-table::
    :header-rows: 1
@@ -575,9 +615,9 @@ Where requests meet
      - The second miss hits the slot, and L2 sees one request. Two slices that miss
        on one tile each ask for a copy.
    * - Two slices raise L2 requests in one cycle.
-     - The arbiter's rules decide, with one grant per pacer slot. Token holders go
-       first in round robin, and a spare slot goes round robin to a pending slice
-       without a token.
+     - The arbiter's rules decide, with one grant per pacer slot. Slices that hold
+       a taken token go first in round robin, and a slot is spare, going round
+       robin to any pending slice, only when no pending slice holds one.
    * - A request handshake and an accepted beat fall in one cycle.
      - The tracker adds 8 and subtracts 1.
    * - A beat arrives while the tracker count is above zero after a core reset.
@@ -590,21 +630,30 @@ Where requests meet
        response is sent, and software must read the register back to know the
        outcome.
    * - A slice register is written while pixels are in flight.
-     - The write takes effect for pixels whose layer computation starts after it
-       reaches the slice. The order relative to pixels in flight is free, and the
-       testbench changes weights only while the slices are idle.
-   * - A descriptor or share is written while requests are in flight.
-     - Requests matched after the write use the new descriptor, and grants after it
-       use the new share. The order relative to a request in the same cycle is
-       free.
+     - Not allowed. The write takes effect at once, and a pixel in flight can use
+       a mix of old and new weights.
+   * - A descriptor is written while requests that use it are in flight.
+     - Not allowed. A request can take its ID match from the old entry and its
+       shape from the new one. Writing another entry is allowed, and requests
+       matched after the write see it.
+   * - A share is written while requests are in flight.
+     - The buckets add the new share from the next pacer slot on.
    * - Two valid descriptor entries hold the same texture ID.
      - The entry with the lowest index wins.
    * - A request with an unknown ID and a write of 1 to STATUS bit 0 fall in one
        cycle.
      - The bit stays set.
    * - A texture ID is reused for new data.
-     - Latent lines and tile slots are tagged by texture ID, mip and position, and
-       a descriptor write does not invalidate them. Old latents can be returned, so
-       software reuses an ID for new data only across a core reset.
-   * - A reset is asserted in the cycle of a transfer at any port.
-     - The transfer completes and is counted on both sides.
+     - Lookups return the new data only after INVALIDATE has completed with the
+       new content in memory. A request for the ID between the change of content
+       and the end of INVALIDATE can return old or new latents.
+   * - A request is offered in the cycle of a write to INVALIDATE.
+     - It may be taken. It is then drained with the other requests, and its
+       result leaves before the caches are cleared.
+   * - A ring write to the slice registers falls in the cycle in which the clear
+       would go out.
+     - The ring write goes first, and the clear follows in the next cycle without
+       a ring write to the slices.
+   * - A reset is asserted while a transfer is offered at any port.
+     - A transfer at one of the edges that the port handshake rule allows
+       completes and is counted on both sides.

@@ -183,7 +183,9 @@ token buckets reach, the adaptive share computation or the ring. It proves
 that a grant can always be reached, not that it comes within a bound. The
 slice pipeline model leaves out ``footprint``, the MAC array and the L2
 request queue, whose grant timing it replaces by beats that may come in any
-cycle after the miss. It keeps one block per beat, so the block store half
+cycle after the miss, and it looks a tile up in one cycle where ``tile_tags``
+takes two, so the two-cycle lookup is not checked, although the victim
+argument is the same. It keeps one block per beat, so the block store half
 select is not covered. The MAC array is assumed to retire in order. A version
 with all six pairs of the four blocks and a two-cycle decompress explored
 2,350,952 states in 366 s, over our limit of five minutes a model. We kept the

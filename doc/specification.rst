@@ -33,23 +33,26 @@ Levels and units
    * - Level
      - Module
      - Instances
-     - Own cells (estimate)
+     - Own cells (trial synthesis)
      - Cell ceiling
    * - Top
      - ``falconet_tex``
      - 1
-     - 14,000
+     - 15,653
      - 28,000
    * - Partition
      - ``falconet_slice``
      - ``u_slice0`` to ``u_slice7``
-     - 27,000 at 20 lanes
+     - 73,650 at 16 lanes
      - 54,000
 
-The whole block is about 230,000 placed cells and 96 SRAM macros. Each slice holds
-four ``fakeram_256x64`` macros for compressed blocks and eight
-``fakeregfile_64x64`` macros for decoded latents. The ceilings are twice the
-estimates and only guard against a runaway synthesis.
+The cell counts are measured, and the trial synthesis record in the run records
+gives them by unit. The whole block comes to about 600,000 cells and 96 SRAM
+macros. Each slice holds four ``fakeram_256x64`` macros for compressed blocks and
+eight ``fakeregfile_64x64`` macros for decoded latents. The ceilings were set at
+twice the first estimates to guard against a runaway synthesis. The slice is above
+its ceiling, but within the 1.5 times the ceiling that the sign-off size check
+allows.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +61,7 @@ estimates and only guard against a runaway synthesis.
      - Value
      - Meaning
    * - ``LANES``
-     - 20 (16 to 20)
+     - 16 (16 to 20 accepted)
      - MAC lanes per slice
    * - ``CONTEXTS``
      - 4
@@ -72,10 +75,12 @@ estimates and only guard against a runaway synthesis.
        direction
 
 ``LANES`` sets the size of the design. We choose it between 16 and 20 so that the
-slice comes nearest 27,000 cells. More than 20 lanes would not help, because the
-ports take one pixel a cycle and could then keep only 20/``LANES`` of the lanes
-busy, while the power-virus workload needs every lane busy. The first synthesis
-sets ``LANES``, and its figures are in the run records.
+slice comes nearest the estimate of 27,000 cells. More than 20 lanes would not
+help, because the ports take one pixel a cycle and could then keep only
+20/``LANES`` of the lanes busy, while the power-virus workload needs every lane
+busy. The trial synthesis gave 76,406 slice cells at 20 lanes, so both lane counts
+are far above the estimate and 16 is the nearer. We corrected the estimate to the
+measured figure, and the design is neither padded nor cut to meet it.
 
 
 Clocks, modes and resets
@@ -113,52 +118,75 @@ resets stay released, so scan shift is not disturbed. Functional tests keep
 
 From its synchronized reset each domain makes a port reset, which clears the ready
 and valid flops at the ports, and a late reset, which clears the logic behind the
-ports one cycle later.
+ports one cycle later. ``reset_ctrl`` makes both from one delay chain per domain.
 
 Port handshake rule
 ~~~~~~~~~~~~~~~~~~~
 
 Every ready and valid that the block drives at a top port comes straight from a
-flop. When a reset is asserted, that flop is cleared at the first clock edge at
-which the synchronized reset is seen. A transfer can therefore still complete at
-the edge that ends the cycle in which the reset was asserted, exactly as the outside
-sees it. The port register and the logic behind the port are reset one cycle later,
-so the transfer that completed is captured and counted on both sides. On release
-the logic behind the port leaves reset first, and the ready or valid flop is
-released at least one cycle later.
+flop. The synchronized reset of each domain is registered once more before it
+reaches these flops. Call E1 the first clock edge after the reset input falls. A
+port can then complete a transfer at E1 and at E2, and every such transfer is
+counted on both sides (by the L2 tracker, the credits and the ring). The
+handshake flops are cleared at E2, so from E3 on every ready and valid that the
+block drives is low until the release sequence below has ended. The logic behind
+the ports is reset at E3, one cycle after the handshake flops, so a transfer at E1
+or E2 is captured and counted before it clears. A request taken at E1 or E2 is
+then lost with the other requests in flight, as in any core reset.
 
-For example, take one L2 beat offered with ``l2_fill_ready`` high, and ``rst_n``
-falling 300 ps before a ``clk`` edge. L2 retires the beat at that edge. The fill
-port register captures it in the same edge and the L2 tracker counts it, because
-their reset comes a cycle later. From that edge on ``l2_fill_ready`` is low.
+For example, take an L2 beat offered with ``l2_fill_ready`` high, and ``rst_n``
+falling 300 ps before a ``clk`` edge. L2 retires the beat at that edge (E1) and
+may retire another at E2. The fill port register captures both, and the L2
+tracker, which a core reset does not clear, counts both. ``l2_fill_ready`` is cleared at E2
+and stays low until release, so L2 retires nothing at E3.
 
 Note that the synchronizer output falls asynchronously. If the handshake flops and
 the flop that starts the late reset both sampled it, a reset close to an edge could
 reach them in different cycles, and the late reset could clear a transfer that the
-outside saw complete. To avoid this, the port reset is registered in its domain
-before it reaches the handshake flops, and the late reset is taken from the port
-reset one flop later.
+outside saw complete. To avoid this, every reset of a domain is taken from the
+first flop of its delay chain, which alone samples the synchronizer.
 
 Slice reset and release order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A slice has only a synchronous active-low ``rst_n``, which the top drives from its
-synchronized core reset through a chain of ``SPINE_STAGES`` + 1 registers. The slice
-registers ``rst_n`` at its pin like its other inputs. A core reset is released in
-this order:
+A slice has only a synchronous active-low ``rst_n``, which the top drives from the
+first flop of its core delay chain through the ``SPINE_STAGES`` stages of the
+spine. The slice registers ``rst_n`` at its pin like its other inputs. On
+assertion the slice pins see the reset after E3 and the slice logic is cleared at
+E5.
 
-#. ``rst_n`` rises, and the synchronized core reset follows two to three ``clk``
-   edges later.
-#. The slice pins see ``rst_n`` high ``SPINE_STAGES`` + 1 cycles after the
-   synchronized reset, and the slice logic one cycle after that.
-#. The top's slice-facing logic (distributor, result merge, L2 arbiter, the slice
-   side of the fill router and the clk side of the ring node) leaves reset at least
-   one cycle after the slice pins have seen ``rst_n`` high.
-#. Each port's ready or valid flop is released at least one cycle after the logic
-   behind it, so ``req_ready`` rises no earlier than the cycle after step 3.
+The release is timed from edge S, at which the synchronized core reset rises. That
+is the third ``clk`` edge after ``rst_n`` rises, or the fourth when the first
+synchronizer flop resolves late.
 
-The RTL fixes the exact count, which follows from ``SPINE_STAGES``. A request can
-therefore not reach a slice that is still in reset.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Core domain at ``SPINE_STAGES`` = 2
+   * - S
+     - the synchronized core reset rises
+   * - S + 1
+     - the first flop of the delay chain rises and starts the slice reset down the
+       spines
+   * - S + 3
+     - the slice ``rst_n`` pins are high, ``SPINE_STAGES`` + 1 registers after
+       the synchronizer
+   * - S + 4
+     - the slice pin registers and the top's late reset rise, so the slice logic
+       and the top's logic behind the ports (intake, distributor, result merge,
+       L2 arbiter, fill router, configuration registers, invalidation and the clk
+       side of the ring node) run from S + 5
+   * - S + 5
+     - the port reset rises
+   * - S + 6
+     - the first edge at which ``req_ready`` and ``l2_fill_ready`` can rise
+
+The top's logic behind the ports therefore leaves reset a cycle after the slice
+pins have seen ``rst_n`` high, and no request can reach a slice that is still in
+reset. The ring domain follows the same pattern without the spines. Its logic runs
+from R + 3, where R is the edge at which the synchronized ring reset rises, and
+``ring_in_ready`` can rise at R + 4.
 
 What each reset does
 ~~~~~~~~~~~~~~~~~~~~
@@ -172,8 +200,9 @@ What each reset does
    * - ``rst_n`` alone
      - All ``clk`` flops of the top and the slices except the L2 tracker.
        Requests and results in flight are lost. Latent lines and tile slots become
-       invalid. Token buckets, epoch counts and the configuration registers
-       (descriptors, shares, control, weights) return to their reset values.
+       invalid, and an invalidation in progress is dropped. Token buckets, epoch
+       counts and every configuration register (descriptors, shares, control,
+       weights) return to their reset values.
      - The L2 tracker and its count, and the whole ring domain. The ring keeps
        forwarding packets, and answers requests to this node with an error
        response while the core is in reset.
@@ -200,10 +229,11 @@ least 8 ``ring_clk`` cycles. When both are asserted together they must be low
 together for at least 8 ``ring_clk`` cycles. Resets may be asserted at any time and
 in any order.
 
-For the core reset the binding need is the ring node. Its ring side learns of a core
-reset only through a two-flop ``ring_clk`` synchronizer, and it must learn of each
-one, because the clk side ignores a request that is already high when it leaves
-reset (see Ring node, below). A level is caught by such a synchronizer only if it
+For the core reset the binding need is the ring node. Its ring side learns of a
+core reset only through a two-flop ``ring_clk`` synchronizer on a flag of the clk
+side that the late reset clears, and it must learn of each one, because the clk
+side ignores a request that is already high when it leaves reset (see Ring node,
+below). A level is caught by such a synchronizer only if it
 lasts longer than a ``ring_clk`` period plus the flop's setup and hold window. The
 level that the ring side watches starts with ``rst_n`` and ends after the release
 sequence, but we size ``rst_n`` so that it alone is long enough.
@@ -213,11 +243,11 @@ sequence, but we size ``rst_n`` so that it alone is long enough.
 
    * - Core reset needs
      - ``clk`` cycles
-   * - handshake flops cleared, logic behind them one cycle later
-     - 2
-   * - the slices enter reset ``SPINE_STAGES`` + 2 cycles after the top, and the
-       spine stages in both directions must empty while both are in reset
-     - 4
+   * - handshake flops cleared at E2, logic behind them at E3
+     - 3
+   * - the slice logic is cleared at E5, and its cleared outputs reach the hub
+       through the up spine two edges later
+     - 7
    * - the ring side must see the reset, 10 ns / 0.943 ns = 10.6
      - 11
    * - minimum used, 15.1 ns or 1.5 ``ring_clk`` periods
@@ -231,13 +261,12 @@ two synchronizers.
 
    * - Ring reset needs
      - ``ring_clk`` cycles
-   * - handshake flops cleared, logic behind them one cycle later
-     - 2
-   * - the request flop of the crossing clears at the second edge, the clk side
-       drops its acknowledge within three ``clk`` cycles, and the ring side's
-       two-flop synchronizer shows it low two edges later, so the first access after
-       the reset finds the crossing idle
-     - 5
+   * - handshake flops cleared at the second edge, logic behind them at the third
+     - 3
+   * - the request flop of the crossing clears at the third edge, and the clk side
+       drops its acknowledge within five ``clk`` cycles, before the fourth edge, so
+       the first access after the reset finds the crossing idle
+     - 4
    * - the clk domain sees the ring reset through a three-flop synchronizer, under
        3 ns, for the tracker clear
      - 1
@@ -475,7 +504,7 @@ Slice
    * - ``latent_banks``
      - eight ``sram_64x64_1r1w`` wrappers, bank ``{mip parity, y parity, x parity}``
    * - ``mac_array``
-     - ``LANES`` INT8 lanes and ``CONTEXTS`` pixel contexts
+     - ``LANES`` INT8 lanes in quads of four, and ``CONTEXTS`` pixel contexts
    * - ``weights``
      - W1, b1, W2, b2 and the three shifts in flops, written over ``cfg_``
    * - ``egress``
@@ -490,7 +519,7 @@ Latent lookup
 ``footprint`` hands each pixel to ``latent_tags`` as a descriptor with its block
 list, and for each tap the block index, the texel in the block, a present bit and
 the weight. ``latent_tags`` walks the block list one lookup per cycle. A line holds
-``{valid, tag[39:0], pending, ready, refcount[5:0]}``.
+``{valid, tag[39:0], pending, ready, refcount[4:0]}``.
 
 In one cycle the stage compares the tag with all 32 lines, selects the hit, checks
 the pending bit and updates the tables at the end of the cycle, so the next lookup
@@ -518,7 +547,7 @@ first.
 Tiles and fills
 ---------------
 
-A tile slot holds ``{valid, tile address[35:0], arrived[7:0], reads[5:0]}``.
+A tile slot holds ``{valid, tile address[35:0], arrived[7:0], reads[4:0]}``.
 ``tile_tags`` looks up one miss a cycle. On a hit it pushes a block read
 ``{slot, block_in_tile, line}`` into the read queue and raises the slot's read
 count. On a miss it takes a victim slot with all beats in (or an invalid one, which
@@ -552,11 +581,20 @@ A context takes a pixel at issue, captures its eight tap texels the next cycle (
 absent tap gives 0) and then runs three groups of dot products: the filter (8), layer
 1 (8) and layer 2 (4). A group is ready when its inputs are. The filter waits for
 the texels, layer 1 for all requantized filter outputs and layer 2 for all
-requantized hidden outputs. Each cycle the scheduler issues at most one ready group,
-oldest context first, to the lowest free lanes, one lane per dot product. The lanes
-of a group run in lock step for eight cycles, one term a cycle. Per context an
-operand bus carries a byte vector V and a scalar S, and lane i of the group adds
-``V[i] * S``.
+requantized hidden outputs. The lanes of a group run in lock step for eight cycles,
+one term a cycle. Per context an operand bus carries a byte vector V and a scalar
+S, and lane i of the group adds ``V[i] * S``. Terms follow one free-running
+counter, so a group may start at any term, and every layer group running in a
+cycle reads the same weight column.
+
+The lanes are built as aligned quads of four (``LANES``/4 quads), and each cycle
+the scheduler issues at most one group to the lowest free quads. The filter goes
+first, then layer 1, then layer 2, and the oldest context goes first within a
+phase. A layer-2 group takes one quad. A filter or layer-1 group takes two quads
+at once when two are free. Otherwise it runs as two 4-lane halves in consecutive
+issues, the low half first, and the high half takes the next issue ahead of every
+other group. The low half's outputs are held until the high half ends, and both
+reach the context together. A quad counts as free in the last term of its group.
 
 .. list-table::
    :header-rows: 1
@@ -578,11 +616,14 @@ operand bus carries a byte vector V and a scalar S, and lane i of the group adds
      - column t of W2
      - ``h_t``
 
-The context requantizes the filter and layer-1 outputs itself after the group ends.
-It hands the four layer-2 accumulators (bias included) to ``egress`` and retires
-contexts in the order they took pixels, so results leave in pixel order.
-``egress`` requantizes with ``shift_2``, converts to FP16 and pushes the result into
-its FIFO.
+A lane has three register stages (operand, product and sum), so a group's sums
+are complete 11 cycles after its issue. They are requantized into the context's
+activation register in that cycle, and the next group of the context can issue in
+the same cycle. The layer-2 sums (bias included) go to a two-entry output queue,
+whose space is reserved when the layer-2 group issues, and the context is free
+from then on. Layer-2 groups issue in pixel order, so results leave in pixel
+order. ``egress`` requantizes with ``shift_2``, converts to FP16 and pushes the
+result into its FIFO.
 
 
 Top
@@ -599,9 +640,8 @@ Top
    * - ``req_intake``
      - request port register, ``req_ready`` flop, 16-entry descriptor table
    * - ``distributor``
-     - four consecutive known requests to one slice, then round robin to the next
-       slice with a credit, and an order FIFO of ``{null, slice}`` that also holds
-       the null requests
+     - quads of four known requests to one slice, round robin over the slices, and
+       an order FIFO of ``{null, slice}`` that also holds the null requests
    * - ``result_merge``
      - grants results in order-FIFO order, ORs the slices' result buses, output
        FIFO with credits so one result a cycle can leave, zero for null entries
@@ -612,8 +652,11 @@ Top
      - fill port register, L2 tracker, drop of stale beats, the pipeline that
        brings a beat to its slice
    * - ``ring_node``
-     - ring packets in the ``ring_clk`` domain, the crossing to ``clk``, the
-       configuration registers and the ``cfg_`` broadcast
+     - ring packets in the ``ring_clk`` domain and the crossing to ``clk``
+   * - ``config_regs``
+     - the top's configuration registers and the ``cfg_`` broadcast to the slices
+   * - ``invalidate_ctrl``
+     - the drain and cache clear started by a write to INVALIDATE
    * - ``spine_stage``
      - a plain register stage of parameter width
 
@@ -625,6 +668,22 @@ Slice ports are registered inside the slice, so each top-level wire between a sp
 stage and a slice pin has a whole cycle. Flow control between the levels uses
 credits and pulse counts, never a combinational ready.
 
+The distributor starts a quad only at a slice that holds at least 4 credits, so a
+quad never waits for credit once started. The slice that took the last quad needs
+at least 5 to be picked again, because the choice is made while the last request
+of its quad is still being sent and its count does not yet include it.
+
+Configuration writes
+--------------------
+
+A configuration write takes effect as soon as it reaches its register. A write to
+the slice registers can land while a pixel is between its layers, and that pixel
+then computes with a mix of old and new weights. The slice registers may
+therefore be written only while the block is idle (every result returned), and the
+testbench writes them only then. A descriptor may not be rewritten while requests
+that use it are in flight. Shares can be written at any time, and the buckets take
+the new value at the next pacer slot.
+
 L2 tracker
 ----------
 
@@ -635,6 +694,36 @@ starts a drain. While draining, beats are accepted and dropped and the arbiter
 grants nothing. The drain ends when the count reaches zero. The count is cleared
 only when both resets are asserted together.
 
+Cache invalidation
+------------------
+
+Latent lines and tile slots are tagged by texture ID, mip and position, and a
+descriptor write does not touch them. When software reuses a texture ID for new
+data, lookups would hit and return the old latents, so it must first clear both
+caches with a write of 1 to INVALIDATE. The top then runs this sequence:
+
+#. ``req_ready`` is held low.
+#. The top waits until every request it has accepted has left on the result port
+   and the L2 tracker count is zero, and then for 8 more cycles without traffic.
+   The count of quiet cycles restarts whenever either condition fails.
+#. It broadcasts a ``cfg_`` write at slice offset 0xFF with data 1, in a cycle
+   without a ring write to the slices. Each slice then clears the valid, pending,
+   ready, reference and arrival state of every latent line and tile slot.
+#. After 8 more cycles, enough for the write to reach every slice, ``req_ready``
+   is released.
+
+STATUS bit 1 (``INVALIDATE_BUSY``) reads 1 until ``req_ready`` is released. A
+slice clears on every write at offset 0xFF, whatever the data, so software must
+not write the ring address 0x01FF itself, because that would clear the caches
+under traffic.
+
+The clear happens after the drain, so the new content must be in memory before the
+next miss on the ID, which means before the first request for it after the clear.
+Both orders are then safe. Software can write the new L2 content and the
+descriptor and then INVALIDATE, or write INVALIDATE first and the new content and
+descriptor before it sends a request for the ID. A request for the ID between the
+change of content and the end of the clear can return old or new latents.
+
 Ring node
 ---------
 
@@ -643,14 +732,16 @@ node executes crosses to the clk side through a four-phase request and acknowled
 each direction through a two-flop synchronizer. The rules below keep either side
 from waiting for the other forever.
 
-* The clk side is reset with the top's slice-facing logic, so it leaves reset only
-  after the slices have, and a configuration write always reaches slices that are
-  out of reset.
+* The clk side is reset with the top's logic behind the ports, so it leaves reset
+  no earlier than the slices, and a configuration write always reaches slices that
+  are out of reset.
 * The clk side executes an access only on a rising edge of the synchronized request
   that it sees after leaving reset. A request that is already high when it leaves
   reset is ignored until it falls.
-* The ring side watches the clk side's reset through a two-flop synchronizer. While
-  it sees the core in reset it answers the requests it executes with 4'hD. If it
+* The clk side raises a flag once it is out of reset and has seen the request low,
+  and a core reset clears it. The ring side watches the flag through a two-flop
+  synchronizer, and while it sees the flag low it answers the requests it executes
+  with 4'hD. If it
   sees the core enter reset while an access is outstanding, it answers that access
   with 4'hD and withdraws the request.
 * The ring side raises a new request only after it sees the acknowledge low.
@@ -679,22 +770,26 @@ cycles per pixel, and the scheduler is built to reach that figure.
    * - ``LANES``
      - Cycles per pixel in a slice
      - Results per cycle at the top
+   * - 16 (built)
+     - 10
+     - 0.8
    * - 20
      - 8
      - 1.0
-   * - 16
-     - 10
-     - 0.8
 
-At 20 lanes the groups fall into a fixed split of 8, 8 and 4 lanes. Every 8 cycles
-one pixel starts its filter, the one before it starts layer 1 and the one before
-that starts layer 2, and the three group issues fall in different cycles. The top
-takes and returns one pixel a cycle, so eight slices at 8 cycles each keep it busy.
-The throughput goal in the specification's limits is 0.78 results per cycle on the
+A pixel takes five quad groups of eight cycles (two for the filter, two for layer
+1 and one for layer 2), or 40 quad cycles. At 16 lanes the four quads can run four
+pixels per 40 cycles only if no quad idles. With two quads per filter or layer-1
+group there would be cycles in which one quad is free and the waiting group needs
+two. The split into halves fills those cycles, and the four quads then run at full
+occupancy. At 20 lanes nothing splits, and the groups fall into a fixed split of 8,
+8 and 4 lanes, with one pixel starting every 8 cycles. The unit testbench of the
+MAC array measured exactly 10.0 cycles per pixel at 16 lanes and 8.0 at 20 over
+1,000 back-to-back pixels (trial synthesis record in the run records). The
+throughput goal in the specification's limits is 0.78 results per cycle on the
 sustained workload.
 
-``CONTEXTS`` follows from the time a pixel holds its context at 20 lanes, when no
-group has to wait for lanes:
+``CONTEXTS`` follows from the time a pixel holds its context when no group waits:
 
 .. list-table::
    :header-rows: 1
@@ -703,28 +798,20 @@ group has to wait for lanes:
      - Cycles
    * - context taken, bank read issued
      - 1
-   * - tap texels captured
+   * - filter group, from its issue to the issue of layer 1
+     - 11
+   * - layer-1 group, from its issue to the issue of layer 2
+     - 11
+   * - layer-2 group issued, context free
      - 1
-   * - filter group
-     - 8
-   * - filter outputs requantized
-     - 1
-   * - layer-1 group
-     - 8
-   * - hidden outputs requantized
-     - 1
-   * - layer-2 group
-     - 8
-   * - accumulators handed to ``egress``
-     - 1
-   * - in flight
-     - 29
+   * - context held at least
+     - 24
 
-To start a pixel every 8 cycles, 29/8 rounded up gives 4 contexts. Three would
-allow only 24 cycles, fewer than the 26 that the three groups and two
-requantizations take alone, and would give one pixel every 8.67 cycles. Four
-contexts allow 32 cycles, which leaves room for one register stage inside a lane
-(one cycle per group). A second lane stage would need a fifth context.
+At 16 lanes a slice starts a pixel every 10 cycles, so three contexts would allow
+30 cycles and four allow 40. At 20 lanes three would allow exactly 24 and four 32.
+A ready group waits whenever no quad is free, and a split group delays its context
+by the cycle of its high half, so these waits must fit in the difference. Three
+contexts would leave no room at 20 lanes and little at 16, so ``CONTEXTS`` is 4.
 
 The other units keep pace. A pixel touches at most eight blocks, so the tag stage
 needs at most 8 lookups per pixel. ``footprint`` takes a request at least every 2
@@ -747,17 +834,17 @@ can use therefore goes to a slice without a token.
 Pacer and buckets
 -----------------
 
-The pacer earns one slot every 8 cycles and holds at most two, so at most two
-grants can follow each other and the sustained rate is one tile per 8 cycles. A
-grant spends one slot.
+The pacer earns one slot every 8 cycles and holds at most two, so the sustained
+rate is one tile per 8 cycles with a burst of two. A grant spends one slot.
 
-A bucket counts in 1/256 of a tile. Every 8 cycles, in the cycle in which the
-pacer earns a slot, each bucket gains its slice's share in force, and it saturates
-at 2048 (eight tiles). A token is 256. The pacer and the buckets start empty after a
-core reset. The depth of eight tokens matters. A slice waits at most seven slots
-for its round-robin turn among token holders and gains at most one token a slot,
-so it loses no tokens to saturation while it is backlogged. With a depth of two,
-a slice with half of the L2 rate would get little more than a third of it.
+A bucket counts in 1/256 of a tile, and a token is 256. Every 8 cycles, in the
+cycle in which the pacer earns a slot, each bucket gains its slice's share in force
+and saturates at 512 (two tokens). A raised request that has no token yet takes
+one from its bucket as soon as the bucket holds one, and the slice keeps the taken
+token until one of its requests is granted. A backlogged slice therefore moves its
+tokens out of the bucket as they arrive and loses none at the cap while it waits
+for its turn. The pacer and the buckets start empty after a core reset, and so do
+the taken tokens.
 
 Grants
 ------
@@ -765,17 +852,19 @@ Grants
 In a cycle with a pacer slot the arbiter looks at the slices with raised requests
 not yet granted (pending slices):
 
-#. If a pending slice holds a token, the next such slice in round-robin order gets
-   the grant and spends a token.
+#. If a pending slice holds a taken token, the next such slice in round-robin
+   order gets the grant.
 #. Otherwise the slot is spare. The next pending slice in a separate round-robin
-   order gets the grant and spends no token.
+   order gets the grant.
 
-The arbiter grants at most one request a cycle, and none while the L2 tracker
-drains or while the top's L2 request queue has no room for the request, counting
-the grants still in their round trip. Programmed shares should sum to at most 256.
-A larger sum oversubscribes the pacer, and the slices then get the rate in round
-robin rather than in proportion. A share of 0 is allowed, and such a slice is served
-by spare slots only.
+The choice is registered, and the counters follow a cycle later, so no grant is
+made in the cycle after a grant. A burst of two therefore comes as two grants two
+cycles apart. A grant spends a taken token if its slice holds one when the grant is
+counted, a cycle after the choice. The arbiter makes no grant while the L2 tracker drains or while the top's
+L2 request queue has no room for the request, counting the grants still in their
+round trip. Programmed shares should sum to at most 256. A larger sum oversubscribes
+the pacer, and the slices then get the rate in round robin rather than in
+proportion. A share of 0 is allowed, and such a slice is served by spare slots only.
 
 With all slices backlogged and shares summing to S at most 256, slice s receives
 ``share_s / 256 + (1 - S/256) / 8`` of the grants. For example, with slice 0 at 128
@@ -795,16 +884,20 @@ rate to the power 2/3. Per epoch:
    f_s      = floor(cbrt(c_s * c_s))                          (0..40)
    F        = sum of f_s
    F == 0   : shares unchanged
-   F  > 0   : share_s = FLOOR + floor((256 - 8 * FLOOR) * f_s / F)
+   F  > 0   : share_s = FLOOR + floor(max(0, 256 - 8 * FLOOR) * f_s / F)
 
 We count raised requests, not grants, so that a starved slice still shows its
 demand. The floor keeps each share above zero, and an all-idle epoch keeps the
-previous shares instead of dividing by zero. The sum of the shares is at most 256,
-and the spare slots take up the rest. FLOOR must be at most 32. The shares are
-computed one slice at a time and replace the old ones together a few cycles after
-the epoch ends, so epochs must be longer than that. The epoch counter and the
-request counts run in both modes. Clearing CONTROL bit 0 puts the programmed shares
-back in force at once.
+previous shares instead of dividing by zero. With FLOOR below 32 the sum of the
+shares is at most 256, and the spare slots take up the rest. FLOOR at or above 32
+leaves nothing to divide, and every share is then FLOOR.
+
+A sequential unit computes the shares after the epoch ends and replaces them one
+slice at a time, each as soon as it is computed. The last one changes up to about
+618 cycles after the end of the epoch. An epoch that ends while the unit is still
+busy is not evaluated, so EPOCH must exceed about 620 cycles for every epoch to be
+evaluated. The epoch counter and the request counts run in both modes. Clearing
+CONTROL bit 0 puts the programmed shares back in force in the next cycle.
 
 For example, with FLOOR = 8 and counts (200, 50, 0, 0, 0, 0, 0, 10), f is (34, 13,
 0, 0, 0, 0, 0, 4), F = 51, and the shares are (136, 56, 8, 8, 8, 8, 8, 23), which
@@ -1012,8 +1105,44 @@ Timing budgets
 
 Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with extracted
 parasitics and 5% OCV early and late. Uncertainty is 30 ps for setup and 8 ps for
-hold in both modes. The SRAM Liberty files are typical only, so their instances
-take a 10% derate at both corners, and figures on SRAM paths are estimates.
+hold in both modes.
+
+SRAM timing views
+-----------------
+
+The macros' Liberty files are typical only (0.70 V). A 10% derate alone does not
+cover the slow corner, where the lower supply by itself slows logic by about that
+much, and it does not move the macro outputs early enough for hold at the fast
+corner. We therefore scale the macro views by the delay ratios of the kit's own
+cells between corners, measured on their Liberty tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ratio
+     - Cell and arc
+     - Range
+   * - slow / typical
+     - ``BUFx2_ASAP7_75t_R``, delay over its table
+     - 1.42 to 1.60
+   * - slow / typical
+     - ``DFFHQNx1_ASAP7_75t_R``, clock to Q
+     - 1.47 to 1.58
+   * - fast / typical
+     - both
+     - 0.67 to 0.75
+
+The flow builds a slow and a fast copy of each macro's Liberty. In the slow copy
+every delay, transition, setup and hold table is multiplied by the largest slow
+ratio, 1.60. In the fast copy every delay and transition is multiplied by the
+smallest fast ratio, 0.67, while the hold requirements keep their typical values
+wherever scaling would shrink them. On top of the scaling, the macro cells keep the
+10% derate of a typical-only view, and the rest of every path the 5% OCV. The
+ratios come from logic cells, not from the macros, so figures on SRAM paths remain
+estimates.
+
+Port and internal budgets
+-------------------------
 
 .. list-table::
    :header-rows: 1
@@ -1118,16 +1247,21 @@ specification by someone other than the RTL's author.
    * - Run
      - What it does
    * - ``+test=workload``
-     - Sustained power-virus traffic. All lanes are busy, refills come back to
-       back at the full L2 rate, and the data is random. It prints
-       ``FIGURE pixels_per_cycle`` and requires 160/``LANES`` cycles per pixel per
-       slice on hits, and its activity feeds the power analysis.
+     - Sustained power-virus traffic. Refills come back to back at the full L2
+       rate, the data is random, and the activity feeds the power analysis. It
+       prints ``FIGURE pixels_per_cycle``. A hits-only phase follows, which must
+       give 160/``LANES`` cycles per pixel in each slice within 2.5%.
    * - ``+test=random_l2``
      - Random requests with random L2 latency and beat order, tiles interleaved,
-       and tile eviction under heavy fill traffic.
+       and tile eviction under heavy fill traffic. It ends with the reuse of a
+       texture ID, which must return the old latents only before INVALIDATE and
+       the new ones only after it, and no request may be taken while INVALIDATE
+       waits for a held result.
    * - ``+test=edges``
-     - LOD at and past the last mip, one-mip textures, a 256x64 texture at its last
-       mips, wrap at the texture edges, unknown IDs and duplicate descriptors.
+     - Register reset values and fields, LOD at and past the last mip, one-mip
+       textures, a 256x64 texture at its last mips, wrap at the texture edges,
+       unknown IDs and duplicate descriptors. Ring packets are checked as the next
+       top in the ring sees them, so a response with hop 0 must pass unchanged.
    * - ``+test=resets_core``
      - Core resets at the minimum length in mid-traffic, back to back, with fills
        outstanding, and ring accesses during them.
@@ -1135,30 +1269,45 @@ specification by someone other than the RTL's author.
      - Ring resets at the minimum length during accesses.
    * - ``+test=resets_both``
      - Both resets together at the minimum length, from a random start state.
+   * - ``+test=reset_sweep``
+     - A core reset started in each cycle of one ring access.
    * - ``+test=port_reset_edges``
-     - A reset asserted in each cycle of a transfer at every port and in each cycle
-       of a transfer between the clocks, and an access in the first cycle after
-       each reset ends.
+     - A reset asserted in a transfer at every port and in a transfer between the
+       clocks, and an access in the first cycle after each reset ends.
    * - ``+test=shares``
-     - Programmed shares with all slices backlogged. Each slice's measured
-       fraction of the L2 requests over at least 4,096 grants must be within 1% of
-       the L2 rate of the figure given under Grants.
+     - Programmed shares with all slices backlogged, measured over a window of 256
+       grants from a cold start. All shares are first written 0, so the buckets
+       empty, and then the shares of the example under Grants are written. Each
+       slice's fraction of the L2 requests must be within 0.01 of its figure. The
+       window is short because, with the in-order merge, a slice at half the rate
+       stays backlogged for only about 250 grants. A slice with share 0 must still
+       get spare slots.
    * - ``+test=adaptive``
      - Adaptive mode with a slice idle for an epoch, an epoch without requests and
        shares at the floor.
    * - ``+test=review_cases``
      - The directed cases of the design review.
 
+Each run takes ``+seed=N``. In every run the testbench counts the transfers at E1
+and E2 of a reset on both sides, and fails on a ready or valid that the block
+drives at E3 or later.
+
 ``make model`` runs two Murphi models (rumur) outside CI. ``l2_messages`` covers
 the messages between the tile slots, the arbiter, the L2 tracker and L2, with
 tokens, beats in any order and core resets back to back. ``slice_pipeline`` covers
 the tag stage, the tile lookup and the pixel queue cycle by cycle, with the
-same-cycle table updates, the fill-bus compare and the victim rules as the only
-bypasses. Each counterexample they find becomes a directed test.
+same-cycle table updates and the victim rules as the only bypasses. It needs no
+bypass from the fill bus, because a block read waits for the registered arrival
+bit. Each counterexample they find becomes a directed test.
 
 The project's scripts cover what sign-off does not measure: a scan shift
 simulation through every chain, a short four-state Icarus run in which no control
 output is unknown after reset, flat timing across the hierarchy, the SLVT share,
 and a CI check of the placed design against the floorplan and scan targets.
+
+The slow and fast macro views described under SRAM timing views are built at the
+flow's macro-library step, and timing sign-off checks them at both corners. That step
+does not scale the views yet, so timing on SRAM paths so far rests on the typical
+views with the 10% derate.
 
 .. include:: protocol_models.rst

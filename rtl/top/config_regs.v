@@ -44,7 +44,8 @@ module config_regs (
   wire select_share = page_top && bus_addr[5:3] == 3'b010;
   wire select_share_now = page_top && bus_addr[5:3] == 3'b011;
   wire select_desc = page_top && bus_addr[5:4] == 2'b10;
-  wire select_slice = bus_addr[15:8] == 8'h01;
+  // Slice offset 0xFF is the cache clear, which only the INVALIDATE sequence sends
+  wire select_slice = bus_addr[15:8] == 8'h01 && bus_addr[7:0] != 8'hFF;
 
   // Registers
   reg        status_unknown;
