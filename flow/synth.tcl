@@ -43,7 +43,7 @@ foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDF* ICG* 
 
 # RTL
 foreach file $::env(RTL_FILES) {
-    read_verilog -defer $file
+    read_verilog -defer -sv $file
 }
 hierarchy -check -top $design
 

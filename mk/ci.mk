@@ -1,19 +1,29 @@
 # Landing checks
+# The RTL checks of both levels and the slice's placement run side by side.
 
 CI_DIR := build/ci
-CI_JOBS := 8
+CI_JOBS := 5
 CI_RTL_CHECKS := lock,design,bench,mutants
 
-.PHONY: ci ci-rtl ci-early
+.PHONY: ci ci-rtl-slice ci-rtl-tex ci-flow ci-early
 
-ci: ci-rtl ci-slice-place ci-early
+ci:
+	$(MAKE) -j 3 ci-rtl-slice ci-rtl-tex ci-flow
 
 # Bench and mutants on the RTL, once for each level's configuration
-ci-rtl:
+ci-rtl-slice:
 	signoff run signoff/falconet_slice.toml --only $(CI_RTL_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/slice_rtl
+
+ci-rtl-tex:
 	signoff run signoff/falconet_tex.toml --only $(CI_RTL_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/tex_rtl
 
-# Constraints and taps: the slice on its globally placed database, the top on its netlist
-ci-early: ci-slice-place top-synth
+# The slice through placement with its floorplan check, then the early checks
+ci-flow:
+	$(MAKE) ci-slice-place
+	$(MAKE) ci-early
+
+# Constraints and taps: the slice on its globally placed database, the top on its
+# netlist with the placed slice's Liberty view
+ci-early: slice-views top-synth
 	signoff run signoff/falconet_slice.toml --early $(SLICE_DIR)/3_place_global.odb --out $(CI_DIR)/slice_early
 	signoff run signoff/falconet_tex.toml --early $(TOP_DIR)/1_synth.v --out $(CI_DIR)/tex_early

@@ -317,6 +317,7 @@ module falconet_tex #(
   localparam UP_L2_ADDR = 70;
   localparam UP_L2_SLOT = 106;
   localparam UP_WIDTH = 111;
+  localparam [63:0] RESULT_BITS = {4{16'hBFF0}};
 
   // Slice pins
   wire         pin_req_valid [0:7];
@@ -397,9 +398,12 @@ module falconet_tex #(
         assign pin_cfg_data[2*pair+half] = down[SPINE_STAGES][DOWN_CFG_DATA +: 32];
       end
 
+      // An INT8 result scaled by 2^-7 never sets mantissa bits 3:0 or the top
+      // exponent bit of its FP16 channel. The slices tie those pins low, so they
+      // are not carried, and no spine flop samples a tied pin.
       assign up[SPINE_STAGES] = {pin_l2_slot[2*pair] | pin_l2_slot[2*pair+1],
                                  pin_l2_addr[2*pair] | pin_l2_addr[2*pair+1],
-                                 pin_res_data[2*pair] | pin_res_data[2*pair+1],
+                                 (pin_res_data[2*pair] | pin_res_data[2*pair+1]) & RESULT_BITS,
                                  pin_l2_pending[2*pair+1],
                                  pin_l2_pending[2*pair],
                                  pin_res_avail[2*pair+1],
