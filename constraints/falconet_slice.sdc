@@ -28,8 +28,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only, so they take twice the derate of the
-# kit's cells at every corner.
+# The SRAM views at SS and FF are the kit's typical view scaled by corner ratios of
+# its own cells, so they are estimates and keep the 10% derate of a typical view.
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells

@@ -13,7 +13,7 @@ proc env_or {name default} {
     return $default
 }
 
-# SS for setup, FF for hold; one corner a session
+# SS for setup, FF for hold, TT for power; one corner a session
 set corner [env_or FLOW_CORNER SS]
 set vt_flavors {R L SL}
 set macro_names {fakeram_256x64 fakeregfile_64x64}
@@ -46,9 +46,10 @@ foreach flavor $vt_flavors {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 
-# The macros have a typical view only, so the same copy serves every corner.
+# SRAM views of the corner
+set macro_suffix [dict get {SS _ss TT "" FF _ff} $corner]
 foreach macro $macro_names {
-    read_liberty $macro_lib_dir/$macro.lib
+    read_liberty $macro_lib_dir/$macro$macro_suffix.lib
 }
 foreach lib [env_or EXTRA_LIBS {}] {
     read_liberty $lib

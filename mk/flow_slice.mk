@@ -10,7 +10,9 @@ KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 SLICE_RTL = $(sort $(wildcard rtl/slice/*.v rtl/common/*.v))
 SLICE_SDC := constraints/falconet_slice.sdc
-MACRO_LIBS := $(MACRO_LIB_DIR)/fakeram_256x64.lib $(MACRO_LIB_DIR)/fakeregfile_64x64.lib
+MACRO_NAMES := fakeram_256x64 fakeregfile_64x64
+MACRO_SLOW_LIBS := $(MACRO_NAMES:%=$(MACRO_LIB_DIR)/%_ss.lib)
+MACRO_LIBS := $(MACRO_NAMES:%=$(MACRO_LIB_DIR)/%.lib) $(MACRO_SLOW_LIBS) $(MACRO_NAMES:%=$(MACRO_LIB_DIR)/%_ff.lib)
 FLOW_COMMON := flow/common.tcl
 
 SLICE_FLOW_ENV = FLOW_DESIGN=falconet_slice FLOW_SDC=$(SLICE_SDC) \
@@ -34,22 +36,25 @@ endef
 .PHONY: FORCE macro-libs slice-synth slice-floorplan slice-pdn slice-place ci-slice-place slice-views
 FORCE:
 
-# Macro Liberty without internal power
+# Macro Liberty without internal power, typical and scaled to SS and FF
 macro-libs: $(MACRO_LIBS)
 
-$(MACRO_LIB_DIR)/macro_libs.hash: flow/macro_libs.tcl FORCE
+$(MACRO_LIB_DIR)/macro_libs.hash: flow/macro_libs.tcl scripts/macro_corner_ratios.tcl FORCE
 	$(call stage_hash,)
 
 $(MACRO_LIBS) &: $(MACRO_LIB_DIR)/macro_libs.hash
-	tclsh flow/macro_libs.tcl $(MACRO_LIB_DIR) $(KIT_LIB_DIR)/fakeram_256x64.lib $(KIT_LIB_DIR)/fakeregfile_64x64.lib
+	set -o pipefail; tclsh scripts/macro_corner_ratios.tcl $(MACRO_LIB_DIR)/corner_factors.txt \
+		| tee $(MACRO_LIB_DIR)/corner_ratios.txt
+	tclsh flow/macro_libs.tcl $(MACRO_LIB_DIR) $(MACRO_LIB_DIR)/corner_factors.txt \
+		$(MACRO_NAMES:%=$(KIT_LIB_DIR)/%.lib)
 
 # Synthesis
 SLICE_SYNTH_ENV = DESIGN_NAME=falconet_slice SYNTH_FLATTEN=clock_gate \
-	SYNTH_REPORT_DIR=$(SLICE_DIR)/reports RTL_FILES="$(SLICE_RTL)" MACRO_LIBS="$(MACRO_LIBS)"
+	SYNTH_REPORT_DIR=$(SLICE_DIR)/reports RTL_FILES="$(SLICE_RTL)" MACRO_LIBS="$(MACRO_SLOW_LIBS)"
 
 slice-synth: $(SLICE_DIR)/1_synth.v
 
-$(SLICE_DIR)/synth.hash: $(SLICE_RTL) flow/synth.tcl $(MACRO_LIBS) FORCE
+$(SLICE_DIR)/synth.hash: $(SLICE_RTL) flow/synth.tcl $(MACRO_SLOW_LIBS) FORCE
 	$(call stage_hash,$(SLICE_SYNTH_ENV))
 
 $(SLICE_DIR)/1_synth.v: $(SLICE_DIR)/synth.hash
@@ -77,7 +82,7 @@ $(SLICE_DIR)/2_pdn.odb: $(SLICE_DIR)/pdn.hash
 
 # Placement
 SLICE_PLACE_INPUTS = $(SLICE_DIR)/2_pdn.odb flow/slice/place.tcl flow/scan.tcl flow/layout_image.tcl \
-	$(FLOW_COMMON) $(SLICE_SDC)
+	flow/timing_report.tcl $(FLOW_COMMON) $(SLICE_SDC) $(MACRO_LIBS)
 
 slice-place: $(SLICE_DIR)/3_place.odb
 
@@ -87,6 +92,8 @@ $(SLICE_DIR)/place.hash: $(SLICE_PLACE_INPUTS) FORCE
 $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/place.hash
 	$(call run_logged,3_place,$(SLICE_FLOW_ENV) FLOW_IN=$(SLICE_DIR)/2_pdn.odb FLOW_OUT=$@ \
 		openroad -no_splash -exit flow/slice/place.tcl)
+	$(call run_logged,3_place_ff,$(SLICE_FLOW_ENV) FLOW_CORNER=FF FLOW_IN=$@ \
+		openroad -no_splash -exit flow/timing_report.tcl)
 
 # CI: the flow through placement, which stops on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or a break in the grid, then the floorplan and
@@ -94,17 +101,19 @@ $(SLICE_DIR)/3_place.odb: $(SLICE_DIR)/place.hash
 ci-slice-place: $(SLICE_DIR)/3_place.odb
 	CHECK_DB=$(SLICE_DIR)/3_place.odb openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# Views for the top: LEF abstract and Liberty at the slow and fast corners
+# Views for the top: LEF abstract and Liberty at the slow, typical and fast corners
 SLICE_VIEWS := $(SLICE_DIR)/views/falconet_slice.lef $(SLICE_DIR)/views/falconet_slice_ss.lib \
-	$(SLICE_DIR)/views/falconet_slice_ff.lib
+	$(SLICE_DIR)/views/falconet_slice_tt.lib $(SLICE_DIR)/views/falconet_slice_ff.lib
 
 slice-views: $(SLICE_VIEWS)
 
-$(SLICE_DIR)/views.hash: $(SLICE_DIR)/3_place.odb flow/views.tcl $(FLOW_COMMON) $(SLICE_SDC) FORCE
+$(SLICE_DIR)/views.hash: $(SLICE_DIR)/3_place.odb flow/views.tcl $(FLOW_COMMON) $(SLICE_SDC) $(MACRO_LIBS) FORCE
 	$(call stage_hash,)
 
 $(SLICE_VIEWS) &: $(SLICE_DIR)/views.hash
 	$(call run_logged,4_views_ss,$(SLICE_FLOW_ENV) FLOW_CORNER=SS VIEW_DIR=$(SLICE_DIR)/views \
+		FLOW_IN=$(SLICE_DIR)/3_place.odb openroad -no_splash -exit flow/views.tcl)
+	$(call run_logged,4_views_tt,$(SLICE_FLOW_ENV) FLOW_CORNER=TT VIEW_DIR=$(SLICE_DIR)/views \
 		FLOW_IN=$(SLICE_DIR)/3_place.odb openroad -no_splash -exit flow/views.tcl)
 	$(call run_logged,4_views_ff,$(SLICE_FLOW_ENV) FLOW_CORNER=FF VIEW_DIR=$(SLICE_DIR)/views \
 		FLOW_IN=$(SLICE_DIR)/3_place.odb openroad -no_splash -exit flow/views.tcl)

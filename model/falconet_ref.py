@@ -11,7 +11,7 @@ MASK32 = (1 << 32) - 1
 MASK64 = (1 << 64) - 1
 ID_VALUE = 0x46540001
 SLICES = 8
-LANES = 20
+LANES = 16
 
 
 # L2 tile content
@@ -23,17 +23,20 @@ def mix64(value):
     return z ^ (z >> 31)
 
 
-def tile_beat(address, beat):
-    """256 bits of beat 0..7 of the tile at a 36-bit L2 address."""
+def tile_beat(address, beat, generation=0):
+    """256 bits of beat 0..7 of the tile at a 36-bit L2 address.
+
+    A new generation stands for new texture data written behind the same texture ID.
+    """
     data = 0
     for word in range(4):
-        data |= mix64((address << 5) | (beat << 2) | word) << (64 * word)
+        data |= mix64((generation << 41) | (address << 5) | (beat << 2) | word) << (64 * word)
     return data
 
 
-def tile_block(address, index):
+def tile_block(address, index, generation=0):
     """Compressed block 0..15 of a tile: beat b holds blocks 2b and 2b+1."""
-    return (tile_beat(address, index >> 1) >> (128 * (index & 1))) & ((1 << 128) - 1)
+    return (tile_beat(address, index >> 1, generation) >> (128 * (index & 1))) & ((1 << 128) - 1)
 
 
 # Block decompression
@@ -58,17 +61,17 @@ def texel_word(latents):
 
 
 @functools.lru_cache(maxsize=1 << 16)
-def block_texels(address, index):
-    return tuple(tuple(texel) for texel in decompress(tile_block(address, index)))
+def block_texels(address, index, generation=0):
+    return tuple(tuple(texel) for texel in decompress(tile_block(address, index, generation)))
 
 
 def tile_address(tex_id, mip, x, y):
     return (tex_id << 20) | (mip << 16) | (((y >> 4) & 255) << 8) | ((x >> 4) & 255)
 
 
-def texel_latents(tex_id, mip, x, y):
+def texel_latents(tex_id, mip, x, y, generation=0):
     index = (((y >> 2) & 3) << 2) | ((x >> 2) & 3)
-    return list(block_texels(tile_address(tex_id, mip, x, y), index)[((y & 3) << 2) | (x & 3)])
+    return list(block_texels(tile_address(tex_id, mip, x, y), index, generation)[((y & 3) << 2) | (x & 3)])
 
 
 # Footprint
@@ -298,22 +301,23 @@ def split_request(request):
     return request >> 80, (request >> 64) & 0xFFFF, (request >> 32) & MASK32, request & MASK32
 
 
-def pixel(tex_id, mips, log2_h, log2_w, lod, v, u, weights):
+def pixel(tex_id, mips, log2_h, log2_w, lod, v, u, weights, generation=0):
     """Result word of one sample of a known texture."""
     spread = footprint(tex_id, mips, log2_h, log2_w, lod, v, u)
-    latents = [texel_latents(tex_id, tap.mip, tap.x, tap.y) if tap.present else [0] * 8 for tap in spread.taps]
+    latents = [texel_latents(tex_id, tap.mip, tap.x, tap.y, generation) if tap.present else [0] * 8
+               for tap in spread.taps]
     filtered = filter_taps(spread.taps, latents, weights.shift_f)
     _, outputs = perceptron(filtered, weights)
     return sum(fp16(value) << (16 * k) for k, value in enumerate(outputs))
 
 
-def sample(request, table, weights):
+def sample(request, table, weights, generation=0):
     """Result word of a 96-bit request; zero for an unknown texture ID."""
     tex_id, lod, v, u = split_request(request)
     entry = lookup(table, tex_id)
     if entry is None:
         return 0
-    return pixel(tex_id, entry.mips, entry.log2_h, entry.log2_w, lod, v, u, weights)
+    return pixel(tex_id, entry.mips, entry.log2_h, entry.log2_w, lod, v, u, weights, generation)
 
 
 def adaptive_shares(counts, floor):
@@ -355,6 +359,8 @@ def self_test(count, seed):
     # Tile content is a function of address and beat only
     expect(tile_beat(0x123456789, 3) == tile_beat(0x123456789, 3) != tile_beat(0x123456789, 4), "tile hash")
     expect(tile_block(5, 7) == tile_beat(5, 3) >> 128, "block 7 is the high half of beat 3")
+    expect(tile_beat(5, 3, 0) == tile_beat(5, 3) != tile_beat(5, 3, 1), "a new generation changes the tile")
+    expect(tile_beat(0x123456789, 6) & MASK64 == mix64((0x123456789 << 5) | (6 << 2)), "word 0 of a beat")
 
     # Weights round trip through the register map and the printed form
     weights = Weights.random(generator)
@@ -431,12 +437,13 @@ def main():
     parser.add_argument("--request", help="96-bit request in hex; prints its result with the descriptor given")
     parser.add_argument("--descriptor", help="DESC register value in hex")
     parser.add_argument("--weights", help="weights as 243 hex digits (default: reset values)")
+    parser.add_argument("--generation", type=int, default=0, help="generation of the texture data behind the ID")
     arguments = parser.parse_args()
 
     if arguments.request:
         table = [Descriptor.from_register(int(arguments.descriptor or "0", 16))]
         weights = Weights.unpacked(arguments.weights) if arguments.weights else Weights()
-        print(f"{sample(int(arguments.request, 16), table, weights):016x}")
+        print(f"{sample(int(arguments.request, 16), table, weights, arguments.generation):016x}")
         return 0
 
     failures = self_test(arguments.count, arguments.seed)

@@ -10,7 +10,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 import falconet_ref  # noqa: E402
 
-PIXEL = re.compile(r"PIXEL ([0-9a-f]{24}) ([0-9a-f]{128}) ([0-9a-f]{243}) ([0-9a-f]{16}) ([0-9a-f]{16})")
+PIXEL = re.compile(r"PIXEL ([0-9a-f]{24}) ([0-9a-f]{128}) ([0-9a-f]{243}) ([0-9a-f]{2}) ([0-9a-f]{16}) ([0-9a-f]{16})")
 
 
 def main():
@@ -25,7 +25,7 @@ def main():
     if arguments.log:
         Path(arguments.log).write_text(run.stdout + run.stderr)
 
-    checked, differences, unparsed, design_differences = 0, [], [], 0
+    checked, differences, unparsed, design_differences, generations = 0, [], [], 0, set()
     weights_cache = {}
     for line in run.stdout.splitlines():
         if not line.startswith("PIXEL"):
@@ -34,11 +34,12 @@ def main():
         if not match:
             unparsed.append(line[:120])
             continue
-        request, entries, weights_text, expected, seen = match.groups()
+        request, entries, weights_text, generation, expected, seen = match.groups()
         table = [falconet_ref.Descriptor.from_register(int(entries[8 * index:8 * index + 8], 16)) for index in range(16)]
         if weights_text not in weights_cache:
             weights_cache[weights_text] = falconet_ref.Weights.unpacked(weights_text)
-        result = falconet_ref.sample(int(request, 16), table, weights_cache[weights_text])
+        result = falconet_ref.sample(int(request, 16), table, weights_cache[weights_text], int(generation, 16))
+        generations.add(int(generation, 16))
         checked += 1
         if result != int(expected, 16):
             differences.append(f"request {request}: testbench model {expected}, reference {result:016x}")
@@ -46,7 +47,8 @@ def main():
             design_differences += 1
 
     verdict = next((line for line in reversed(run.stdout.splitlines()) if line.startswith("BENCH ")), "no verdict")
-    print(f"{checked} pixels recomputed from '{' '.join(command)}' ({verdict}, {design_differences} design mismatches)")
+    print(f"{checked} pixels recomputed from '{' '.join(command)}' ({verdict}, {design_differences} design mismatches, "
+          f"texture data generations {sorted(generations)})")
     for text in differences[:10]:
         print(f"DIFFERENCE {text}")
     for text in unparsed[:10]:

@@ -16,13 +16,15 @@ sdc = ["constraints/falconet_slice.sdc"]
 
 # The kit's SRAM Liberty charges every clock edge and pin toggle. These copies carry
 # no internal power, so each macro counts once at the specification's figure below.
+# The kit gives a typical view only. The slow and fast copies scale it by corner
+# ratios of the kit's cells, so their timing is an estimate.
 [[macro]]
 name = "fakeram_256x64"
-lib = { slow = "build/macros/fakeram_256x64.lib", typical = "build/macros/fakeram_256x64.lib", fast = "build/macros/fakeram_256x64.lib" }
+lib = { slow = "build/macros/fakeram_256x64_ss.lib", typical = "build/macros/fakeram_256x64.lib", fast = "build/macros/fakeram_256x64_ff.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
-lib = { slow = "build/macros/fakeregfile_64x64.lib", typical = "build/macros/fakeregfile_64x64.lib", fast = "build/macros/fakeregfile_64x64.lib" }
+lib = { slow = "build/macros/fakeregfile_64x64_ss.lib", typical = "build/macros/fakeregfile_64x64.lib", fast = "build/macros/fakeregfile_64x64_ff.lib" }
 model = ["tb/models/fakeregfile_64x64.v"]
 
 [power]

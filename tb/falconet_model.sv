@@ -52,12 +52,13 @@ package falconet_model;
     return z ^ (z >> 31);
   endfunction
 
-  function automatic logic [255:0] tile_beat(logic [35:0] address, logic [2:0] beat);
+  // The generation stands for new texture data written behind the same ID.
+  function automatic logic [255:0] tile_beat(logic [35:0] address, logic [2:0] beat, int generation = 0);
     logic [255:0] data;
     for (int word = 0; word < 4; word++) begin
       logic [1:0] index;
       index = word[1:0];
-      data[64 * word +: 64] = mix64({23'd0, address, beat, index});
+      data[64 * word +: 64] = mix64({generation[22:0], address, beat, index});
     end
     return data;
   endfunction
@@ -88,11 +89,11 @@ package falconet_model;
     return word;
   endfunction
 
-  function automatic logic [63:0] texel_word(logic [15:0] tex_id, int mip, int x, int y);
+  function automatic logic [63:0] texel_word(logic [15:0] tex_id, int mip, int x, int y, int generation);
     logic [255:0] beat;
     int index;
     index = (((y >> 2) & 3) << 2) | ((x >> 2) & 3);
-    beat = tile_beat(tile_address(tex_id, mip, x, y), index[3:1]);
+    beat = tile_beat(tile_address(tex_id, mip, x, y), index[3:1], generation);
     return decode_texel(index[0] ? beat[255:128] : beat[127:0], ((y & 3) << 2) | (x & 3));
   endfunction
 
@@ -222,23 +223,23 @@ package falconet_model;
 
   // Result of one sample of a known texture
   function automatic logic [63:0] pixel(logic [15:0] tex_id, int mips, int log2_h, int log2_w, logic [15:0] lod,
-                                        logic [31:0] v, logic [31:0] u, weights_t weights);
+                                        logic [31:0] v, logic [31:0] u, weights_t weights, int generation);
     tap_t taps [8];
     logic [63:0] texels [8];
     footprint(tex_id, mips, log2_h, log2_w, lod, v, u, taps);
     for (int tap = 0; tap < 8; tap++)
-      texels[tap] = taps[tap].present ? texel_word(tex_id, int'(taps[tap].mip), int'(taps[tap].x), int'(taps[tap].y)) : 64'd0;
+      texels[tap] = taps[tap].present ? texel_word(tex_id, int'(taps[tap].mip), int'(taps[tap].x), int'(taps[tap].y), generation) : 64'd0;
     return shade(taps, texels, weights);
   endfunction
 
   // Whole function: lowest valid entry with the ID, else zero
-  function automatic logic [63:0] sample(logic [95:0] request, logic [31:0] entries [16], weights_t weights);
+  function automatic logic [63:0] sample(logic [95:0] request, logic [31:0] entries [16], weights_t weights, int generation = 0);
     logic [15:0] tex_id;
     tex_id = request[95:80];
     for (int entry = 0; entry < 16; entry++)
       if (desc_valid(entries[entry]) && entries[entry][15:0] == tex_id)
         return pixel(tex_id, desc_mips(entries[entry]), desc_log2_h(entries[entry]), desc_log2_w(entries[entry]),
-                     request[79:64], request[63:32], request[31:0], weights);
+                     request[79:64], request[63:32], request[31:0], weights, generation);
     return 64'd0;
   endfunction
 

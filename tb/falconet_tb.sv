@@ -3,12 +3,14 @@
 module falconet_tb;
   import falconet_model::*;
 
-  localparam int LANES = 20;
+  localparam int LANES = 16;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int RING_RESET_CYCLES = 8;
   localparam int SETTLE_CYCLES = 64;
   localparam int SHARE_WINDOW = 256;
   localparam int SHARE_PIXELS = 1200;
+  localparam real HIT_TOLERANCE = 0.025;
+  localparam logic [255:0] STALE_PATTERN = {8{32'hC3A5_5A3C}};
   localparam logic [31:0] ID_VALUE = 32'h46540001;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
@@ -23,6 +25,7 @@ module falconet_tb;
   localparam logic [15:0] TEX_TWICE = 16'h0D0B;
   localparam logic [15:0] TEX_OFF = 16'h0BAD;
   localparam logic [15:0] TEX_FLAT = 16'h0F1A;
+  localparam logic [15:0] TEX_REUSED = 16'h0005;
   localparam logic [15:0] TEX_NONE = 16'hDEAD;
 
   // Ports
@@ -132,7 +135,15 @@ module falconet_tb;
   bit status_must = 1'b0;
   bit status_may = 1'b0;
   bit uncertain [logic [15:0]];
+  bit invalidate_open = 1'b0;
   logic [31:0] known_textures [$];
+
+  // Generation of the texture data that L2 holds behind an ID
+  int tile_generation [logic [15:0]];
+
+  function automatic int generation_of(logic [15:0] tex_id);
+    return tile_generation.exists(tex_id) ? tile_generation[tex_id] : 0;
+  endfunction
 
   function automatic void reset_configuration();
     for (int entry = 0; entry < 16; entry++) table_now[entry] = 32'd0;
@@ -164,7 +175,7 @@ module falconet_tb;
     if (uncertain.exists(address)) return 1'b0;
     if (address == 16'h0000) value = ID_VALUE;
     else if (address == 16'h0001) begin
-      if (status_must != status_may) return 1'b0;
+      if (status_must != status_may || invalidate_open) return 1'b0;
       value = {31'd0, status_must};
     end
     else if (address == 16'h0002) value = control_now;
@@ -188,6 +199,7 @@ module falconet_tb;
     else if (address == 16'h0002) control_now = {31'd0, data[0]};
     else if (address == 16'h0003) epoch_now = {16'd0, data[15:0]};
     else if (address == 16'h0004) floor_now = {24'd0, data[7:0]};
+    else if (address == 16'h0005 && data[0]) invalidate_open = 1'b1;
     else if (address >= 16'h0010 && address < 16'h0018) share_now[address - 16'h0010] = {23'd0, data[8:0]};
     else if (address >= 16'h0020 && address < 16'h0030) begin
       table_now[address - 16'h0020] = {3'd0, data[28:0]};
@@ -203,6 +215,10 @@ module falconet_tb;
   typedef struct {
     logic [95:0] request;
     logic [63:0] result;
+    logic [63:0] alternative;
+    bit either;
+    bit tracked;
+    int generation;
     longint accepted;
   } expected_t;
 
@@ -213,12 +229,88 @@ module falconet_tb;
   longint requests_accepted = 0;
   longint results_checked = 0;
   longint unknown_requests = 0;
+  int old_generation = -1;
+  int old_results = 0;
+  int either_results = 0;
 
+  // Even-mip blocks held for requests in flight. Quad q goes to slice q mod 8 while every
+  // slice has credit, as in the sustained workload, so the count per slice holds there only.
+  typedef struct packed {
+    logic [2:0] slice;
+    logic [3:0] count;
+    logic [7:0][39:0] tags;
+  } held_blocks_t;
+
+  bit track_blocks = 1'b0;
+  longint tracked_requests = 0;
+  held_blocks_t held_blocks [$];
+  int slice_block_users [8][logic [39:0]];
+  int top_block_users [logic [39:0]];
+  int even_blocks_slice_max = 0;
+  int even_blocks_top_max = 0;
+
+  function automatic bit blocks_taken(logic [95:0] data);
+    held_blocks_t entry;
+    tap_t taps [8];
+    int found;
+    if (!track_blocks) return 1'b0;
+    found = -1;
+    for (int index = 15; index >= 0; index--)
+      if (desc_valid(table_now[index]) && table_now[index][15:0] == data[95:80]) found = index;
+    if (found < 0) return 1'b0;
+    footprint(data[95:80], desc_mips(table_now[found]), desc_log2_h(table_now[found]), desc_log2_w(table_now[found]),
+              data[79:64], data[63:32], data[31:0], taps);
+    entry = '0;
+    entry.slice = 3'(tracked_requests / 4);
+    tracked_requests++;
+    for (int tap = 0; tap < 8; tap++) begin
+      logic [39:0] tag;
+      bit seen;
+      if (!taps[tap].present || taps[tap].mip[0]) continue;
+      tag = {tile_address(data[95:80], int'(taps[tap].mip), int'(taps[tap].x), int'(taps[tap].y)),
+             taps[tap].y[3:2], taps[tap].x[3:2]};
+      seen = 1'b0;
+      for (int index = 0; index < int'(entry.count); index++)
+        if (entry.tags[index] == tag) seen = 1'b1;
+      if (seen) continue;
+      entry.tags[entry.count] = tag;
+      entry.count++;
+      if (slice_block_users[entry.slice].exists(tag)) slice_block_users[entry.slice][tag]++;
+      else slice_block_users[entry.slice][tag] = 1;
+      if (top_block_users.exists(tag)) top_block_users[tag]++;
+      else top_block_users[tag] = 1;
+    end
+    if (slice_block_users[entry.slice].num() > even_blocks_slice_max) even_blocks_slice_max = slice_block_users[entry.slice].num();
+    if (top_block_users.num() > even_blocks_top_max) even_blocks_top_max = top_block_users.num();
+    held_blocks.push_back(entry);
+    return 1'b1;
+  endfunction
+
+  function automatic void blocks_returned();
+    held_blocks_t entry;
+    entry = held_blocks.pop_front();
+    for (int index = 0; index < int'(entry.count); index++) begin
+      logic [39:0] tag;
+      tag = entry.tags[index];
+      if (--slice_block_users[entry.slice][tag] == 0) slice_block_users[entry.slice].delete(tag);
+      if (--top_block_users[tag] == 0) top_block_users.delete(tag);
+    end
+  endfunction
+
+  // With old_generation set, a result may come from the old or the current data, because a
+  // lookup that hits in the slices still returns the old latents.
   function automatic bit request_accepted(logic [95:0] data);
     expected_t entry;
     entry.request = data;
-    entry.result = sample(data, table_now, weights_now);
+    entry.generation = generation_of(data[95:80]);
+    entry.either = old_generation >= 0 && data[95:80] == TEX_REUSED;
+    if (entry.either) begin
+      entry.alternative = sample(data, table_now, weights_now, entry.generation);
+      entry.generation = old_generation;
+    end
+    entry.result = sample(data, table_now, weights_now, entry.generation);
     entry.accepted = cycle;
+    entry.tracked = blocks_taken(data);
     expected.push_back(entry);
     requests_accepted++;
     last_progress = cycle;
@@ -237,15 +329,24 @@ module falconet_tb;
       return;
     end
     entry = expected.pop_front();
+    if (entry.tracked) blocks_returned();
     results_checked++;
     if (trace_pixels) begin
       string table_text;
       table_text = "";
       for (int index = 0; index < 16; index++) table_text = {table_text, $sformatf("%08x", table_now[index])};
       if (weights_printed == "") weights_printed = weights_text(weights_now);
-      $display("PIXEL %024x %s %s %016x %016x", entry.request, table_text, weights_printed, entry.result, data);
+      $display("PIXEL %024x %s %s %02x %016x %016x", entry.request, table_text, weights_printed, entry.generation[7:0],
+               entry.result, data);
     end
-    if (data !== entry.result)
+    if (entry.either) begin
+      either_results++;
+      if (data === entry.result) old_results++;
+      else if (data !== entry.alternative)
+        fail($sformatf("result %0d for request %h: expected %h (old data) or %h (new data), seen %h",
+                       results_checked, entry.request, entry.result, entry.alternative, data));
+    end
+    else if (data !== entry.result)
       fail($sformatf("result %0d for request %h (accepted at cycle %0d): expected %h, seen %h",
                      results_checked, entry.request, entry.accepted, entry.result, data));
   endfunction
@@ -255,6 +356,7 @@ module falconet_tb;
     logic [7:0] tag;
     logic [2:0] beat;
     longint ready;
+    bit marked;
   } beat_t;
 
   beat_t l2_pool [$];
@@ -272,6 +374,8 @@ module falconet_tb;
   logic [15:0] l2_slow_texture = 16'hFFFF;
   int l2_slow_latency = 0;
   logic [35:0] l2_held [$];
+  logic [7:0] l2_tag_of [logic [35:0]];
+  bit l2_by_slice = 1'b0;
   longint tiles_requested = 0;
   longint beats_taken = 0;
   longint slice_requests [8];
@@ -307,6 +411,7 @@ module falconet_tb;
     l2_check_address(address);
     l2_outstanding += 8;
     l2_address[tag] = address;
+    l2_tag_of[address] = tag;
     l2_left[tag] = 8'hFF;
     l2_epoch[tag] = in_reset ? core_epoch - 1 : core_epoch;
     if (in_reset) l2_stale += 8;
@@ -314,13 +419,14 @@ module falconet_tb;
     slice_requests[tag[7:5]]++;
     latency = $urandom_range(l2_latency_max, l2_latency_min);
     if (address[35:20] == l2_slow_texture) latency += l2_slow_latency;
-    held = 1'b0;
+    held = l2_by_slice;
     foreach (l2_held[index])
       if (l2_held[index] == address) held = 1'b1;
     for (int beat = 0; beat < 8; beat++) begin
       beat_t entry;
       entry.tag = tag;
       entry.beat = beat[2:0];
+      entry.marked = 1'b0;
       entry.ready = held ? NEVER : cycle + latency + (l2_in_order ? beat : $urandom_range(l2_spread, 0));
       l2_pool.push_back(entry);
     end
@@ -345,10 +451,14 @@ module falconet_tb;
     if (l2_epoch[entry.tag] != core_epoch) l2_stale--;
   endfunction
 
-  // Beats of a held tile are released at a chosen cycle.
-  function automatic void l2_release(logic [35:0] address, int beat, longint when);
+  // Beats of a held tile are released at a chosen cycle. A marked beat carries a pattern
+  // that no tile holds, so a slice that wrote it would give a result off the model.
+  function automatic void l2_release(logic [35:0] address, int beat, longint when, bit marked = 1'b0);
     foreach (l2_pool[index])
-      if (l2_address[l2_pool[index].tag] == address && l2_pool[index].beat == beat[2:0]) l2_pool[index].ready = when;
+      if (l2_address[l2_pool[index].tag] == address && l2_pool[index].beat == beat[2:0]) begin
+        l2_pool[index].ready = when;
+        l2_pool[index].marked = marked;
+      end
   endfunction
 
   function automatic bit l2_requested(logic [35:0] address);
@@ -369,44 +479,70 @@ module falconet_tb;
     if (expected.size() > 0 || l2_outstanding > 0)
       $display("core reset at cycle %0d with %0d results and %0d L2 beats outstanding", cycle, expected.size(), l2_outstanding);
     core_epoch++;
-    expected.delete();
     reset_configuration();
     l2_stale = l2_outstanding;
   endfunction
 
+  // Results of every request taken up to E2 are lost with the reset.
+  function automatic void core_reset_taken();
+    expected.delete();
+    held_blocks.delete();
+    top_block_users.delete();
+    foreach (slice_block_users[slice]) slice_block_users[slice].delete();
+  endfunction
+
   // Core clock domain: port checks, handshakes and drivers
-  bit core_low_before = 1'b0;
+  // The port flops see the reset one edge after the synchronizer, so a transfer can still
+  // complete at the first two edges of a reset (E1 and E2). From E3 on every ready and valid
+  // that the block drives must be low until rst_n rises.
+  int core_edge = 0;
+  int port_drive [6] = '{default: -1};
   bit both_low_before = 1'b0;
   bit l2_flushing = 1'b0;
+  longint reset_transfers [3][4];
 
   always @(posedge clk) begin
     bit core_low;
     bit both_low;
     bit unknown_now;
+    bit [3:0] taken;
     int pick;
     cycle = cycle + 1;
     core_low = !rst_n;
     both_low = core_low && !ring_rst_n;
+    core_edge = core_low ? core_edge + 1 : 0;
 
-    // Port flops cleared from the first edge of a reset
-    if (core_low_before && (req_ready || res_valid || l2_req_valid || l2_fill_ready))
-      fail($sformatf("core port active in reset: req_ready %b res_valid %b l2_req_valid %b l2_fill_ready %b",
-                     req_ready, res_valid, l2_req_valid, l2_fill_ready));
+    // Port flops in reset
+    if (core_edge >= 3 && (req_ready || res_valid || l2_req_valid || l2_fill_ready))
+      fail($sformatf("core port active at edge E%0d of a reset: req_ready %b res_valid %b l2_req_valid %b l2_fill_ready %b",
+                     core_edge, req_ready, res_valid, l2_req_valid, l2_fill_ready));
     if (!core_low && cycle > core_busy_until && !l2_fill_ready)
       fail("l2_fill_ready low outside reset");
+    if (!core_low && l2_stale > 0 && l2_req_valid)
+      fail($sformatf("l2_req_valid high for %h while %0d beats of requests from before the core reset are outstanding",
+                     l2_req_addr, l2_stale));
 
     // Transfers of this edge. One that the port should no longer have taken is reported above
     // and then left out, so that the run goes on.
     unknown_now = 1'b0;
-    if (req_valid && req_ready && !core_low_before) unknown_now = request_accepted(req_data);
-    if (res_valid && res_ready && !core_low_before) result_seen(res_data);
-    if (l2_req_valid && l2_req_ready) l2_request(l2_req_addr, l2_req_tag, core_low_before);
-    if (l2_fill_valid && l2_fill_ready) l2_beat_taken(l2_offered);
+    taken = {l2_fill_valid && l2_fill_ready, l2_req_valid && l2_req_ready, res_valid && res_ready, req_valid && req_ready};
+    if (taken[0] && core_edge <= 2) unknown_now = request_accepted(req_data);
+    if (taken[1] && core_edge <= 2) result_seen(res_data);
+    if (taken[2]) l2_request(l2_req_addr, l2_req_tag, core_edge >= 2);
+    if (taken[3]) l2_beat_taken(l2_offered);
+    if (core_edge == 1 || core_edge == 2)
+      for (int port = 0; port < 4; port++)
+        if (taken[port]) reset_transfers[core_edge][port]++;
 
-    // A request taken in the first edge of a reset may or may not set the status bit.
-    if (core_low && !core_low_before) begin
+    // A request with an unknown ID taken at E1 or E2 may or may not set the status bit.
+    if (core_edge == 1) begin
       core_reset_seen();
       status_may = unknown_now;
+    end
+    if (core_edge == 2) begin
+      core_reset_taken();
+      status_must = 1'b0;
+      status_may = status_may || unknown_now;
     end
     if (core_low) core_busy_until = cycle + SETTLE_CYCLES;
     l2_flushing = both_low && !both_low_before;
@@ -414,7 +550,7 @@ module falconet_tb;
 
     // Requests
     if (!req_valid || req_ready) begin
-      if (request_queue.size() > 0 && $urandom_range(99, 0) >= request_gap_pct) begin
+      if (port_drive[0] != 0 && request_queue.size() > 0 && $urandom_range(99, 0) >= request_gap_pct) begin
         req_valid <= 1'b1;
         req_data <= request_queue.pop_front();
       end else
@@ -422,25 +558,25 @@ module falconet_tb;
     end
 
     // Results and L2 requests
-    res_ready <= $urandom_range(99, 0) < result_ready_pct;
-    l2_req_ready <= $urandom_range(99, 0) < l2_request_ready_pct;
+    res_ready <= port_drive[1] >= 0 ? port_drive[1][0] : $urandom_range(99, 0) < result_ready_pct;
+    l2_req_ready <= port_drive[2] >= 0 ? port_drive[2][0] : $urandom_range(99, 0) < l2_request_ready_pct;
 
     // L2 fill
     if (l2_flushing)
       l2_fill_valid <= 1'b0;
     else if (!l2_fill_valid || l2_fill_ready) begin
-      pick = l2_pick();
+      pick = port_drive[3] == 0 ? -1 : l2_pick();
       if (pick >= 0) begin
         l2_offered = l2_pool[pick];
         l2_pool.delete(pick);
         l2_fill_valid <= 1'b1;
         l2_fill_tag <= {l2_offered.tag, l2_offered.beat};
-        l2_fill_data <= tile_beat(l2_address[l2_offered.tag], l2_offered.beat);
+        l2_fill_data <= l2_offered.marked ? STALE_PATTERN :
+                        tile_beat(l2_address[l2_offered.tag], l2_offered.beat, generation_of(l2_address[l2_offered.tag][35:20]));
       end else
         l2_fill_valid <= 1'b0;
     end
 
-    core_low_before = core_low;
     both_low_before = both_low;
   end
 
@@ -451,6 +587,7 @@ module falconet_tb;
     longint epoch;
     bit settling;
     bit executed;
+    int relay;
     longint unknowns;
   } ring_entry_t;
 
@@ -462,6 +599,8 @@ module falconet_tb;
   int ring_ready_pct = 100;
   longint ring_responses = 0;
   longint ring_errors_seen = 0;
+  longint ring_relayed = 0;
+  longint ring_transfers [3][2];
 
   function automatic bit is_request(logic [3:0] command);
     return command == 4'h1 || command == 4'h2;
@@ -506,20 +645,34 @@ module falconet_tb;
 
   function automatic void ring_received(logic [55:0] packet);
     ring_entry_t entry;
-    logic [3:0] hop;
     if (ring_inside.size() == 0) begin
       fail($sformatf("ring packet %h with none expected", packet));
       return;
     end
     entry = ring_inside.pop_front();
-    if (entry.executed) begin
-      ring_answered(entry, packet);
-      return;
-    end
-    hop = entry.packet[51:48];
-    hop = hop == 4'd0 ? 4'd0 : hop - 4'd1;
-    if (packet != {entry.packet[55:52], hop, entry.packet[47:0]})
-      fail($sformatf("ring packet %h forwarded: expected %h, seen %h", entry.packet, {entry.packet[55:52], hop, entry.packet[47:0]}, packet));
+    if (entry.executed) ring_answered(entry, packet);
+    else if (packet != forwarded(entry.packet))
+      fail($sformatf("ring packet %h forwarded: expected %h, seen %h", entry.packet, forwarded(entry.packet), packet));
+    if (entry.relay > 0) ring_relay(packet, entry.relay - 1);
+  endfunction
+
+  // Only a request with hop 0 is executed. Other requests lose one hop, and responses and
+  // unknown commands pass unchanged whatever their hop count.
+  function automatic logic [55:0] forwarded(logic [55:0] packet);
+    if (is_request(packet[55:52])) return {packet[55:52], packet[51:48] - 4'd1, packet[47:0]};
+    return packet;
+  endfunction
+
+  // The bench stands for the next top on the ring and sends on what that top would, back into
+  // ring_in, so that the design also plays the top after it. The next top answers reads with
+  // 5EC0 and the address, which no register here holds.
+  function automatic void ring_relay(logic [55:0] packet, int relay);
+    logic [55:0] next;
+    next = forwarded(packet);
+    if (is_request(packet[55:52]) && packet[51:48] == 4'd0)
+      next = packet[55:52] == 4'h1 ? {4'h9, 4'h0, packet[47:32], 16'h5EC0, packet[47:32]} : {4'hA, 4'h0, packet[47:32], 32'd0};
+    ring_relayed++;
+    void'(ring_post(next[55:52], next[51:48], next[47:32], next[31:0], relay));
   endfunction
 
   // Packets inside the node at a ring reset are lost, and a write among them may or may not have taken effect.
@@ -532,36 +685,46 @@ module falconet_tb;
     ring_inside.delete();
   endfunction
 
-  bit ring_low_before = 1'b0;
+  // Ring ports follow the same rule as the core ports, counted in ring_clk edges.
+  int ring_edge = 0;
 
   always @(posedge ring_clk) begin
-    bit ring_low;
-    ring_low = !ring_rst_n;
+    bit sent;
+    bit received;
+    ring_edge = !ring_rst_n ? ring_edge + 1 : 0;
 
-    if (ring_low_before && (ring_in_ready || ring_out_valid))
-      fail($sformatf("ring port active in reset: ring_in_ready %b ring_out_valid %b", ring_in_ready, ring_out_valid));
+    if (ring_edge >= 3 && (ring_in_ready || ring_out_valid))
+      fail($sformatf("ring port active at edge E%0d of a ring reset: ring_in_ready %b ring_out_valid %b",
+                     ring_edge, ring_in_ready, ring_out_valid));
 
-    if (ring_in_valid && ring_in_ready && !ring_low_before) ring_sent(ring_offered);
-    else if (ring_in_valid && ring_in_ready) ring_data[ring_offered.id] = 32'd0;
-    if (ring_out_valid && ring_out_ready && !ring_low_before) ring_received(ring_out_data);
-    if (ring_low && !ring_low_before) ring_reset_seen();
+    sent = ring_in_valid && ring_in_ready;
+    received = ring_out_valid && ring_out_ready;
+    if (sent && ring_edge <= 2) ring_sent(ring_offered);
+    else if (sent) ring_data[ring_offered.id] = 32'd0;
+    if (received && ring_edge <= 2) ring_received(ring_out_data);
+    if (ring_edge == 1 || ring_edge == 2) begin
+      if (sent) ring_transfers[ring_edge][0]++;
+      if (received) ring_transfers[ring_edge][1]++;
+    end
+    if (ring_edge == 2) ring_reset_seen();
 
     if (!ring_in_valid || ring_in_ready) begin
-      if (ring_queue.size() > 0) begin
+      if (port_drive[4] != 0 && ring_queue.size() > 0) begin
         ring_offered = ring_queue.pop_front();
         ring_in_valid <= 1'b1;
         ring_in_data <= ring_offered.packet;
       end else
         ring_in_valid <= 1'b0;
     end
-    ring_out_ready <= $urandom_range(99, 0) < ring_ready_pct;
-    ring_low_before = ring_low;
+    ring_out_ready <= port_drive[5] >= 0 ? port_drive[5][0] : $urandom_range(99, 0) < ring_ready_pct;
   end
 
   // Ring accesses
-  function automatic int ring_post(logic [3:0] command, logic [3:0] hop, logic [15:0] address, logic [31:0] data);
+  function automatic int ring_post(logic [3:0] command, logic [3:0] hop, logic [15:0] address, logic [31:0] data,
+                                   int relay = 0);
     ring_entry_t entry;
     entry.packet = {command, hop, address, data};
+    entry.relay = relay;
     entry.id = ring_next_id++;
     entry.epoch = core_epoch;
     entry.settling = 1'b0;
@@ -626,7 +789,8 @@ module falconet_tb;
     entries[8] = descriptor(0, 2, 4, 4, TEX_OFF);
     entries[9] = descriptor(1, 2, 4, 4, TEX_TWICE);
     entries[10] = descriptor(1, 1, 12, 12, TEX_FLAT);
-    for (int entry = 11; entry < 16; entry++) entries[entry] = 32'd0;
+    entries[11] = descriptor(1, 4, 6, 6, TEX_REUSED);
+    for (int entry = 12; entry < 16; entry++) entries[entry] = 32'd0;
   endfunction
 
   function automatic weights_t random_weights();
@@ -770,15 +934,19 @@ module falconet_tb;
   longint anchor_x [16];
   longint anchor_y [16];
 
-  // The walk crosses one new tile every eight pixels of each slice at 1/6 texel a pixel on mip 2,
-  // which asks exactly the L2 rate of one tile every eight cycles at one pixel a cycle. Quad q is
+  // The walk asks exactly the L2 rate of one tile every eight cycles when the slices run at
+  // 160/LANES cycles a pixel, that is 8 * LANES / 160 pixels a cycle at the top. Every slice
+  // keeps its own copy, so each 16 texels of walk on mip 2 cost 8 tiles of mip 2 and 4 of mip 3,
+  // and the step is 10 / (3 * LANES) texels a pixel (1/6 at 20 lanes, 5/24 at 16). Quad q is
   // moved 2(q mod 8) texels ahead, so that the slices cross tile edges one after another instead
-  // of all in one burst that the pacer would serve over 64 cycles.
+  // of all in one burst that the pacer would serve over 64 cycles. Rows spread over one tile row
+  // of mip 2 and of mip 3 (texels 321 to 334.5 of mip 2), so that a slice has more even-mip
+  // blocks in flight than it has even lines.
   function automatic logic [95:0] workload_request(int index);
     longint x;
     longint y;
-    x = longint'(index) * 256 / 6 + longint'((index / 4) % 8) * 512 + longint'($urandom_range(127, 0)) - 64;
-    y = 330 * 256 + 64 + longint'($urandom_range(511, 0)) - 256;
+    x = longint'(index) * 2560 / (3 * LANES) + longint'((index / 4) % 8) * 512 + longint'($urandom_range(127, 0)) - 64;
+    y = 321 * 256 + longint'($urandom_range(3456, 0));
     return request(TEX_BIG, {8'd2, 8'($urandom())}, coordinate(x, 10), coordinate(y, 10));
   endfunction
 
@@ -882,7 +1050,9 @@ module falconet_tb;
     real pixels_per_cycle;
     real tiles_per_cycle;
     real hit_rate;
+    real cycles_per_pixel;
     configure(random_weights());
+    track_blocks = 1'b1;
 
     l2_latency_min = 10;
     l2_latency_max = 10;
@@ -907,8 +1077,16 @@ module falconet_tb;
     $display("FIGURE workload_start_ns %0.1f", start_ns);
     $display("FIGURE workload_end_ns %0.1f", $realtime);
     drain();
+    track_blocks = 1'b0;
 
-    // All eight slices on hits must give about one result a cycle (8 cycles a pixel each).
+    // More even-mip blocks in flight than one slice has even lines, so the tag stage runs out
+    // of victims
+    $display("FIGURE even_blocks_in_flight_slice %0d", even_blocks_slice_max);
+    $display("FIGURE even_blocks_in_flight_top %0d", even_blocks_top_max);
+    if (even_blocks_slice_max <= 16)
+      fail($sformatf("at most %0d even-mip blocks in flight in one slice, not more than its 16 even lines", even_blocks_slice_max));
+
+    // Hits alone take 160/LANES cycles a pixel in every slice.
     first = results_checked;
     fork
       feed(3000, HITS);
@@ -917,12 +1095,14 @@ module falconet_tb;
     start_cycle = cycle;
     wait_results(first + 2600);
     hit_rate = 2000.0 / real'(cycle - start_cycle);
+    cycles_per_pixel = 8.0 / hit_rate;
     $display("FIGURE hit_pixels_per_cycle %0.4f", hit_rate);
+    $display("FIGURE hit_cycles_per_pixel %0.3f", cycles_per_pixel);
     $display("workload: %0.4f pixels a cycle with %0.4f tiles a cycle, hits alone %0.4f pixels a cycle (%0.2f cycles a pixel in a slice)",
-             pixels_per_cycle, tiles_per_cycle, hit_rate, 8.0 / hit_rate);
-    if (hit_rate < 0.97)
-      fail($sformatf("hits give %0.4f pixels a cycle, so a slice takes %0.2f cycles a pixel where 160/LANES = %0d is required",
-                     hit_rate, 8.0 / hit_rate, 160 / LANES));
+             pixels_per_cycle, tiles_per_cycle, hit_rate, cycles_per_pixel);
+    if (cycles_per_pixel < (1.0 - HIT_TOLERANCE) * 160.0 / LANES || cycles_per_pixel > (1.0 + HIT_TOLERANCE) * 160.0 / LANES)
+      fail($sformatf("hits give %0.4f pixels a cycle, so a slice takes %0.2f cycles a pixel where 160/LANES = %0d within %0.1f%% is required",
+                     hit_rate, cycles_per_pixel, 160 / LANES, 100.0 * HIT_TOLERANCE));
     drain();
   endtask
 
@@ -956,6 +1136,73 @@ module falconet_tb;
     drain();
     ring_read(16'h0001, value);
     if (value[0] !== 1'b1) fail("STATUS.unknown_id not set after unknown texture IDs");
+    ring_write(16'h0001, 32'd1);
+    check_invalidate();
+  endtask
+
+  // Texture ID reuse. New data behind TEX_REUSED may be returned only after INVALIDATE, and
+  // every lookup after INVALIDATE must see it.
+  task automatic check_invalidate();
+    logic [95:0] positions [4];
+    logic [31:0] value;
+    longint start;
+    longint accepted;
+    int polls;
+    int saved_ready_pct;
+    quiet();
+    saved_ready_pct = result_ready_pct;
+    result_ready_pct = 100;
+
+    // Eight quads of four positions, so every slice caches the same blocks
+    for (int index = 0; index < 4; index++)
+      positions[index] = request(TEX_REUSED, {8'(index % 3), 8'($urandom())}, $urandom(), $urandom());
+    repeat (8) foreach (positions[index]) send(positions[index]);
+    drain();
+
+    // New data behind the ID while idle. Lookups that hit still return the old latents, which
+    // the model expects here without requiring it.
+    tile_generation[TEX_REUSED] = generation_of(TEX_REUSED) + 1;
+    old_generation = generation_of(TEX_REUSED) - 1;
+    old_results = 0;
+    either_results = 0;
+    repeat (8) foreach (positions[index]) send(positions[index]);
+    drain();
+    old_generation = -1;
+    $display("without INVALIDATE %0d of %0d lookups of reused ID %h returned the old latents", old_results, either_results, TEX_REUSED);
+
+    // INVALIDATE while a result is held at the port, so the top must stay busy and take no request
+    result_ready_pct = 0;
+    send(request(TEX_SMALL, 16'h0100, 32'h4000_0000, 32'h4000_0000));
+    start = cycle;
+    while (!res_valid && cycle - start < 2000) @(posedge clk);
+    if (!res_valid) fail("no result offered to hold during INVALIDATE");
+    ring_write(16'h0005, 32'd1);
+    ring_idle();
+    accepted = requests_accepted;
+    send(positions[0]);
+    ring_read(16'h0001, value);
+    if (value[1] !== 1'b1) fail($sformatf("STATUS is %h with a result still held after INVALIDATE, so INVALIDATE_BUSY is not set", value));
+    wait_cycles(200);
+    if (requests_accepted != accepted) fail("a request was taken while INVALIDATE waited for a result to leave");
+    result_ready_pct = 100;
+
+    // Software waits for the busy bit to clear
+    polls = 0;
+    do begin
+      ring_read(16'h0001, value);
+      polls++;
+    end while (value[1] === 1'b1 && polls < 40);
+    if (value[1] !== 1'b0) fail($sformatf("STATUS.INVALIDATE_BUSY still set after %0d reads", polls));
+    invalidate_open = 1'b0;
+    ring_check(16'h0001);
+    ring_check(16'h0005);
+    ring_idle();
+
+    // The same positions see the new data only
+    repeat (8) foreach (positions[index]) send(positions[index]);
+    drain();
+    $display("INVALIDATE done after %0d STATUS reads", polls);
+    result_ready_pct = saved_ready_pct;
   endtask
 
   // Registers, ring forwarding, LOD limits, small and one-mip textures, duplicate IDs
@@ -993,16 +1240,28 @@ module falconet_tb;
     for (int index = 0; index < 8; index++) ring_check(16'h0018 + 16'(index));
     ring_idle();
 
-    // Forwarded packets: requests with a hop count, responses and unknown commands
-    void'(ring_post(4'h1, 4'h3, 16'h0000, 32'd0));
-    void'(ring_post(4'h2, 4'h1, 16'h0020, 32'h1000_0123));
-    void'(ring_post(4'h9, 4'h0, 16'h0000, 32'h4654_0001));
+    // Ring of several tops. A response with hop 0 passes the next top unchanged, a request
+    // with hop 1 is executed by the next top, and the write for it leaves DESC[0] here alone.
+    void'(ring_post(4'h1, 4'h0, 16'h0000, 32'd0, 1));
+    void'(ring_post(4'h1, 4'h1, 16'h0003, 32'd0, 1));
+    void'(ring_post(4'h2, 4'h1, 16'h0020, 32'h1000_0123, 1));
+    void'(ring_post(4'h1, 4'h2, 16'h0004, 32'd0, 2));
+    void'(ring_post(4'h2, 4'h3, 16'h0021, 32'h1000_0456, 3));
+    ring_check(16'h0020);
+    ring_check(16'h0021);
+    ring_idle();
+
+    // Responses, error responses and unknown commands with and without a hop count
+    void'(ring_post(4'h9, 4'h0, 16'h0000, 32'h1234_5678));
     void'(ring_post(4'hA, 4'h7, 16'h0003, 32'd0));
     void'(ring_post(4'hD, 4'h0, 16'h0010, 32'd0));
+    void'(ring_post(4'h9, 4'h3, 16'h0002, 32'hFFFF_FFFF));
     void'(ring_post(4'h5, 4'h2, 16'h1234, 32'hCAFE_F00D));
+    void'(ring_post(4'h0, 4'h0, 16'h0001, 32'h0000_0001));
     void'(ring_post(4'h1, 4'hF, 16'h0001, 32'd0));
     ring_check(16'h0020);
     ring_idle();
+    if (ring_relayed < 8) fail($sformatf("only %0d packets went round to a second top", ring_relayed));
 
     configure(random_weights());
     default_table(entries);
@@ -1068,10 +1327,132 @@ module falconet_tb;
     if (value[0] !== 1'b0) fail("STATUS.unknown_id set with every ID known");
   endtask
 
+  // Wait for L2 to take a request for every tile in the list
+  task automatic wait_requested(logic [35:0] tiles [$]);
+    longint start;
+    start = cycle;
+    foreach (tiles[index])
+      while (!l2_tag_of.exists(tiles[index]) || !l2_requested(tiles[index])) begin
+        @(posedge clk);
+        if (cycle - start > 4000) begin
+          fail($sformatf("tile %h never requested from L2", tiles[index]));
+          return;
+        end
+      end
+  endtask
+
+  task automatic wait_beats(longint count);
+    longint start;
+    start = cycle;
+    while (beats_taken < count && cycle - start < 2000) @(posedge clk);
+    if (beats_taken < count) fail($sformatf("L2 beats taken: %0d, expected %0d", beats_taken, count));
+  endtask
+
+  // A core reset taken with nothing outstanding must not block later L2 requests.
+  task automatic idle_reset_then_miss(int row);
+    longint first;
+    longint start;
+    core_reset(CORE_RESET_CYCLES);
+    wait_cycles(SETTLE_CYCLES);
+    configure_quick();
+    first = tiles_requested;
+    start = cycle;
+    send(one_mip(TEX_FLAT, 12, 12, in_block(4 * row + 1), in_block(4 * row + 2)));
+    while (tiles_requested == first && cycle - start < 1000) @(posedge clk);
+    if (tiles_requested == first) fail("no L2 request after a core reset taken with nothing outstanding");
+    drain();
+  endtask
+
+  // Tile slots taken again after core resets while a beat of their old tile is still owed.
+  // Every slice gets a quad of pixels on block 6 (beat 3) of four tiles. L2 returns the other
+  // beats and holds beat 3 over the resets. After them the same slots fetch other tiles, and
+  // the old beat 3 comes back with a pattern that no tile holds only after every slice has
+  // raised its new requests, which must wait for it.
+  task automatic stale_slot_reuse(int resets, int row);
+    logic [35:0] old_tiles [$];
+    logic [35:0] new_tiles [$];
+    bit old_tags [logic [7:0]];
+    longint beats;
+    int reused;
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    l2_in_order = 1'b0;
+    l2_spread = 0;
+    result_ready_pct = 100;
+    for (int index = 0; index < 32; index++) begin
+      old_tiles.push_back({TEX_FLAT, 4'd0, 8'(row), 8'(index)});
+      new_tiles.push_back({TEX_FLAT, 4'd0, 8'(row + 1), 8'(index)});
+      l2_held.push_back(old_tiles[index]);
+      send(one_mip(TEX_FLAT, 12, 12, in_block(4 * index + 2), in_block(4 * row + 1)));
+    end
+    wait_requested(old_tiles);
+    foreach (old_tiles[index]) old_tags[l2_tag_of[old_tiles[index]]] = 1'b1;
+
+    // Before the first reset
+    beats = beats_taken;
+    foreach (old_tiles[index])
+      for (int beat = 0; beat < 8; beat++)
+        if (beat != 3 && (resets == 1 || beat < 3)) l2_release(old_tiles[index], beat, cycle);
+    wait_beats(beats + 32 * (resets == 1 ? 7 : 3));
+    core_reset(CORE_RESET_CYCLES);
+
+    // Two resets back to back with stale beats between and after them
+    if (resets == 2) begin
+      beats = beats_taken;
+      foreach (old_tiles[index]) begin
+        l2_release(old_tiles[index], 4, cycle);
+        l2_release(old_tiles[index], 5, cycle);
+      end
+      repeat (SETTLE_CYCLES) begin
+        if (beats_taken >= beats + 16) break;
+        @(posedge clk);
+      end
+      $display("%0d stale beats taken between the two core resets", beats_taken - beats);
+      if (beats_taken == beats) fail("no stale beat was taken between the two core resets");
+      core_reset(CORE_RESET_CYCLES);
+      foreach (old_tiles[index]) begin
+        for (int beat = 4; beat < 8; beat++) l2_release(old_tiles[index], beat, cycle);
+      end
+    end
+
+    // New tiles on the same slots, while beat 3 of every old tile is owed
+    configure_quick();
+    foreach (new_tiles[index]) begin
+      l2_held.push_back(new_tiles[index]);
+      send(one_mip(TEX_FLAT, 12, 12, in_block(4 * index + 2), in_block(4 * row + 5)));
+    end
+    while (request_queue.size() > 0 || req_valid) @(posedge clk);
+    wait_cycles(300);
+    foreach (old_tiles[index]) l2_release(old_tiles[index], 3, cycle, 1'b1);
+    wait_requested(new_tiles);
+    reused = 0;
+    foreach (new_tiles[index])
+      if (old_tags.exists(l2_tag_of[new_tiles[index]])) reused++;
+    $display("%0d of 32 new tiles took the slice and slot of a tile whose beat 3 was owed over %0d core resets", reused, resets);
+    if (reused == 0) fail("no tile slot was taken again, so the stale beat case was not reached");
+
+    // Beat 3 of each new tile comes last, so a read that took the old beat as its own goes first.
+    foreach (new_tiles[index]) begin
+      for (int beat = 0; beat < 8; beat++)
+        if (beat != 3) l2_release(new_tiles[index], beat, cycle);
+      l2_release(new_tiles[index], 3, cycle + 40);
+    end
+    drain();
+    l2_held.delete();
+  endtask
+
   // Core resets alone: mid-traffic, at minimum length, twice within one L2 round trip
   task automatic test_resets_core();
     logic [31:0] value;
-    configure_quick();
+
+    // Directed cases first: a core reset right after both resets, a stale beat over one core
+    // reset and over two back to back, and a core reset when idle after traffic
+    idle_reset_then_miss(70);
+    stale_slot_reuse(1, 72);
+    idle_reset_then_miss(80);
+    stale_slot_reuse(2, 76);
+
+    // Mid-traffic
     l2_latency_min = 20;
     l2_latency_max = 400;
     l2_spread = 40;
@@ -1260,8 +1641,48 @@ module falconet_tb;
     end
   endtask
 
+  // A reset whose second edge E2 meets a transfer at every port of its domain. The bench holds
+  // its own side of each port until the reset is asserted and then lets the transfers go, so
+  // E1 sees none. Ports that are still not ready after a while are reported and left out.
+  task automatic reset_at_second_edge(bit ring);
+    longint start;
+    bit [5:0] ready;
+    bit [5:0] wanted;
+    wanted = ring ? 6'b110000 : 6'b001111;
+    foreach (port_drive[port])
+      if (wanted[port]) port_drive[port] = 0;
+    start = cycle;
+    do begin
+      if (ring) @(posedge ring_clk);
+      else @(posedge clk);
+      #0.05;
+      ready = {ring_out_valid, ring_in_ready && ring_queue.size() > 0,
+               l2_fill_ready && l2_pool.size() > 0 && l2_pick() >= 0, l2_req_valid, res_valid,
+               req_ready && request_queue.size() > 0};
+    end while ((ready & wanted) != wanted && cycle - start < 3000);
+    $display("ports ready for a transfer at E2: %b of %b", ready & wanted, wanted);
+    if (!ring) begin
+      #(period_ns * 0.4) rst_n = 1'b0;
+      foreach (port_drive[port])
+        if (wanted[port]) port_drive[port] = 1;
+      repeat (2) @(posedge clk);
+      foreach (port_drive[port]) port_drive[port] = -1;
+      repeat (CORE_RESET_CYCLES - 2) @(posedge clk);
+      #(period_ns * 0.5) rst_n = 1'b1;
+    end else begin
+      #4.0 ring_rst_n = 1'b0;
+      foreach (port_drive[port])
+        if (wanted[port]) port_drive[port] = 1;
+      repeat (2) @(posedge ring_clk);
+      foreach (port_drive[port]) port_drive[port] = -1;
+      repeat (RING_RESET_CYCLES - 2) @(posedge ring_clk);
+      #4.1 ring_rst_n = 1'b1;
+    end
+  endtask
+
   task automatic test_port_reset_edges();
     logic [31:0] value;
+    longint first_tile;
     string names [6] = '{"request", "result", "L2 request", "L2 fill", "ring in", "ring out"};
     l2_latency_min = 20;
     l2_latency_max = 200;
@@ -1269,7 +1690,9 @@ module falconet_tb;
     l2_in_order = 1'b0;
     result_ready_pct = 70;
     configure_quick();
-    for (int port = 0; port < 6; port++) begin
+    for (int step = 0; step < 8; step++) begin
+      int port;
+      port = step < 6 ? step : step == 6 ? 0 : 4;
       fork
         feed(2000, RANDOM);
         begin
@@ -1282,9 +1705,11 @@ module falconet_tb;
         end
       join_none
       wait_cycles(200 + $urandom_range(400, 0));
-      $display("reset in a transfer at the %s port, cycle %0d", names[port], cycle);
+      if (step < 6) $display("reset in a transfer at the %s port, cycle %0d", names[port], cycle);
+      else $display("reset with transfers at E2 at every %s port, cycle %0d", port < 4 ? "core" : "ring", cycle);
       fork
-        reset_in_transfer(port);
+        if (step < 6) reset_in_transfer(port);
+        else reset_at_second_edge(port >= 4);
         begin
           // A request and a ring access in the first cycle after the reset ends
           if (port < 4) @(posedge rst_n);
@@ -1300,8 +1725,14 @@ module falconet_tb;
         check_reset_values();
         configure_quick();
       end
+      first_tile = tiles_requested;
       feed(80, RANDOM);
       drain();
+
+      // The caches are empty after a core reset, so L2 requests must resume once the old
+      // beats are in.
+      if (port < 4 && tiles_requested == first_tile) fail($sformatf("no L2 request after the reset at the %s port", names[port]));
+      if (l2_stale != 0) fail($sformatf("%0d beats from before the reset at the %s port never taken", l2_stale, names[port]));
     end
 
     // A core reset in a ring transfer and a ring reset in core transfers
@@ -1487,31 +1918,37 @@ module falconet_tb;
     end
     drain();
 
-    // R1: a hit, then a miss with exactly one free line. In one slice, p_a holds X and Z (fast
-    // tiles) while 14 slow blocks fill the other lines of the only mip parity. When Z arrives p_a
-    // releases X and Z, the stalled miss V takes one of them, and p_s then hits X (or Z) and
-    // misses Y in the next cycle, with that line as the only candidate victim.
+    // R1: a hit on the only free even line, then a miss in the next lookup. Every slice gets
+    // the same quads. Pixel a reads block X alone, and its tile is held at L2 until 15 more even
+    // blocks have lines: four slow ones of s, which waits at the head of the pixel queue behind
+    // a, and eleven fast ones of the pixels queued behind s. Once a has issued, the line of X is
+    // the only free even line. Pixel p then looks up X (a hit) and Y (a miss), and the miss may
+    // not take the line of X.
     l2_slow_texture = TEX_SLOW;
     l2_slow_latency = 1500;
     for (int round = 0; round < 2; round++) begin
+      longint column;
       longint row;
-      row = 4 * round;
-      for (int slice = 0; slice < 8; slice++) begin
-        longint base;
-        base = 4 * slice;
-        send(one_mip(TEX_FLAT, 12, 12, across_blocks(base), in_block(row + 200)));
-        send(one_mip(TEX_SLOW, 6, 6, across_blocks(0), across_blocks(row)));
-        send(one_mip(TEX_SLOW, 6, 6, across_blocks(2), across_blocks(row)));
-        send(one_mip(TEX_SLOW, 6, 6, across_blocks(4), across_blocks(row)));
+      column = 64 * round + 8;
+      row = 300 + 16 * round;
+      tile = {TEX_FLAT, 4'd0, 8'(row >> 2), 8'(column >> 2)};
+      l2_held.push_back(tile);
+      repeat (8) begin
+        send(one_mip(TEX_FLAT, 12, 12, in_block(column), in_block(row)));
+        send(one_mip(TEX_SLOW, 6, 6, across_blocks(4 * round + 4), across_blocks(4)));
+        send(one_mip(TEX_FLAT, 12, 12, across_blocks(column + 12), across_blocks(row + 4)));
+        send(one_mip(TEX_FLAT, 12, 12, across_blocks(column + 16), across_blocks(row + 4)));
       end
-      for (int slice = 0; slice < 8; slice++) begin
-        longint base;
-        base = 4 * slice;
-        send(one_mip(TEX_SLOW, 6, 6, across_blocks(6), in_block(row)));
-        send(one_mip(TEX_FLAT, 12, 12, in_block(base + 2), in_block(row + 201)));
-        send(one_mip(TEX_FLAT, 12, 12, across_blocks(base), in_block(row + 202)));
-        send(one_mip(TEX_FLAT, 12, 12, across_blocks(base + 1), in_block(row + 202)));
+      repeat (8) begin
+        send(one_mip(TEX_FLAT, 12, 12, across_blocks(column + 17), across_blocks(row + 4)));
+        repeat (3) send(one_mip(TEX_FLAT, 12, 12, in_block(column + 32), in_block(row + 4)));
       end
+      while (request_queue.size() > 0 || req_valid) @(posedge clk);
+      wait_cycles(200);
+      for (int beat = 0; beat < 8; beat++) l2_release(tile, beat, cycle);
+      void'(l2_held.pop_front());
+      wait_cycles(300);
+      repeat (32) send(one_mip(TEX_FLAT, 12, 12, across_blocks(column), in_block(row)));
       drain();
     end
     l2_slow_texture = 16'hFFFF;
@@ -1540,23 +1977,69 @@ module falconet_tb;
       drain();
     end
 
-    // R3: tile slots evicted under heavy fill traffic with beats out of order and reads queued
+    // R3: tile slots evicted while reads wait behind fill writes. L2 returns the beats of one
+    // slice at a time back to back, so that slice writes its block store every cycle and its
+    // queued reads wait, while later misses look for victims among slots that are all valid.
     l2_latency_min = 20;
     l2_latency_max = 300;
     l2_spread = 100;
     l2_request_ready_pct = 80;
     result_ready_pct = 90;
+    l2_by_slice = 1'b1;
+    fork
+      l2_serve_by_slice();
+    join_none
     for (int index = 0; index < 240; index++) begin
       while (request_queue.size() >= 8) @(posedge clk);
       if ($urandom_range(99, 0) < 40) send(corner_request($urandom_range(index, 0), 2));
       else send(corner_request(index, 2));
     end
     drain();
+    l2_by_slice = 1'b0;
+    $display("%0d bursts of fill beats, one slice at a time, the longest %0d beats", l2_bursts, l2_burst_longest);
+  endtask
+
+  // Beats wait until no burst is running, then every beat owed to the slice with the most
+  // goes at once.
+  int l2_bursts = 0;
+  int l2_burst_longest = 0;
+
+  task automatic l2_serve_by_slice();
+    while (l2_by_slice) begin
+      int counts [8];
+      int busiest;
+      bit running;
+      @(posedge clk);
+      running = 1'b0;
+      foreach (l2_pool[index])
+        if (l2_pool[index].ready != NEVER) running = 1'b1;
+      if (running || l2_pool.size() == 0) continue;
+      wait_cycles(16);
+      counts = '{default: 0};
+      foreach (l2_pool[index]) counts[l2_pool[index].tag[7:5]]++;
+      busiest = 0;
+      for (int slice = 1; slice < 8; slice++)
+        if (counts[slice] > counts[busiest]) busiest = slice;
+      foreach (l2_pool[index])
+        if (l2_pool[index].tag[7:5] == busiest[2:0]) l2_pool[index].ready = cycle;
+      l2_bursts++;
+      if (counts[busiest] > l2_burst_longest) l2_burst_longest = counts[busiest];
+    end
+    foreach (l2_pool[index])
+      if (l2_pool[index].ready == NEVER) l2_pool[index].ready = cycle;
   endtask
 
   // Run
 
   task automatic finish_run();
+    string names [6] = '{"req", "res", "l2_req", "l2_fill", "ring_in", "ring_out"};
+    for (int edge_index = 1; edge_index <= 2; edge_index++) begin
+      string text;
+      text = "";
+      for (int port = 0; port < 4; port++) text = {text, $sformatf(" %s %0d", names[port], reset_transfers[edge_index][port])};
+      for (int port = 0; port < 2; port++) text = {text, $sformatf(" %s %0d", names[port + 4], ring_transfers[edge_index][port])};
+      $display("transfers at reset edge E%0d:%s", edge_index, text);
+    end
     $display("%s: %0d requests, %0d results checked, %0d unknown IDs, %0d L2 tiles, %0d ring responses (%0d errors), %0d cycles, %0d failed checks",
              test_name, requests_accepted, results_checked, unknown_requests, tiles_requested, ring_responses,
              ring_errors_seen, cycle, errors);

@@ -1,0 +1,163 @@
+# falconet_tex floorplan
+
+source flow/common.tcl
+set_thread_count 4
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$tech getDbUnitsPerMicron]
+proc dbu {value} { expr {round($value * $::dbu)} }
+
+# Slots from the slice abstract
+set slice_master [[ord::get_db] findMaster falconet_slice]
+if {$slice_master eq "NULL"} {
+    error "falconet_slice has no LEF: set EXTRA_LEFS to the slice abstract"
+}
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+source flow/top/geometry.tcl
+puts [format "floorplan: slice %.3f x %.3f um, die %.3f x %.3f um, notch from (%.3f, %.3f)" \
+    $slice_width $slice_height $die_width $die_height $notch_x $notch_y]
+
+# Every signal pin of the abstract must lie on its east edge, which faces the spine in R0.
+foreach mterm [$slice_master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set box [$mterm getBBox]
+    if {[$box xMax] != [$slice_master getWidth]} {
+        error "slice pin [$mterm getName] is not on the east edge of the abstract"
+    }
+}
+
+# Synthesis buffers
+# The netlist buffers every port of a unit, which costs a cell on each bit of every
+# spine stage. Placement repair buffers where the layout needs it.
+remove_buffers
+
+# Outline
+# The die is the bounding box of the L. The notch is cut out below by rows,
+# blockages and obstructions.
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0.27 $die_width [expr {$die_height - 0.27}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Rows stop at the notch
+# The row just below the notch stops too, since its upper rail would lie on the
+# notch edge.
+foreach row [$block getRows] {
+    set origin [$row getOrigin]
+    set site [$row getSite]
+    if {[lindex $origin 1] + [$site getHeight] < [dbu $notch_y]} continue
+    set name [$row getName]
+    set orient [$row getOrient]
+    set sites [expr {([dbu $notch_x] - [lindex $origin 0]) / [$site getWidth]}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+}
+
+# Notch keep-out
+set notch [list $notch_x $notch_y $die_width $die_height]
+create_blockage -region $notch
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    odb::dbObstruction_create $block $layer \
+        [dbu $notch_x] [dbu $notch_y] [dbu $die_width] [dbu $die_height]
+}
+
+# Slices
+set slices [lsort -dictionary [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "falconet_slice"} continue
+    $inst getName
+}]]
+if {[llength $slices] != [llength $slice_slots]} {
+    error "found [llength $slices] falconet_slice instances, the floorplan has [llength $slice_slots] slots"
+}
+foreach name $slices slot $slice_slots {
+    lassign $slot column y orient
+    place_macro -macro_name $name -location [list [column_x $column] $y] -orientation $orient -exact
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Ports
+# Pins sit four tracks apart. Request pins climb the notch's west edge and result
+# pins run east along its south edge, both from the inner corner. Pins on the
+# notch edges lie outside it and touch it.
+set pin_length 0.4
+set pin_step 0.192
+set m4_offset 0.012
+set m5_offset 0.012
+
+proc port_names {args} {
+    set names {}
+    foreach pattern $args {
+        set found {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            if {[string match $pattern [$bterm getName]]} { lappend found [$bterm getName] }
+        }
+        lappend names {*}[lsort -dictionary $found]
+    }
+    return $names
+}
+
+# Pins along a vertical edge on M4 (side west or east of the pin's own box), or
+# along a horizontal edge on M5 (side south or north), starting at an offset along it.
+proc place_pin_run {names layer side edge start} {
+    global pin_length pin_step
+    set half [expr {$pin_length / 2}]
+    set index 0
+    foreach name $names {
+        set along [expr {$start + $index * $pin_step}]
+        switch $side {
+            west  { place_pin -pin_name $name -layer $layer -location [list [expr {$edge + $half}] $along] -pin_size [list $pin_length 0.024] }
+            east  { place_pin -pin_name $name -layer $layer -location [list [expr {$edge - $half}] $along] -pin_size [list $pin_length 0.024] }
+            south { place_pin -pin_name $name -layer $layer -location [list $along [expr {$edge + $half}]] -pin_size [list 0.024 $pin_length] }
+            north { place_pin -pin_name $name -layer $layer -location [list $along [expr {$edge - $half}]] -pin_size [list 0.024 $pin_length] }
+        }
+        incr index
+    }
+}
+
+proc on_track {value offset pitch} {
+    expr {$offset + round(($value - $offset) / $pitch) * $pitch}
+}
+
+# South edge: L2 ports centred on spine 2, clock and reset between them
+set south_pins [port_names l2_req_valid l2_req_ready l2_req_addr* l2_req_tag* clk rst_n \
+    l2_fill_valid l2_fill_ready l2_fill_tag* l2_fill_data*]
+set spine2_centre [expr {([lindex $spine_boxes 1 0] + [lindex $spine_boxes 1 2]) / 2}]
+set start [on_track [expr {$spine2_centre - [llength $south_pins] * $pin_step / 2}] $m5_offset 0.048]
+place_pin_run $south_pins M5 south 0 $start
+
+# West edge: ring from the south channel up, test ports across the middle channel
+set ring_pins [port_names ring_clk ring_rst_n ring_in_valid ring_in_ready ring_in_data* \
+    ring_out_valid ring_out_ready ring_out_data*]
+place_pin_run $ring_pins M4 west 0 [on_track 1.0 $m4_offset 0.048]
+
+set test_pins [port_names scan_en test_mode scan_in* scan_out*]
+set middle_centre [expr {($bottom_row_y + $slice_height + $top_row_y) / 2}]
+set start [on_track [expr {$middle_centre - [llength $test_pins] * $pin_step / 2}] $m4_offset 0.048]
+place_pin_run $test_pins M4 west 0 $start
+
+# Notch edges: requests and results
+set request_pins [port_names req_valid req_ready req_data*]
+place_pin_run $request_pins M4 east $notch_x [on_track [expr {$notch_y + 1.0}] $m4_offset 0.048]
+
+set result_pins [port_names res_valid res_ready res_data*]
+place_pin_run $result_pins M5 north $notch_y [on_track [expr {$notch_x + 1.0}] $m5_offset 0.048]
+
+foreach bterm [$block getBTerms] {
+    set bpins [$bterm getBPins]
+    if {![llength $bpins] || [[lindex $bpins 0] getPlacementStatus] eq "NONE"} {
+        error "port [$bterm getName] has no place on the floorplan"
+    }
+}
+
+# Taps
+# Rows are cut one site row and 20 sites around each slice, which leaves the pins on
+# the spine side room for access.
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 1.08 -halo_width_y 0.27
+
+write_db $::env(FLOW_OUT)

@@ -1,0 +1,326 @@
+# falconet_tex placement
+
+source flow/common.tcl
+source $flow_dir/scan.tcl
+set_thread_count 4
+
+set report_dir [env_or FLOW_REPORTS [file dirname $::env(FLOW_OUT)]/reports]
+file mkdir $report_dir
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slice_master [[ord::get_db] findMaster falconet_slice]
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+source flow/top/geometry.tcl
+
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}]
+
+# Scan flops
+swap_scan_flops scan_en
+global_connect
+
+# Tie cells
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+
+# Spine stages
+# A register that drives the inputs of one slice pair, or takes its outputs, is a spine
+# stage of that pair, and so is the register one step further from the slices. Up to
+# two gates between them are looked through, which covers the OR of the pair's result
+# and address buses. A register that serves several pairs belongs to the hub.
+set registers {}
+foreach cell [all_registers -cells] {
+    dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+
+proc is_register {inst} {
+    dict exists $::registers [$inst getName]
+}
+
+proc is_gate {inst} {
+    set master [$inst getMaster]
+    expr {![$master isBlock] && ![is_register $inst] && ![regexp {^(TIE|TAPCELL)} [$master getName]]}
+}
+
+proc data_iterms {inst direction} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+        if {$direction eq "out" && [$iterm isOutputSignal]} {
+            lappend found $iterm
+        } elseif {$direction eq "in" && [$iterm isInputSignal]} {
+            if {![is_register $inst] || [[$iterm getMTerm] getName] eq "D"} {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+# Registers that drive an input pin, or that an output pin drives
+proc registers_beside {iterm {gates 2}} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        return {}
+    }
+    set input [$iterm isInputSignal]
+    set found {}
+    foreach other [$net getITerms] {
+        if {$other eq $iterm || [$other isOutputSignal] != $input} continue
+        set inst [$other getInst]
+        if {[is_register $inst]} {
+            if {$input || [[$other getMTerm] getName] eq "D"} {
+                lappend found $inst
+            }
+        } elseif {$gates > 0 && [is_gate $inst]} {
+            foreach next [data_iterms $inst [expr {$input ? "in" : "out"}]] {
+                lappend found {*}[registers_beside $next [expr {$gates - 1}]]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# Stage registers by pair, with the slice pins that each one serves
+set stage_pins {}
+set stage_pairs {}
+set far_stages {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $slice_master} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set pair [lsearch -exact [lmap spine $spine_boxes {
+        expr {(abs($x1 - [lindex $spine 0]) < 0.001 || abs($x0 - [lindex $spine 2]) < 0.001)
+              && abs($y0 - [lindex $spine 1]) < 0.001}
+    }] 1]
+    if {$pair < 0} {
+        error "place: [$inst getName] faces no spine"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+        set direction [expr {[$iterm isInputSignal] ? "in" : "out"}]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        foreach near [registers_beside $iterm] {
+            dict lappend stage_pairs [$near getName] $pair
+            dict lappend stage_pins [$near getName] [list $pin_x $pin_y]
+            foreach next [data_iterms $near $direction] {
+                foreach far [registers_beside $next 1] {
+                    dict lappend stage_pairs [$far getName] $pair
+                    dict lappend stage_pins [$far getName] [list $pin_x $pin_y]
+                    dict set far_stages [$far getName] 1
+                }
+            }
+        }
+    }
+}
+
+# Free sites in the spine rows, a string of flags a row, by spine and row height
+set spine_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach spine $spine_boxes pair {0 1 2 3} {
+        lassign [lmap value $spine {expr {round($value * $dbu)}}] x0 y0 x1 y1
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+            dict set spine_rows $pair [$box yMin] [list $row [string repeat 0 [$row getSiteCount]]]
+        }
+    }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc occupy {pair y first count} {
+    global spine_rows
+    lassign [dict get $spine_rows $pair $y] row flags
+    set flags [string replace $flags $first [expr {$first + $count - 1}] [string repeat 1 $count]]
+    dict set spine_rows $pair $y [list $row $flags]
+}
+
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict for {pair rows} $spine_rows {
+        if {![dict exists $rows [$box yMin]]} continue
+        set row [lindex [dict get $rows [$box yMin]] 0]
+        set first [expr {([$box xMin] - [lindex [$row getOrigin] 0]) / $site_width}]
+        if {$first < 0 || $first >= [$row getSiteCount]} continue
+        occupy $pair [$box yMin] $first [expr {[[$inst getMaster] getWidth] / $site_width}]
+    }
+}
+
+# The free run of sites nearest to a point on a spine, searching rows outward
+proc nearest_spot {pair x y sites} {
+    global spine_rows row_height site_width
+    set rows [dict get $spine_rows $pair]
+    set target_row [expr {round(double($y) / $row_height) * $row_height}]
+    set free [string repeat 0 $sites]
+    set best {}
+    for {set step 0} {$step < 400} {incr step} {
+        if {[llength $best] && [lindex $best 0] < $step * $row_height} break
+        foreach row_y [lsort -unique [list [expr {$target_row - $step * $row_height}] [expr {$target_row + $step * $row_height}]]] {
+            if {![dict exists $rows $row_y]} continue
+            lassign [dict get $rows $row_y] row flags
+            set row_x [lindex [$row getOrigin] 0]
+            set middle [expr {max(round(double($x - $row_x) / $site_width), 0)}]
+            foreach first [list [string first $free $flags $middle] \
+                               [string last $free $flags [expr {$middle + $sites - 1}]]] {
+                if {$first < 0} continue
+                set spot_x [expr {$row_x + $first * $site_width}]
+                set cost [expr {abs($spot_x - $x) + abs($row_y - $y)}]
+                if {![llength $best] || $cost < [lindex $best 0]} {
+                    set best [list $cost $row_y $first $spot_x [$row getOrient]]
+                }
+            }
+        }
+    }
+    return $best
+}
+
+# Stage registers of one pair, as a list of {name pair}
+set stages {}
+dict for {name pairs} $stage_pairs {
+    set pairs [lsort -unique $pairs]
+    if {[llength $pairs] == 1} {
+        lappend stages [list $name $pairs]
+    }
+}
+
+# Put a stage register on the free spot of its spine nearest to a point
+proc place_stage {name pair x y} {
+    global block site_width spine_boxes dbu
+    set inst [$block findInst $name]
+    set sites [expr {[[$inst getMaster] getWidth] / $site_width}]
+    lassign [lmap value [lindex $spine_boxes $pair] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    set x [expr {min(max($x, $x0), $x1)}]
+    set y [expr {min(max($y, $y0), $y1)}]
+    set spot [nearest_spot $pair [expr {$x - $sites * $site_width / 2}] $y $sites]
+    if {![llength $spot]} {
+        error "place: no room on spine $pair for $name"
+    }
+    lassign $spot cost row_y first spot_x orient
+    occupy $pair $row_y $first $sites
+    $inst setOrient $orient
+    $inst setLocation $spot_x $row_y
+}
+
+# The near stage of every pin is placed opposite the mean of the pins it serves and
+# held there through global placement.
+set near_count 0
+foreach stage $stages {
+    lassign $stage name pair
+    if {[dict exists $far_stages $name]} continue
+    set pins [lsort -unique [dict get $stage_pins $name]]
+    set x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 0}]] / [llength $pins]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / [llength $pins]}]
+    place_stage $name $pair $x $y
+    [$block findInst $name] setPlacementStatus FIRM
+    incr near_count
+}
+
+# Global placement
+global_placement -density 0.60
+
+# The far stages are left to the placer, which puts each one between the hub logic
+# and its near stage. They then move across into their spine at that height, and the
+# rest is placed again around them, so that the gates they drive follow.
+set far_count 0
+foreach stage $stages {
+    lassign $stage name pair
+    if {![dict exists $far_stages $name]} continue
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    place_stage $name $pair [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
+    $inst setPlacementStatus FIRM
+    incr far_count
+}
+puts "place: $near_count near and $far_count far spine stage registers"
+global_placement -density 0.60 -incremental
+
+# Scan chains
+# Chains 32 to 34 take the top's clk flops and chain 35 its ring_clk flops.
+set chain_ports {}
+for {set chain 32} {$chain < 35} {incr chain} {
+    lappend chain_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+stitch_scan_chains $chain_ports clk $report_dir/scan_chains_clk.txt
+
+# stitch_scan_chains names its inverters and nets by the chain's place in the call,
+# so the clk chains' objects are renamed before the ring_clk call makes its own.
+foreach inst [$block getInsts] {
+    if {[string match scan_out_inverter_* [$inst getName]]} {
+        $inst rename clk_[$inst getName]
+    }
+}
+foreach net [$block getNets] {
+    if {[regexp {^scan_(in|out)_net_} [$net getName]]} {
+        $net rename clk_[$net getName]
+    }
+}
+stitch_scan_chains {{scan_in[35] scan_out[35]}} ring_clk $report_dir/scan_chains_ring_clk.txt
+
+# Setup checks
+# rst_n and ring_rst_n are asynchronous and carry no input delay, so that one check is
+# left out.
+utl::teeStringBegin
+check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints \
+    -loops -generated_clocks
+set setup_messages [string trim [utl::teeStringEnd]]
+if {$setup_messages ne ""} {
+    error "place: check_setup found problems"
+}
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}
+write_db [file rootname $::env(FLOW_OUT)]_global.odb
+
+# Repair
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+estimate_parasitics -placement
+
+# repair_design leaves a net alone while case analysis holds it constant, and scan_en
+# reaches every flop. The test controls are freed for the repair and held again after it.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Legal placement
+foreach stage $stages {
+    [$block findInst [lindex $stage 0]] setPlacementStatus PLACED
+}
+# A repair buffer can land on a slice, up to 70 um from the nearest row across and
+# 105 um along it, so the legalizer may move cells that far.
+detailed_placement -max_displacement {150 150}
+
+# The core reset fans out to every unit of the hub from one register, and repair_design
+# strings it into a chain of buffers 850 ps long. repair_timing rebuilds it and the other
+# long nets on the legal placement, so that placed timing at the slow corner means
+# something, and the changes are legalized again.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -max_passes 10
+detailed_placement -max_displacement {150 150}
+optimize_mirroring
+check_placement -verbose
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# Reports at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $report_dir/place_wns.txt
+report_tns -digits 1 >> $report_dir/place_wns.txt
+report_worst_slack -min -digits 1 >> $report_dir/place_wns.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 1 > $report_dir/place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_drv.txt
+utl::teeStringBegin
+report_design_area
+set area [utl::teeStringEnd]
+set channel [open $report_dir/place_area.txt w]
+puts -nonewline $channel $area
+close $channel
+puts [exec cat $report_dir/place_wns.txt]
+
+write_db $::env(FLOW_OUT)
+write_def [file rootname $::env(FLOW_OUT)].def

@@ -1,0 +1,91 @@
+# falconet_tex: synthesis, floorplan, power grid and placement
+#
+# Stages rerun on a change in the content of their inputs, through the STAGE.hash
+# files that stage_hash (mk/flow_slice.mk) rewrites only when the hash changes.
+# The slice enters as its abstract and slow-corner Liberty view.
+
+TOP_DIR := build/falconet_tex
+TOP_RTL = $(sort $(wildcard rtl/top/*.v rtl/common/*.v rtl/slice/*.v))
+TOP_SDC := constraints/falconet_tex.sdc
+TOP_SLICE_LEF ?= $(SLICE_DIR)/views/falconet_slice.lef
+TOP_SLICE_LIB ?= $(SLICE_DIR)/views/falconet_slice_ss.lib
+TOP_GEOMETRY := flow/top/geometry.tcl
+
+TOP_FLOW_ENV = FLOW_DESIGN=falconet_tex FLOW_SDC=$(TOP_SDC) FLOW_TOP_LAYER=M7 \
+	MACRO_LIB_DIR=$(MACRO_LIB_DIR) FLOW_REPORTS=$(TOP_DIR)/reports \
+	EXTRA_LEFS=$(TOP_SLICE_LEF) EXTRA_LIBS=$(TOP_SLICE_LIB)
+
+# Run a tool with its log under logs/, keeping its exit status and the time it took.
+define top_run
+	@mkdir -p $(TOP_DIR)/logs
+	set -o pipefail; start=$$(date +%s); \
+	$(2) 2>&1 | tee $(TOP_DIR)/logs/$(1).log; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(TOP_DIR)/logs/times.txt
+endef
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-check-floorplan top-power-sources \
+	top-early
+
+# Synthesis
+# The slices are black boxes here. The spine stages stay units of their own, so their
+# registers keep the names of the spine and stage.
+TOP_SYNTH_ENV = DESIGN_NAME=falconet_tex SYNTH_BLACKBOXES=falconet_slice SYNTH_FLATTEN=clock_gate \
+	CLOCK_PERIOD_PS=943 SYNTH_REPORT_DIR=$(TOP_DIR)/reports RTL_FILES="$(TOP_RTL)" \
+	MACRO_LIBS="$(MACRO_LIBS)"
+
+top-synth: $(TOP_DIR)/1_synth.v
+
+$(TOP_DIR)/synth.hash: $(TOP_RTL) flow/synth.tcl $(MACRO_LIBS) FORCE
+	$(call stage_hash,$(TOP_SYNTH_ENV))
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.hash
+	$(call top_run,1_synth,$(TOP_SYNTH_ENV) SYNTH_NETLIST=$@ yosys -q -c flow/synth.tcl)
+
+# Floorplan
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+
+$(TOP_DIR)/floorplan.hash: $(TOP_DIR)/1_synth.v flow/top/floorplan.tcl $(TOP_GEOMETRY) \
+		$(FLOW_COMMON) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(MACRO_LIBS) FORCE
+	$(call stage_hash,$(TOP_FLOW_ENV))
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.hash
+	$(call top_run,2_floorplan,$(TOP_FLOW_ENV) FLOW_IN=$(TOP_DIR)/1_synth.v FLOW_OUT=$@ \
+		openroad -no_splash -exit flow/top/floorplan.tcl)
+
+# Power grid
+# The bump feed points in the sign-off configuration must match the grid.
+top-pdn: $(TOP_DIR)/2_pdn.odb
+
+$(TOP_DIR)/pdn.hash: $(TOP_DIR)/2_floorplan.odb flow/top/pdn.tcl $(TOP_GEOMETRY) \
+		$(FLOW_COMMON) $(TOP_SDC) FORCE
+	$(call stage_hash,$(TOP_FLOW_ENV))
+
+$(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/pdn.hash
+	tclsh scripts/top_power_sources.tcl $(TOP_SLICE_LEF) check
+	$(call top_run,2_pdn,$(TOP_FLOW_ENV) FLOW_IN=$(TOP_DIR)/2_floorplan.odb FLOW_OUT=$@ \
+		openroad -no_splash -exit flow/top/pdn.tcl)
+
+top-power-sources:
+	tclsh scripts/top_power_sources.tcl $(TOP_SLICE_LEF) write
+
+# Placement
+top-place: $(TOP_DIR)/3_place.odb
+
+$(TOP_DIR)/place.hash: $(TOP_DIR)/2_pdn.odb flow/top/place.tcl $(TOP_GEOMETRY) flow/scan.tcl \
+		$(FLOW_COMMON) $(TOP_SDC) FORCE
+	$(call stage_hash,$(TOP_FLOW_ENV))
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.hash
+	$(call top_run,3_place,$(TOP_FLOW_ENV) FLOW_IN=$(TOP_DIR)/2_pdn.odb FLOW_OUT=$@ \
+		openroad -no_splash -exit flow/top/place.tcl)
+	$(call top_run,3_place_image,QT_QPA_PLATFORM=offscreen CHECK_DB=$@ IMAGE=$(TOP_DIR)/reports/place.png \
+		openroad -no_splash -exit flow/top/image.tcl)
+
+# Floorplan targets of the placed top
+top-check-floorplan: $(TOP_DIR)/3_place.odb
+	CHECK_DB=$< openroad -no_splash -exit scripts/check_top_floorplan.tcl
+
+# Constraints and taps before routing
+top-early: $(TOP_DIR)/3_place.odb
+	signoff run signoff/falconet_tex.toml --early $(TOP_DIR)/3_place.def \
+		--out $(TOP_DIR)/signoff_early

@@ -1,0 +1,65 @@
+# Bump feed points of the top for sign-off's [power.sources]
+#
+# Run with tclsh: top_power_sources.tcl SLICE_LEF write|check
+# The bump array follows the die, which follows the slice outline, so the points are
+# computed from flow/top/geometry.tcl and the slice abstract, as the power grid is.
+# "write" replaces everything below the marker in signoff/falconet_tex.toml, and
+# "check" fails if that part differs from what the grid would use.
+
+lassign $argv slice_lef action
+set config signoff/falconet_tex.toml
+set marker "# Bump feed points, written by scripts/top_power_sources.tcl"
+
+set channel [open $slice_lef r]
+set lef [read $channel]
+close $channel
+if {![regexp {MACRO\s+falconet_slice\M.*?SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $lef -> slice_width slice_height]} {
+    error "no size for falconet_slice in $slice_lef"
+}
+source flow/top/geometry.tcl
+
+# Points on each M9 strap under the pad: at the bump's height and 5 um either side
+set section "$marker\n# from flow/top/geometry.tcl and the slice abstract. Do not edit below this line.\n"
+append section "\[power.sources\]\n"
+foreach net {VDD VSS} {
+    append section "$net = \[\n"
+    foreach site [bump_sites] {
+        lassign $site site_net x y
+        if {$site_net ne $net} continue
+        set points {}
+        foreach shift $bump_straps {
+            foreach rise {-5.0 0.0 5.0} {
+                lappend points [format {["M9", %.3f, %.3f]} [expr {$x + $shift}] [expr {$y + $rise}]]
+            }
+        }
+        append section "    [join $points {, }],\n"
+    }
+    append section "\]\n"
+}
+
+set channel [open $config r]
+set text [read $channel]
+close $channel
+set start [string first $marker $text]
+if {$start < 0} {
+    error "$config has no line starting with: $marker"
+}
+set head [string range $text 0 [expr {$start - 1}]]
+
+switch $action {
+    write {
+        set channel [open $config w]
+        puts -nonewline $channel $head$section
+        close $channel
+        puts "top_power_sources: [llength [bump_sites]] bumps written to $config"
+    }
+    check {
+        if {[string range $text $start end] ne $section} {
+            error "$config: power sources differ from the bump array; run make top-power-sources"
+        }
+        puts "top_power_sources: $config matches the bump array"
+    }
+    default {
+        error "usage: top_power_sources.tcl SLICE_LEF write|check"
+    }
+}
