@@ -1114,30 +1114,38 @@ The macros' Liberty files are typical only (0.70 V). A 10% derate alone does not
 cover the slow corner, where the lower supply by itself slows logic by about that
 much, and it does not move the macro outputs early enough for hold at the fast
 corner. We therefore scale the macro views by the delay ratios of the kit's own
-cells between corners, measured on their Liberty tables:
+cells between corners. A script compares every entry of the kit's SS, TT and FF
+tables for a few cells, including the SRAM threshold flavour, which is closest to
+the devices around a memory:
 
 .. list-table::
    :header-rows: 1
 
-   * - Ratio
-     - Cell and arc
-     - Range
-   * - slow / typical
-     - ``BUFx2_ASAP7_75t_R``, delay over its table
-     - 1.42 to 1.60
-   * - slow / typical
-     - ``DFFHQNx1_ASAP7_75t_R``, clock to Q
-     - 1.47 to 1.58
-   * - fast / typical
-     - both
-     - 0.67 to 0.75
+   * - Cell
+     - Slow / typical
+     - Fast / typical
+   * - ``BUFx2`` (RVT), delay and transition
+     - 1.242 to 1.618
+     - 0.670 to 0.773
+   * - ``INVx1`` (RVT), delay and transition
+     - 1.172 to 1.622
+     - 0.558 to 0.850
+   * - ``DFFHQNx1`` (RVT), clock to QN
+     - 1.414 to 1.634
+     - 0.673 to 0.736
+   * - ``BUFx2`` (SRAM flavour)
+     - 1.255 to 1.676
+     - 0.646 to 0.771
+   * - ``DFFHQNx1`` (SRAM flavour), clock to QN
+     - 1.388 to 1.735
+     - 0.650 to 0.710
 
-The flow builds a slow and a fast copy of each macro's Liberty. In the slow copy
-every delay, transition, setup and hold table is multiplied by the largest slow
-ratio, 1.60. In the fast copy every delay and transition is multiplied by the
-smallest fast ratio, 0.67, while the hold requirements keep their typical values
-wherever scaling would shrink them. On top of the scaling, the macro cells keep the
-10% derate of a typical-only view, and the rest of every path the 5% OCV. The
+The flow builds a slow and a fast copy of each macro's Liberty, both without
+internal power. Every delay and transition table is multiplied by 1.74 in the slow
+copy and by 0.55 in the fast copy (the extreme ratios, rounded outwards). Setup,
+hold and minimum period tables become the larger of the typical and the scaled
+value, so scaling never eases a check. On top of the scaling, the macro cells keep
+the 10% derate of a typical-only view, and the rest of every path the 5% OCV. The
 ratios come from logic cells, not from the macros, so figures on SRAM paths remain
 estimates.
 

@@ -22,8 +22,8 @@ ci-flow:
 	$(MAKE) ci-slice-place
 	$(MAKE) ci-early
 
-# Constraints and taps: the slice on its globally placed database, the top on its
+# Constraints and taps: the slice on its placed database, the top on its
 # netlist with the placed slice's Liberty view
 ci-early: slice-views top-synth
-	signoff run signoff/falconet_slice.toml --early $(SLICE_DIR)/3_place_global.odb --out $(CI_DIR)/slice_early
+	signoff run signoff/falconet_slice.toml --early $(SLICE_DIR)/3_place.odb --out $(CI_DIR)/slice_early
 	signoff run signoff/falconet_tex.toml --early $(TOP_DIR)/1_synth.v --out $(CI_DIR)/tex_early

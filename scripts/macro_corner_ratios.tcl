@@ -9,6 +9,8 @@
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Cells measured
+# The SRAM threshold flavor of the kit's cells is included as the nearest match to
+# the devices of a memory periphery.
 set samples {
     BUFx2_ASAP7_75t_R    asap7sc7p5t_INVBUF_RVT_%s_nldm_220122.lib.gz
     INVx1_ASAP7_75t_R    asap7sc7p5t_INVBUF_RVT_%s_nldm_220122.lib.gz
