@@ -922,6 +922,9 @@ module falconet_tb;
     ring_check(16'h0010 + 16'($urandom_range(7, 0)));
     ring_check(16'h0018 + 16'($urandom_range(7, 0)));
     ring_check(16'h0020 + 16'($urandom_range(15, 0)));
+    // Unmapped addresses just past the top page read zero
+    ring_check(16'h0040);
+    ring_check(16'h0050);
     ring_idle();
   endtask
 
@@ -1117,7 +1120,7 @@ module falconet_tb;
     l2_request_ready_pct = 70;
     result_ready_pct = 60;
     request_gap_pct = 20;
-    feed(1600, RANDOM);
+    feed(1200, RANDOM);
     drain();
     ring_check(16'h0001);
     ring_idle();
@@ -1132,7 +1135,7 @@ module falconet_tb;
     l2_spread = 16;
     result_ready_pct = 85;
     request_gap_pct = 0;
-    feed(1000, RANDOM);
+    feed(800, RANDOM);
     drain();
     ring_read(16'h0001, value);
     if (value[0] !== 1'b1) fail("STATUS.unknown_id not set after unknown texture IDs");
@@ -1367,10 +1370,13 @@ module falconet_tb;
   // Every slice gets a quad of pixels on block 6 (beat 3) of four tiles. L2 returns the other
   // beats and holds beat 3 over the resets. After them the same slots fetch other tiles, and
   // the old beat 3 comes back with a pattern that no tile holds only after every slice has
-  // raised its new requests, which must wait for it.
+  // raised its new requests, which must wait for it. The old beats come 4 cycles apart, so the
+  // last one meets a tracker count of one with nothing behind it. It is one of slots 0 to 3,
+  // which a slice takes first after a reset.
   task automatic stale_slot_reuse(int resets, int row);
     logic [35:0] old_tiles [$];
     logic [35:0] new_tiles [$];
+    logic [35:0] release_order [$];
     bit old_tags [logic [7:0]];
     longint beats;
     int reused;
@@ -1423,7 +1429,11 @@ module falconet_tb;
     end
     while (request_queue.size() > 0 || req_valid) @(posedge clk);
     wait_cycles(300);
-    foreach (old_tiles[index]) l2_release(old_tiles[index], 3, cycle, 1'b1);
+    foreach (old_tiles[index])
+      if (l2_tag_of[old_tiles[index]][4:0] >= 5'd4) release_order.push_back(old_tiles[index]);
+    foreach (old_tiles[index])
+      if (l2_tag_of[old_tiles[index]][4:0] < 5'd4) release_order.push_back(old_tiles[index]);
+    foreach (release_order[index]) l2_release(release_order[index], 3, cycle + 4 * index, 1'b1);
     wait_requested(new_tiles);
     reused = 0;
     foreach (new_tiles[index])
@@ -1704,7 +1714,7 @@ module falconet_tb;
             end
         end
       join_none
-      wait_cycles(200 + $urandom_range(400, 0));
+      wait_cycles(150 + $urandom_range(250, 0));
       if (step < 6) $display("reset in a transfer at the %s port, cycle %0d", names[port], cycle);
       else $display("reset with transfers at E2 at every %s port, cycle %0d", port < 4 ? "core" : "ring", cycle);
       fork

@@ -34,8 +34,8 @@ Figures come from the commits and runs named; run records are in `runs/`.
 | slice hold at FF, placed | not negative | +4.0 ps (before the tree) | slice placement, b38651f |
 | slice utilization | 54% | 53.8% | slice placement, b38651f |
 | SLVT share | at most 35% of cells | 16.7% (slice, placed) | slice placement, b38651f |
-| bench runs | all pass, under 40 s | 11 of 11 pass | CI trial, b38651f |
-| mutants (top configuration) | 26 of 30 and 14 of 20 | 25 of 30 (missed) | mutant trial, ca80f4d working tree |
+| bench runs | all pass, under 40 s | 11 of 11 pass at both levels | CI trial, b38651f |
+| mutants | 26 of 30 and 14 of 20 | pass at both levels (top: 26 of 30 after the unmapped-address reads) | CI trial, b38651f; top rerun with this commit's bench |
 | protocol models | no error or deadlock | both pass | `make model`, 784745d |
 | static IR drop | 3% per rail at 1.25x power-virus power | not run | |
 | timing in every mode and corner | met | not run | |
@@ -73,15 +73,15 @@ reruns when the content of its inputs changes.
 
 ## Open items
 
-Each open item stands in `signoff/pending` or `tb/pending` with its figure once a
-whole run has been made. Known now:
+Measured misses stand in `signoff/pending` with their figures. Known now:
 
 - The locked goal `bench_pixels_per_cycle` (0.78) is missed at 0.751: at 16 lanes
   with refills at the full L2 rate the slices cannot hide every miss. At 20 lanes
   the same workload gave 0.868, but 16 lanes are nearest the cell estimate.
-- Mutants: 25 of 30 caught in the top's configuration (26 needed). Survivors
-  include a reference-count increment in `latent_tags`, one bit of the result
-  requantizer's shift window and an unmapped-address alias in `config_regs`.
+- Mutant survivors still to answer with better tests: a reference-count
+  increment in `latent_tags`, one bit of the result requantizer's shift window,
+  a result bit that the format never sets, an inverted clock on one weight word's
+  clock gate, and four control mutants in the line release and lane bookkeeping.
 - The slice is 2.6 times its cell estimate, mostly in flops (13,200) and the
   inverters that ASAP7's QN-only flops need. The whole block is about 580,000
   cells rather than 230,000.
