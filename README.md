@@ -34,8 +34,8 @@ Figures come from the commits and runs named; run records are in `runs/`.
 | slice hold at FF, placed | not negative | +4.0 ps (before the tree) | slice placement, b38651f |
 | slice utilization | 54% | 53.8% | slice placement, b38651f |
 | SLVT share | at most 35% of cells | 16.7% (slice, placed) | slice placement, b38651f |
-| bench runs | all pass, under 40 s | 11 of 11 pass at both levels | CI trial, b38651f |
-| mutants | 26 of 30 and 14 of 20 | pass at both levels (top: 26 of 30 after the unmapped-address reads) | CI trial, b38651f; top rerun with this commit's bench |
+| bench runs | all pass, under 40 s | 11 of 11 pass at both levels | CI trial, 362d307 |
+| mutants | 26 of 30 and 14 of 20 | pass at both levels (top: 26 of 30 after the unmapped-address reads) | CI trial, 362d307 |
 | protocol models | no error or deadlock | both pass | `make model`, 784745d |
 | static IR drop | 3% per rail at 1.25x power-virus power | not run | |
 | timing in every mode and corner | met | not run | |
