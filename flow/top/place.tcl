@@ -223,7 +223,7 @@ global_placement -density 0.60
 
 # The far stages are left to the placer, which puts each one between the hub logic
 # and its near stage. They then move across into their spine at that height, and the
-# rest is placed again around them, so that the gates they drive follow.
+# rest is placed again from where it stands, so that the gates they drive follow.
 set far_count 0
 foreach stage $stages {
     lassign $stage name pair
@@ -235,7 +235,7 @@ foreach stage $stages {
     incr far_count
 }
 puts "place: $near_count near and $far_count far spine stage registers"
-global_placement -density 0.60 -incremental
+global_placement -density 0.60 -skip_initial_place
 
 # Scan chains
 # Chains 32 to 34 take the top's clk flops and chain 35 its ring_clk flops.
