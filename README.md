@@ -15,9 +15,10 @@ OpenROAD scripts, driven by make.
 The placed `falconet_slice` at 16 lanes (137.4 x 210 um, 53.8% utilization):
 SRAM columns on the west, the spine pins on the east edge.
 
-The design is **not signed off**. It has been taken through placement at both
-levels' first stages; clock trees, routing, GDS and a whole sign-off run are the
-next work.
+The design is **not signed off**. The slice is placed and meets its placed
+timing target; the top has been placed only in a scratch build, at -83 ps (target
+about -47 ps). Clock trees, routing, GDS and a whole sign-off run are the next
+work.
 
 ## Targets and measured results
 
@@ -33,6 +34,7 @@ Figures come from the commits and runs named; run records are in `runs/`.
 | slice setup at SS, placed | within about -47 ps | WNS -4.1 ps, TNS -4.1 ps | slice placement, b38651f |
 | slice hold at FF, placed | not negative | +4.0 ps (before the tree) | slice placement, b38651f |
 | slice utilization | 54% | 53.8% | slice placement, b38651f |
+| top setup at SS, placed | within about -47 ps | WNS -83.3 ps, TNS -295.5 ps (missed) | top placement, scratch build, 1ce29bb scripts |
 | SLVT share | at most 35% of cells | 16.7% (slice, placed) | slice placement, b38651f |
 | bench runs | all pass, under 40 s | 11 of 11 pass at both levels | CI trial, 362d307 |
 | mutants | 26 of 30 and 14 of 20 | pass at both levels (top: 26 of 30 after the unmapped-address reads) | CI trial, 362d307 |
