@@ -2,13 +2,15 @@
 #
 # Stages rerun on a change in the content of their inputs, through the STAGE.hash
 # files that stage_hash (mk/flow_slice.mk) rewrites only when the hash changes.
-# The slice enters as its abstract and slow-corner Liberty view.
+# The slice enters as the abstract and Liberty views of its routed layout.
 
 TOP_DIR := build/falconet_tex
 TOP_RTL = $(sort $(wildcard rtl/top/*.v rtl/common/*.v rtl/slice/*.v))
 TOP_SDC := constraints/falconet_tex.sdc
-TOP_SLICE_LEF ?= $(SLICE_DIR)/views/falconet_slice.lef
-TOP_SLICE_LIB ?= $(SLICE_DIR)/views/falconet_slice_ss.lib
+TOP_SLICE_LEF ?= $(SLICE_HANDOFF_DIR)/falconet_slice.lef
+TOP_SLICE_LIB ?= $(SLICE_HANDOFF_DIR)/falconet_slice_ss.lib
+TOP_SLICE_LIB_FF ?= $(SLICE_HANDOFF_DIR)/falconet_slice_ff.lib
+TOP_SLICE_LIB_TT ?= $(SLICE_HANDOFF_DIR)/falconet_slice_tt.lib
 TOP_GEOMETRY := flow/top/geometry.tcl
 
 TOP_FLOW_ENV = FLOW_DESIGN=falconet_tex FLOW_SDC=$(TOP_SDC) FLOW_TOP_LAYER=M7 \
@@ -19,8 +21,9 @@ TOP_FLOW_ENV = FLOW_DESIGN=falconet_tex FLOW_SDC=$(TOP_SDC) FLOW_TOP_LAYER=M7 \
 define top_run
 	@mkdir -p $(TOP_DIR)/logs
 	set -o pipefail; start=$$(date +%s); \
-	$(2) 2>&1 | tee $(TOP_DIR)/logs/$(1).log; \
-	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(TOP_DIR)/logs/times.txt
+	$(2) 2>&1 | tee $(TOP_DIR)/logs/$(1).log; status=$$?; \
+	echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(TOP_DIR)/logs/times.txt; \
+	exit $$status
 endef
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-check-floorplan top-power-sources \
@@ -72,12 +75,14 @@ top-power-sources:
 top-place: $(TOP_DIR)/3_place.odb
 
 $(TOP_DIR)/place.hash: $(TOP_DIR)/2_pdn.odb flow/top/place.tcl $(TOP_GEOMETRY) flow/scan.tcl \
-		$(FLOW_COMMON) $(TOP_SDC) FORCE
+		flow/top/timing_fast.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_SLICE_LIB_FF) FORCE
 	$(call stage_hash,$(TOP_FLOW_ENV))
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.hash
 	$(call top_run,3_place,$(TOP_FLOW_ENV) FLOW_IN=$(TOP_DIR)/2_pdn.odb FLOW_OUT=$@ \
 		openroad -no_splash -exit flow/top/place.tcl)
+	$(call top_run,3_place_ff,$(TOP_FLOW_ENV) EXTRA_LIBS=$(TOP_SLICE_LIB_FF) FLOW_CORNER=FF FLOW_IN=$@ \
+		openroad -no_splash -exit flow/top/timing_fast.tcl)
 	$(call top_run,3_place_image,QT_QPA_PLATFORM=offscreen CHECK_DB=$@ IMAGE=$(TOP_DIR)/reports/place.png \
 		openroad -no_splash -exit flow/top/image.tcl)
 
@@ -89,3 +94,10 @@ top-check-floorplan: $(TOP_DIR)/3_place.odb
 top-early: $(TOP_DIR)/3_place.odb
 	signoff run signoff/falconet_tex.toml --early $(TOP_DIR)/3_place.def \
 		--out $(TOP_DIR)/signoff_early
+
+# Back end: clock tree, route, ECO, fill, GDS and final reports, with the slice's
+# views of each corner
+TOP_THREADS := 8
+TOP_CORNER_LIBS = EXTRA_LIBS_SS=$(TOP_SLICE_LIB) EXTRA_LIBS_TT=$(TOP_SLICE_LIB_TT) \
+	EXTRA_LIBS_FF=$(TOP_SLICE_LIB_FF)
+$(eval $(call backend_stages,top,$(TOP_DIR),$(TOP_FLOW_ENV),$(TOP_SDC) $(MACRO_LIBS) $(SLICE_HANDOFF),$(TOP_SLICE_LEF),$(SLICE_DIR)/6_final.gds,$(TOP_CORNER_LIBS),$(TOP_THREADS)))

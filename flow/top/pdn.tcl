@@ -1,7 +1,7 @@
 # falconet_tex power grid
 
 source flow/common.tcl
-set_thread_count 4
+set_thread_count 8
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]

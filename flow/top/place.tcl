@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 source $flow_dir/scan.tcl
-set_thread_count 4
+set_thread_count 8
 
 set report_dir [env_or FLOW_REPORTS [file dirname $::env(FLOW_OUT)]/reports]
 file mkdir $report_dir
@@ -218,24 +218,88 @@ foreach stage $stages {
     incr near_count
 }
 
-# Global placement
-global_placement -density 0.60
+# Fences
+# A fence is a placer region that holds every cell of the units named.
+proc fence {name box units} {
+    global block dbu
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[lindex [split [$inst getName] /] 0] in $units} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts "place: $count cells fenced in $name"
+}
 
-# The far stages are left to the placer, which puts each one between the hub logic
-# and its near stage. They then move across into their spine at that height, and the
-# rest is placed again from where it stands, so that the gates they drive follow.
+# Mean x of the pins whose names match, in database units
+proc pin_centre {pattern} {
+    set found {}
+    foreach bterm [$::block getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+            lappend found [[[lindex [$bterm getBPins] 0] getBBox] xCenter]
+        }
+    }
+    expr {[tcl::mathop::+ {*}$found] / [llength $found]}
+}
+
+# The hub's units are held in the slot between the top row and the notch, beside the
+# request and result ports. Left free, the placer pushes them off the slices along both
+# channels, and paths inside one unit then cross the die.
+set hub_box [list [expr {[column_x 1] + $slice_width}] $top_row_y $notch_x $die_height]
+fence hub $hub_box {u_config_regs u_invalidate_ctrl u_req_intake u_distributor u_result_merge u_l2_arbiter}
+
+# The L2 request port is held in the south channel at its pins, because l2_req_ready
+# leaves it 413 ps inside the block for a fanout of about 90 load selects.
+set l2_port_x [expr {[pin_centre l2_req_*] / double($dbu)}]
+fence l2_port [list [expr {$l2_port_x - 20}] 0.27 [expr {$l2_port_x + 20}] $bottom_row_y] u_l2_port
+
+# Far stages
+# A far stage goes on its spine at the spot nearest its source, which is the L2 fill
+# port for the fill bus and the hub's south edge for everything else, where the hub's
+# cells gather toward the middle channel. It is held there through global placement.
+# Placed after global placement instead, it strands the gates that followed it, and an
+# incremental placement that starts below its overflow target does not move them.
+set fill_target [list [pin_centre l2_fill_data*] 0]
+set hub_target [lmap value [list [expr {([lindex $hub_box 0] + [lindex $hub_box 2]) / 2}] \
+    [lindex $hub_box 1]] {expr {round($value * $dbu)}}]
+
 set far_count 0
 foreach stage $stages {
     lassign $stage name pair
     if {![dict exists $far_stages $name]} continue
-    set inst [$block findInst $name]
-    set box [$inst getBBox]
-    place_stage $name $pair [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
-    $inst setPlacementStatus FIRM
+    set target $hub_target
+    foreach iterm [data_iterms [$block findInst $name] in] {
+        foreach source [registers_beside $iterm 3] {
+            if {[string match u_fill_router/* [$source getName]]} {
+                set target $fill_target
+            }
+        }
+    }
+    place_stage $name $pair {*}$target
+    [$block findInst $name] setPlacementStatus FIRM
     incr far_count
 }
 puts "place: $near_count near and $far_count far spine stage registers"
-global_placement -density 0.60 -skip_initial_place
+
+# Global placement
+# The placer charges every placement blockage in full to each region, overlapping or
+# not, which leaves the hub fence no room. The notch blockage is lifted while it runs
+# and put back after. The notch has no rows, so no cell is placed there either way.
+set notch_boxes {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend notch_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+}
+global_placement -density 0.60
+foreach box $notch_boxes {
+    odb::dbBlockage_create $block {*}$box
+}
 
 # Scan chains
 # Chains 32 to 34 take the top's clk flops and chain 35 its ring_clk flops.
@@ -275,29 +339,40 @@ foreach net {VDD VSS} {
 write_db [file rootname $::env(FLOW_OUT)]_global.odb
 
 # Repair
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
-estimate_parasitics -placement
-
 # repair_design leaves a net alone while case analysis holds it constant, and scan_en
-# reaches every flop. The test controls are freed for the repair and held again after it.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# reaches every flop. The test controls are freed for each repair and held again after it.
+# The slice views set no slew limit on their pins, so a scan input ran 900 um into a
+# slice unbuffered, at 3.5 ns of slew. Wires are therefore also held to 200 um, about the
+# repeater spacing that the slew limit gives elsewhere.
+proc repair_slew {} {
+    estimate_parasitics -placement
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -max_wire_length 200
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+repair_slew
 
 # Legal placement
 foreach stage $stages {
     [$block findInst [lindex $stage 0]] setPlacementStatus PLACED
 }
 # A repair buffer can land on a slice, up to 70 um from the nearest row across and
-# 105 um along it, so the legalizer may move cells that far.
+# 105 um along it, so the legalizer may move cells that far. The nets of the buffers it
+# moves are repaired once more on the legal placement.
+detailed_placement -max_displacement {150 150}
+repair_slew
 detailed_placement -max_displacement {150 150}
 
-# The core reset fans out to every unit of the hub from one register, and repair_design
-# strings it into a chain of buffers 850 ps long. repair_timing rebuilds it and the other
-# long nets on the legal placement, so that placed timing at the slow corner means
-# something, and the changes are legalized again.
+# repair_design buffers the long nets for slew alone. repair_timing rebuilds them on the
+# legal placement, so that placed timing at the slow corner means something. It works
+# to a margin of 30 ps, which the clock tree and routing will take. Its changes are
+# legalized, and the nets that moved buffers break are repaired once more.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -max_passes 10
+repair_timing -setup -setup_margin 30 -max_passes 10
+detailed_placement -max_displacement {150 150}
+repair_slew
 detailed_placement -max_displacement {150 150}
 optimize_mirroring
 check_placement -verbose

@@ -1,7 +1,7 @@
 // Top configuration registers and the slice configuration broadcast
 module config_regs (
   input         clk,
-  input         rst_n,
+  input         rst_ahead_n,
 
   input         bus_valid,
   input         bus_write,
@@ -29,6 +29,15 @@ module config_regs (
   output [7:0]  cfg_addr,
   output [31:0] cfg_data
 );
+
+  // Late reset, registered here from the copy one cycle ahead. The keep stops
+  // synthesis from merging it with the equal copies of the other units.
+  reg rst_n;
+
+  (* keep *)
+  always @(posedge clk) begin
+    rst_n <= rst_ahead_n;
+  end
 
   localparam [31:0] ID_VALUE = 32'h46540001;
 

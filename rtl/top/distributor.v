@@ -7,7 +7,7 @@
 // result merge follows.
 module distributor (
   input          clk,
-  input          rst_n,
+  input          rst_ahead_n,
   input          scan_en,
 
   input          intake_valid,
@@ -24,6 +24,15 @@ module distributor (
   output [2:0]   order_slice,
   input          order_pop
 );
+
+  // Late reset, registered here from the copy one cycle ahead. The keep stops
+  // synthesis from merging it with the equal copies of the other units.
+  reg rst_n;
+
+  (* keep *)
+  always @(posedge clk) begin
+    rst_n <= rst_ahead_n;
+  end
 
   localparam ORDER_DEPTH = 128;
 

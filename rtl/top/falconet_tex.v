@@ -48,7 +48,7 @@ module falconet_tex #(
   //--------------------------------------------------------------------
 
   wire core_rst_port_n;
-  wire core_rst_late_n;
+  wire core_rst_ahead_n;
   wire slice_rst_n;
   wire l2_tracker_clear;
   wire ring_rst_port_n;
@@ -63,7 +63,7 @@ module falconet_tex #(
     .ring_rst_n       (ring_rst_n),
     .test_mode        (test_mode),
     .core_rst_port_n  (core_rst_port_n),
-    .core_rst_late_n  (core_rst_late_n),
+    .core_rst_ahead_n (core_rst_ahead_n),
     .slice_rst_n      (slice_rst_n),
     .l2_tracker_clear (l2_tracker_clear),
     .ring_rst_port_n  (ring_rst_port_n),
@@ -95,27 +95,34 @@ module falconet_tex #(
   wire [31:0] hub_cfg_data;
 
   ring_node u_ring_node (
-    .ring_clk        (ring_clk),
-    .ring_rst_late_n (ring_rst_late_n),
-    .ring_rst_port_n (ring_rst_port_n),
-    .clk             (clk),
-    .core_rst_late_n (core_rst_late_n),
-    .ring_in_valid   (ring_in_valid),
-    .ring_in_ready   (ring_in_ready),
-    .ring_in_data    (ring_in_data),
-    .ring_out_valid  (ring_out_valid),
-    .ring_out_ready  (ring_out_ready),
-    .ring_out_data   (ring_out_data),
-    .bus_valid       (bus_valid),
-    .bus_write       (bus_write),
-    .bus_addr        (bus_addr),
-    .bus_wdata       (bus_wdata),
-    .bus_rdata       (bus_rdata)
+    .ring_clk         (ring_clk),
+    .ring_rst_late_n  (ring_rst_late_n),
+    .ring_rst_port_n  (ring_rst_port_n),
+    .clk              (clk),
+    .core_rst_ahead_n (core_rst_ahead_n),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_ready    (ring_in_ready),
+    .ring_in_data     (ring_in_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_ready   (ring_out_ready),
+    .ring_out_data    (ring_out_data),
+    .bus_valid        (bus_valid),
+    .bus_write        (bus_write),
+    .bus_addr         (bus_addr),
+    .bus_wdata        (bus_wdata),
+    .bus_rdata        (bus_rdata)
   );
+
+  wire invalidate_start;
+  wire invalidate_busy;
+  wire hold_requests;
+  wire clear_request;
+  wire clear_sent;
+  wire l2_idle;
 
   config_regs u_config_regs (
     .clk          (clk),
-    .rst_n        (core_rst_late_n),
+    .rst_ahead_n  (core_rst_ahead_n),
     .bus_valid    (bus_valid),
     .bus_write    (bus_write),
     .bus_addr     (bus_addr),
@@ -141,16 +148,9 @@ module falconet_tex #(
   );
 
   // Cache invalidation
-  wire invalidate_start;
-  wire invalidate_busy;
-  wire hold_requests;
-  wire clear_request;
-  wire clear_sent;
-  wire l2_idle;
-
   invalidate_ctrl u_invalidate_ctrl (
     .clk           (clk),
-    .rst_n         (core_rst_late_n),
+    .rst_ahead_n   (core_rst_ahead_n),
     .start         (invalidate_start),
     .request_taken (req_valid && req_ready),
     .result_taken  (res_valid && res_ready),
@@ -176,7 +176,7 @@ module falconet_tex #(
 
   req_intake u_req_intake (
     .clk          (clk),
-    .rst_late_n   (core_rst_late_n),
+    .rst_ahead_n  (core_rst_ahead_n),
     .rst_port_n   (core_rst_port_n),
     .scan_en      (scan_en),
     .hold         (hold_requests),
@@ -196,7 +196,7 @@ module falconet_tex #(
 
   distributor u_distributor (
     .clk             (clk),
-    .rst_n           (core_rst_late_n),
+    .rst_ahead_n     (core_rst_ahead_n),
     .scan_en         (scan_en),
     .intake_valid    (intake_valid),
     .intake_null     (intake_null),
@@ -220,7 +220,7 @@ module falconet_tex #(
     .RETURN_DELAY (RETURN_DELAY)
   ) u_result_merge (
     .clk             (clk),
-    .rst_late_n      (core_rst_late_n),
+    .rst_ahead_n     (core_rst_ahead_n),
     .rst_port_n      (core_rst_port_n),
     .scan_en         (scan_en),
     .order_valid     (order_valid),
@@ -240,7 +240,9 @@ module falconet_tex #(
   wire [7:0]   hub_l2_grant;
   wire [35:0]  hub_l2_addr;
   wire [4:0]   hub_l2_slot;
-  wire         l2_req_fire;
+  wire         l2_request_valid;
+  wire [43:0]  l2_request_data;
+  wire         l2_request_pop;
   wire         l2_draining;
   wire [7:0]   hub_fill_valid;
   wire [4:0]   hub_fill_slot;
@@ -251,8 +253,7 @@ module falconet_tex #(
     .RETURN_DELAY (RETURN_DELAY)
   ) u_l2_arbiter (
     .clk              (clk),
-    .rst_late_n       (core_rst_late_n),
-    .rst_port_n       (core_rst_port_n),
+    .rst_ahead_n      (core_rst_ahead_n),
     .scan_en          (scan_en),
     .adaptive         (adaptive),
     .epoch_length     (epoch_length),
@@ -264,23 +265,38 @@ module falconet_tex #(
     .slice_l2_addr    (hub_l2_addr),
     .slice_l2_slot    (hub_l2_slot),
     .l2_draining      (l2_draining),
-    .l2_req_valid     (l2_req_valid),
-    .l2_req_ready     (l2_req_ready),
-    .l2_req_addr      (l2_req_addr),
-    .l2_req_tag       (l2_req_tag),
-    .l2_req_fire      (l2_req_fire)
+    .request_valid    (l2_request_valid),
+    .request_data     (l2_request_data),
+    .request_pop      (l2_request_pop)
+  );
+
+  // The L2 request port is a unit of its own, so that it can be placed at its
+  // pins on the south edge, away from the arbiter in the hub.
+  port_output #(
+    .WIDTH (44)
+  ) u_l2_port (
+    .clk          (clk),
+    .rst_ahead_n  (core_rst_ahead_n),
+    .rst_port_n   (core_rst_port_n),
+    .source_valid (l2_request_valid),
+    .source_data  (l2_request_data),
+    .source_pop   (l2_request_pop),
+    .port_valid   (l2_req_valid),
+    .port_data    ({l2_req_tag, l2_req_addr}),
+    .port_ready   (l2_req_ready)
   );
 
   fill_router u_fill_router (
     .clk              (clk),
-    .rst_late_n       (core_rst_late_n),
+    .rst_ahead_n      (core_rst_ahead_n),
     .rst_port_n       (core_rst_port_n),
     .tracker_clear    (l2_tracker_clear),
     .l2_fill_valid    (l2_fill_valid),
     .l2_fill_ready    (l2_fill_ready),
     .l2_fill_tag      (l2_fill_tag),
     .l2_fill_data     (l2_fill_data),
-    .l2_req_fire      (l2_req_fire),
+    .l2_req_valid     (l2_req_valid),
+    .l2_req_ready     (l2_req_ready),
     .l2_draining      (l2_draining),
     .l2_idle          (l2_idle),
     .slice_fill_valid (hub_fill_valid),
@@ -667,12 +683,18 @@ module falconet_tex #(
       check_slice[check_index] <= check_slice[check_index-1];
   end
 
+  reg check_rst_n;
+
+  always @(posedge clk) begin
+    check_rst_n <= core_rst_ahead_n;
+  end
+
   // The reset test is written so that an unknown reset at power-up clears
   // the check in a four-state simulation.
   always @(posedge clk) begin : check_state
     integer check_index;
 
-    if (core_rst_late_n) begin
+    if (check_rst_n) begin
       check_valid <= {check_valid[3:2], check_valid[1], check_valid[0] && !l2_draining, l2_fill_valid && l2_fill_ready};
       for (check_index = 0; check_index < 8; check_index = check_index + 1) begin
         assert (check_late_next[check_index] <= 4'sd0);

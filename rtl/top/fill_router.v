@@ -9,7 +9,7 @@
 // the top pin.
 module fill_router (
   input          clk,
-  input          rst_late_n,
+  input          rst_ahead_n,
   input          rst_port_n,
   input          tracker_clear,
 
@@ -18,7 +18,8 @@ module fill_router (
   input  [10:0]  l2_fill_tag,
   input  [255:0] l2_fill_data,
 
-  input          l2_req_fire,
+  input          l2_req_valid,
+  input          l2_req_ready,
   output         l2_draining,
   output         l2_idle,
 
@@ -27,6 +28,15 @@ module fill_router (
   output [2:0]   slice_fill_beat,
   output [255:0] slice_fill_data
 );
+
+  // Late reset, registered here from the copy one cycle ahead. The keep stops
+  // synthesis from merging it with the equal copies of the other units.
+  reg rst_late_n;
+
+  (* keep *)
+  always @(posedge clk) begin
+    rst_late_n <= rst_ahead_n;
+  end
 
   reg ready;
 
@@ -51,6 +61,15 @@ module fill_router (
     beat_data <= l2_fill_data;
   end
 
+  // Requests accepted at the L2 request port. This flop needs no reset of
+  // its own, because it follows the valid flop, and it must count a request
+  // accepted at the reset edge.
+  reg request_fire;
+
+  always @(posedge clk) begin
+    request_fire <= l2_req_valid && l2_req_ready;
+  end
+
   // L2 tracker
   reg [11:0] outstanding;
 
@@ -58,7 +77,7 @@ module fill_router (
     if (tracker_clear)
       outstanding <= 12'd0;
     else
-      outstanding <= outstanding + {8'd0, l2_req_fire, 3'b000} - {11'd0, beat_valid};
+      outstanding <= outstanding + {8'd0, request_fire, 3'b000} - {11'd0, beat_valid};
   end
 
   // Drop while draining

@@ -9,7 +9,7 @@ module invalidate_ctrl #(
   parameter BROADCAST_CYCLES = 8
 ) (
   input      clk,
-  input      rst_n,
+  input      rst_ahead_n,
 
   input      start,
   input      request_taken,
@@ -21,6 +21,15 @@ module invalidate_ctrl #(
   input      clear_sent,
   output     busy
 );
+
+  // Late reset, registered here from the copy one cycle ahead. The keep stops
+  // synthesis from merging it with the equal copies of the other units.
+  reg rst_n;
+
+  (* keep *)
+  always @(posedge clk) begin
+    rst_n <= rst_ahead_n;
+  end
 
   localparam [1:0] IDLE = 2'd0;
   localparam [1:0] DRAIN = 2'd1;

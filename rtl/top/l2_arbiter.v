@@ -15,8 +15,7 @@ module l2_arbiter #(
   parameter RETURN_DELAY = 6
 ) (
   input         clk,
-  input         rst_late_n,
-  input         rst_port_n,
+  input         rst_ahead_n,
   input         scan_en,
 
   input         adaptive,
@@ -32,12 +31,19 @@ module l2_arbiter #(
 
   input         l2_draining,
 
-  output        l2_req_valid,
-  input         l2_req_ready,
-  output [35:0] l2_req_addr,
-  output [7:0]  l2_req_tag,
-  output        l2_req_fire
+  output        request_valid,
+  output [43:0] request_data,
+  input         request_pop
 );
+
+  // Late reset, registered here from the copy one cycle ahead. The keep stops
+  // synthesis from merging it with the equal copies of the other units.
+  reg rst_late_n;
+
+  (* keep *)
+  always @(posedge clk) begin
+    rst_late_n <= rst_ahead_n;
+  end
 
   // Enough for the burst of two and one paced grant inside a credit loop
   localparam REQUEST_DEPTH = 4;
@@ -52,7 +58,6 @@ module l2_arbiter #(
   reg [2:0] reserved;
   reg [7:0] granted;
   reg [2:0] granted_slice;
-  wire      fifo_pop;
 
   wire tick = pace_timer == 3'd7;
   wire updating = granted != 8'd0;
@@ -60,7 +65,7 @@ module l2_arbiter #(
   // Shares
   share_adapt u_share_adapt (
     .clk          (clk),
-    .rst_n        (rst_late_n),
+    .rst_ahead_n  (rst_ahead_n),
     .adaptive     (adaptive),
     .epoch_length (epoch_length),
     .share_floor  (share_floor),
@@ -237,16 +242,14 @@ module l2_arbiter #(
   always @(posedge clk) begin
     if (!rst_late_n)
       reserved <= 3'd0;
-    else if (updating && !fifo_pop)
+    else if (updating && !request_pop)
       reserved <= reserved + 3'd1;
-    else if (fifo_pop && !updating)
+    else if (request_pop && !updating)
       reserved <= reserved - 3'd1;
   end
 
-  // Request FIFO
-  wire        fifo_valid;
-  wire [43:0] fifo_data;
-  wire [2:0]  unused_count;
+  // Request FIFO, read by the L2 request port
+  wire [2:0] unused_count;
 
   gated_fifo #(
     .WIDTH         (44),
@@ -258,36 +261,10 @@ module l2_arbiter #(
     .scan_en    (scan_en),
     .push       (in_flight[RETURN_DELAY-1]),
     .push_data  ({in_flight_slice[RETURN_DELAY-1], slice_l2_slot, slice_l2_addr}),
-    .pop        (fifo_pop),
-    .head_valid (fifo_valid),
-    .head_data  (fifo_data),
+    .pop        (request_pop),
+    .head_valid (request_valid),
+    .head_data  (request_data),
     .count      (unused_count)
   );
-
-  // Request port
-  port_output #(
-    .WIDTH (44)
-  ) u_port (
-    .clk          (clk),
-    .rst_late_n   (rst_late_n),
-    .rst_port_n   (rst_port_n),
-    .source_valid (fifo_valid),
-    .source_data  (fifo_data),
-    .source_pop   (fifo_pop),
-    .port_valid   (l2_req_valid),
-    .port_data    ({l2_req_tag, l2_req_addr}),
-    .port_ready   (l2_req_ready)
-  );
-
-  // Accepted requests for the L2 tracker. This flop needs no reset of its
-  // own, because it follows the valid flop, and it must count a request
-  // accepted at the reset edge.
-  reg request_fire;
-
-  always @(posedge clk) begin
-    request_fire <= l2_req_valid && l2_req_ready;
-  end
-
-  assign l2_req_fire = request_fire;
 
 endmodule

@@ -3,7 +3,7 @@ module port_output #(
   parameter WIDTH = 8
 ) (
   input              clk,
-  input              rst_late_n,
+  input              rst_ahead_n,
   input              rst_port_n,
   input              source_valid,
   input  [WIDTH-1:0] source_data,
@@ -12,6 +12,15 @@ module port_output #(
   output [WIDTH-1:0] port_data,
   input              port_ready
 );
+
+  // Late reset, registered here from the copy one cycle ahead. The keep stops
+  // synthesis from merging it with the equal copies of the other units.
+  reg rst_late_n;
+
+  (* keep *)
+  always @(posedge clk) begin
+    rst_late_n <= rst_ahead_n;
+  end
 
   reg             main_valid;
   reg [WIDTH-1:0] main_data;

@@ -8,7 +8,7 @@
 // has room for every request that may be in them.
 module req_intake (
   input          clk,
-  input          rst_late_n,
+  input          rst_ahead_n,
   input          rst_port_n,
   input          scan_en,
 
@@ -30,6 +30,15 @@ module req_intake (
   output [107:0] intake_data,
   input          intake_pop
 );
+
+  // Late reset, registered here from the copy one cycle ahead. The keep stops
+  // synthesis from merging it with the equal copies of the other units.
+  reg rst_late_n;
+
+  (* keep *)
+  always @(posedge clk) begin
+    rst_late_n <= rst_ahead_n;
+  end
 
   localparam FIFO_DEPTH = 5;
 

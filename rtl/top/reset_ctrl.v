@@ -6,6 +6,8 @@
 // is seen is still counted inside. On release the logic leaves reset first.
 // In the core domain it waits until the slice pins have seen their reset go
 // high, which takes the SPINE_STAGES + 1 registers of the slice reset chain.
+// The core late reset leaves here one cycle ahead, and every unit registers
+// its own copy, so no single flop has to reach the whole hub in one cycle.
 module reset_ctrl #(
   parameter SPINE_STAGES = 2
 ) (
@@ -15,7 +17,7 @@ module reset_ctrl #(
   input  ring_rst_n,
   input  test_mode,
   output core_rst_port_n,
-  output core_rst_late_n,
+  output core_rst_ahead_n,
   output slice_rst_n,
   output l2_tracker_clear,
   output ring_rst_port_n,
@@ -63,7 +65,7 @@ module reset_ctrl #(
 
   assign slice_rst_n = core_delay[1];
   assign core_rst_port_n = core_delay[1] && core_delay[CORE_CHAIN];
-  assign core_rst_late_n = core_delay[2] && core_delay[SPINE_STAGES+2];
+  assign core_rst_ahead_n = core_delay[1] && core_delay[SPINE_STAGES+1];
 
   // Ring delay chain
   reg [3:1] ring_delay;

@@ -9,7 +9,7 @@ module result_merge #(
   parameter RETURN_DELAY = 6
 ) (
   input         clk,
-  input         rst_late_n,
+  input         rst_ahead_n,
   input         rst_port_n,
   input         scan_en,
 
@@ -26,6 +26,15 @@ module result_merge #(
   input         res_ready,
   output [63:0] res_data
 );
+
+  // Late reset, registered here from the copy one cycle ahead. The keep stops
+  // synthesis from merging it with the equal copies of the other units.
+  reg rst_late_n;
+
+  (* keep *)
+  always @(posedge clk) begin
+    rst_late_n <= rst_ahead_n;
+  end
 
   function integer bits_for;
     input integer value;
@@ -130,7 +139,7 @@ module result_merge #(
     .WIDTH (64)
   ) u_port (
     .clk          (clk),
-    .rst_late_n   (rst_late_n),
+    .rst_ahead_n  (rst_ahead_n),
     .rst_port_n   (rst_port_n),
     .source_valid (fifo_valid),
     .source_data  (fifo_data),

@@ -14,7 +14,7 @@ module ring_node (
   input         ring_rst_late_n,
   input         ring_rst_port_n,
   input         clk,
-  input         core_rst_late_n,
+  input         core_rst_ahead_n,
 
   input         ring_in_valid,
   output        ring_in_ready,
@@ -160,6 +160,15 @@ module ring_node (
   //--------------------------------------------------------------------
   // clk side
   //--------------------------------------------------------------------
+
+  // Late reset, registered here from the copy one cycle ahead. The keep stops
+  // synthesis from merging it with the equal copies of the other units.
+  reg core_rst_late_n;
+
+  (* keep *)
+  always @(posedge clk) begin
+    core_rst_late_n <= core_rst_ahead_n;
+  end
 
   localparam IDLE = 2'd0;
   localparam EXECUTE = 2'd1;

@@ -9,7 +9,7 @@
 // were, and an epoch that ends while the unit is still busy is not evaluated.
 module share_adapt (
   input         clk,
-  input         rst_n,
+  input         rst_ahead_n,
   input         adaptive,
   input  [15:0] epoch_length,
   input  [7:0]  share_floor,
@@ -17,6 +17,15 @@ module share_adapt (
   input  [7:0]  raised,
   output [71:0] share_now
 );
+
+  // Late reset, registered here from the copy one cycle ahead. The keep stops
+  // synthesis from merging it with the equal copies of the other units.
+  reg rst_n;
+
+  (* keep *)
+  always @(posedge clk) begin
+    rst_n <= rst_ahead_n;
+  end
 
   localparam IDLE = 4'd0;
   localparam LOAD_SQUARE = 4'd1;
