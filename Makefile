@@ -6,9 +6,15 @@ export TMPDIR := /tmp
 
 include mk/model.mk
 include mk/sim.mk
+include mk/coverage.mk
+include mk/dft.mk
+include mk/flow_backend.mk
 include mk/flow_slice.mk
 include mk/flow_top.mk
 include mk/ci.mk
+include mk/layout_checks.mk
+include mk/signoff.mk
 
 .PHONY: all
-all: slice-place top-place
+# Both levels to GDS, with the slice's hand-off views
+all: slice-final slice-handoff top-final top-handoff

@@ -1040,6 +1040,17 @@ flops that talk to each other across the boundary stay within the skew budget of
 Timing budgets. ``ring_clk`` has a small tree in the ring node. Clock gates are
 the kit's ICG behind the ``clock_gate`` wrapper.
 
+The tree builder gives the clock gates and SRAMs a tree of their own and balances
+it against the free registers only roughly. In the slice its first tree put the
+registers between 352 and 534 ps at SS and the SRAM clock pins about 150 ps ahead of
+the registers that drive their addresses. After the builder, the flow therefore
+times every leaf net and gives each one that reaches its registers or SRAMs early
+a chain of delay buffers at its root, up to the 90th percentile of the register
+latencies, and takes the builder's last delay buffer off a leaf that ends up late.
+Leaves that also feed a clock gate or a lower branch are left alone. A hardened
+block's clock pin is balanced by the builder itself from the insertion delay in its
+timing model.
+
 
 Power grid
 ==========
@@ -1237,7 +1248,14 @@ the synchronized resets released.
 
 In the RTL the slice's ``scan_in`` is unread and ``scan_out`` is tied to 0. Scan
 insertion connects them. The scan-insertion runs give the chain lengths, and their
-figures are in the run records. The project's scan shift simulation shifts a
+figures are in the run records.
+
+Chains are stitched by location after global placement, cut into vertical bands of
+equal count with both ends at the scan pins. Once the clock tree exists, each chain
+keeps its flops and its two ends but visits its flops leaf by leaf, so most shift
+paths run between flops of one leaf net and need no hold buffer. The last flop of
+the first stitch stays last, so no chain ends on the first stage of a
+synchronizer. The project's scan shift simulation shifts a
 pattern through every chain.
 
 

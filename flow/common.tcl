@@ -1,6 +1,7 @@
 # Kit views and settings shared by every OpenROAD stage
 
-set_thread_count 6
+# Results repeat exactly only at a fixed thread count, so each stage names its own.
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set flow_dir [file dirname [file normalize [info script]]]
@@ -13,8 +14,14 @@ proc env_or {name default} {
     return $default
 }
 
-# SS for setup, FF for hold, TT for power; one corner a session
-set corner [env_or FLOW_CORNER SS]
+# SS for setup, FF for hold, TT for power
+# Views and reports take one corner a session. Clock tree and repair stages load SS
+# and FF together (FLOW_CORNERS), so that hold repair keeps the setup slack.
+set corners [env_or FLOW_CORNERS [env_or FLOW_CORNER SS]]
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+    define_corners {*}[string tolower $corners]
+}
 set vt_flavors {R L SL}
 set macro_names {fakeram_256x64 fakeregfile_64x64}
 set macro_lib_dir [env_or MACRO_LIB_DIR $repo_dir/build/macros]
@@ -37,22 +44,39 @@ if {[file extension $design_input] eq ".v"} {
 # Liberty
 suppress_message STA 1212
 set lib_dir $platform_dir/lib/NLDM
-foreach flavor $vt_flavors {
-    set vt ${flavor}VT
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
+foreach lib_corner $corners {
+    set corner_option {}
+    if {[llength $corners] > 1} {
+        set corner_option [list -corner [string tolower $lib_corner]]
+    }
+    foreach flavor $vt_flavors {
+        set vt ${flavor}VT
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_AO_${vt}_${lib_corner}_nldm_211120.lib.gz
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_OA_${vt}_${lib_corner}_nldm_211120.lib.gz
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${lib_corner}_nldm_211120.lib.gz
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib
+    }
 
-# SRAM views of the corner
-set macro_suffix [dict get {SS _ss TT "" FF _ff} $corner]
-foreach macro $macro_names {
-    read_liberty $macro_lib_dir/$macro$macro_suffix.lib
-}
-foreach lib [env_or EXTRA_LIBS {}] {
-    read_liberty $lib
+    # SRAM views of the corner
+    set macro_suffix [dict get {SS _ss TT "" FF _ff} $lib_corner]
+    foreach macro $macro_names {
+        read_liberty {*}$corner_option $macro_lib_dir/$macro$macro_suffix.lib
+    }
+
+    # A block's views come one corner a file, named by EXTRA_LIBS_SS and the like.
+    # With several corners, a corner never falls back on EXTRA_LIBS, which is the
+    # view of one corner.
+    set extra_libs [env_or EXTRA_LIBS_$lib_corner {}]
+    if {$extra_libs eq ""} {
+        if {[llength $corners] > 1 && [env_or EXTRA_LIBS {}] ne ""} {
+            error "common: EXTRA_LIBS_$lib_corner is needed with FLOW_CORNERS $corners"
+        }
+        set extra_libs [env_or EXTRA_LIBS {}]
+    }
+    foreach lib $extra_libs {
+        read_liberty {*}$corner_option $lib
+    }
 }
 
 # Design and constraints

@@ -4,6 +4,10 @@
 # constraints are read without it. With several corners loaded, every view would take
 # the slow clock to output, so each corner gets its own session.
 set ::writing_views 1
+set spef [expr {[info exists ::env(FLOW_SPEF)] ? $::env(FLOW_SPEF) : ""}]
+if {$spef ne ""} {
+    set ::clock_tree_built 1
+}
 source [file join [file dirname [info script]] common.tcl]
 
 set view_dir $::env(VIEW_DIR)
@@ -11,7 +15,13 @@ set design $::env(FLOW_DESIGN)
 file mkdir $view_dir
 set corner_name [string tolower $corner]
 
-estimate_parasitics -placement
+# A routed block carries its clock tree into the arcs, from its extracted parasitics.
+if {$spef ne ""} {
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner_name -cell_name $design \
     $view_dir/${design}_$corner_name.lib
 

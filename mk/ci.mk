@@ -26,4 +26,5 @@ ci-flow:
 # netlist with the placed slice's Liberty view
 ci-early: slice-views top-synth
 	signoff run signoff/falconet_slice.toml --early $(SLICE_DIR)/3_place.odb --out $(CI_DIR)/slice_early
-	signoff run signoff/falconet_tex.toml --early $(TOP_DIR)/1_synth.v --out $(CI_DIR)/tex_early
+	signoff run signoff/falconet_tex.toml --early $(TOP_DIR)/1_synth.v -D slice_views=$(SLICE_DIR)/views \
+		--out $(CI_DIR)/tex_early

@@ -22,8 +22,9 @@ SLICE_FLOW_ENV = FLOW_DESIGN=falconet_slice FLOW_SDC=$(SLICE_SDC) \
 define run_logged
 	@mkdir -p $(SLICE_DIR)/logs
 	set -o pipefail; start=$$(date +%s); \
-	$(2) 2>&1 | tee $(SLICE_DIR)/logs/$(1).log; \
-	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(SLICE_DIR)/logs/times.txt
+	$(2) 2>&1 | tee $(SLICE_DIR)/logs/$(1).log; status=$$?; \
+	echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(SLICE_DIR)/logs/times.txt; \
+	exit $$status
 endef
 
 # Write the hash of the prerequisites and of $(1), keeping the old file if it is equal.
@@ -117,3 +118,12 @@ $(SLICE_VIEWS) &: $(SLICE_DIR)/views.hash
 		FLOW_IN=$(SLICE_DIR)/3_place.odb openroad -no_splash -exit flow/views.tcl)
 	$(call run_logged,4_views_ff,$(SLICE_FLOW_ENV) FLOW_CORNER=FF VIEW_DIR=$(SLICE_DIR)/views \
 		FLOW_IN=$(SLICE_DIR)/3_place.odb openroad -no_splash -exit flow/views.tcl)
+
+# Back end: clock tree, route, fill, GDS and final reports
+SLICE_THREADS := 8
+$(eval $(call backend_stages,slice,$(SLICE_DIR),$(SLICE_FLOW_ENV),$(SLICE_SDC) $(MACRO_LIBS),,,,$(SLICE_THREADS)))
+
+# Hand-off views of the routed slice, built by the back-end template
+SLICE_HANDOFF_DIR := $(SLICE_DIR)/handoff
+SLICE_HANDOFF := $(SLICE_HANDOFF_DIR)/falconet_slice.lef $(SLICE_HANDOFF_DIR)/falconet_slice_ss.lib \
+	$(SLICE_HANDOFF_DIR)/falconet_slice_tt.lib $(SLICE_HANDOFF_DIR)/falconet_slice_ff.lib

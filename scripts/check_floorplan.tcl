@@ -1,4 +1,4 @@
-# Floorplan and scan targets of a placed falconet_slice, run as:
+# Floorplan and scan targets of a placed or routed falconet_slice, run as:
 #   CHECK_DB=build/falconet_slice/3_place.odb openroad -exit scripts/check_floorplan.tcl
 
 set repo_dir [file dirname [file dirname [file normalize [info script]]]]
@@ -20,12 +20,19 @@ proc pass {message} {
     puts "check_floorplan: ok   $message"
 }
 
+set_thread_count 2
+
 # Utilization
-# The specification asks for 54% of the core, counting cells, taps and macros.
+# The specification asks for 54% of the core, counting cells, taps and macros. Fill
+# and decap cells (class CORE SPACER) only take up what is left, so they are not
+# counted. It names no tolerance, and we hold the slice to 1 point either way.
 set core [$block getCoreArea]
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
@@ -189,7 +196,7 @@ foreach upper $macros {
 }
 set intruders 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER" || ![$inst isPlaced]} {
         continue
     }
     set box [$inst getBBox]

@@ -117,6 +117,8 @@ foreach net [$block getNets] {
 }
 
 # Slices by row
+# A row holds the slices whose vertical extents overlap, so a slice that has moved up
+# or down stays in its row and the channel beside it shows the move.
 set slices {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "falconet_slice"} continue
@@ -127,38 +129,79 @@ if {[llength $slices] != 8} {
     fail "slices: [llength $slices] placed, 8 expected"
 }
 set rows {}
-foreach slice [lsort -integer -index 0 $slices] {
-    dict lappend rows [lindex $slice 1] $slice
+set row_top {}
+foreach slice [lsort -integer -index 1 $slices] {
+    if {[llength $rows] && [lindex $slice 1] < $row_top} {
+        lset rows end [concat [lindex $rows end] [list $slice]]
+        set row_top [expr {max($row_top, [lindex $slice 3])}]
+    } else {
+        lappend rows [list $slice]
+        set row_top [lindex $slice 3]
+    }
 }
-set row_keys [lsort -integer [dict keys $rows]]
-if {[llength $row_keys] != 2} {
-    fail "slices: [llength $row_keys] rows, 2 expected"
+set rows [lmap row $rows { lsort -integer -index 0 $row }]
+if {[llength $rows] != 2} {
+    fail "slices: [llength $rows] rows, 2 expected"
 }
 
 # Channels
+# Every gap between a slice and the next slice or the die edge, keeping the widest of
+# each channel. The die edge lies outside the core edge, so this also bounds the gap
+# to the core. East of the row beside the notch is the hub, which is no channel.
 set widths {}
-set bottom [dict get $rows [lindex $row_keys 0]]
-set top [dict get $rows [lindex $row_keys end]]
-set bottom_top [tcl::mathfunc::max {*}[lmap slice $bottom {lindex $slice 3}]]
-set top_top [tcl::mathfunc::max {*}[lmap slice $top {lindex $slice 3}]]
-lappend widths [list "south channel" [expr {[lindex $row_keys 0] - [$die yMin]}]]
-lappend widths [list "middle channel" [expr {[lindex $row_keys end] - $bottom_top}]]
-lappend widths [list "middle channel under the notch" [expr {$notch_y0 - $bottom_top}]]
-lappend widths [list "north strip" [expr {[$die yMax] - $top_top}]]
-lappend widths [list "west strip" [expr {[tcl::mathfunc::min {*}[lmap slice $slices {lindex $slice 0}]] - [$die xMin]}]]
+proc channel {name slice width} {
+    global widths
+    if {![dict exists $widths $name] || [lindex [dict get $widths $name] 0] < $width} {
+        dict set widths $name [list $width [[lindex $slice 5] getName]]
+    }
+}
+
+proc overlap_x {a b} {
+    expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2]}
+}
+
+for {set index 0} {$index < [llength $rows]} {incr index} {
+    set row [lindex $rows $index]
+    set below [lindex $rows [expr {$index - 1}]]
+    set above [lindex $rows [expr {$index + 1}]]
+    foreach slice $row {
+        lassign $slice x0 y0 x1 y1
+        if {$index == 0} {
+            channel "south channel" $slice [expr {$y0 - [$die yMin]}]
+        } else {
+            set floor [lmap other $below { if {![overlap_x $slice $other]} continue; lindex $other 3 }]
+            if {[llength $floor]} {
+                channel "middle channel" $slice [expr {$y0 - [tcl::mathfunc::max {*}$floor]}]
+            }
+        }
+        if {$index == [llength $rows] - 1} {
+            channel "north strip" $slice [expr {[$die yMax] - $y1}]
+        } elseif {![llength [lmap other $above { if {![overlap_x $slice $other]} continue; set other }]]} {
+            if {$x1 > $notch_x0} {
+                channel "middle channel under the notch" $slice [expr {$notch_y0 - $y1}]
+            } else {
+                set hub_floor [tcl::mathfunc::min {*}[lmap other $above { lindex $other 1 }]]
+                channel "middle channel under the hub" $slice [expr {$hub_floor - $y1}]
+            }
+        }
+    }
+    channel "west strip" [lindex $row 0] [expr {[lindex $row 0 0] - [$die xMin]}]
+    if {[lindex $row end 1] < $notch_y0} {
+        channel "east strip" [lindex $row end] [expr {[$die xMax] - [lindex $row end 2]}]
+    }
+}
 
 # Spines and pairs: a gap between two slices of a row is a spine, with an R0 slice
 # west of it and an MY slice east of it, each with its pins on the spine side.
 set paired {}
-foreach key $row_keys {
-    set row [dict get $rows $key]
+foreach row $rows {
     foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
         set gap [expr {[lindex $east 0] - [lindex $west 2]}]
         if {$gap < 0} {
             fail "slices: [[lindex $west 5] getName] and [[lindex $east 5] getName] overlap"
         }
         if {$gap <= 0} continue
-        lappend widths [list "spine between [[lindex $west 5] getName] and [[lindex $east 5] getName]" $gap]
+        channel "spine between [[lindex $west 5] getName] and [[lindex $east 5] getName]" $east $gap
         if {[lindex $west 4] ne "R0" || [lindex $east 4] ne "MY"} {
             fail "pairs: [[lindex $west 5] getName] is [lindex $west 4] and [[lindex $east 5] getName] is [lindex $east 4], R0 and MY expected"
         }
@@ -183,14 +226,14 @@ foreach slice $slices {
     }
 }
 
-foreach entry $widths {
-    lassign $entry name width
+dict for {name entry} $widths {
+    lassign $entry width widest
     set status ok
     if {[um $width] > $limit + 1e-6} {
-        fail "width: $name is [format %.3f [um $width]] um"
+        fail "width: $name is [format %.3f [um $width]] um at $widest"
         set status over
     }
-    puts [format "%-44s %8.3f um  %s" $name [um $width] $status]
+    puts [format "%-44s %8.3f um  %-4s at %s" $name [um $width] $status $widest]
 }
 
 # Ports on their edges

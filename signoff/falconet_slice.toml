@@ -27,6 +27,12 @@ name = "fakeregfile_64x64"
 lib = { slow = "build/macros/fakeregfile_64x64_ss.lib", typical = "build/macros/fakeregfile_64x64.lib", fast = "build/macros/fakeregfile_64x64_ff.lib" }
 model = ["tb/models/fakeregfile_64x64.v"]
 
+# Result bits the format never sets
+[[allow]]
+what = "constant_output"
+names = ["res_data[0]", "res_data[1]", "res_data[2]", "res_data[14]", "res_data[16]", "res_data[17]", "res_data[18]", "res_data[30]", "res_data[32]", "res_data[33]", "res_data[34]", "res_data[46]", "res_data[48]", "res_data[49]", "res_data[50]", "res_data[62]"]
+reason = "each FP16 channel holds an INT8 value times 2^-7, so its exponent is 8 to 15 (bit 14 clear) and its three lowest fraction bits are zero"
+
 [power]
 mode = "func"
 macro_mw.fakeram_256x64 = 2.5

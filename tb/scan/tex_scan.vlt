@@ -1,0 +1,3 @@
+`verilator_config
+
+hier_block -module "falconet_slice"
