@@ -40,8 +40,8 @@ proc chain_flops {in_port} {
     return $order
 }
 
-# Loads on the last stage's QN that lead to scan_out, through at most three buffers or
-# inverters
+# Loads on the last stage's QN that lead to scan_out, through a chain of buffers or
+# inverters (the top repeats its long scan wires)
 proc scan_out_loads {net out_port} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -50,7 +50,7 @@ proc scan_out_loads {net out_port} {
         }
         set inst [$iterm getInst]
         set reach $inst
-        for {set depth 0} {$depth < 3} {incr depth} {
+        for {set depth 0} {$depth < 32} {incr depth} {
             set master [[$reach getMaster] getName]
             if {![string match BUF* $master] && ![string match INV* $master]} {
                 break

@@ -5,18 +5,26 @@ Each row is one run that decided something. Records with the details sit beside
 this table. Figures at SS with 5% OCV and 30 ps uncertainty; before the clock
 tree the clocks are ideal.
 
-=========================== ========= ================ ========= ========= ========= ========== ========= ============
-run                         commit    stage reached    WNS (ps)  TNS (ps)  hold (ps) overflow   DRC       area (um2)
-=========================== ========= ================ ========= ========= ========= ========== ========= ============
-trial synthesis, slice      33bd8e4   synthesis        not timed not timed not timed not routed not routed 14,556 cells
-slice placement, 20 lanes   0004e50   placement        -135.7    -30,373   +14.6     not routed not routed 28,613 core
-slice placement, 16 lanes   b38651f   placement        -4.1      -4.1      +4.0 (FF) not routed not routed 28,075 core
-top synthesis               cdd452b   synthesis        not timed not timed not timed not routed not routed 21,772 cells
-top placement, scratch      1ce29bb   placement        -83.3     -295.5    +16.5 (SS) not routed not routed 883.8 x 455.8 die
-=========================== ========= ================ ========= ========= ========= ========== ========= ============
+========================= ======= ============== ========= ========= ========== ========== ========== ====================
+run                       commit  stage reached  WNS (ps)  TNS (ps)  hold (ps)  overflow   DRC        area
+========================= ======= ============== ========= ========= ========== ========== ========== ====================
+trial synthesis, slice    33bd8e4 synthesis      not timed not timed not timed  not routed not routed 14,556 cells
+slice placement, 20 lanes 0004e50 placement      -135.7    -30,373   +14.6      not routed not routed 28,613 um2 core
+slice placement, 16 lanes b38651f placement      -4.1      -4.1      +4.0 (FF)  not routed not routed 28,075 um2 core
+top synthesis             cdd452b synthesis      not timed not timed not timed  not routed not routed 21,772 cells
+top placement, scratch    1ce29bb placement      -83.3     -295.5    +16.5 (SS) not routed not routed 883.8 x 455.8 um die
+top placement, run 5      f2809d6 placement      +31.7     0         +4.1 (FF)  166,439    not routed 868.2 x 455.8 um die
+slice clock tree          6ba5096 clock tree     +0.6      0         +8.4       not routed not routed 4,068 hold buffers
+slice global route        6ba5096 global route   +0.2      0         +10.0      0          not routed 28,075 um2 core
+slice routed, before ECO  6ba5096 detailed route -7.7      -22.1     +0.3 (FF)  0          0          57.3% utilization
+slice routed, after ECO   6ba5096 ECO, GDS       +5.1      0         +4.8 (FF)  0          0          57.3% utilization
+========================= ======= ============== ========= ========= ========== ========== ========== ====================
 
-The top placement row comes from a scratch build on a top netlist older than
-cdd452b, with the placed slice's own views; its worst paths start at the single
-late-reset register of the hub, which needs about 550 ps of buffers across the
-die. The records beside this table are "Trial synthesis and the lane count" and
-"Slice placement at 16 lanes".
+The scratch top placement row comes from a top netlist older than cdd452b; its
+worst paths start at the single late-reset register of the hub. The run-5 top
+placement used the placed slice's views, and its overflow is that of a trial
+global route with the clock nets left out. The slice rows after placement have
+extracted parasitics from the detailed route on; hold is the worse of SS and FF
+unless a corner is named. The records beside this table are "Trial synthesis and
+the lane count", "Slice placement at 16 lanes", "Top placement" and "Slice clock
+tree, route and ECO".

@@ -1,8 +1,8 @@
-Slice clock tree and route
-==========================
+Slice clock tree, route and ECO
+===============================
 
-Run: ``make slice-cts slice-global-route slice-route`` on the placed slice of
-b38651f, eight threads, with SS and FF loaded together so that hold repair keeps the
+Run: ``make slice-final slice-handoff`` (flow scripts of 6ba5096) on the placed
+slice of b38651f, eight threads, with SS and FF loaded together so that hold repair keeps the
 setup slack. Figures at SS (setup) and at both corners (hold), 5% OCV, 30 ps setup
 and 8 ps hold uncertainty, 10 ps hold margin, placement-estimated wires until the
 global route.
@@ -53,6 +53,36 @@ Global route: no overflow on any layer (M2 42%, M3 47%, M4 26%, M5 14%, M6 5%),
 setup WNS -24.5 ps before and +0.2 ps after repair on global-route parasitics, hold
 +10.0 ps.
 
+Detailed route: 4,428 s on eight threads, peak memory about 20 GB, 14,732
+violations after the first pass and none after the last.
+
+Extracted parasitics then showed -7.7 ps of setup at SS on six endpoints (sign-off's
+first run read the same figure) and 60.4 ps of clock slew at TT on three register
+pins, against sign-off's 60 ps. The ECO stage (``flow/eco.tcl``) swaps threshold
+flavours only, so no cell moves and no wire changes. Its first order, setup at SS
+and then the clock drivers at TT, left -26.9 ps, because the faster clock drivers
+moved their leaves. The committed order swaps the drivers of clock pins above 57 ps
+at TT first and then the data cells of every path under 5 ps at SS, never a flop,
+whose faster clock-to-output had cost 2 ps of FF hold on a shift path in one trial.
+repair_timing's own threshold swap crashed in the global router's callback on the
+routed database, so the script swaps the cells itself.
+
+Figures from the extracted SPEF (``flow/final_report.tcl``):
+
+========================================== ============== ==============
+figure                                     before ECO     after ECO
+========================================== ============== ==============
+setup WNS at SS (ps)                       -7.7           +5.1
+setup TNS at SS (ps)                       -22.1          0
+hold WNS at SS (ps)                        +16.4          +22.6
+hold WNS at FF (ps)                        +0.3           +4.8
+cells swapped                              0              131
+========================================== ============== ==============
+
+The routed slice holds 76,891 standard cells with a signal pin (16.4% SLVT) and
+fills its core to 57.3% with cells, taps and macros, against the floorplan's 54%:
+the tree, its 2,222 balancing buffers and 4,068 hold buffers take the rest.
+
 Left open: two leaves that also feed a clock gate (``clk_regs`` level 4 and one
-footprint gate branch) stay about 50 to 80 ps early, and the two corners' latencies
-are not yet read from extracted parasitics.
+footprint gate branch) stay about 50 to 80 ps early. Decaps and fillers go in after
+the route, which sign-off's routing and DRC checks accepted in the first run.

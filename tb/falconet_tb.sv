@@ -119,6 +119,10 @@ module falconet_tb;
   int errors = 0;
   longint last_progress = 0;
 
+  // A reset as the design sees it. test_mode holds the synchronized resets released.
+  wire core_in_reset = !rst_n && !test_mode;
+  wire ring_in_reset = !ring_rst_n && !test_mode;
+
   function automatic void fail(string text);
     errors++;
     if (errors <= 30) $display("ERROR cycle %0d (%0.3f ns): %s", cycle, $realtime, text);
@@ -499,7 +503,11 @@ module falconet_tb;
   int port_drive [6] = '{default: -1};
   bit both_low_before = 1'b0;
   bit l2_flushing = 1'b0;
-  longint reset_transfers [3][4];
+
+  // Until E2 of the power-up reset the port flops hold their power-up state. Transfers
+  // there are counted like those of any reset, but results and L2 requests are not judged.
+  bit core_started = 1'b0;
+  longint reset_transfers [3][4] = '{default: '{default: 0}};
 
   always @(posedge clk) begin
     bit core_low;
@@ -508,8 +516,8 @@ module falconet_tb;
     bit [3:0] taken;
     int pick;
     cycle = cycle + 1;
-    core_low = !rst_n;
-    both_low = core_low && !ring_rst_n;
+    core_low = core_in_reset;
+    both_low = core_low && ring_in_reset;
     core_edge = core_low ? core_edge + 1 : 0;
 
     // Port flops in reset
@@ -527,8 +535,8 @@ module falconet_tb;
     unknown_now = 1'b0;
     taken = {l2_fill_valid && l2_fill_ready, l2_req_valid && l2_req_ready, res_valid && res_ready, req_valid && req_ready};
     if (taken[0] && core_edge <= 2) unknown_now = request_accepted(req_data);
-    if (taken[1] && core_edge <= 2) result_seen(res_data);
-    if (taken[2]) l2_request(l2_req_addr, l2_req_tag, core_edge >= 2);
+    if (taken[1] && core_edge <= 2 && core_started) result_seen(res_data);
+    if (taken[2] && core_started) l2_request(l2_req_addr, l2_req_tag, core_edge >= 2);
     if (taken[3]) l2_beat_taken(l2_offered);
     if (core_edge == 1 || core_edge == 2)
       for (int port = 0; port < 4; port++)
@@ -545,6 +553,7 @@ module falconet_tb;
       status_may = status_may || unknown_now;
     end
     if (core_low) core_busy_until = cycle + SETTLE_CYCLES;
+    if (core_edge >= 2) core_started = 1'b1;
     l2_flushing = both_low && !both_low_before;
     if (l2_flushing) l2_flush();
 
@@ -600,7 +609,8 @@ module falconet_tb;
   longint ring_responses = 0;
   longint ring_errors_seen = 0;
   longint ring_relayed = 0;
-  longint ring_transfers [3][2];
+  longint ring_transfers [3][2] = '{default: '{default: 0}};
+  longint ring_packets_sent = 0;
 
   function automatic bit is_request(logic [3:0] command);
     return command == 4'h1 || command == 4'h2;
@@ -609,7 +619,7 @@ module falconet_tb;
   // Packets leave in arrival order, each response in the place of its request.
   function automatic void ring_sent(ring_entry_t entry);
     entry.epoch = core_epoch;
-    entry.settling = !rst_n || cycle <= core_busy_until;
+    entry.settling = core_in_reset || cycle <= core_busy_until;
     entry.executed = is_request(entry.packet[55:52]) && entry.packet[51:48] == 4'd0;
     entry.unknowns = unknown_requests;
     ring_inside.push_back(entry);
@@ -625,7 +635,7 @@ module falconet_tb;
     if (command == 4'hD) begin
       ring_errors_seen++;
       ring_data[entry.id] = packet[31:0];
-      if (!(entry.settling || entry.epoch != core_epoch || !rst_n || cycle <= core_busy_until))
+      if (!(entry.settling || entry.epoch != core_epoch || core_in_reset || cycle <= core_busy_until))
         fail($sformatf("ring error response %h to %h while the core was out of reset", packet, entry.packet));
       if (packet[31:0] != 32'd0) fail($sformatf("ring error response %h carries data", packet));
       return;
@@ -687,11 +697,12 @@ module falconet_tb;
 
   // Ring ports follow the same rule as the core ports, counted in ring_clk edges.
   int ring_edge = 0;
+  bit ring_started = 1'b0;
 
   always @(posedge ring_clk) begin
     bit sent;
     bit received;
-    ring_edge = !ring_rst_n ? ring_edge + 1 : 0;
+    ring_edge = ring_in_reset ? ring_edge + 1 : 0;
 
     if (ring_edge >= 3 && (ring_in_ready || ring_out_valid))
       fail($sformatf("ring port active at edge E%0d of a ring reset: ring_in_ready %b ring_out_valid %b",
@@ -699,14 +710,16 @@ module falconet_tb;
 
     sent = ring_in_valid && ring_in_ready;
     received = ring_out_valid && ring_out_ready;
+    if (sent) ring_packets_sent++;
     if (sent && ring_edge <= 2) ring_sent(ring_offered);
     else if (sent) ring_data[ring_offered.id] = 32'd0;
-    if (received && ring_edge <= 2) ring_received(ring_out_data);
+    if (received && ring_edge <= 2 && ring_started) ring_received(ring_out_data);
     if (ring_edge == 1 || ring_edge == 2) begin
       if (sent) ring_transfers[ring_edge][0]++;
       if (received) ring_transfers[ring_edge][1]++;
     end
     if (ring_edge == 2) ring_reset_seen();
+    if (ring_edge >= 2) ring_started = 1'b1;
 
     if (!ring_in_valid || ring_in_ready) begin
       if (port_drive[4] != 0 && ring_queue.size() > 0) begin
@@ -1141,6 +1154,7 @@ module falconet_tb;
     if (value[0] !== 1'b1) fail("STATUS.unknown_id not set after unknown texture IDs");
     ring_write(16'h0001, 32'd1);
     check_invalidate();
+    invalidate_meets_write();
   endtask
 
   // Texture ID reuse. New data behind TEX_REUSED may be returned only after INVALIDATE, and
@@ -1205,6 +1219,95 @@ module falconet_tb;
     repeat (8) foreach (positions[index]) send(positions[index]);
     drain();
     $display("INVALIDATE done after %0d STATUS reads", polls);
+    result_ready_pct = saved_ready_pct;
+  endtask
+
+  // A ring write to the slice registers in the cycle in which the cache clear would go out.
+  // The clear must follow one cycle later, so req_ready rises one cycle late, and both the
+  // write and the clear must take effect. A null result held at the port keeps the drain
+  // going, and its release is swept against the ring write. The null request has no pixel
+  // in a slice, so the weights may change while it waits.
+  task automatic invalidate_meets_write();
+    logic [95:0] positions [4];
+    logic [31:0] u;
+    logic [31:0] v;
+    logic [15:0] lod;
+    logic [31:0] value;
+    longint sent;
+    longint start;
+    int release_cycles [$];
+    int fastest;
+    int slowest;
+    int polls;
+    int saved_ready_pct;
+    quiet();
+    saved_ready_pct = result_ready_pct;
+    result_ready_pct = 100;
+    fastest = 1000;
+    slowest = 0;
+    for (int delay = 0; delay < 12; delay++) begin
+      int cycles;
+
+      // Blocks of the reused ID cached in every slice, then new data behind it. The positions
+      // lie within a texel of each other, so each slice fetches only a few tiles.
+      u = $urandom();
+      v = $urandom();
+      lod = {8'd1, 8'($urandom())};
+      foreach (positions[index])
+        positions[index] = request(TEX_REUSED, lod, u + 32'(index) * 32'h0200_0000, v + 32'(index % 2) * 32'h0300_0000);
+      repeat (8) foreach (positions[index]) send(positions[index]);
+      drain();
+      tile_generation[TEX_REUSED] = generation_of(TEX_REUSED) + 1;
+
+      // INVALIDATE and a slice register write behind it, with the null result held
+      port_drive[1] = 0;
+      send(request(TEX_NONE, 16'h0000, $urandom(), $urandom()));
+      start = cycle;
+      while (!res_valid && cycle - start < 2000) @(posedge clk);
+      if (!res_valid) fail("no null result offered to hold during INVALIDATE");
+      ring_write(16'h0005, 32'd1);
+      ring_idle();
+
+      // The crossing is idle when the write is taken, so it reaches the registers a fixed
+      // number of cycles after the transfer, give or take the phase of the two clocks.
+      repeat (4) @(posedge ring_clk);
+      sent = ring_packets_sent;
+      ring_write(16'h011C + 16'($urandom_range(1, 0)), $urandom());
+      wait (ring_packets_sent == sent + 1);
+      repeat (delay) @(posedge clk);
+      #0.1 port_drive[1] = 1;
+
+      // Cycles from the result handshake to req_ready
+      do @(posedge clk); while (!(res_valid && res_ready));
+      cycles = 0;
+      do begin
+        @(posedge clk);
+        cycles++;
+      end while (!req_ready && cycles < 200);
+      port_drive[1] = -1;
+      release_cycles.push_back(cycles);
+      if (cycles < fastest) fastest = cycles;
+      if (cycles > slowest) slowest = cycles;
+      ring_idle();
+      polls = 0;
+      do begin
+        ring_read(16'h0001, value);
+        polls++;
+      end while (value[1] === 1'b1 && polls < 40);
+      if (value[1] !== 1'b0) fail($sformatf("STATUS.INVALIDATE_BUSY still set after %0d reads", polls));
+      invalidate_open = 1'b0;
+
+      // New weights and new data in every slice
+      repeat (8) foreach (positions[index]) send(positions[index]);
+      drain();
+      if (slowest != fastest) break;
+    end
+    $display("req_ready %p cycles after the held result left, for release delays from 0", release_cycles);
+    if (slowest == fastest)
+      fail($sformatf("no release delay put the ring write in the cycle of the clear, req_ready always %0d cycles after the result",
+                     fastest));
+    else if (slowest != fastest + 1)
+      fail($sformatf("req_ready came %p cycles after the held result, not one cycle late with the ring write", release_cycles));
     result_ready_pct = saved_ready_pct;
   endtask
 
@@ -1579,6 +1682,35 @@ module falconet_tb;
       feed(120, RANDOM);
       drain();
     end
+
+    // Under test_mode both resets leave the design running. Every request in flight must
+    // come back, the registers keep their values and the ring answers as usual.
+    ring_write(16'h0003, 32'h0000_0400 + $urandom_range(1023, 0));
+    ring_idle();
+    fork
+      feed(160, RANDOM);
+      begin
+        wait_cycles(100 + $urandom_range(100, 0));
+        test_mode = 1'b1;
+        fork
+          both_reset(RING_RESET_CYCLES, 0);
+          begin
+            repeat (3) @(posedge ring_clk);
+            ring_check(16'h0020);
+            ring_check(16'h0000);
+          end
+        join
+        // The synchronizers refill three edges after the resets rise. Dropping test_mode
+        // earlier would reset the design.
+        repeat (4) @(posedge ring_clk);
+        test_mode = 1'b0;
+      end
+    join
+    drain();
+    ring_check(16'h0003);
+    ring_check(16'h0021);
+    ring_check(16'h002A);
+    ring_idle();
     ring_read(16'h0000, value);
   endtask
 
@@ -1903,6 +2035,24 @@ module falconet_tb;
         fail($sformatf("SHARE_NOW[%0d] changed from %0d to %0d over epochs with no request", slice, earlier[slice], later[slice]));
     end
     if (total < 249 || total > 256) fail($sformatf("adaptive shares add up to %0d", total));
+
+    // A floor of 32 or more leaves nothing to divide, so every share becomes the floor. Epochs
+    // of 700 cycles are each evaluated, and the traffic spans at least one.
+    floor_share = $urandom_range(255, 32);
+    ring_write(16'h0003, 32'd700);
+    ring_write(16'h0004, 32'(floor_share));
+    ring_idle();
+    for (int quad = 0; quad < 16; quad++) begin
+      for (int pixel = 0; pixel < 4; pixel++) send(corner_request(quad + 96, 1));
+      wait_cycles(48);
+    end
+    drain();
+    wait_cycles(1400);
+    for (int slice = 0; slice < 8; slice++) begin
+      ring_read(16'h0018 + 16'(slice), later[slice]);
+      if (later[slice] != 32'(floor_share))
+        fail($sformatf("SHARE_NOW[%0d] is %0d with FLOOR %0d, not the floor", slice, later[slice], floor_share));
+    end
     ring_write(16'h0002, 32'd0);
     ring_idle();
   endtask
@@ -2073,7 +2223,21 @@ module falconet_tb;
     end
   end
 
+  // The top's assertion reads check flops that the power-up reset clears only at E2, so it
+  // is held off until then.
   initial begin
+    $assertoff(0, dut);
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    $asserton(0, dut);
+  end
+
+  initial begin
+    // Power-up reset. Both resets fall at time 0 rather than start low, because the reset
+    // synchronizers clear on the falling edge and a variable that starts low gives none.
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_cycles=%d", max_cycles));
@@ -2097,10 +2261,7 @@ module falconet_tb;
         if (entries[entry][28]) known_textures.push_back(entries[entry]);
     end
 
-    // Both resets from the start
-    #0.2;
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    // End of the power-up reset
     repeat (RING_RESET_CYCLES + 2) @(posedge ring_clk);
     #1.3 ring_rst_n = 1'b1;
     rst_n = 1'b1;
