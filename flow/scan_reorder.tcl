@@ -98,9 +98,14 @@ proc reorder_chains_by_leaf {chain_ports report_file} {
         set head [[[lindex $old 0] findITerm SI] getNet]
         set last [lindex $old end]
         set tail_net [[$last findITerm QN] getNet]
+        # Where repair has put repeaters between two stages, the walk stops short of
+        # scan_out, and the chain keeps the order of its first stitch.
         set out_loads [scan_out_loads $tail_net $out_port]
         if {[llength $out_loads] == 0} {
-            error "scan: no path from the last stage of $in_port to $out_port"
+            puts $report "chain $chain $in_port $out_port kept as stitched, repeaters after stage [llength $old]"
+            puts "scan: chain $chain kept as stitched"
+            incr chain
+            continue
         }
 
         # Group by leaf in order of first visit, with the old last flop's leaf last
