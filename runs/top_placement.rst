@@ -119,3 +119,23 @@ so ``top_power_sources.tcl check`` fails and stops ``make top-pdn``. The grid st
 was run with its own command, and the bump list was left as it is. No clock tree,
 routing, extraction or sign-off timing has been run on the top, and the hold
 figures are from before the tree.
+
+Clock tree trial
+----------------
+
+Run: ``flow/cts.tcl`` of fb8cc60 on the placed top of f2809d6 rebuilt with the
+routed slice's views (WNS +30.6 ps, hold +4.1 ps at FF), eight threads, in a
+scratch folder. The first attempt stopped in the scan reorder, because the top's
+placement puts repeaters on long shift wires and the walk from ``scan_in[33]`` did
+not reach ``scan_out[33]``; such chains now keep their first order. The second
+attempt built the tree, added 2,901 leaf balancing buffers, and stopped in the
+detailed placement right after::
+
+    [INFO DPL-0034] Detailed placement failed on the following 1057 instances:
+    [ERROR DPL-0036] Detailed placement failed.
+
+The cells left over are the builder's dummy loads and the balancing buffers, which
+the script places at the driver of each leaf. Not tried yet: spreading the chains
+along their leaf instead of stacking them at the driver, and balancing the top's
+registers against the slices' insertion delay with fewer buffers. The top has no
+clock tree, route or sign-off run.

@@ -123,7 +123,8 @@ Measured misses stand in `signoff/pending` with their figures. Known now:
 - The top is not routed. Its trial global route, with the clock nets left out,
   overflowed by 166,439, mostly along spine 0 (which also carries spine 3's fill
   bus), in the middle channel west of the hub and in the south channel by the L2
-  pins. The top's clock tree, route, GDS, hand-off views and whole sign-off run, and
+  pins. Its clock-tree stage stopped in detailed placement: 1,057 dummy loads and
+  balancing buffers found no legal site (runs/top_placement.rst). The top's clock tree, route, GDS, hand-off views and whole sign-off run, and
   the flat timing across the hierarchy, wait for that.
 - The slice's static IR drop is 0.81% (VDD) and 0.73% (VSS) against 0.6%. The map
   is low almost everywhere; the misses are single clock buffers at the edges of the
