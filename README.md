@@ -40,8 +40,8 @@ Figures come from the commits and runs named; run records are in `runs/`.
 | SLVT share | at most 35% of cells | 16.4% (slice, routed) | `make check-slvt`, 6ba5096 |
 | slice static IR drop | 0.6% per rail | 0.81% VDD, 0.73% VSS (missed) | slice sign-off, 6ba5096 |
 | top static IR drop | 1.8% per rail | not run | |
-| line and branch coverage | 90% | 99.8% lines, 99.5% branches | `make coverage`, working tree of 6ba5096 |
-| bench runs | all pass, under 40 s | 11 of 11 pass at both levels | CI trial, 362d307 |
+| line and branch coverage | 90% | 99.8% lines, 99.5% branches | `make coverage` on the RTL of 6ba5096 with the bench before its power-up change of 25de27f |
+| bench runs | all pass, under 40 s | 11 of 11 pass at both levels; sign-off's bench build 33.6 s, `make sim` 67 to 70 s of CPU (listed) | CI trial of ee9be89; timings from the bench change of 25de27f |
 | mutants | 85% all, 70% control | slice 93.3% and 90% | slice sign-off, 6ba5096 |
 | protocol models | no error or deadlock | both pass | `make model`, 784745d |
 
@@ -100,13 +100,13 @@ can't run, and each has a `-bad` target that shows it failing on a bad input.
 
 | check | target | bar | last result |
 |---|---|---|---|
-| scan shift through every chain | `make scan-sim` (`scan-sim-bad`) | every chain returns its pattern | slice, routed: four chains of 3,241 and 3,242 pass |
-| four-state reset run (Icarus) | `make xprop` (`xprop-bad`) | no control output unknown after reset | pass, working tree of 6ba5096 |
-| coverage | `make coverage` (`coverage-bad`) | 90% of lines and branches | 99.8% and 99.5% |
+| scan shift through every chain | `make scan-sim` (`scan-sim-bad`) | every chain returns its pattern | routed slice of 6ba5096: four chains of 3,241 and 3,242 pass |
+| four-state reset run (Icarus) | `make xprop` (`xprop-bad`) | no control output unknown after reset | pass on the RTL of f2809d6 |
+| coverage | `make coverage` (`coverage-bad`) | 90% of lines and branches | 99.8% and 99.5% (RTL of 6ba5096) |
 | flat timing across the hierarchy | `make flat-timing` | every mode and corner met, skew 100 ps | not run: needs the top's sign-off outputs |
-| SLVT share | `make check-slvt` | at most 35% | slice 16.4%; top not routed |
-| slice utilization | `make check-utilization` | 54% within a point | 57.3% (missed) |
-| top channel widths | `make check-channels` | at most 12 um | not run on a routed top; placed channels 11.88 to 11.99 um |
+| SLVT share | `make check-slvt` | at most 35% | slice 16.4% (layout of 6ba5096); top not routed |
+| slice utilization | `make check-utilization` | 54% within a point | 57.3% (missed; layout of 6ba5096) |
+| top channel widths | `make check-channels` | at most 12 um | not run on a routed top; 11.88 to 11.99 um on the scratch placement of 1ce29bb |
 | IR maps | `make ir-maps` | a picture of each level | slice drawn from the sign-off run (above); top not run |
 
 ## Documents
