@@ -111,7 +111,9 @@ port_budget $ring_clock [expr {$ring_period / 2.0}] {scan_in[35]} {scan_out[35]}
 # In functional mode a scan input that arrives half a period late cannot also meet the
 # 450 ps that a slice leaves outside its pins, and the same holds for scan outputs.
 # scan_en is low in that mode, so the chains carry no data there. Their paths get two
-# cycles instead, and are timed at the shift period in shift mode.
+# cycles instead, and are timed at the shift period in shift mode. Sign-off's
+# equivalence check holds scan_en at 0 and proves the netlist equal to the RTL, where
+# scan_in is unread and scan_out is tied low, so no functional result depends on them.
 if {$sdc_mode eq "func"} {
     # scan inputs: no data while scan_en is low, two cycles
     set_multicycle_path 2 -setup -from [get_ports {scan_in[*]}]

@@ -9,7 +9,9 @@ file mkdir $report_dir
 # The layers come from set_routing_layers in common.tcl.
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
-if {$violations > 0} {
+set allowed [env_or ROUTE_ALLOWED_VIOLATIONS 0]
+puts "route: $violations routing violations left, $allowed allowed"
+if {$violations > $allowed} {
     error "route: $violations routing violations left, see $report_dir/route_drc.rpt"
 }
 

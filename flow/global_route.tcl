@@ -10,6 +10,11 @@ set block [ord::get_db_block]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}]
 set_max_fanout 24 [current_design]
 
+# At the top a repair buffer can land on a slice, tens of microns from the nearest row,
+# so that level lets the legalizer move cells further (FLOW_DPL_DISPLACEMENT, um).
+set displacement [env_or FLOW_DPL_DISPLACEMENT {}]
+set legalize_args [expr {$displacement eq "" ? {} : [list -max_displacement [list $displacement $displacement]]}]
+
 # Global route
 # M2 carries the rails' vias and most pin access, so it gets less capacity than the
 # layers above.
@@ -27,14 +32,14 @@ puts [exec cat $report_dir/grt_before_repair.txt]
 # Repair on global-route parasitics
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legalize_args
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -skip_last_gasp
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legalize_args
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_timing.rpt
 check_placement -verbose
 global_connect
