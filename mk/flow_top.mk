@@ -74,7 +74,8 @@ top-power-sources:
 # Placement
 top-place: $(TOP_DIR)/3_place.odb
 
-$(TOP_DIR)/place.hash: $(TOP_DIR)/2_pdn.odb flow/top/place.tcl $(TOP_GEOMETRY) flow/scan.tcl \
+$(TOP_DIR)/place.hash: $(TOP_DIR)/2_pdn.odb flow/top/place.tcl flow/top/legalize.tcl $(TOP_GEOMETRY) \
+		flow/scan.tcl flow/scan_reorder.tcl \
 		flow/top/timing_fast.tcl $(FLOW_COMMON) $(TOP_SDC) $(TOP_SLICE_LIB_FF) FORCE
 	$(call stage_hash,$(TOP_FLOW_ENV))
 
@@ -97,7 +98,10 @@ top-early: $(TOP_DIR)/3_place.odb
 
 # Back end: clock tree, route, ECO, fill, GDS and final reports, with the slice's
 # views of each corner
+# The top builds its own clock tree (flow/top/clock_tree.tcl), and its legalizer may
+# move a repair buffer 150 um, off a slice to the nearest row.
 TOP_THREADS := 8
 TOP_CORNER_LIBS = EXTRA_LIBS_SS=$(TOP_SLICE_LIB) EXTRA_LIBS_TT=$(TOP_SLICE_LIB_TT) \
 	EXTRA_LIBS_FF=$(TOP_SLICE_LIB_FF)
-$(eval $(call backend_stages,top,$(TOP_DIR),$(TOP_FLOW_ENV),$(TOP_SDC) $(MACRO_LIBS) $(SLICE_HANDOFF),$(TOP_SLICE_LEF),$(SLICE_DIR)/6_final.gds,$(TOP_CORNER_LIBS),$(TOP_THREADS)))
+TOP_BACKEND_ENV = $(TOP_FLOW_ENV) CTS_TREE_SCRIPT=flow/top/clock_tree.tcl FLOW_DPL_DISPLACEMENT=150
+$(eval $(call backend_stages,top,$(TOP_DIR),$(TOP_BACKEND_ENV),$(TOP_SDC) $(MACRO_LIBS) $(SLICE_HANDOFF) flow/top/clock_tree.tcl flow/top/legalize.tcl,$(TOP_SLICE_LEF),$(SLICE_DIR)/6_final.gds,$(TOP_CORNER_LIBS),$(TOP_THREADS)))

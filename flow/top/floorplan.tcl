@@ -101,12 +101,15 @@ proc port_names {args} {
 
 # Pins along a vertical edge on M4 (side west or east of the pin's own box), or
 # along a horizontal edge on M5 (side south or north), starting at an offset along it.
-proc place_pin_run {names layer side edge start} {
+proc place_pin_run {names layer side edge start {step ""}} {
     global pin_length pin_step
+    if {$step eq ""} {
+        set step $pin_step
+    }
     set half [expr {$pin_length / 2}]
     set index 0
     foreach name $names {
-        set along [expr {$start + $index * $pin_step}]
+        set along [expr {$start + $index * $step}]
         switch $side {
             west  { place_pin -pin_name $name -layer $layer -location [list [expr {$edge + $half}] $along] -pin_size [list $pin_length 0.024] }
             east  { place_pin -pin_name $name -layer $layer -location [list [expr {$edge - $half}] $along] -pin_size [list $pin_length 0.024] }
@@ -121,12 +124,15 @@ proc on_track {value offset pitch} {
     expr {$offset + round(($value - $offset) / $pitch) * $pitch}
 }
 
-# South edge: L2 ports centred on spine 2, clock and reset between them
+# South edge: L2 ports centred on spine 1, clock and reset between them. They stand
+# eight tracks apart, since the fill port's registers and input buffers sit right
+# behind its pins, and at four tracks the channel there overflowed in global routing.
 set south_pins [port_names l2_req_valid l2_req_ready l2_req_addr* l2_req_tag* clk rst_n \
     l2_fill_valid l2_fill_ready l2_fill_tag* l2_fill_data*]
-set spine2_centre [expr {([lindex $spine_boxes 1 0] + [lindex $spine_boxes 1 2]) / 2}]
-set start [on_track [expr {$spine2_centre - [llength $south_pins] * $pin_step / 2}] $m5_offset 0.048]
-place_pin_run $south_pins M5 south 0 $start
+set south_step [expr {2 * $pin_step}]
+set spine1_centre [expr {([lindex $spine_boxes 1 0] + [lindex $spine_boxes 1 2]) / 2}]
+set start [on_track [expr {$spine1_centre - [llength $south_pins] * $south_step / 2}] $m5_offset 0.048]
+place_pin_run $south_pins M5 south 0 $start $south_step
 
 # West edge: ring from the south channel up, test ports across the middle channel
 set ring_pins [port_names ring_clk ring_rst_n ring_in_valid ring_in_ready ring_in_data* \

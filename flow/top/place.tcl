@@ -9,11 +9,17 @@ file mkdir $report_dir
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slice_master [[ord::get_db] findMaster falconet_slice]
+source flow/top/legalize.tcl
 set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
 source flow/top/geometry.tcl
 
+# Repair settings
+# The clock tree and routing stages repair to a fanout of 24, so placement does too.
+# Fanout trees built there after the clock tree were placed over the slices and
+# legalization then moved cells up to 80 um.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}]
+set_max_fanout 24 [current_design]
 
 # Scan flops
 swap_scan_flops scan_en
@@ -116,13 +122,21 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Free sites in the spine rows, a string of flags a row, by spine and row height
+# Stage areas: the four spines, and a spine-wide column along the hub's west edge,
+# which takes spine 3's stages on the hub side (index 4)
+set hub_west [expr {[column_x 1] + $slice_width}]
+set hub_column 4
+set stage_boxes [concat $spine_boxes [list [list $hub_west $top_row_y \
+    [expr {$hub_west + $spine_width}] $die_height]]]
+
+# Free sites in the rows of each stage area, a string of flags a row, by area and row
+# height. A spine's rows lie inside it, while the hub's rows run past its west column.
 set spine_rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
-    foreach spine $spine_boxes pair {0 1 2 3} {
+    foreach spine $stage_boxes pair {0 1 2 3 4} {
         lassign [lmap value $spine {expr {round($value * $dbu)}}] x0 y0 x1 y1
-        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
             dict set spine_rows $pair [$box yMin] [list $row [string repeat 0 [$row getSiteCount]]]
         }
     }
@@ -188,10 +202,10 @@ dict for {name pairs} $stage_pairs {
 
 # Put a stage register on the free spot of its spine nearest to a point
 proc place_stage {name pair x y} {
-    global block site_width spine_boxes dbu
+    global block site_width stage_boxes dbu
     set inst [$block findInst $name]
     set sites [expr {[[$inst getMaster] getWidth] / $site_width}]
-    lassign [lmap value [lindex $spine_boxes $pair] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    lassign [lmap value [lindex $stage_boxes $pair] {expr {round($value * $dbu)}}] x0 y0 x1 y1
     set x [expr {min(max($x, $x0), $x1)}]
     set y [expr {min(max($y, $y0), $y1)}]
     set spot [nearest_spot $pair [expr {$x - $sites * $site_width / 2}] $y $sites]
@@ -253,6 +267,14 @@ proc pin_centre {pattern} {
 set hub_box [list [expr {[column_x 1] + $slice_width}] $top_row_y $notch_x $die_height]
 fence hub $hub_box {u_config_regs u_invalidate_ctrl u_req_intake u_distributor u_result_merge u_l2_arbiter}
 
+# The ring node is held in the south channel below the hub, west of the L2 pins. Its
+# ring wires then run along the south channel from the west edge, and its register bus
+# climbs to the hub on M7 over slice 2. Left free, the placer spread it along spine 0
+# and the middle channel, and held beside the ring pins its bus still climbed spine 0,
+# where the slice buses need the tracks.
+set ring_x [expr {[column_x 2] + 10.0}]
+fence ring [list $ring_x 0.27 [expr {$ring_x + 60.0}] $bottom_row_y] u_ring_node
+
 # The L2 request port is held in the south channel at its pins, because l2_req_ready
 # leaves it 413 ps inside the block for a fanout of about 90 load selects.
 set l2_port_x [expr {[pin_centre l2_req_*] / double($dbu)}]
@@ -268,19 +290,35 @@ set fill_target [list [pin_centre l2_fill_data*] 0]
 set hub_target [lmap value [list [expr {([lindex $hub_box 0] + [lindex $hub_box 2]) / 2}] \
     [lindex $hub_box 1]] {expr {round($value * $dbu)}}]
 
+# Spine 3's stages on the hub side stand on the hub's west edge, three quarters of the
+# way up the top row. Its requests, results and configuration then reach their pins in
+# the upper half of spine 3 along the north strip, and leave the middle channel to
+# spine 0. Both spines' buses crossed the channel above slice 1 before, about 540 wires
+# where its three horizontal layers hold some 500. Held at the hub's north-west corner
+# instead, these stages pulled the hub's registers that feed them 200 um away from their
+# logic (-165 ps at placement).
+set strip_target [lmap value [list $hub_west [expr {$top_row_y + 0.75 * $slice_height}]] \
+    {expr {round($value * $dbu)}}]
+
 set far_count 0
 foreach stage $stages {
     lassign $stage name pair
     if {![dict exists $far_stages $name]} continue
     set target $hub_target
+    set area $pair
+    if {$pair == 3} {
+        set target $strip_target
+        set area $hub_column
+    }
     foreach iterm [data_iterms [$block findInst $name] in] {
         foreach source [registers_beside $iterm 3] {
             if {[string match u_fill_router/* [$source getName]]} {
                 set target $fill_target
+                set area $pair
             }
         }
     }
-    place_stage $name $pair {*}$target
+    place_stage $name $area {*}$target
     [$block findInst $name] setPlacementStatus FIRM
     incr far_count
 }
@@ -308,6 +346,53 @@ for {set chain 32} {$chain < 35} {incr chain} {
     lappend chain_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
 }
 stitch_scan_chains $chain_ports clk $report_dir/scan_chains_clk.txt
+
+# The stitch sweeps each chain row by row across its share of the die, which joins
+# stages in spines 1 and 2 at the same height by wires straight over the slices, where
+# the top has no horizontal layer. Each chain is stitched again in columns 24 um wide,
+# up one column and down the next, so that a hop crosses a slice only along M7. The
+# last flop stays last.
+proc restitch_by_columns {in_port out_port width} {
+    set old [chain_flops $in_port]
+    set head [[[lindex $old 0] findITerm SI] getNet]
+    set last [lindex $old end]
+    set tail_net [[$last findITerm QN] getNet]
+    set out_loads [scan_out_loads $tail_net $out_port]
+    if {[llength $out_loads] == 0} {
+        error "place: $out_port is not reached from the last stage of its chain"
+    }
+    set entries {}
+    foreach inst [lrange $old 0 end-1] {
+        lassign [center_of $inst] x y
+        set column [expr {int($x / ($width * 1000))}]
+        lappend entries [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+    }
+    set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $entries]] {lindex $entry 2}]
+    lappend order $last
+
+    set previous $head
+    foreach inst $order {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    if {$previous ne $tail_net} {
+        foreach load $out_loads {
+            $load disconnect
+            $load connect $previous
+        }
+    }
+    if {[llength [chain_flops $in_port]] != [llength $old]} {
+        error "place: chain $in_port lost flops in the new order"
+    }
+    puts "place: chain $in_port stitched again in columns, [llength $order] flops"
+}
+
+source $flow_dir/scan_reorder.tcl
+foreach ports $chain_ports {
+    restitch_by_columns {*}$ports 24
+}
 
 # stitch_scan_chains names its inverters and nets by the chain's place in the call,
 # so the clk chains' objects are renamed before the ring_clk call makes its own.
@@ -359,11 +444,11 @@ foreach stage $stages {
     [$block findInst [lindex $stage 0]] setPlacementStatus PLACED
 }
 # A repair buffer can land on a slice, up to 70 um from the nearest row across and
-# 105 um along it, so the legalizer may move cells that far. The nets of the buffers it
-# moves are repaired once more on the legal placement.
-detailed_placement -max_displacement {150 150}
+# 105 um along it, so legalize moves such cells off the slice first. The nets of the
+# buffers it moves are repaired once more on the legal placement.
+legalize
 repair_slew
-detailed_placement -max_displacement {150 150}
+legalize
 
 # repair_design buffers the long nets for slew alone. repair_timing rebuilds them on the
 # legal placement, so that placed timing at the slow corner means something. It works
@@ -371,9 +456,9 @@ detailed_placement -max_displacement {150 150}
 # legalized, and the nets that moved buffers break are repaired once more.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 30 -max_passes 10
-detailed_placement -max_displacement {150 150}
+legalize
 repair_slew
-detailed_placement -max_displacement {150 150}
+legalize
 optimize_mirroring
 check_placement -verbose
 global_connect
