@@ -5,7 +5,7 @@ SIM_JOBS := 3
 SIM_PERIOD := 0.943
 SIM_RTL := $(sort $(wildcard rtl/common/*.v rtl/slice/*.v rtl/top/*.v))
 SIM_BENCH := tb/falconet_model.sv tb/falconet_tb.sv
-SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_CELLS := $(SIM_DIR)/icg.v
 SIM_MODELS := $(SIM_DIR)/fakeram_256x64.v tb/models/fakeregfile_64x64.v $(SIM_CELLS)
 
 .PHONY: sim check-model
@@ -15,6 +15,19 @@ $(SIM_DIR)/fakeram_256x64.v: $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64
 	mkdir -p $(@D)
 	sed -E 's/<= *\(wd_in\) *\| *\(mem\[addr_in\]\) *;/<= wd_in;/' $< > $@
 	grep -q '<= wd_in;' $@
+
+# The kit's ICG model is a UDP with timing checks, with which Verilator runs the bench at
+# less than half speed. The bench takes this behavioural model of the same cell instead.
+$(SIM_DIR)/icg.v:
+	mkdir -p $(@D)
+	printf '%s\n' \
+	  'module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);' \
+	  '  output GCLK;' \
+	  '  input ENA, SE, CLK;' \
+	  '  reg enable_latched;' \
+	  '  always_latch if (!CLK) enable_latched = ENA | SE;' \
+	  '  assign GCLK = CLK & enable_latched;' \
+	  'endmodule' > $@
 
 $(SIM_DIR)/obj/bench: $(SIM_BENCH) $(SIM_RTL) $(SIM_MODELS)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \

@@ -1055,6 +1055,34 @@ module falconet_tb;
     return request(tex_id, 16'($urandom()), coordinate(x, log2_w), coordinate(y, log2_h));
   endfunction
 
+  // TEX_BIG at LOD 1 in tile row "row" of mip 2. Alone, the taps lie in one block of mip-2
+  // tile "column" and one of mip-1 tile 2 column. Across, x sits on the edge between mip-2
+  // tiles column and column + 1, so the taps also span mip-1 tiles 2 column + 1 and + 2.
+  function automatic logic [95:0] level_one(int column, int row, bit across);
+    longint x;
+    longint y;
+    if (across) x = longint'(16 * column + 16) * 256 - 64 + longint'($urandom_range(127, 0));
+    else x = longint'(16 * column + 5) * 256 + 32 + longint'($urandom_range(63, 0));
+    y = longint'(16 * row + 5) * 256 + 32 + longint'($urandom_range(63, 0));
+    return request(TEX_BIG, {8'd1, 8'($urandom_range(224, 32))}, coordinate(x, 10), coordinate(y, 10));
+  endfunction
+
+  // TEX_BIG at LOD 1 around block (column, row) of mip 2. Split, the mip-2 taps stay in that
+  // block and the mip-1 taps span its two blocks on each axis, so the pixel has five blocks
+  // with the mip-2 block last. Otherwise both tap pairs lie in one block of each mip.
+  function automatic logic [95:0] level_one_block(int column, int row, bit split);
+    longint x;
+    longint y;
+    if (split) begin
+      x = longint'(4 * column + 2) * 256 - 64 + longint'($urandom_range(127, 0));
+      y = longint'(4 * row + 2) * 256 - 64 + longint'($urandom_range(127, 0));
+    end else begin
+      x = longint'(4 * column + 1) * 256 + 32 + longint'($urandom_range(63, 0));
+      y = longint'(4 * row + 1) * 256 + 32 + longint'($urandom_range(63, 0));
+    end
+    return request(TEX_BIG, {8'd1, 8'($urandom_range(224, 32))}, coordinate(x, 10), coordinate(y, 10));
+  endfunction
+
   // Tests
 
   // Sustained power-virus workload, then a phase of hits only
@@ -1431,6 +1459,35 @@ module falconet_tb;
     drain();
     ring_read(16'h0001, value);
     if (value[0] !== 1'b0) fail("STATUS.unknown_id set with every ID known");
+    small_shifts();
+  endtask
+
+  // Requantization at shifts 0 and 1, where the two lowest accumulator bits reach the
+  // result. W1 is zero, so h_j is b1_j, and W2 adds h_k and h_(k+4) to b2_k. The biases
+  // keep every sum within INT8, so nothing saturates.
+  task automatic small_shifts();
+    weights_t weights;
+    weights = '0;
+    for (int k = 0; k < 4; k++) begin
+      weights.w2[64 * k + 8 * k +: 8] = 8'd1;
+      weights.w2[64 * k + 8 * (k + 4) +: 8] = 8'd1;
+    end
+    weights.shift_f = 4'd8;
+    for (int round = 0; round < 2; round++) begin
+      for (int j = 0; j < 8; j++) weights.b1[16 * j +: 16] = 16'($urandom_range(63, 0));
+      for (int k = 0; k < 4; k++) weights.b2[16 * k +: 16] = -16'($urandom_range(64, 0));
+      weights.shift_1 = 4'(round);
+      weights.shift_2 = 4'(1 - round);
+      if (round == 0) load_weights(weights);
+      else begin
+        for (int pair = 0; pair < 4; pair++) ring_write(16'h0118 + 16'(pair), weights.b1[32 * pair +: 32]);
+        for (int pair = 0; pair < 2; pair++) ring_write(16'h011C + 16'(pair), weights.b2[32 * pair +: 32]);
+        ring_write(16'h011E, {20'd0, weights.shift_2, weights.shift_1, weights.shift_f});
+      end
+      ring_idle();
+      for (int index = 0; index < 64; index++) send(request(TEX_SMALL, 16'($urandom()), $urandom(), $urandom()));
+      drain();
+    end
   endtask
 
   // Wait for L2 to take a request for every tile in the list
@@ -2057,6 +2114,84 @@ module falconet_tb;
     ring_idle();
   endtask
 
+  // Every latent line and tile slot of every slice in use at once. First each slice gets 16
+  // positions of one odd and one even block, each read by two pixels, so that each of its 32
+  // lines and 32 slots is allocated, hit and released, and then pixels of five blocks. Last,
+  // each slice gets 8 pixels of four blocks on 32 new tiles while L2 holds every beat. A line
+  // or slot whose count did not return to zero can't be taken again, so that slice raises
+  // fewer than 32 requests. Rounds of one quad per slice are spaced so that every slice has
+  // credit at its turn.
+  task automatic every_line_in_use(int row);
+    longint counted [8];
+    longint first;
+    longint start;
+    int raised;
+    for (int half = 0; half < 2; half++) begin
+      for (int round = 0; round < 4; round++) begin
+        for (int quad = 0; quad < 8; quad++) begin
+          int column;
+          column = 16 * round + 2 * quad;
+          repeat (2) send(level_one(column, row + half, 1'b0));
+          repeat (2) send(level_one(column + 1, row + half, 1'b0));
+        end
+        while (request_queue.size() > 0 || req_valid) @(posedge clk);
+        wait_cycles(40);
+      end
+      drain();
+    end
+
+    // Pixels of five blocks (A), each followed in its slice by one that hits the blocks of the
+    // A before it (B). B keeps the mip-2 line of the latest A in its unused fifth entry, and
+    // its release must not lower that line. The A of a slice take all 16 even lines in turn.
+    for (int round = 0; round < 8; round++) begin
+      for (int quad = 0; quad < 8; quad++)
+        for (int element = 4 * round; element < 4 * round + 4; element++) begin
+          bit five;
+          int index;
+          five = element % 2 == 1 || element == 0;
+          index = 17 * quad + (element + 1) / 2 - (five ? 0 : 1);
+          send(level_one_block(4 * (index % 64) + 1, 4 * (row + 4 + index / 64) + 1, five));
+        end
+      drain();
+    end
+
+    // Held tiles, mip 2 and mip 1 of each pixel
+    for (int index = 0; index < 64; index++) begin
+      int column;
+      int tile_row;
+      column = 2 * (index % 32);
+      tile_row = row + 2 + index / 32;
+      l2_held.push_back({TEX_BIG, 4'd2, 8'(tile_row), 8'(column)});
+      l2_held.push_back({TEX_BIG, 4'd2, 8'(tile_row), 8'(column + 1)});
+      l2_held.push_back({TEX_BIG, 4'd1, 8'(2 * tile_row), 8'(2 * column + 1)});
+      l2_held.push_back({TEX_BIG, 4'd1, 8'(2 * tile_row), 8'(2 * column + 2)});
+    end
+    for (int slice = 0; slice < 8; slice++) counted[slice] = slice_requests[slice];
+    first = tiles_requested;
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 32 * round; index < 32 * round + 32; index++)
+        send(level_one(2 * (index % 32), row + 2 + round, 1'b1));
+      while (request_queue.size() > 0 || req_valid) @(posedge clk);
+      wait_cycles(40);
+    end
+
+    // The pacer grants one tile every 8 cycles.
+    start = cycle;
+    while (tiles_requested < first + 256 && cycle - start < 4000) @(posedge clk);
+    for (int slice = 0; slice < 8; slice++) begin
+      raised = int'(slice_requests[slice] - counted[slice]);
+      if (raised != 32)
+        fail($sformatf("slice %0d raised %0d L2 requests for 8 pixels on 32 new tiles, not 32, so a latent line or tile slot stayed taken",
+                       slice, raised));
+    end
+    $display("%0d L2 requests with every latent line and tile slot in use", tiles_requested - first);
+
+    l2_held.delete();
+    foreach (l2_pool[index])
+      if (l2_pool[index].ready == NEVER) l2_pool[index].ready = cycle + $urandom_range(300, 0);
+    drain();
+  endtask
+
   // Cases from the design review that the ports can provoke
   task automatic test_review_cases();
     logic [35:0] tile;
@@ -2065,6 +2200,7 @@ module falconet_tb;
     l2_latency_max = 60;
     l2_spread = 8;
     l2_in_order = 1'b0;
+    every_line_in_use(40);
 
     // R1: pixel p0 spans blocks A and B, p1 spans B and C, so the tag stage looks up the missing
     // block B in two consecutive cycles. A quad of one block repeats it four times.
