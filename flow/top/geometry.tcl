@@ -6,18 +6,24 @@ proc row_floor {value} {
     expr {floor($value / 0.27 + 1e-6) * 0.27}
 }
 
+proc track_floor {value} {
+    expr {floor($value / 0.048 + 1e-6) * 0.048}
+}
+
 # Channels and strips
-# Gaps across are whole sites (0.054 um) and channels are cut to whole rows (0.27 um),
-# so every gap stays under 12 um and the slices of a row share one row grid.
+# Gaps across are whole sites (0.054 um), and every gap stays under 12 um. Each slice
+# row stands on the top's M4 track grid (0.048 um), because the slice's pins sit on its
+# own M4 tracks. On the row grid instead, half a track off, the router found no access
+# point for one pin of every slice (cfg_addr[0]).
 set spine_width 11.988
 set west_strip 7.992
-set south_channel 11.88
+set south_channel 11.904
 set gap_limit 12.0
 
 # Die
 set die_width [expr {$west_strip + 6 * $slice_width + 3 * $spine_width}]
 set bottom_row_y $south_channel
-set top_row_y [row_floor [expr {$bottom_row_y + $slice_height + $gap_limit}]]
+set top_row_y [track_floor [expr {$bottom_row_y + $slice_height + $gap_limit - 0.01}]]
 set die_height [row_floor [expr {$top_row_y + $slice_height + $gap_limit}]]
 
 # Columns west to east: R0 west of a spine and MY east of it
