@@ -18,6 +18,11 @@ slice clock tree          6ba5096 clock tree     +0.6      0         +8.4       
 slice global route        6ba5096 global route   +0.2      0         +10.0      0          not routed 28,075 um2 core
 slice routed, before ECO  6ba5096 detailed route -7.7      -22.1     +0.3 (FF)  0          0          57.3% utilization
 slice routed, after ECO   6ba5096 ECO, GDS       +5.1      0         +4.8 (FF)  0          0          57.3% utilization
+slice, rail-end straps    3eee2ee ECO, GDS       +5.8      0         +2.8 (FF)  0          0          57.3% utilization
+slice sign-off            28e37b8 sign-off       +5.8      0         +2.8       0          pass       IR 0.38% / 0.42%
+top placement, channels   5f20e87 placement      -29.6     -358.1    +18.7 (SS) 19,498 (a)  not routed 60% utilization
+top clock tree            5f20e87 clock tree     -323.0    -37,881   -111.0     not routed not routed 4_cts stage
+top global route          5f20e87 pin access     not timed not timed not timed  stopped    not routed DRT-0073
 ========================= ======= ============== ========= ========= ========== ========== ========== ====================
 
 The scratch top placement row comes from a top netlist older than cdd452b; its
@@ -27,4 +32,7 @@ global route with the clock nets left out. The slice rows after placement have
 extracted parasitics from the detailed route on; hold is the worse of SS and FF
 unless a corner is named. The records beside this table are "Trial synthesis and
 the lane count", "Slice placement at 16 lanes", "Top placement" and "Slice clock
-tree, route and ECO".
+tree, route and ECO". The rebuilt slice is in "Slice grid at the rail ends", and the
+top's rows from 5f20e87 on in "Top channels, clock tree and route". (a) Overflow of a
+trial global route of an earlier scratch placement of the same changes, except that
+spine 3's stages stood at the hub's north-west corner.

@@ -9,15 +9,15 @@ falconet_slice,bench_lane_occupancy_pct,93.86
 falconet_slice,bench_pixels_per_cycle,0.7508
 falconet_slice,bench_workload_end_ns,13073.3
 falconet_slice,bench_workload_start_ns,5537.8
-falconet_slice,cell_area_um2,11261.8
+falconet_slice,cell_area_um2,11261.7
 falconet_slice,core_area_um2,28074.9
 falconet_slice,die_area_um2,28849
 falconet_slice,excepted_endpoints,0
 falconet_slice,exceptions,2
-falconet_slice,hold_slack_ns,0.004839
+falconet_slice,hold_slack_ns,0.002783
 falconet_slice,period_ns,0.943
-falconet_slice,power_mw,39.2307
-falconet_slice,setup_slack_ns,0.005139
+falconet_slice,power_mw,39.226
+falconet_slice,setup_slack_ns,0.005832
 falconet_slice,synth_cells,69885
 falconet_slice,timed_endpoints,54014
-falconet_slice,wire_length_um,494077
+falconet_slice,wire_length_um,494116

@@ -1,0 +1,101 @@
+Top channels, clock tree and route
+==================================
+
+Runs on the slice views of 3eee2ee (the slice that signs off), eight threads for the
+committed stages and four for the trials. Trials ran in scratch folders on the
+placement named; "committed" rows ran through ``make top-final``.
+
+Channels
+--------
+
+A global route of the run-5 placement (f2809d6) overflowed everywhere around spine 0
+and along the middle channel west of the hub. Counting the nets that cross the
+middle of slice 1 showed where the demand came from::
+
+    267 nets along the south channel (the fill bus to spines 0 and 3)
+    about 540 nets in the middle channel (spines 0 and 3, ring node, scan)
+
+The middle channel's three horizontal layers hold about 500 tracks there. Three
+things added to it:
+
+- Spine 3's buses met the hub through the same stretch of the middle channel as
+  spine 0's. Spine 3's stages on the hub side now stand on the hub's west edge, three
+  quarters up the top row, so their wires reach spine 3 along the north strip.
+- The ring node was spread by the placer along spine 0 and the middle channel (468
+  of its cells in spine 0). It is now fenced in the south channel below the hub, and
+  its register bus climbs to the hub on M7 over slice 2.
+- The scan stitch swept each chain row by row across its share of the die, so stages
+  of spines 1 and 2 at the same height were joined by wires straight across slices 3
+  and 4, where the top has no horizontal layer (about 3,700 of the overflow marks of
+  one trial). The top's chains are stitched again in 24 um columns.
+
+The L2 pins were also spread to eight tracks, since the fill port's registers and
+input buffers sit right behind them. Global route of trial placements, with the
+flow's layer adjustments (0.45 on M2, 0.25 above) and eight congestion iterations:
+
+=========================================== =========== =============
+placement                                   overflow    note
+=========================================== =========== =============
+run 5 (f2809d6), adjustments 0.5, 5 rounds  166,439     for reference
+fences and strip, before repair             14,827      no buffers yet
+fences, strip, fanout repair (scratch)      19,498      spine 0 left
+=========================================== =========== =============
+
+The last trial held spine 3's stages at the hub's north-west corner, which pulled
+the hub registers that feed them 200 um from their logic (WNS -164.9 ps at
+placement). On the hub's west edge the committed placement has WNS -29.6 ps, TNS
+-358 ps and hold +18.7 ps (placement estimate), against +31.7 ps for run 5.
+
+Legalization
+------------
+
+The clock tree builder and repair put some buffers on the slices, up to 70 um from
+the nearest row. With a legalizer window of 150 um a legalization took about ten
+minutes, against ten seconds on a legal placement, and moved cells up to 105 um,
+which added 3.5% of wire length at the first clock-tree trial and 27% after its
+repair. ``flow/top/legalize.tcl`` moves such cells to the nearest slice edge first.
+Placement took 2,230 s with it, against 3,191 s without.
+
+Fanout repair at 24 had run only from the clock-tree stage on, where it inserted
+5,885 buffers in 1,416 nets on the slices' area. Placement now repairs to the same
+limit.
+
+Clock tree
+----------
+
+The builder puts the slices' clock pins (with the top's 162 clock gates) on one tree
+and the registers on another, and delays the register tree by the slices' insertion
+delay from their Liberty (357 to 482 ps at SS). In the first trial the register root
+had a chain of 25 BUFx12 (600 ps), because a slice pin hung at the end of a 240 ps
+wire from a leaf cluster 420 um across. With macro clusters of 50 um the slice pins
+and the registers came about 130 ps earlier. The leaf balancing used in the slice
+stacked 2,901 delay buffers at leaf drivers in the spines and was dropped here.
+
+Committed clock-tree stage (placement of 5f20e87, before the track fix below), after
+repair at SS and FF::
+
+    worst slack max -323.0
+    tns max -37881.5
+    worst slack min -111.0
+    tns min -2172.5
+
+Registers arrive between about 1,090 and 1,330 ps and the slice pins between 610
+and 900 ps. The worst setup paths end on the enables of the hub's clock gates. The
+gates sit on the early tree of the slice pins, about 350 ps ahead of the registers
+that drive their enables, so every such path loses that skew. The worst hold paths
+run from the slices' result outputs into spine 3's stages, and inside the share
+adapter between gated and free registers. Hold repair stopped there, since more
+delay broke setup.
+
+Pin access
+----------
+
+The first global-route stage stopped in pin access::
+
+    [ERROR DRT-0073] No access point for u_slice0/cfg_addr[0] (falconet_slice).
+
+The same pin failed in all eight slices. The slices stood on the 0.27 um row grid,
+which put their M4 pins, laid on the slice's own tracks, half a track off the top's
+tracks. Moving the slices up by 24 nm in a trial cleared the bottom row, and removing
+the grid's vias near the slice edges did not. ``flow/top/geometry.tcl`` now puts each
+slice row on the 0.048 um track grid.
