@@ -20,7 +20,7 @@ slice routed, before ECO  6ba5096 detailed route -7.7      -22.1     +0.3 (FF)  
 slice routed, after ECO   6ba5096 ECO, GDS       +5.1      0         +4.8 (FF)  0          0          57.3% utilization
 slice, rail-end straps    3eee2ee ECO, GDS       +5.8      0         +2.8 (FF)  0          0          57.3% utilization
 slice sign-off            28e37b8 sign-off       +5.8      0         +2.8       0          pass       IR 0.38% / 0.42%
-top placement, channels   5f20e87 placement      -29.6     -358.1    +18.7 (SS) 19,498 (a)  not routed 60% utilization
+top placement, channels   5f20e87 placement      -29.6     -358.1    +18.7 (SS) 19,498 (a) not routed 60% utilization
 top clock tree            5f20e87 clock tree     -323.0    -37,881   -111.0     not routed not routed 4_cts stage
 top global route          5f20e87 pin access     not timed not timed not timed  stopped    not routed DRT-0073
 ========================= ======= ============== ========= ========= ========== ========== ========== ====================
