@@ -15,11 +15,10 @@ OpenROAD scripts, driven by make.
 The routed `falconet_slice` (137.4 x 210 um): SRAM columns on the west, the spine
 pins on the east edge, power grid hidden.
 
-The design is **not signed off**. The slice goes from RTL to GDS and hand-off views
-with `make`, and its whole sign-off run has been made (verdict below). The top is
-placed at +31.7 ps on the slice's views, but it has not been routed: a trial global
-route of the placed top overflowed, and the top's whole sign-off run has not been
-made.
+The design is **not signed off**. The slice passes: its whole sign-off run gives
+SIGNOFF PASS (layout of 3eee2ee, testbench of 28e37b8). The top goes through
+placement and its clock tree with `make`, but its route has not finished, so it has
+no GDS and no whole sign-off run yet (see below).
 
 ## Targets and measured results
 
@@ -27,41 +26,42 @@ Figures come from the commits and runs named; run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| slice cells | 27,000 estimate, 54,000 ceiling, 81,000 size bound | 69,885 synthesized, 76,891 routed | slice sign-off, 6ba5096 |
+| slice cells | 27,000 estimate, 54,000 ceiling, 81,000 size bound | 69,885 synthesized, 76,895 routed | slice sign-off, layout of 3eee2ee |
 | top own cells | 14,000 estimate, 28,000 ceiling | 29,195 synthesized | top placement, f2809d6 |
 | lane count | 16 to 20, nearest the cell estimate | 16 | trial synthesis, 33bd8e4 |
 | cycles per pixel on hits | 160/LANES = 10 | 10.016 | bench `+test=workload`, b38651f |
 | `bench_pixels_per_cycle` (locked goal) | at least 0.78 | 0.751 (missed) | bench `+test=workload`, b38651f |
-| slice setup at SS, routed | met | +5.1 ps after the ECO (flow report) | slice routed, 6ba5096 |
-| slice hold at FF, routed | met | +4.8 ps (flow report) | slice routed, 6ba5096 |
-| slice utilization | 54% | 53.8% placed, 57.3% routed (missed) | slice routed, 6ba5096 |
-| top setup at SS, placed | within about -47 ps | WNS +31.7 ps, TNS 0 | top placement, f2809d6 |
-| top routing | no overflow | 166,439 overflow in a trial global route | top placement, f2809d6 |
-| SLVT share | at most 35% of cells | 16.4% (slice, routed) | `make check-slvt`, 6ba5096 |
-| slice static IR drop | 0.6% per rail | 0.81% VDD, 0.73% VSS (missed) | slice sign-off, 6ba5096 |
+| slice setup at SS, routed | met | +5.8 ps (sign-off) | slice sign-off, layout of 3eee2ee |
+| slice hold at FF, routed | met | +2.8 ps (sign-off) | slice sign-off, layout of 3eee2ee |
+| slice utilization | 54% | 53.8% placed, 57.3% routed (missed) | `make check-utilization`, layout of 3eee2ee |
+| top setup at SS | met | -29.6 ps placed; -323 ps after the clock tree (missed) | top placement and clock tree, 5f20e87 |
+| top routing | no overflow | not routed; 19,498 overflow in a trial global route | trial placement of the 5f20e87 changes |
+| SLVT share | at most 35% of cells | 16.3% (slice, routed) | `make check-slvt`, layout of 3eee2ee |
+| slice static IR drop | 0.6% per rail | 0.38% VDD, 0.42% VSS | slice sign-off, layout of 3eee2ee |
 | top static IR drop | 1.8% per rail | not run | |
 | line and branch coverage | 90% | 99.8% lines, 99.5% branches | `make coverage` on the RTL of 6ba5096 with the bench before its power-up change of 25de27f |
-| bench runs | all pass, under 40 s | 11 of 11 pass at both levels; sign-off's bench build 33.6 s, `make sim` 67 to 70 s of CPU (listed) | CI trial of ee9be89; timings from the bench change of 25de27f |
-| mutants | 85% all, 70% control | slice 93.3% and 90% | slice sign-off, 6ba5096 |
+| bench runs | all pass, under 40 s | 11 of 11 pass at both levels; `make sim` 27.2 s of CPU | bench of 28e37b8 |
+| mutants | 85% all, 70% control | slice 96.7% and 100%; top 93.3% and 95% | slice sign-off 28e37b8; top `--only mutants` on 28e37b8 |
 | protocol models | no error or deadlock | both pass | `make model`, 784745d |
 
 ## Sign-off of the slice
 
-The whole run on the routed slice (`signoff run signoff/falconet_slice.toml -j 5
---record`, layout from the flow scripts of 6ba5096, testbench with the power-up reset
-now committed) ended in SIGNOFF FAIL with one failed check: `ir`. That miss is now
-in `signoff/pending`, which leaves the slice OPEN; the run has not been repeated
-since. Its figures are in `runs/signoff.csv`.
+The whole run on the routed slice (`signoff run signoff/falconet_slice.toml -j 6
+--record`, layout from the flow of 3eee2ee, testbench of 28e37b8) ends in SIGNOFF
+PASS with 27 checks passed. Its figures are in `runs/signoff.csv`. The first run,
+on the layout of 6ba5096, failed on IR drop at single clock cells where the rails end
+at the latent banks' halos, and strap pairs at those rail ends cleared it
+(runs/slice_ir_grid.rst).
 
 | check | result |
 |---|---|
-| slack, every mode and corner | pass: setup +5.1 ps, hold +4.8 ps |
+| slack, every mode and corner | pass: setup +5.8 ps, hold +2.8 ps |
 | clocks, electrical, sdc, constrained, exceptions, corners, parasitics | pass |
 | equiv, rtl, structure, crossings, design, size | pass |
-| bench, gatesim (three power-up states), coverage, mutants | pass (mutants 93.3%, control 90%) |
+| bench, gatesim (three power-up states), coverage, mutants | pass (mutants 96.7%, control 100%) |
 | placement, grid, routing, drc, lvs, macros | pass (ASAP7 has no LVS deck; the fakeram macros have no layout) |
-| power | pass: 39.2 mW under the power-virus workload |
-| ir | fail: 0.81% VDD and 0.73% VSS against 0.6% |
+| power | pass: 39.2 mW under the power-virus workload (an estimate, from the macros' stated power) |
+| ir | pass: 0.38% VDD and 0.42% VSS against 0.6% |
 
 ![slice IR map](runs/falconet_slice_ir.png)
 
@@ -100,14 +100,14 @@ can't run, and each has a `-bad` target that shows it failing on a bad input.
 
 | check | target | bar | last result |
 |---|---|---|---|
-| scan shift through every chain | `make scan-sim` (`scan-sim-bad`) | every chain returns its pattern | routed slice of 6ba5096: four chains of 3,241 and 3,242 pass |
+| scan shift through every chain | `make scan-sim` (`scan-sim-bad`) | every chain returns its pattern | routed slice of 3eee2ee: four chains of 3,241 and 3,242 pass; top not routed |
 | four-state reset run (Icarus) | `make xprop` (`xprop-bad`) | no control output unknown after reset | pass on the RTL of f2809d6 |
 | coverage | `make coverage` (`coverage-bad`) | 90% of lines and branches | 99.8% and 99.5% (RTL of 6ba5096) |
 | flat timing across the hierarchy | `make flat-timing` | every mode and corner met, skew 100 ps | not run: needs the top's sign-off outputs |
-| SLVT share | `make check-slvt` | at most 35% | slice 16.4% (layout of 6ba5096); top not routed |
-| slice utilization | `make check-utilization` | 54% within a point | 57.3% (missed; layout of 6ba5096) |
+| SLVT share | `make check-slvt` | at most 35% | slice 16.3% (layout of 3eee2ee); top not routed |
+| slice utilization | `make check-utilization` | 54% within a point | 57.26% (missed; layout of 3eee2ee) |
 | top channel widths | `make check-channels` | at most 12 um | not run on a routed top; 11.88 to 11.99 um on the scratch placement of 1ce29bb |
-| IR maps | `make ir-maps` | a picture of each level | slice drawn from the sign-off run (above); top not run |
+| IR maps | `make ir-maps` | a picture of each level | slice drawn from its passing sign-off run (above); top not run |
 
 ## Documents
 
@@ -120,27 +120,27 @@ can't run, and each has a `-bad` target that shows it failing on a bad input.
 
 Measured misses stand in `signoff/pending` with their figures. Known now:
 
-- The top is not routed. Its trial global route, with the clock nets left out,
-  overflowed by 166,439, mostly along spine 0 (which also carries spine 3's fill
-  bus), in the middle channel west of the hub and in the south channel by the L2
-  pins. Its clock-tree stage stopped in detailed placement: 1,057 dummy loads and
-  balancing buffers found no legal site (runs/top_placement.rst). The top's clock tree, route, GDS, hand-off views and whole sign-off run, and
-  the flat timing across the hierarchy, wait for that.
-- The slice's static IR drop is 0.81% (VDD) and 0.73% (VSS) against 0.6%. The map
-  is low almost everywhere; the misses are single clock buffers at the edges of the
-  latent bank columns, where the rails meet the macros' halos.
+- The top is not routed. On the slice that signs off, its placement (5f20e87) is at
+  WNS -29.6 ps, and its clock-tree stage ends at -323 ps setup and -111 ps hold. The
+  hub's clock gates share the early tree of the slices' clock pins and see their
+  enables about 350 ps late, and the slices' result outputs reach spine 3's stages
+  too early for hold. A trial global route of the same channel changes overflowed by
+  19,498, mostly along spine 0, which still carries spine 3's fill bus. The first
+  global-route stage stopped in pin access until the slices were put on the M4 track
+  grid (runs/top_backend.rst). The top's route, GDS, hand-off views, whole sign-off
+  run, flat timing, channel check and IR map wait for that.
 - The slice fills 57.3% of its core once routed, against the floorplan's 54%: the
   clock tree, 2,222 balancing buffers and 4,068 hold buffers.
 - The locked goal `bench_pixels_per_cycle` (0.78) is missed at 0.751: at 16 lanes
   with refills at the full L2 rate the slices cannot hide every miss. At 20 lanes
   the same workload gave 0.868, but 16 lanes are nearest the cell estimate.
-- Mutant survivors still to answer with better tests: at the slice level a
-  constant bit in `tile_tags` slot reads and in the footprint's tap block, and two
-  release-compare mutants in `latent_tags` and `tile_tags`; at the top level a
-  reference-count increment in `latent_tags`, one bit of the result requantizer's
-  shift window, a result bit that the format never sets, an inverted clock on one
-  weight word's clock gate, and four control mutants in the line release and lane
-  bookkeeping.
+- Mutants that survive the bench and are equivalent by the following arguments,
+  left listed: the footprint's tap block of a one-mip pixel (those taps read no bank
+  and carry zero weight), a result bit that the FP16 format never sets, a write of
+  the MAC lanes' quad count that later writes in the same cycle always override, and
+  an inverted clock on one weight word's clock gate, which moves a configuration
+  write half a cycle and is seen only if the weights change while pixels are in
+  flight, which the specification does not allow.
 - The slice is 2.6 times its cell estimate, mostly in flops (12,965) and the
   inverters that ASAP7's QN-only flops need. The whole block is about 640,000
   cells rather than 230,000.
