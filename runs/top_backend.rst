@@ -99,3 +99,49 @@ which put their M4 pins, laid on the slice's own tracks, half a track off the to
 tracks. Moving the slices up by 24 nm in a trial cleared the bottom row, and removing
 the grid's vias near the slice edges did not. ``flow/top/geometry.tcl`` now puts each
 slice row on the 0.048 um track grid.
+
+Rerun on the track grid
+-----------------------
+
+``make top-final top-handoff`` from the floorplan on, at 8 threads, after the track
+fix (b86d0d1). Every channel passes the floorplan check
+(south 11.904 um, middle 11.952 um, north strip 11.904 um, spines 11.988 um), and the
+early sign-off on the placed DEF passes its five checks. Placement, at the slow
+corner with placement parasitics::
+
+    worst slack max -34.8
+    tns max -120.7
+    worst slack min 19.7
+
+The clock-tree stage was still running when this record was written. Its own repair
+steps printed, in order::
+
+    setup repair      WNS -404.2 ps -> -68.6 ps, 578 -> 91 failing endpoints
+    hold repair       7,422 endpoints, WNS -356.4 ps -> -282.2 ps, 283 buffers
+                      (RSZ-0064: not all repaired within margin)
+    flow/cts.tcl      setup repair starting again from WNS -1,140.7 ps
+
+The slice clock pins came out between 571 ps (slice 6) and 895 ps (slices 0 and 1),
+where the first tree, with clusters 420 um across, had them within 40 ps of each
+other but 240 ps later. The worst hold endpoints are spine 3's stages that take the
+results of slices 6 and 7, the earliest slices, about 320 ps too soon. The small
+macro clusters thus traded the slices' common latency for skew between them, and
+hold repair then broke setup inside the share adapter.
+
+Not run
+-------
+
+Global and detailed route of the top, its ECO, fill, GDS, hand-off views and whole
+sign-off run, flat timing, the top's scan shift and IR map. A scratch global route of
+the earlier clock-tree database with the flow's adjustments and 50 congestion rounds
+had not reported after 90 minutes and was stopped.
+
+Next
+----
+
+- Balance the slice clock pins against each other (one cluster for each spine pair,
+  driven from a common point) before the register tree is matched to them.
+- Split the hub's clock gates so that each drives one leaf cluster, or time their
+  enables from the early tree, so that the gating checks stop losing 350 ps.
+- Take spine 3's fill bus off spine 0 (M7 over slice 1, or a stage in the middle
+  channel), which is where the remaining overflow lies.
