@@ -89,7 +89,8 @@ and `signoff run --early` on the placed slice and on the top's netlist.
 
 Stages of a level, each saving its database in `build/LEVEL/`: `1_synth.v`,
 `2_floorplan.odb`, `2_pdn.odb`, `3_place.odb`, `4_cts.odb` (tree, leaf balancing,
-chains reordered by leaf, repair at SS and FF), `5_global.odb`, `5_route.odb`,
+chains reordered by leaf, repair at SS and FF; the top builds its tree with
+`flow/top/clock_tree.tcl` instead), `5_global.odb`, `5_route.odb`,
 `5_eco.odb` (threshold swaps only, on extracted parasitics), `6_final.odb` with its
 DEF, netlist, SDC and SPEF, and `6_final.gds`. `build/` holds every result and is
 rebuilt from the committed files; a stage reruns when the content of its inputs
