@@ -24,6 +24,7 @@ top placement, channels   5f20e87 placement      -29.6     -358.1    +18.7 (SS) 
 top clock tree            5f20e87 clock tree     -323.0    -37,881   -111.0     not routed not routed 4_cts stage
 top global route          5f20e87 pin access     not timed not timed not timed  stopped    not routed DRT-0073
 top placement, track grid b86d0d1 placement      -34.8     -120.7    +19.7 (SS) not routed not routed 60% utilization
+top clock tree, rerun     b86d0d1 clock tree     -582.4    -47,519   -10.3      not routed not routed 4_cts stage
 ========================= ======= ============== ========= ========= ========== ========== ========== ====================
 
 The scratch top placement row comes from a top netlist older than cdd452b; its

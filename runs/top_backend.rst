@@ -113,8 +113,14 @@ corner with placement parasitics::
     tns max -120.7
     worst slack min 19.7
 
-The clock-tree stage was still running when this record was written. Its own repair
-steps printed, in order::
+The clock-tree stage took 3,606 s and ended, after repair at SS and FF::
+
+    worst slack max -582.4
+    tns max -47519.0
+    worst slack min -10.3
+    tns min -20.5
+
+Its repair steps printed, in order::
 
     setup repair      WNS -404.2 ps -> -68.6 ps, 578 -> 91 failing endpoints
     hold repair       7,422 endpoints, WNS -356.4 ps -> -282.2 ps, 283 buffers
@@ -131,7 +137,7 @@ hold repair then broke setup inside the share adapter.
 Not run
 -------
 
-Global and detailed route of the top, its ECO, fill, GDS, hand-off views and whole
+Global route of this database was running at the stop. Detailed route of the top, its ECO, fill, GDS, hand-off views and whole
 sign-off run, flat timing, the top's scan shift and IR map. A scratch global route of
 the earlier clock-tree database with the flow's adjustments and 50 congestion rounds
 had not reported after 90 minutes and was stopped.

@@ -34,7 +34,7 @@ Figures come from the commits and runs named; run records are in `runs/`.
 | slice setup at SS, routed | met | +5.8 ps (sign-off) | slice sign-off, layout of 3eee2ee |
 | slice hold at FF, routed | met | +2.8 ps (sign-off) | slice sign-off, layout of 3eee2ee |
 | slice utilization | 54% | 53.8% placed, 57.3% routed (missed) | `make check-utilization`, layout of 3eee2ee |
-| top setup at SS | met | -34.8 ps placed (b86d0d1); -323 ps after the clock tree (5f20e87) (missed) | top placement and clock tree |
+| top setup at SS | met | -34.8 ps placed; -582 ps after the clock tree (missed) | top placement and clock tree, b86d0d1 |
 | top routing | no overflow | not routed; 19,498 overflow in a trial global route | trial placement of the 5f20e87 changes |
 | SLVT share | at most 35% of cells | 16.3% (slice, routed) | `make check-slvt`, layout of 3eee2ee |
 | slice static IR drop | 0.6% per rail | 0.38% VDD, 0.42% VSS | slice sign-off, layout of 3eee2ee |
@@ -122,8 +122,7 @@ can't run, and each has a `-bad` target that shows it failing on a bad input.
 Measured misses stand in `signoff/pending` with their figures. Known now:
 
 - The top is not routed. On the slice that signs off, its placement (b86d0d1) is at
-  WNS -34.8 ps, and its clock-tree stage of 5f20e87 ended at -323 ps setup and -111 ps
-  hold; the rerun's clock-tree stage had not finished at the time of writing. The
+  WNS -34.8 ps, and its clock-tree stage ends at -582 ps setup and -10 ps hold. The
   hub's clock gates share the early tree of the slices' clock pins and see their
   enables about 350 ps late, and the slices' result outputs reach spine 3's stages
   too early for hold. A trial global route of the same channel changes overflowed by
