@@ -151,3 +151,8 @@ Next
   enables from the early tree, so that the gating checks stop losing 350 ps.
 - Take spine 3's fill bus off spine 0 (M7 over slice 1, or a stage in the middle
   channel), which is where the remaining overflow lies.
+
+.. image:: falconet_tex_place.png
+
+The placed top of b86d0d1 (``make top-place``, reports/place.png): slices in blue, the
+notch in dark blue, the hub's cells in the slot above slice 2.
