@@ -134,6 +134,65 @@ results of slices 6 and 7, the earliest slices, about 320 ps too soon. The small
 macro clusters thus traded the slices' common latency for skew between them, and
 hold repair then broke setup inside the share adapter.
 
+Clock tree by trunk and groups
+------------------------------
+
+``flow/top/clock_trunk.tcl`` replaces the builder's single call, on the placement of
+b86d0d1. Each step was tried in a scratch session from ``3_place.odb`` (tree only, SS
+arrivals with placement parasitics, about a minute each) before the stage ran:
+
+- The slice pins and the spines' registers are taken off the clock before the
+  builder runs, so that it builds only the hub's tree (under a root at the trunk's
+  centre, in the middle channel at spine 1) and the south channel's (ring node, L2
+  port, fill router, reset control). Its chain from the port to those roots is
+  removed.
+- A trunk of BUFx16f, one every 110 um at most, runs from the port up spine 1 to the
+  centre, then west, east and down to the four spine nodes at the slice pins'
+  height. At each node one BUFx12 drives the two slice pins and one roots the
+  spine. Spine 3's hub-side stages on the hub's west edge get a root of their own.
+- Each spine's registers hang on a fishbone: leaves of up to 20 registers by height,
+  branches of up to eight leaves, per column. The builder, called a second time in
+  one session, stopped with CTS-0065 on its delay tables.
+- Every group is padded with BUFx4 in front of its root until all meet the latest:
+  the hub, the south channel, each spine and column, and each slice pair at its pins
+  plus the slice's insertion delay from its view (421.9 ps at SS). The first round
+  counted 28 ps a buffer and came out short, later rounds used what each group's
+  buffers gave (24.5 to 25.3 ps).
+- The hub's clock gates are ICGx4 and drive up to 24 registers without the
+  builder's two levels of buffers (128 of 162 gates). The builder's tree of gates
+  and its tree of free registers are then padded against each other (two buffers
+  on the gates' tree).
+- The placer's fences are lifted before the tree. With them, the legalizer kept the
+  hub's leaf buffers out of the hub slot and moved 57 of them 20 to 88 um; without
+  them it moved nothing more than 8.8 um.
+- The south branch leaves the hub's padding chain after 11 of its 14 buffers and
+  gives up 11 of its own, which raised the clock reconvergence credit of the worst
+  path from 7.1 to 59.8 ps.
+
+Group arrivals after balancing, SS (``reports/cts_groups.txt``): hub 865.1, south
+868.3, spines 860.1 to 867.6, spine 3's hub-side column 868.1, slice pairs 860.4 to
+867.6 ps (pins at about 440 ps plus 421.9). At FF the same groups lie between 528.9
+and 579.8 ps. The stage (``make top-cts``) took 210 s, against 3,606 s before::
+
+    before repair     worst slack max -0.8, min -31.2
+    hold repair       667 and 18 buffers
+    after repair      worst slack max -26.5   tns max -1,239.4
+                      worst slack min   3.0   tns min 0.0
+
+The worst setup paths run from the ring node's register bus in the south channel to
+the configuration and invalidation registers in the hub: about 780 ps of data path,
+most of it the bus's climb over slice 2, and 40 ps of derate beyond the clock path
+the two share. ``report_clock_skew`` still reads 507 ps, between a spine register
+and a slice clock pin, since it does not add the slice's insertion delay.
+
+A trial global route of the tree before repair (clock non-default rules removed,
+the flow's layer adjustments, four rounds, 93 s) overflowed by 24,609: 16,899 on
+horizontal edges, in the south channel at the ring node's fence (x 280 to 350 um)
+and at the L2 port and fill router (x 390 to 440 um), and 7,710 on vertical edges,
+at both ends of spine 0 and at the middle channel by spine 1. With the rules left on,
+the router dropped them net by net after each eight rounds and had not finished
+after 50 minutes.
+
 Not run
 -------
 

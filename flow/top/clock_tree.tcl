@@ -1,29 +1,41 @@
 # falconet_tex clock tree, sourced by flow/cts.tcl in place of its own
 #
-# The builder puts the slices' clock pins on a tree of their own and delays the
-# register tree by the slices' insertion delay from their Liberty views, so the top's
-# registers are clocked with the slices' internal registers. Leaf balancing as in the
-# slice would stack thousands of delay buffers at leaf drivers in the 12 um spines,
-# where detailed placement then finds no site, so hold repair takes the rest.
-#
-# The slices' clock pins share their tree with the 162 clock gates. Left to itself the
-# builder clustered them up to 420 um across, and a slice pin then hung at the end of
-# a 240 ps wire, which the register tree had to match with delay buffers. Clusters of
-# 50 um bring the slice pins and the registers about 130 ps earlier.
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
-    -macro_clustering_size 4 -macro_clustering_max_diameter 50 -repair_clock_nets
-set_propagated_clock [all_clocks]
+# The top's registers are clocked with the slices' internal registers: each slice's
+# clock pin is driven early by the slice's insertion delay from its Liberty view. The
+# builder alone, given the slice pins, put them and the hub's 162 clock gates on one
+# early tree, which cost the gates' enables 350 ps, and spread the slice pins over
+# 320 ps. The tree is therefore built by flow/top/clock_trunk.tcl: a buffered trunk
+# to the slice pairs and spine roots, a fishbone for each spine, the builder's tree
+# for the hub and for the south channel's units, and padding buffers that bring every
+# group to one arrival. Its report is cts_groups.txt.
+source [file join [file dirname [info script]] legalize.tcl]
+source [file join [file dirname [info script]] clock_trunk.tcl]
 
 # Every legalization of this stage moves cells off the slices first (legalize.tcl).
-source [file join [file dirname [info script]] legalize.tcl]
 rename detailed_placement detailed_placement_kit
 proc detailed_placement {args} {
     move_off_slices
     detailed_placement_kit -max_displacement {150 150} {*}$args
 }
-detailed_placement
+
+# Fences
+# The placer's fences (flow/top/place.tcl) hold the hub's and the south channel's units
+# through global placement. The legalizer lets no cell of another group into a fence,
+# so the hub's clock and hold buffers were pushed 20 to 90 um out of its slot. The
+# fences are lifted before the tree, and the cells stay where they are.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+set slice_lib [env_or EXTRA_LIBS_SS {}]
+if {$slice_lib eq ""} {
+    error "clock_tree: EXTRA_LIBS_SS names no slice view"
+}
+build_top_clock_tree {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} $slice_lib \
+    $report_dir/cts_groups.txt
 
 # Arrivals by unit, before repair
 estimate_parasitics -placement

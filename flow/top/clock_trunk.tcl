@@ -1,0 +1,735 @@
+# Clock trunk of the top: buffers placed by hand, padding, and arrivals by group
+#
+# The caller sets block. Places are in um, buffers are placed at a point and legalized
+# later with the rest.
+
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+    expr {round($value * $::dbu)}
+}
+
+# One clock buffer at (x, y) from in_net; returns its output net.
+proc clock_buffer {name master x y in_net} {
+    global block
+    set out [odb::dbNet_create $block $name]
+    $out setSigType CLOCK
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [um $x] [um $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $in_net
+    [$inst findITerm Y] connect $out
+    return $out
+}
+
+# Point at distance along a polyline of axis-parallel segments
+proc point_along {points distance} {
+    set previous [lindex $points 0]
+    foreach point [lrange $points 1 end] {
+        lassign $previous x0 y0
+        lassign $point x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $length || $point eq [lindex $points end]} {
+            set f [expr {$length > 0 ? min(1.0, $distance / $length) : 0.0}]
+            return [list [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]]
+        }
+        set distance [expr {$distance - $length}]
+        set previous $point
+    }
+    return $previous
+}
+
+# Buffers spaced evenly along a polyline, at most step um apart, the last one on its
+# end and, with include_start, the first on its start; returns the net of the last one.
+proc clock_path {prefix master in_net points step {include_start 0}} {
+    set total 0.0
+    set previous [lindex $points 0]
+    foreach point [lrange $points 1 end] {
+        lassign $previous x0 y0
+        lassign $point x1 y1
+        if {$x0 != $x1 && $y0 != $y1} {
+            error "clock_path $prefix: segment $previous to $point is not axis-parallel"
+        }
+        set total [expr {$total + abs($x1 - $x0) + abs($y1 - $y0)}]
+        set previous $point
+    }
+    set count [expr {max(1, int(ceil($total / $step - 1e-6)))}]
+    set net $in_net
+    for {set i [expr {$include_start ? 0 : 1}]} {$i <= $count} {incr i} {
+        lassign [point_along $points [expr {$total * $i / $count}]] x y
+        set net [clock_buffer ${prefix}_$i $master $x $y $net]
+    }
+    return $net
+}
+
+# Delay in front of one load: count buffers in series beside it.
+proc pad_load {iterm count master prefix} {
+    global block
+    if {$count <= 0} {
+        return
+    }
+    set net [$iterm getNet]
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    $iterm disconnect
+    set index 0
+    while {[$block findInst ${prefix}_$index] ne "NULL"} {
+        incr index
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        set net [clock_buffer ${prefix}_[expr {$index + $i}] $master \
+            [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}] $net]
+    }
+    $iterm connect $net
+}
+
+# Padding buffers with a name prefix, in chain order from their input
+proc pad_chain {prefix} {
+    global block
+    set chain {}
+    for {set i 0} {[set inst [$block findInst ${prefix}_$i]] ne "NULL"} {incr i} {
+        lappend chain $inst
+    }
+    for {set i 1} {$i < [llength $chain]} {incr i} {
+        set net [[[lindex $chain [expr {$i - 1}]] findITerm Y] getNet]
+        if {[[[lindex $chain $i] findITerm A] getNet] ne $net} {
+            error "pad_chain: ${prefix}_$i does not follow ${prefix}_[expr {$i - 1}]"
+        }
+    }
+    return $chain
+}
+
+# Remove the first count buffers of a padding chain; what followed them takes their input.
+proc remove_pad_chain_head {chain count} {
+    set input [[[lindex $chain 0] findITerm A] getNet]
+    set last [lindex $chain [expr {$count - 1}]]
+    set output [[$last findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    foreach iterm $loads {
+        $iterm connect $input
+    }
+}
+
+# Clock arrivals at the slow corner, in ps, of every register of clock clk, grouped
+# by the callback group_of (name -> group or ""), and of each slice clock pin.
+proc clock_group_arrivals {group_of {corner ""}} {
+    estimate_parasitics -placement
+    set key [string tolower [expr {$corner eq "" ? $::corner : $corner}]]
+    set groups [dict create]
+    dict for {clock pins} [::clock_arrival::latencies] {
+        if {$clock ne "clk"} {
+            continue
+        }
+        dict for {pin corners} $pins {
+            if {![dict exists $corners $key]} {
+                error "clock_group_arrivals: no arrival at corner $key for [get_full_name $pin]"
+            }
+            set group [$group_of $pin]
+            if {$group ne ""} {
+                dict lappend groups $group [expr {[dict get $corners $key] * 1e12}]
+            }
+        }
+    }
+    return $groups
+}
+
+proc median {values} {
+    set values [lsort -real $values]
+    set n [llength $values]
+    if {$n == 0} {
+        error "median of nothing"
+    }
+    if {$n % 2} {
+        return [lindex $values [expr {$n / 2}]]
+    }
+    expr {([lindex $values [expr {$n / 2 - 1}]] + [lindex $values [expr {$n / 2}]]) / 2.0}
+}
+
+# Mean of the rising min and max clock-tree paths of a block's Liberty view: the
+# latency from its clock pin to its registers.
+proc liberty_insertion {lib_file} {
+    set channel [open $lib_file]
+    set text [read $channel]
+    close $channel
+    set found {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set pattern "timing_type : $kind;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"\\)"
+        if {![regexp $pattern $text -> value]} {
+            error "liberty_insertion: no rising $kind in $lib_file"
+        }
+        lappend found $value
+    }
+    expr {([lindex $found 0] + [lindex $found 1]) / 2.0}
+}
+
+# A spine's registers stand in a column 12 um wide. Its tree is a fishbone: leaf
+# buffers for runs of up to 20 registers by height, branch buffers for runs of up to
+# eight leaves of one column, all driven by the spine's root. The builder, called a second time in
+# one session, stops on its delay tables (CTS-0065).
+proc spine_tree {net prefix group node_net node_x node_y} {
+    global block
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+    }
+    # Columns: some of a spine's stages stand apart from its channel (spine 3's hub-side
+    # stages on the hub's west edge), so the registers are split where they lie more
+    # than 20 um apart across.
+    set columns {}
+    set column {}
+    set last_x ""
+    foreach sink [lsort -integer -index 1 $sinks] {
+        set x [lindex $sink 1]
+        if {$last_x ne "" && $x - $last_x > [um 20.0]} {
+            lappend columns $column
+            set column {}
+        }
+        lappend column $sink
+        set last_x $x
+    }
+    lappend columns $column
+    # The largest column stays on the spine's root; each other one gets a root of its
+    # own beside it and is balanced as a group of its own.
+    set main 0
+    for {set c 1} {$c < [llength $columns]} {incr c} {
+        if {[llength [lindex $columns $c]] > [llength [lindex $columns $main]]} {
+            set main $c
+        }
+    }
+    set roots {}
+    set groups {}
+    for {set c 0} {$c < [llength $columns]} {incr c} {
+        set column [lsort -integer -index 2 [lindex $columns $c]]
+        if {$c == $main} {
+            set column_net $net
+            set column_group $group
+        } else {
+            set column_group ${group}_column$c
+            set column_net [clock_buffer ${prefix}_column$c BUFx12_ASAP7_75t_L $node_x \
+                [expr {$node_y + 3.0}] $node_net]
+            foreach sink $column {
+                [lindex $sink 0] disconnect
+                [lindex $sink 0] connect $column_net
+            }
+            lappend roots $column_group [[$block findInst ${prefix}_column$c] findITerm A]
+        }
+        set leaves {}
+        set leaf_count [expr {int(ceil([llength $column] / 20.0))}]
+        for {set leaf 0} {$leaf < $leaf_count} {incr leaf} {
+            set first [expr {$leaf * [llength $column] / $leaf_count}]
+            set last [expr {($leaf + 1) * [llength $column] / $leaf_count - 1}]
+            lappend leaves [lrange $column $first $last]
+        }
+        set branch_count [expr {int(ceil([llength $leaves] / 8.0))}]
+        for {set branch 0} {$branch < $branch_count} {incr branch} {
+            set first [expr {$branch * [llength $leaves] / $branch_count}]
+            set last [expr {($branch + 1) * [llength $leaves] / $branch_count - 1}]
+            lappend groups [list $column_net $column_group [lrange $leaves $first $last]]
+        }
+    }
+    for {set branch 0} {$branch < [llength $groups]} {incr branch} {
+        lassign [lindex $groups $branch] net column_group group
+        set members [concat {*}$group]
+        set x [expr {[tcl::mathop::+ {*}[lmap m $members { lindex $m 1 }]] / double([llength $members]) / $::dbu}]
+        set y [expr {[tcl::mathop::+ {*}[lmap m $members { lindex $m 2 }]] / double([llength $members]) / $::dbu}]
+        set branch_net [clock_buffer ${prefix}_branch$branch BUFx12_ASAP7_75t_L $x $y $net]
+        set index 0
+        foreach leaf $group {
+            set lx [expr {[tcl::mathop::+ {*}[lmap m $leaf { lindex $m 1 }]] / double([llength $leaf]) / $::dbu}]
+            set ly [expr {[tcl::mathop::+ {*}[lmap m $leaf { lindex $m 2 }]] / double([llength $leaf]) / $::dbu}]
+            foreach member $leaf {
+                [lindex $member 0] disconnect
+            }
+            set leaf_net [clock_buffer ${prefix}_leaf${branch}_$index BUFx8_ASAP7_75t_L $lx $ly $branch_net]
+            dict set ::clock_leaf_group [$leaf_net getName] $column_group
+            foreach member $leaf {
+                [lindex $member 0] connect $leaf_net
+            }
+            incr index
+        }
+    }
+    return $roots
+}
+
+# The hub's clock gates
+#
+# The builder times its clock gates like registers, so a gated register arrives after
+# the free ones by the gate's delay and the builder's buffers under it: two levels of
+# them under each of the order FIFO's gates of four registers. Each gate becomes an
+# ICGx4, which drives up to limit registers without the builder's buffers.
+proc is_dummy_load {inst} {
+    expr {[string match clkload* [$inst getName]] && [string match CKINV* [[$inst getMaster] getName]]}
+}
+
+proc tighten_gated_branches {limit} {
+    global block
+    set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+    set flattened 0
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    foreach gate $gates {
+        $gate swapMaster $gate_master
+        set gated [[$gate findITerm GCLK] getNet]
+        if {$gated eq "NULL"} {
+            error "clock gate [$gate getName] drives nothing"
+        }
+        set sinks {}
+        set buffers {}
+        set nets [list $gated]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[is_dummy_load $inst]} {
+                    lappend buffers $inst
+                } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                    lappend buffers $inst
+                    lappend nets [[$inst findITerm Y] getNet]
+                } else {
+                    lappend sinks $iterm
+                }
+            }
+        }
+        if {[llength $sinks] <= $limit && [llength $buffers]} {
+            foreach buffer $buffers {
+                set out [$buffer findITerm Y]
+                set out_net [$out getNet]
+                odb::dbInst_destroy $buffer
+                if {$out_net ne "NULL" && $out_net ne $gated} {
+                    odb::dbNet_destroy $out_net
+                }
+            }
+            foreach sink $sinks {
+                $sink connect $gated
+            }
+            incr flattened
+        }
+    }
+    puts "clock tree: [llength $gates] clock gates, $flattened gated trees flattened"
+}
+
+# Register groups of clock clk: each spine apart, each slice's clock pin, the units
+# that stand in the south channel below the slices (the L2 port, fill router, ring
+# node and reset control), and the hub with the rest.
+set south_units {^(u_l2_port|u_fill_router|u_ring_node|u_reset_ctrl)\M}
+set clock_leaf_group [dict create]
+
+proc top_clock_group {pin} {
+    set name [get_full_name $pin]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [dict exists $::clock_leaf_group [$net getName]]} {
+        return [dict get $::clock_leaf_group [$net getName]]
+    }
+    if {[regexp {^g_spine\[(\d)\]} $name -> spine]} {
+        return spine$spine
+    }
+    if {[regexp {^(u_slice\d+)/clk$} $name -> slice]} {
+        return $slice
+    }
+    if {[regexp $::south_units $name]} {
+        return south
+    }
+    return [expr {[behind_clock_gate $net] ? "hub_gated" : "hub"}]
+}
+
+# Whether a clock net lies under a clock gate, up through the buffers above it
+set clock_net_gated [dict create]
+
+proc behind_clock_gate {net} {
+    set walked {}
+    set gated 0
+    while {$net ne "NULL"} {
+        if {[dict exists $::clock_net_gated [$net getName]]} {
+            set gated [dict get $::clock_net_gated [$net getName]]
+            break
+        }
+        lappend walked [$net getName]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set master [[$driver getInst] getMaster]
+        if {[string match ICG* [$master getName]]} {
+            set gated 1
+            break
+        }
+        if {![string match BUF* [$master getName]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    foreach name $walked {
+        dict set ::clock_net_gated $name $gated
+    }
+    return $gated
+}
+
+# The hub tree's two roots under the hub root: the builder's tree of the clock gates
+# and that of the free registers
+proc hub_subroots {hub_net} {
+    set found [dict create]
+    foreach iterm [$hub_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            error "clock tree: [$inst getName] on the hub root is no buffer"
+        }
+        set gates 0
+        set nets [list [[$inst findITerm Y] getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} {
+                    continue
+                }
+                set master [[[$load getInst] getMaster] getName]
+                if {[string match ICG* $master]} {
+                    incr gates
+                } elseif {[string match BUF* $master]} {
+                    lappend nets [[[$load getInst] findITerm Y] getNet]
+                }
+            }
+        }
+        set kind [expr {$gates ? "gated" : "free"}]
+        if {[dict exists $found $kind]} {
+            error "clock tree: two $kind trees under the hub root"
+        }
+        dict set found $kind $iterm
+    }
+    if {[dict size $found] != 2} {
+        error "clock tree: the hub root drives [dict keys $found], not a gated and a free tree"
+    }
+    return $found
+}
+
+# The tree
+#
+# The slices' clock pins face each other across their spine at mid-height. A trunk of
+# buffers runs from the clock port up spine 1 to the middle channel, and from there
+# west to spine 0, east to spine 2 and down spine 1; spine 0's branch forks up spine 3
+# and down spine 0. At each spine's node one buffer drives the two slice pins, and a
+# second roots the spine's registers (spine_tree). The hub and the rest hang on a root
+# at the centre of the trunk, under which the builder makes their tree with its clock
+# gates. The hub, each spine and each slice pair are then delayed so that the
+# registers of every group, and the slices' registers behind their pins, meet at one
+# arrival: the latest group's.
+proc build_top_clock_tree {buffers slice_lib report} {
+    global block
+    set trunk_buffer BUFx16f_ASAP7_75t_L
+    set node_buffer BUFx12_ASAP7_75t_L
+    set pad_buffer BUFx4_ASAP7_75t_L
+    set step 110.0
+    set clock_net [[$block findBTerm clk] getNet]
+
+    # Slice pairs by spine, from the pins' places
+    set pairs [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "falconet_slice"} {
+            continue
+        }
+        set iterm [$inst findITerm clk]
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+        set slice_box [$inst getBBox]
+        dict lappend pairs [format "%.0f" $y] [list $iterm $x $y \
+            [expr {[$slice_box yMin] / double($::dbu)}] [expr {[$slice_box yMax] / double($::dbu)}]]
+    }
+    # Nodes {x y iterms y0 y1}: bottom row west to east are spines 0 to 2, the top
+    # row's pair is spine 3.
+    set nodes {}
+    foreach row [lsort -real [dict keys $pairs]] {
+        set entries [lsort -real -index 1 [dict get $pairs $row]]
+        if {[llength $entries] % 2} {
+            error "clock tree: slice pins at y $row do not pair"
+        }
+        foreach {west east} $entries {
+            lassign $west west_iterm west_x y y0 y1
+            lassign $east east_iterm east_x
+            if {$east_x - $west_x > 13.0} {
+                error "clock tree: slice pins at y $row are [expr {$east_x - $west_x}] um apart"
+            }
+            lappend nodes [list [expr {($west_x + $east_x) / 2.0}] $y [list $west_iterm $east_iterm] $y0 $y1]
+        }
+    }
+    if {[llength $nodes] != 4} {
+        error "clock tree: [llength $nodes] slice pairs, 4 expected"
+    }
+    lassign [lindex $nodes 3] - - - top_y0
+    lassign [lindex $nodes 0] - - - - bottom_y1
+    set middle_y [expr {($bottom_y1 + $top_y0) / 2.0}]
+    lassign [lindex $nodes 0] x0 y0
+    lassign [lindex $nodes 1] x1 y1
+    lassign [lindex $nodes 2] x2 y2
+    lassign [lindex $nodes 3] x3 y3
+    if {abs($x3 - $x0) > 1.0} {
+        error "clock tree: spine 3 stands at x $x3, not above spine 0 at $x0"
+    }
+
+    # Spine registers onto a net of their own each, the slice pins off the clock, and
+    # the rest under the hub root
+    set spine_nets {}
+    set counts {}
+    for {set spine 0} {$spine < 4} {incr spine} {
+        lappend spine_nets [odb::dbNet_create $block clk_spine$spine]
+        [lindex $spine_nets end] setSigType CLOCK
+        lappend counts 0
+    }
+    set slice_iterms {}
+    foreach node $nodes {
+        lappend slice_iterms {*}[lindex $node 2]
+    }
+    # The hub's units hang on a root at the trunk's centre, and the units in the south
+    # channel on a root beside the port.
+    set hub_net [odb::dbNet_create $block clk_hub]
+    $hub_net setSigType CLOCK
+    set south_net [odb::dbNet_create $block clk_south]
+    $south_net setSigType CLOCK
+    set hub_count 0
+    set south_count 0
+    foreach iterm [$clock_net getITerms] {
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        $iterm disconnect
+        if {[regexp {^g_spine\\?\[(\d)\\?\]} $name -> spine]} {
+            $iterm connect [lindex $spine_nets $spine]
+            lset counts $spine [expr {[lindex $counts $spine] + 1}]
+        } elseif {$iterm in $slice_iterms} {
+            continue
+        } elseif {[regexp $::south_units $name]} {
+            $iterm connect $south_net
+            incr south_count
+        } else {
+            $iterm connect $hub_net
+            incr hub_count
+        }
+    }
+    set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $::dbu}]
+    set port_y [expr {[$port_box yMax] / double($::dbu) + 4.0}]
+    set group_roots {}
+    foreach {name net x y} [list clkhub_root $hub_net [expr {$x1 - 2.0}] $middle_y \
+            clksouth_root $south_net $port_x [expr {$port_y + 1.0}]] {
+        set root [odb::dbInst_create $block [[ord::get_db] findMaster $node_buffer] $name]
+        $root setLocation [um $x] [um $y]
+        $root setPlacementStatus PLACED
+        [$root findITerm A] connect $clock_net
+        [$root findITerm Y] connect $net
+        lappend group_roots [$root findITerm A]
+    }
+    puts "clock tree: spine registers [join $counts {, }], hub $hub_count, south channel $south_count"
+
+    # The builder: the trees of the hub and of the south channel, and the ring clock's
+    clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $buffers \
+        -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+        -repair_clock_nets
+
+    tighten_gated_branches 24
+
+    # The builder's buffers between the port and the two roots give way to the trunk.
+    set removed {}
+    set nets [list $clock_net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {$iterm in $group_roots} {
+                $iterm disconnect
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                error "clock tree: [$inst getName] between the port and the group roots is no buffer"
+            }
+            lappend removed $inst
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+    foreach inst $removed {
+        set out [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+    }
+    if {[llength [$clock_net getITerms]] != 0} {
+        error "clock tree: the clock port still drives [llength [$clock_net getITerms]] pins"
+    }
+    puts "clock tree: [llength $removed] buffers of the builder between the port and the group roots removed"
+
+    # Trunk
+    set centre [clock_path clktrunk_up $trunk_buffer $clock_net \
+        [list [list $port_x $port_y] [list $x1 $port_y] [list $x1 $middle_y]] $step 1]
+    lassign $group_roots hub_input south_input
+    $hub_input connect $centre
+    # The south channel's units talk to the hub, so their branch leaves the trunk at its
+    # centre too and runs back down spine 1, which adds the trunk's climb to the path
+    # the two trees share.
+    set south_chain [clock_path clktrunk_south $trunk_buffer $centre \
+        [list [list $x1 $middle_y] [list $x1 [expr {$port_y + 1.0}]] [list $port_x [expr {$port_y + 1.0}]]] $step 1]
+    $south_input connect $south_chain
+    set west [clock_path clktrunk_west $trunk_buffer $centre \
+        [list [list $x1 $middle_y] [list $x0 $middle_y]] $step]
+    set node_nets [list \
+        [clock_path clktrunk_spine0 $trunk_buffer $west [list [list $x0 $middle_y] [list $x0 $y0]] $step] \
+        [clock_path clktrunk_spine1 $trunk_buffer $centre [list [list $x1 $middle_y] [list $x1 $y1]] $step] \
+        [clock_path clktrunk_spine2 $trunk_buffer $centre \
+            [list [list $x1 $middle_y] [list $x2 $middle_y] [list $x2 $y2]] $step] \
+        [clock_path clktrunk_spine3 $trunk_buffer $west [list [list $x0 $middle_y] [list $x3 $y3]] $step]]
+
+    # Slice pair drivers and spine roots at each node, and the spines' trees
+    set roots [dict create hub $hub_input south $south_input]
+    for {set spine 0} {$spine < 4} {incr spine} {
+        lassign [lindex $nodes $spine] x y iterms
+        set node [lindex $node_nets $spine]
+        set pair_net [clock_buffer clkslice_pair$spine $node_buffer $x $y $node]
+        foreach iterm $iterms {
+            $iterm connect $pair_net
+        }
+        dict set roots pair$spine [[$block findInst clkslice_pair$spine] findITerm A]
+        set root [odb::dbInst_create $block [[ord::get_db] findMaster $node_buffer] clkspine_root$spine]
+        $root setLocation [um $x] [um [expr {$y + 2.0}]]
+        $root setPlacementStatus PLACED
+        [$root findITerm A] connect $node
+        [$root findITerm Y] connect [lindex $spine_nets $spine]
+        dict set roots spine$spine [$root findITerm A]
+        set roots [dict merge $roots [spine_tree [lindex $spine_nets $spine] clkspine$spine spine$spine \
+            $node $x [expr {$y + 2.0}]]]
+    }
+    set hub_subroots [hub_subroots $hub_net]
+    set_propagated_clock [all_clocks]
+    detailed_placement
+
+    # Balance: every group meets the latest one, by buffers in front of its root. The
+    # first round assumes a little more delay a buffer than it gives, and later rounds
+    # use what each group's buffers gave.
+    set insertion [liberty_insertion $slice_lib]
+    set channel [open $report w]
+    puts $channel "slice insertion delay from its view: [format %.1f $insertion] ps"
+    set units [dict create]
+    set added [dict create]
+    set previous {}
+    set target 0.0
+    for {set round 1} {$round <= 4} {incr round} {
+        set late [top_group_latencies $nodes $insertion $::corner]
+        if {$round == 1} {
+            set target [tcl::mathfunc::max {*}[dict values $late]]
+        }
+        puts $channel "round $round, target [format %.1f $target] ps"
+        set pads [dict create]
+        dict for {group time} $late {
+            if {[dict exists $added $group] && [dict get $added $group] > 0} {
+                dict set units $group [expr {max(5.0, ($time - [dict get $previous $group]) / [dict get $added $group])}]
+            } elseif {![dict exists $units $group]} {
+                dict set units $group 28.0
+            }
+            set count [expr {($target - $time) / [dict get $units $group]}]
+            set count [expr {int(floor($count + ($round == 1 ? 0.0 : 0.3)))}]
+            dict set pads $group [expr {max(0, $count)}]
+            puts $channel [format "  %-8s %7.1f ps, %5.1f ps a buffer, %2d buffers" $group $time \
+                [dict get $units $group] [dict get $pads $group]]
+        }
+        if {([tcl::mathfunc::max {*}[dict values $pads]] == 0 && abs($::hub_split) < 17.5) || $round == 4} {
+            break
+        }
+        dict for {group count} $pads {
+            pad_load [dict get $roots $group] $count $pad_buffer clkpad_$group
+        }
+        # The hub's gated and free registers meet by buffers on the earlier one's tree.
+        set split_count [expr {int(floor(abs($::hub_split) / 25.0 + 0.3))}]
+        set early [expr {$::hub_split > 0 ? "gated" : "free"}]
+        puts $channel [format "  hub free minus gated %.1f ps, %d buffers on the %s tree" \
+            $::hub_split $split_count $early]
+        pad_load [dict get $hub_subroots $early] $split_count $pad_buffer clkpad_hub_$early
+        set previous $late
+        set added $pads
+        detailed_placement
+    }
+    # Shared padding: the south branch then leaves the hub's padding chain after as many
+    # of its buffers as the south branch had of its own, which it gives up. The two groups
+    # keep their arrivals and share that much more of their clock path.
+    set hub_pads [pad_chain clkpad_hub]
+    set south_pads [pad_chain clkpad_south]
+    set shared [expr {min([llength $hub_pads], [llength $south_pads])}]
+    if {$shared > 0} {
+        set south_head [[$block findInst clktrunk_south_0] findITerm A]
+        $south_head disconnect
+        $south_head connect [[[lindex $hub_pads [expr {$shared - 1}]] findITerm Y] getNet]
+        remove_pad_chain_head $south_pads $shared
+        detailed_placement
+    }
+    puts $channel "south branch moved behind $shared of the hub's [llength $hub_pads] padding buffers"
+    set late [top_group_latencies $nodes $insertion $::corner]
+    puts $channel "after sharing:"
+    dict for {group time} $late {
+        puts $channel [format "  %-8s %7.1f ps" $group $time]
+    }
+    foreach other_corner [lrange $::corners 1 end] {
+        puts $channel "at $other_corner, slice insertion [format %.1f [liberty_insertion [string map [list _ss.lib _[string tolower $other_corner].lib] $slice_lib]]] ps:"
+        dict for {group time} [top_group_latencies $nodes \
+                [liberty_insertion [string map [list _ss.lib _[string tolower $other_corner].lib] $slice_lib]] $other_corner] {
+            puts $channel [format "  %-8s %7.1f ps" $group $time]
+        }
+    }
+    close $channel
+    puts [exec cat $report]
+}
+
+# Median register arrival of each group, and each slice pair's pins plus the slice's
+# insertion delay
+proc top_group_latencies {nodes insertion corner} {
+    set groups [clock_group_arrivals top_clock_group $corner]
+    set free [median [dict get $groups hub]]
+    set gated [median [dict get $groups hub_gated]]
+    set ::hub_split [expr {$free - $gated}]
+    set late [dict create hub [expr {max($free, $gated)}] south [median [dict get $groups south]]]
+    dict for {group times} $groups {
+        if {[string match spine*_column* $group]} {
+            dict set late $group [median $times]
+        }
+    }
+    for {set spine 0} {$spine < 4} {incr spine} {
+        dict set late spine$spine [median [dict get $groups spine$spine]]
+        set pins [lmap iterm [lindex $nodes $spine 2] {
+            set slice [[$iterm getInst] getName]
+            if {![dict exists $groups $slice]} {
+                error "clock tree: no clock arrival at $slice"
+            }
+            dict get $groups $slice
+        }]
+        dict set late pair$spine [expr {[median [concat {*}$pins]] + $insertion}]
+    }
+    return $late
+}

@@ -34,8 +34,9 @@ Figures come from the commits and runs named; run records are in `runs/`.
 | slice setup at SS, routed | met | +5.8 ps (sign-off) | slice sign-off, layout of 3eee2ee |
 | slice hold at FF, routed | met | +2.8 ps (sign-off) | slice sign-off, layout of 3eee2ee |
 | slice utilization | 54% | 53.8% placed, 57.3% routed (missed) | `make check-utilization`, layout of 3eee2ee |
-| top setup at SS | met | -34.8 ps placed; -582 ps after the clock tree (missed) | top placement and clock tree, b86d0d1 |
-| top routing | no overflow | not routed; 19,498 overflow in a trial global route | trial placement of the 5f20e87 changes |
+| top setup at SS | met | -34.8 ps placed (b86d0d1); -26.5 ps after the clock tree (missed) | top clock-tree stage on the b86d0d1 placement, flow of this commit |
+| top hold at FF | met | +3.0 ps after the clock tree, not routed | top clock-tree stage, as above |
+| top routing | no overflow | not routed; 24,609 overflow in a trial global route (four rounds) | trial on the clock tree of this commit, b86d0d1 placement |
 | SLVT share | at most 35% of cells | 16.3% (slice, routed) | `make check-slvt`, layout of 3eee2ee |
 | slice static IR drop | 0.6% per rail | 0.38% VDD, 0.42% VSS | slice sign-off, layout of 3eee2ee |
 | top static IR drop | 1.8% per rail | not run | |
@@ -90,7 +91,7 @@ and `signoff run --early` on the placed slice and on the top's netlist.
 Stages of a level, each saving its database in `build/LEVEL/`: `1_synth.v`,
 `2_floorplan.odb`, `2_pdn.odb`, `3_place.odb`, `4_cts.odb` (tree, leaf balancing,
 chains reordered by leaf, repair at SS and FF; the top builds its tree with
-`flow/top/clock_tree.tcl` instead), `5_global.odb`, `5_route.odb`,
+`flow/top/clock_tree.tcl` and `flow/top/clock_trunk.tcl` instead), `5_global.odb`, `5_route.odb`,
 `5_eco.odb` (threshold swaps only, on extracted parasitics), `6_final.odb` with its
 DEF, netlist, SDC and SPEF, and `6_final.gds`. `build/` holds every result and is
 rebuilt from the committed files; a stage reruns when the content of its inputs
@@ -122,14 +123,19 @@ can't run, and each has a `-bad` target that shows it failing on a bad input.
 Measured misses stand in `signoff/pending` with their figures. Known now:
 
 - The top is not routed. On the slice that signs off, its placement (b86d0d1) is at
-  WNS -34.8 ps, and its clock-tree stage ends at -582 ps setup and -10 ps hold. The
-  hub's clock gates share the early tree of the slices' clock pins and see their
-  enables about 350 ps late, and the slices' result outputs reach spine 3's stages
-  too early for hold. A trial global route of the same channel changes overflowed by
-  19,498, mostly along spine 0, which still carries spine 3's fill bus. The first
-  global-route stage stopped in pin access until the slices were put on the M4 track
-  grid (runs/top_backend.rst). The top's route, GDS, hand-off views, whole sign-off
-  run, flat timing, channel check and IR map wait for that.
+  WNS -34.8 ps. Its clock tree (`flow/top/clock_trunk.tcl`) is a buffered trunk to
+  the slice pairs and spine roots, a fishbone for each spine and the builder's tree
+  for the hub, with padding that brings every group of registers, and the slices'
+  registers behind their pins, to one arrival (860 to 868 ps at SS). After the tree
+  and its repair the top is at -26.5 ps setup (TNS -1,239 ps) and +3.0 ps hold. The
+  worst paths run from the ring node's register bus in the south channel to the
+  configuration and invalidation registers in the hub: about 780 ps of data path,
+  most of it the bus's climb over slice 2, and 40 ps of derate on the clock paths
+  beyond the part they share. A trial global route
+  of this database (clock non-default rules removed, four rounds) overflowed by
+  24,609, mostly along the south channel at the ring node and the L2 port, and at
+  both ends of spine 0 (runs/top_backend.rst). The top's route, GDS, hand-off views,
+  whole sign-off run, flat timing, channel check and IR map wait for that.
 - The slice fills 57.3% of its core once routed, against the floorplan's 54%: the
   clock tree, 2,222 balancing buffers and 4,068 hold buffers.
 - The locked goal `bench_pixels_per_cycle` (0.78) is missed at 0.751: at 16 lanes
