@@ -40,7 +40,7 @@ Figures come from the commits and runs named; run records are in `runs/`.
 | SLVT share | at most 35% of cells | 16.3% (slice, routed) | `make check-slvt`, layout of 3eee2ee |
 | slice static IR drop | 0.6% per rail | 0.38% VDD, 0.42% VSS | slice sign-off, layout of 3eee2ee |
 | top static IR drop | 1.8% per rail | not run | |
-| line and branch coverage | 90% | 99.8% lines, 99.5% branches | `make coverage` on the RTL of 6ba5096 with the bench before its power-up change of 25de27f |
+| line and branch coverage | 90% | 99.8% lines, 99.5% branches | `make coverage` on the RTL and bench of 28e37b8 |
 | bench runs | all pass, under 40 s | 11 of 11 pass at both levels; `make sim` 27.2 s of CPU | bench of 28e37b8 |
 | mutants | 85% all, 70% control | slice 96.7% and 100%; top 93.3% and 95% | slice sign-off 28e37b8; top `--only mutants` on 28e37b8 |
 | protocol models | no error or deadlock | both pass | `make model`, 784745d |
@@ -104,7 +104,7 @@ can't run, and each has a `-bad` target that shows it failing on a bad input.
 |---|---|---|---|
 | scan shift through every chain | `make scan-sim` (`scan-sim-bad`) | every chain returns its pattern | routed slice of 3eee2ee: four chains of 3,241 and 3,242 pass; top not routed |
 | four-state reset run (Icarus) | `make xprop` (`xprop-bad`) | no control output unknown after reset | pass on the RTL of f2809d6 |
-| coverage | `make coverage` (`coverage-bad`) | 90% of lines and branches | 99.8% and 99.5% (RTL of 6ba5096) |
+| coverage | `make coverage` (`coverage-bad`) | 90% of lines and branches | 99.8% and 99.5% (RTL and bench of 28e37b8) |
 | flat timing across the hierarchy | `make flat-timing` | every mode and corner met, skew 100 ps | not run: needs the top's sign-off outputs |
 | SLVT share | `make check-slvt` | at most 35% | slice 16.3% (layout of 3eee2ee); top not routed |
 | slice utilization | `make check-utilization` | 54% within a point | 57.26% (missed; layout of 3eee2ee) |
