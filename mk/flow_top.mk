@@ -105,3 +105,8 @@ TOP_CORNER_LIBS = EXTRA_LIBS_SS=$(TOP_SLICE_LIB) EXTRA_LIBS_TT=$(TOP_SLICE_LIB_T
 	EXTRA_LIBS_FF=$(TOP_SLICE_LIB_FF)
 TOP_BACKEND_ENV = $(TOP_FLOW_ENV) CTS_TREE_SCRIPT=flow/top/clock_tree.tcl FLOW_DPL_DISPLACEMENT=150
 $(eval $(call backend_stages,top,$(TOP_DIR),$(TOP_BACKEND_ENV),$(TOP_SDC) $(MACRO_LIBS) $(SLICE_HANDOFF) flow/top/clock_tree.tcl flow/top/clock_trunk.tcl flow/top/legalize.tcl,$(TOP_SLICE_LEF),$(SLICE_DIR)/6_final.gds,$(TOP_CORNER_LIBS),$(TOP_THREADS)))
+
+# Picture of the top's clock tree, from its clock-tree database
+.PHONY: top-clock-image
+top-clock-image: $(TOP_DIR)/4_cts.odb
+	CHECK_DB=$< IMAGE=$(TOP_DIR)/reports/clock_tree.png openroad -no_splash -exit flow/top/clock_image.tcl

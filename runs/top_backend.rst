@@ -193,6 +193,47 @@ at both ends of spine 0 and at the middle channel by spine 1. With the rules lef
 the router dropped them net by net after each eight rounds and had not finished
 after 50 minutes.
 
+Placement trials for the route
+------------------------------
+
+A census of the overflowing edges of the trial above, following each net through its
+buffers to the registers at both ends, found the fill bus in every hot spot: 255 of
+its nets cross the south channel at the ring node's fence, 227 at the L2 port, and
+about 250 climb each end of spine 0, which carries spine 3's fill bus beside its own
+(spine 3's 266 fill stages stood at its bottom end, above spine 0). The trials below
+ran the placement script in scratch folders from ``2_pdn.odb`` (eight threads, about
+55 minutes each) and a global route of each placed database with the settings above
+(four rounds, no clock tree yet):
+
+=============================================== ========== ======== ===========
+placement                                       overflow   WNS      TNS
+=============================================== ========== ======== ===========
+b86d0d1 (committed)                             22,772     -34.8    -121
+spine 3's fill stages clustered in the middle   33,611     -75.2    -5,596
+channel 20 um west of spine 0, ring fence
+120 um long
+spine 3's fill stages spread in bit order along 30,193     -34.1    -427
+the middle channel west of spine 0
+=============================================== ========== ======== ===========
+
+In the first trial the climb moved onto M7 over slice 0 as meant, but all of it
+converged on the cluster and overflowed the top of slice 0, and the longer ring
+fence put its cells where the ring wires arrive, which doubled the south channel's
+overflow there. Both changes were dropped.
+
+In the second trial spine 0's vertical overflow fell (the vertical total from 7,710
+to 5,173), but the climb over slice 0 needs horizontal jogs there, where the top has
+no horizontal layer, and the two-dimensional router counted each as overflow across
+the slice, while M2 overflow rose from 10,191 to 17,856. It was dropped too. The
+south channel's overflow at the ring node and the L2 port stayed in both trials.
+
+.. image:: falconet_tex_clock_tree.png
+
+The clock tree of this stage (``make top-clock-image``, on ``4_cts.odb``): the trunk
+and the slice-pair drivers in black, the spines' fishbones in blue, the builder's
+trees of the hub and the south channel in green; lines from leaf buffers to their
+registers are left out.
+
 Not run
 -------
 
