@@ -275,6 +275,36 @@ proc is_dummy_load {inst} {
     expr {[string match clkload* [$inst getName]] && [string match CKINV* [[$inst getMaster] getName]]}
 }
 
+# The loads below a net through the buffers under it: {sinks buffers}, where sinks are
+# the input pins of every other cell, and buffers the buffers and dummy loads passed.
+proc buffer_tree {net} {
+    set sinks {}
+    set buffers {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_dummy_load $inst]} {
+                lappend buffers $inst
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    list $sinks $buffers
+}
+
 proc tighten_gated_branches {limit} {
     global block
     set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
@@ -291,30 +321,7 @@ proc tighten_gated_branches {limit} {
         if {$gated eq "NULL"} {
             error "clock gate [$gate getName] drives nothing"
         }
-        set sinks {}
-        set buffers {}
-        set nets [list $gated]
-        while {[llength $nets]} {
-            set net [lindex $nets 0]
-            set nets [lrange $nets 1 end]
-            if {$net eq "NULL"} {
-                continue
-            }
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    continue
-                }
-                set inst [$iterm getInst]
-                if {[is_dummy_load $inst]} {
-                    lappend buffers $inst
-                } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-                    lappend buffers $inst
-                    lappend nets [[$inst findITerm Y] getNet]
-                } else {
-                    lappend sinks $iterm
-                }
-            }
-        }
+        lassign [buffer_tree $gated] sinks buffers
         if {[llength $sinks] <= $limit && [llength $buffers]} {
             foreach buffer $buffers {
                 set out [$buffer findITerm Y]
@@ -402,23 +409,9 @@ proc hub_subroots {hub_net} {
             error "clock tree: [$inst getName] on the hub root is no buffer"
         }
         set gates 0
-        set nets [list [[$inst findITerm Y] getNet]]
-        while {[llength $nets]} {
-            set net [lindex $nets 0]
-            set nets [lrange $nets 1 end]
-            if {$net eq "NULL"} {
-                continue
-            }
-            foreach load [$net getITerms] {
-                if {[$load isOutputSignal]} {
-                    continue
-                }
-                set master [[[$load getInst] getMaster] getName]
-                if {[string match ICG* $master]} {
-                    incr gates
-                } elseif {[string match BUF* $master]} {
-                    lappend nets [[[$load getInst] findITerm Y] getNet]
-                }
+        foreach sink [lindex [buffer_tree [[$inst findITerm Y] getNet]] 0] {
+            if {[string match ICG* [[[$sink getInst] getMaster] getName]]} {
+                incr gates
             }
         }
         set kind [expr {$gates ? "gated" : "free"}]
