@@ -214,6 +214,8 @@ channel 20 um west of spine 0, ring fence
 120 um long
 spine 3's fill stages spread in bit order along 30,193     -34.1    -427
 the middle channel west of spine 0
+ring node fenced at its pins, in the south       21,646     -32.4    -84
+channel's west end (60 um)
 =============================================== ========== ======== ===========
 
 In the first trial the climb moved onto M7 over slice 0 as meant, but all of it
@@ -227,6 +229,17 @@ no horizontal layer, and the two-dimensional router counted each as overflow acr
 the slice, while M2 overflow rose from 10,191 to 17,856. It was dropped too. The
 south channel's overflow at the ring node and the L2 port stayed in both trials.
 
+The third trial moved the ring node to the west end of the south channel, at its
+pins. The south channel's horizontal overflow went (horizontal total from 14,828 to
+8,798), but the vertical rose from 7,944 to 12,848: a census of spine 0's ends found
+about 65 nets of the ring node's register bus climbing spine 0 beside the two fill
+buses. It is not committed, since the placement script would have said the bus
+climbs over slice 2.
+
+More rounds do not clear the overflow: a global route of the repaired clock-tree
+database with 15 rounds (no non-default rules, twelve threads, 10 minutes) ended at
+29,023, against 24,609 after four rounds on the tree before repair.
+
 .. image:: falconet_tex_clock_tree.png
 
 The clock tree of this stage (``make top-clock-image``, on ``4_cts.odb``): the trunk
@@ -237,20 +250,21 @@ registers are left out.
 Not run
 -------
 
-Global route of this database was running at the stop. Detailed route of the top, its ECO, fill, GDS, hand-off views and whole
-sign-off run, flat timing, the top's scan shift and IR map. A scratch global route of
-the earlier clock-tree database with the flow's adjustments and 50 congestion rounds
-had not reported after 90 minutes and was stopped.
+The flow's global-route stage, since its trials overflow. Detailed route of the top,
+its ECO, fill, GDS, hand-off views and whole sign-off run, flat timing, the top's scan
+shift and IR map.
 
 Next
 ----
 
-- Balance the slice clock pins against each other (one cluster for each spine pair,
-  driven from a common point) before the register tree is matched to them.
-- Split the hub's clock gates so that each drives one leaf cluster, or time their
-  enables from the early tree, so that the gating checks stop losing 350 ps.
-- Take spine 3's fill bus off spine 0 (M7 over slice 1, or a stage in the middle
-  channel), which is where the remaining overflow lies.
+- Keep the ring node out of the fill bus's way in the south channel without putting
+  its register bus on spine 0: in the middle channel west of spine 0, with its ring
+  wires up the west strip (a trial was running at the end of this record).
+- Take spine 3's fill bus off spine 0 without horizontal jogs over a slice: its climb
+  must run straight, on M7 over one slice from the south channel into the middle
+  channel where its stages stand.
+- Then the L2 port and fill router, where the fill bus leaves the south channel's
+  centre.
 
 .. image:: falconet_tex_place.png
 

@@ -36,7 +36,7 @@ Figures come from the commits and runs named; run records are in `runs/`.
 | slice utilization | 54% | 53.8% placed, 57.3% routed (missed) | `make check-utilization`, layout of 3eee2ee |
 | top setup at SS | met | -34.8 ps placed (b86d0d1); -26.5 ps after the clock tree (missed) | top clock-tree stage on the b86d0d1 placement, flow of this commit |
 | top hold at FF | met | +3.0 ps after the clock tree, not routed | top clock-tree stage, as above |
-| top routing | no overflow | not routed; 24,609 overflow in a trial global route (four rounds) | trial on the clock tree of this commit, b86d0d1 placement |
+| top routing | no overflow | not routed; 29,023 overflow in a trial global route of 15 rounds | trial on the clock-tree database, b86d0d1 placement |
 | SLVT share | at most 35% of cells | 16.3% (slice, routed) | `make check-slvt`, layout of 3eee2ee |
 | slice static IR drop | 0.6% per rail | 0.38% VDD, 0.42% VSS | slice sign-off, layout of 3eee2ee |
 | top static IR drop | 1.8% per rail | not run | |
@@ -131,11 +131,13 @@ Measured misses stand in `signoff/pending` with their figures. Known now:
   worst paths run from the ring node's register bus in the south channel to the
   configuration and invalidation registers in the hub: about 780 ps of data path,
   most of it the bus's climb over slice 2, and 40 ps of derate on the clock paths
-  beyond the part they share. A trial global route
-  of this database (clock non-default rules removed, four rounds) overflowed by
-  24,609, mostly along the south channel at the ring node and the L2 port, and at
-  both ends of spine 0 (runs/top_backend.rst). The top's route, GDS, hand-off views,
-  whole sign-off run, flat timing, channel check and IR map wait for that.
+  beyond the part they share. Trial global routes (clock non-default rules removed)
+  overflowed by 24,609 on the tree before repair after four rounds, and by 29,023 on
+  the repaired database after 15, mostly along the south channel at the ring node
+  and the L2 port, and at both ends of spine 0, which carries spine 3's fill bus
+  beside its own. Three placement trials that moved spine 3's fill stages or the ring node did
+  not clear it (runs/top_backend.rst). The top's route, GDS, hand-off views, whole
+  sign-off run, flat timing, channel check and IR map wait for that.
 - The slice fills 57.3% of its core once routed, against the floorplan's 54%: the
   clock tree, 2,222 balancing buffers and 4,068 hold buffers.
 - The locked goal `bench_pixels_per_cycle` (0.78) is missed at 0.751: at 16 lanes
