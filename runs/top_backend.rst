@@ -167,9 +167,11 @@ arrivals with placement parasitics, about a minute each) before the stage ran:
   them it moved nothing more than 8.8 um.
 - The south branch leaves the hub's padding chain after 11 of its 14 buffers and
   gives up 11 of its own, which raised the clock reconvergence credit of the worst
-  path from 7.1 to 59.8 ps.
+  path from 7.1 to 59.8 ps. (Dropped with the later placement, below: it left the
+  south channel late at FF.)
 
-Group arrivals after balancing, SS (``reports/cts_groups.txt``): hub 865.1, south
+On the b86d0d1 placement (commit 7e8ff29), group arrivals after balancing, SS
+(``reports/cts_groups.txt``): hub 865.1, south
 868.3, spines 860.1 to 867.6, spine 3's hub-side column 868.1, slice pairs 860.4 to
 867.6 ps (pins at about 440 ps plus 421.9). At FF the same groups lie between 528.9
 and 579.8 ps. The stage (``make top-cts``) took 210 s, against 3,606 s before::
@@ -216,6 +218,8 @@ spine 3's fill stages spread in bit order along 30,193     -34.1    -427
 the middle channel west of spine 0
 ring node fenced at its pins, in the south       21,646     -32.4    -84
 channel's west end (60 um)
+ring node fenced in the middle channel west of   9,910      -9.8     -9.8
+spine 0 (committed)
 =============================================== ========== ======== ===========
 
 In the first trial the climb moved onto M7 over slice 0 as meant, but all of it
@@ -235,6 +239,29 @@ pins. The south channel's horizontal overflow went (horizontal total from 14,828
 about 65 nets of the ring node's register bus climbing spine 0 beside the two fill
 buses. It is not committed, since the placement script would have said the bus
 climbs over slice 2.
+
+The fourth trial fenced the ring node in the middle channel west of spine 0, where
+nothing else stands: overflow 9,910, WNS -9.8 ps, TNS -9.8 ps and hold +17.5 ps at
+placement. It is the committed placement (``flow/top/place.tcl`` of this record); the
+stage's output is the trial's, made by the same script from the same inputs and
+taken over into ``build/``, with its FF report and picture made by the stage's
+commands.
+
+Its clock-tree stage first left hold at -134.7 ps: the ring node, still counted
+with the south channel, hung far out on the builder's south tree (746 ps against
+906 ps at SS). It now has a root of its own on the trunk where the west branch
+turns. The south branch's shared padding then left the south channel 40 ps late at
+FF, and the L2 port's inputs (``l2_req_ready``, whose setup allows no delay) missed
+hold by 76.7 ps; the south branch leaves the trunk beside the port again. The stage
+then ended (203 s)::
+
+    worst slack max -10.1   tns max -10.1    (fill bus into spine 3's stages)
+    worst slack min  10.0   tns min 0.0      (4,415 and 11 hold buffers)
+
+Groups at SS 852.7 (hub) to 876.1 ps (ring node), at FF 521.6 to 582.9 ps. A
+four-round global route of this clock-tree database overflowed by 11,008 (7,993
+horizontal, 3,010 vertical): on the north strip at the hub's west edge, at both ends
+of spine 0 and in the middle channel at spine 1.
 
 More rounds do not clear the overflow: a global route of the repaired clock-tree
 database with 15 rounds (no non-default rules, twelve threads, 10 minutes) ended at
@@ -257,16 +284,13 @@ shift and IR map.
 Next
 ----
 
-- Keep the ring node out of the fill bus's way in the south channel without putting
-  its register bus on spine 0: in the middle channel west of spine 0, with its ring
-  wires up the west strip (a trial was running at the end of this record).
+- The north strip at the hub's west edge, where spine 3's hub-side buses turn.
 - Take spine 3's fill bus off spine 0 without horizontal jogs over a slice: its climb
   must run straight, on M7 over one slice from the south channel into the middle
   channel where its stages stand.
-- Then the L2 port and fill router, where the fill bus leaves the south channel's
-  centre.
+- The middle channel at spine 1, where the trunk and the hub's buses meet.
 
 .. image:: falconet_tex_place.png
 
-The placed top of b86d0d1 (``make top-place``, reports/place.png): slices in blue, the
+The placed top of this record (``make top-place``, reports/place.png): slices in blue, the
 notch in dark blue, the hub's cells in the slot above slice 2.

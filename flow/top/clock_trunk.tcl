@@ -83,43 +83,6 @@ proc pad_load {iterm count master prefix} {
     $iterm connect $net
 }
 
-# Padding buffers with a name prefix, in chain order from their input
-proc pad_chain {prefix} {
-    global block
-    set chain {}
-    for {set i 0} {[set inst [$block findInst ${prefix}_$i]] ne "NULL"} {incr i} {
-        lappend chain $inst
-    }
-    for {set i 1} {$i < [llength $chain]} {incr i} {
-        set net [[[lindex $chain [expr {$i - 1}]] findITerm Y] getNet]
-        if {[[[lindex $chain $i] findITerm A] getNet] ne $net} {
-            error "pad_chain: ${prefix}_$i does not follow ${prefix}_[expr {$i - 1}]"
-        }
-    }
-    return $chain
-}
-
-# Remove the first count buffers of a padding chain; what followed them takes their input.
-proc remove_pad_chain_head {chain count} {
-    set input [[[lindex $chain 0] findITerm A] getNet]
-    set last [lindex $chain [expr {$count - 1}]]
-    set output [[$last findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$output getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    foreach inst [lrange $chain 0 [expr {$count - 1}]] {
-        set net [[$inst findITerm Y] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-    }
-    foreach iterm $loads {
-        $iterm connect $input
-    }
-}
-
 # Clock arrivals at the slow corner, in ps, of every register of clock clk, grouped
 # by the callback group_of (name -> group or ""), and of each slice clock pin.
 proc clock_group_arrivals {group_of {corner ""}} {
@@ -341,9 +304,11 @@ proc tighten_gated_branches {limit} {
 }
 
 # Register groups of clock clk: each spine apart, each slice's clock pin, the units
-# that stand in the south channel below the slices (the L2 port, fill router, ring
-# node and reset control), and the hub with the rest.
-set south_units {^(u_l2_port|u_fill_router|u_ring_node|u_reset_ctrl)\M}
+# that stand in the south channel below the slices (the L2 port, fill router and reset
+# control), the ring node in the middle channel west of spine 0, and the hub with the
+# rest.
+set south_units {^(u_l2_port|u_fill_router|u_reset_ctrl)\M}
+set ring_units {^u_ring_node\M}
 set clock_leaf_group [dict create]
 
 proc top_clock_group {pin} {
@@ -360,6 +325,9 @@ proc top_clock_group {pin} {
     }
     if {[regexp $::south_units $name]} {
         return south
+    }
+    if {[regexp $::ring_units $name]} {
+        return ring
     }
     return [expr {[behind_clock_gate $net] ? "hub_gated" : "hub"}]
 }
@@ -503,12 +471,14 @@ proc build_top_clock_tree {buffers slice_lib report} {
     foreach node $nodes {
         lappend slice_iterms {*}[lindex $node 2]
     }
-    # The hub's units hang on a root at the trunk's centre, and the units in the south
-    # channel on a root beside the port.
+    # The hub's units hang on a root at the trunk's centre, the units in the south
+    # channel on a root beside the port, and the ring node on a root of its own.
     set hub_net [odb::dbNet_create $block clk_hub]
     $hub_net setSigType CLOCK
     set south_net [odb::dbNet_create $block clk_south]
     $south_net setSigType CLOCK
+    set ring_net [odb::dbNet_create $block clk_ring]
+    $ring_net setSigType CLOCK
     set hub_count 0
     set south_count 0
     foreach iterm [$clock_net getITerms] {
@@ -523,6 +493,8 @@ proc build_top_clock_tree {buffers slice_lib report} {
         } elseif {[regexp $::south_units $name]} {
             $iterm connect $south_net
             incr south_count
+        } elseif {[regexp $::ring_units $name]} {
+            $iterm connect $ring_net
         } else {
             $iterm connect $hub_net
             incr hub_count
@@ -533,7 +505,8 @@ proc build_top_clock_tree {buffers slice_lib report} {
     set port_y [expr {[$port_box yMax] / double($::dbu) + 4.0}]
     set group_roots {}
     foreach {name net x y} [list clkhub_root $hub_net [expr {$x1 - 2.0}] $middle_y \
-            clksouth_root $south_net $port_x [expr {$port_y + 1.0}]] {
+            clksouth_root $south_net $port_x [expr {$port_y + 1.0}] \
+            clkring_root $ring_net [expr {$x0 - 40.0}] $middle_y] {
         set root [odb::dbInst_create $block [[ord::get_db] findMaster $node_buffer] $name]
         $root setLocation [um $x] [um $y]
         $root setPlacementStatus PLACED
@@ -543,7 +516,8 @@ proc build_top_clock_tree {buffers slice_lib report} {
     }
     puts "clock tree: spine registers [join $counts {, }], hub $hub_count, south channel $south_count"
 
-    # The builder: the trees of the hub and of the south channel, and the ring clock's
+    # The builder: the trees of the hub, the south channel and the ring node, and the
+    # ring clock's
     clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $buffers \
         -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
         -repair_clock_nets
@@ -585,16 +559,14 @@ proc build_top_clock_tree {buffers slice_lib report} {
     # Trunk
     set centre [clock_path clktrunk_up $trunk_buffer $clock_net \
         [list [list $port_x $port_y] [list $x1 $port_y] [list $x1 $middle_y]] $step 1]
-    lassign $group_roots hub_input south_input
+    lassign $group_roots hub_input south_input ring_input
     $hub_input connect $centre
-    # The south channel's units talk to the hub, so their branch leaves the trunk at its
-    # centre too and runs back down spine 1, which adds the trunk's climb to the path
-    # the two trees share.
-    set south_chain [clock_path clktrunk_south $trunk_buffer $centre \
-        [list [list $x1 $middle_y] [list $x1 [expr {$port_y + 1.0}]] [list $port_x [expr {$port_y + 1.0}]]] $step 1]
-    $south_input connect $south_chain
+    $south_input connect [$block findNet clktrunk_up_0]
     set west [clock_path clktrunk_west $trunk_buffer $centre \
         [list [list $x1 $middle_y] [list $x0 $middle_y]] $step]
+    # The ring node stands in the middle channel just west of spine 0, where the west
+    # branch turns.
+    $ring_input connect $west
     set node_nets [list \
         [clock_path clktrunk_spine0 $trunk_buffer $west [list [list $x0 $middle_y] [list $x0 $y0]] $step] \
         [clock_path clktrunk_spine1 $trunk_buffer $centre [list [list $x1 $middle_y] [list $x1 $y1]] $step] \
@@ -603,7 +575,7 @@ proc build_top_clock_tree {buffers slice_lib report} {
         [clock_path clktrunk_spine3 $trunk_buffer $west [list [list $x0 $middle_y] [list $x3 $y3]] $step]]
 
     # Slice pair drivers and spine roots at each node, and the spines' trees
-    set roots [dict create hub $hub_input south $south_input]
+    set roots [dict create hub $hub_input south $south_input ring $ring_input]
     for {set spine 0} {$spine < 4} {incr spine} {
         lassign [lindex $nodes $spine] x y iterms
         set node [lindex $node_nets $spine]
@@ -670,22 +642,8 @@ proc build_top_clock_tree {buffers slice_lib report} {
         set added $pads
         detailed_placement
     }
-    # Shared padding: the south branch then leaves the hub's padding chain after as many
-    # of its buffers as the south branch had of its own, which it gives up. The two groups
-    # keep their arrivals and share that much more of their clock path.
-    set hub_pads [pad_chain clkpad_hub]
-    set south_pads [pad_chain clkpad_south]
-    set shared [expr {min([llength $hub_pads], [llength $south_pads])}]
-    if {$shared > 0} {
-        set south_head [[$block findInst clktrunk_south_0] findITerm A]
-        $south_head disconnect
-        $south_head connect [[[lindex $hub_pads [expr {$shared - 1}]] findITerm Y] getNet]
-        remove_pad_chain_head $south_pads $shared
-        detailed_placement
-    }
-    puts $channel "south branch moved behind $shared of the hub's [llength $hub_pads] padding buffers"
     set late [top_group_latencies $nodes $insertion $::corner]
-    puts $channel "after sharing:"
+    puts $channel "after balancing:"
     dict for {group time} $late {
         puts $channel [format "  %-8s %7.1f ps" $group $time]
     }
@@ -707,7 +665,8 @@ proc top_group_latencies {nodes insertion corner} {
     set free [median [dict get $groups hub]]
     set gated [median [dict get $groups hub_gated]]
     set ::hub_split [expr {$free - $gated}]
-    set late [dict create hub [expr {max($free, $gated)}] south [median [dict get $groups south]]]
+    set late [dict create hub [expr {max($free, $gated)}] south [median [dict get $groups south]] \
+        ring [median [dict get $groups ring]]]
     dict for {group times} $groups {
         if {[string match spine*_column* $group]} {
             dict set late $group [median $times]

@@ -267,13 +267,14 @@ proc pin_centre {pattern} {
 set hub_box [list [expr {[column_x 1] + $slice_width}] $top_row_y $notch_x $die_height]
 fence hub $hub_box {u_config_regs u_invalidate_ctrl u_req_intake u_distributor u_result_merge u_l2_arbiter}
 
-# The ring node is held in the south channel below the hub, west of the L2 pins. Its
-# ring wires then run along the south channel from the west edge, and its register bus
-# climbs to the hub on M7 over slice 2. Left free, the placer spread it along spine 0
-# and the middle channel, and held beside the ring pins its bus still climbed spine 0,
-# where the slice buses need the tracks.
-set ring_x [expr {[column_x 2] + 10.0}]
-fence ring [list $ring_x 0.27 [expr {$ring_x + 60.0}] $bottom_row_y] u_ring_node
+# The ring node is held in the middle channel west of spine 0, so that its ring wires
+# can climb the west strip from their pins and its register bus run east along the
+# middle channel to the hub. Left free, the placer spread it along spine 0 and the
+# middle channel. Held in the south channel below the hub, its cells took the
+# horizontal tracks where the fill bus passes to spines 0 and 3, and held at its pins
+# there its register bus climbed spine 0 beside two fill buses (runs/top_backend.rst).
+fence ring [list [expr {[column_x 0] + 2.0}] [expr {$bottom_row_y + $slice_height}] \
+    [expr {[lindex $spine_boxes 0 0] - 2.0}] $top_row_y] u_ring_node
 
 # The L2 request port is held in the south channel at its pins, because l2_req_ready
 # leaves it 413 ps inside the block for a fanout of about 90 load selects.

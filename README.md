@@ -34,9 +34,9 @@ Figures come from the commits and runs named; run records are in `runs/`.
 | slice setup at SS, routed | met | +5.8 ps (sign-off) | slice sign-off, layout of 3eee2ee |
 | slice hold at FF, routed | met | +2.8 ps (sign-off) | slice sign-off, layout of 3eee2ee |
 | slice utilization | 54% | 53.8% placed, 57.3% routed (missed) | `make check-utilization`, layout of 3eee2ee |
-| top setup at SS | met | -34.8 ps placed (b86d0d1); -26.5 ps after the clock tree (missed) | top clock-tree stage on the b86d0d1 placement, flow of this commit |
-| top hold at FF | met | +3.0 ps after the clock tree, not routed | top clock-tree stage, as above |
-| top routing | no overflow | not routed; 29,023 overflow in a trial global route of 15 rounds | trial on the clock-tree database, b86d0d1 placement |
+| top setup at SS | met | -9.8 ps placed; -10.1 ps after the clock tree (missed) | top placement and clock-tree stage, flow of this commit |
+| top hold at FF | met | +10.0 ps after the clock tree, not routed | top clock-tree stage, as above |
+| top routing | no overflow | not routed; 11,008 overflow in a trial global route of four rounds | trial on the clock-tree database of this commit |
 | SLVT share | at most 35% of cells | 16.3% (slice, routed) | `make check-slvt`, layout of 3eee2ee |
 | slice static IR drop | 0.6% per rail | 0.38% VDD, 0.42% VSS | slice sign-off, layout of 3eee2ee |
 | top static IR drop | 1.8% per rail | not run | |
@@ -122,22 +122,20 @@ can't run, and each has a `-bad` target that shows it failing on a bad input.
 
 Measured misses stand in `signoff/pending` with their figures. Known now:
 
-- The top is not routed. On the slice that signs off, its placement (b86d0d1) is at
-  WNS -34.8 ps. Its clock tree (`flow/top/clock_trunk.tcl`) is a buffered trunk to
-  the slice pairs and spine roots, a fishbone for each spine and the builder's tree
-  for the hub, with padding that brings every group of registers, and the slices'
-  registers behind their pins, to one arrival (860 to 868 ps at SS). After the tree
-  and its repair the top is at -26.5 ps setup (TNS -1,239 ps) and +3.0 ps hold. The
-  worst paths run from the ring node's register bus in the south channel to the
-  configuration and invalidation registers in the hub: about 780 ps of data path,
-  most of it the bus's climb over slice 2, and 40 ps of derate on the clock paths
-  beyond the part they share. Trial global routes (clock non-default rules removed)
-  overflowed by 24,609 on the tree before repair after four rounds, and by 29,023 on
-  the repaired database after 15, mostly along the south channel at the ring node
-  and the L2 port, and at both ends of spine 0, which carries spine 3's fill bus
-  beside its own. Three placement trials that moved spine 3's fill stages or the ring node did
-  not clear it (runs/top_backend.rst). The top's route, GDS, hand-off views, whole
-  sign-off run, flat timing, channel check and IR map wait for that.
+- The top is not routed. Its clock tree (`flow/top/clock_trunk.tcl`) is a buffered
+  trunk to the slice pairs and spine roots, a fishbone for each spine and the
+  builder's trees for the hub, the south channel and the ring node, with padding
+  that brings every group of registers, and the slices' registers behind their pins,
+  to one arrival (853 to 876 ps at SS). The ring node now stands in the middle
+  channel west of spine 0, out of the fill bus's way in the south channel. On the
+  slice that signs off, placement ends at WNS -9.8 ps, and the clock-tree stage at
+  -10.1 ps setup (one endpoint, the fill bus into spine 3's stages) and +10.0 ps
+  hold, with 4,426 hold buffers. A trial global route of that database (clock
+  non-default rules removed, four rounds) still overflows by 11,008, against 22,772
+  for the earlier placement; the ends of spine 0, which carries spine 3's fill bus
+  beside its own, the north strip at the hub's west edge and the middle channel at
+  spine 1 remain (runs/top_backend.rst). The top's route, GDS, hand-off
+  views, whole sign-off run, flat timing, channel check and IR map wait for that.
 - The slice fills 57.3% of its core once routed, against the floorplan's 54%: the
   clock tree, 2,222 balancing buffers and 4,068 hold buffers.
 - The locked goal `bench_pixels_per_cycle` (0.78) is missed at 0.751: at 16 lanes
