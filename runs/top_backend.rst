@@ -242,7 +242,8 @@ climbs over slice 2.
 
 The fourth trial fenced the ring node in the middle channel west of spine 0, where
 nothing else stands: overflow 9,910, WNS -9.8 ps, TNS -9.8 ps and hold +17.5 ps at
-placement. It is the committed placement (``flow/top/place.tcl`` of this record); the
+placement; ``make top-check-floorplan`` and ``make top-early`` (five checks) pass on
+it. It is the committed placement (``flow/top/place.tcl`` of this record); the
 stage's output is the trial's, made by the same script from the same inputs and
 taken over into ``build/``, with its FF report and picture made by the stage's
 commands.
