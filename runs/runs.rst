@@ -25,6 +25,9 @@ top clock tree            5f20e87 clock tree     -323.0    -37,881   -111.0     
 top global route          5f20e87 pin access     not timed not timed not timed  stopped    not routed DRT-0073
 top placement, track grid b86d0d1 placement      -34.8     -120.7    +19.7 (SS) not routed not routed 60% utilization
 top clock tree, rerun     b86d0d1 clock tree     -582.4    -47,519   -10.3      not routed not routed 4_cts stage
+top clock tree, trunk     7e8ff29 clock tree     -26.5     -1,239    +3.0       24,609 (b) not routed 4_cts stage, 210 s
+top placement, ring west  d4d67c5 placement      -9.8      -9.8      +17.5 (SS) 9,910 (b)  not routed 60% utilization
+top clock tree, ring west d4d67c5 clock tree     -10.1     -10.1     +10.0      11,008 (b) not routed 4_cts stage, 203 s
 ========================= ======= ============== ========= ========= ========== ========== ========== ====================
 
 The scratch top placement row comes from a top netlist older than cdd452b; its
@@ -37,4 +40,8 @@ the lane count", "Slice placement at 16 lanes", "Top placement" and "Slice clock
 tree, route and ECO". The rebuilt slice is in "Slice grid at the rail ends", and the
 top's rows from 5f20e87 on in "Top channels, clock tree and route". (a) Overflow of a
 trial global route of an earlier scratch placement of the same changes, except that
-spine 3's stages stood at the hub's north-west corner.
+spine 3's stages stood at the hub's north-west corner. (b) Overflow
+of a four-round trial global route with the clock nets' non-default rules removed:
+on the tree before repair for 7e8ff29, on the placed and the repaired clock-tree
+databases for d4d67c5. The placement row of d4d67c5 is the scratch trial of the same
+script and inputs, taken over into the build.
