@@ -916,14 +916,16 @@ The south channel carries the fill bus, L2 requests and configuration. The middl
 channel runs the full width between the bottom row and the left arm or the notch,
 and carries requests, results, grants and scan between the hub and the spines. The
 hub takes the slot left over at the notch's inner corner, next to the request and
-result pins.
+result pins, and the width of the spine below its east edge, so that this spine's
+buses rise straight into the hub instead of turning along the middle channel beside
+those of the eastern spine.
 
 ::
 
-   +--------------------------------------+ . . . . . . . . . . . . . . . . . . . .
-   |             north strip              |                                       .
-   |   |    S6   | sp |    S7   |   hub   |   L1 texture cache                    .
-   |   |    R0   | 1  |    MY   | req, res|   (not part of the block)             .
+   +-------------------------------------------+ . . . . . . . . . . . . . . . . .
+   |             north strip                   |                                  .
+   |   |    S6   | sp |    S7   |     hub      |   L1 texture cache               .
+   |   |    R0   | 1  |    MY   |   req, res   |   (not part of the block)        .
    +------------------------------- middle channel -------------------------------+
    |   |    S0   | sp |    S1   |    S2   | sp |    S3   |    S4   | sp |    S5   |
    |   |    R0   | 1  |    MY   |    R0   | 2  |    MY   |    R0   | 3  |    MY   |

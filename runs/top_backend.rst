@@ -270,10 +270,81 @@ database with 15 rounds (no non-default rules, twelve threads, 10 minutes) ended
 
 .. image:: falconet_tex_clock_tree.png
 
-The clock tree of this stage (``make top-clock-image``, on ``4_cts.odb``): the trunk
+The clock tree of the latest committed clock-tree stage (the last row of "Routes inside
+the bounding box", ``make top-clock-image`` on ``4_cts.odb``): the trunk
 and the slice-pair drivers in black, the spines' fishbones in blue, the builder's
 trees of the hub and the south channel in green; lines from leaf buffers to their
 registers are left out.
+
+Routes inside the bounding box
+------------------------------
+
+A census of the four-round trial above, net by net, found three kinds of wire that
+overflowed (placement of d4d67c5, clock-tree database):
+
+- Spine 3's stages on the hub side had been placed on the hub's west edge, but the
+  legalizer moves every cell that is not in a fence's group out of it, and the
+  hub's fence covered that edge. They stood in the north strip's corner above slice
+  7, 55 um from where the placer had seen them, and the hub's wires to them climbed
+  the west edge in one column.
+- A wire between the hub's west edge and spine 3 at the same height has no route
+  inside its own bounding box, since slice 7 lies between. The router took the
+  detour along the north strip for few of them and overflowed the slice's corner.
+- Repair buffers that the legalizer had moved off slice 6 into the die's west strip
+  were joined to spine 3 by wires straight across the slice (the slices' scan ports
+  to the test pins).
+
+Spine 1 also ended under the notch, so its buses and spine 2's met the results at
+the notch's corner in the middle channel: about 650 wires where 12 um hold some 420.
+
+The global router gives the top no capacity over a slice at all. Its congestion
+report gives every vertical edge over slice 0 a capacity of 0, and a trial that
+climbed spine 3's fill bus over slice 0 put the climbs on M3 and M5, which the slice
+blocks. Every top wire must therefore route in the channels, the spines, the strips
+and the hub. The changes, each tried by placement and a four-round global route
+(placed database, no clock tree) in scratch folders:
+
+============================================================= ========== ======== =======
+placement                                                     overflow   WNS      TNS
+============================================================= ========== ======== =======
+d4d67c5 (committed before)                                    9,910      -9.8     -9.8
+notch at spine 1's east edge, request and result pins eight   5,069      -28.3    -28.3
+tracks apart, north-strip buffers, no moves into the west
+strip, spine 3's fill stages in the south channel west of
+spine 0 with buffers above them in the middle channel
+the same with the hub's fence 24 um off its west edge and the  60,018     +19.9    0
+ring node's fence below those buffers
+spine 3's fill bus split by pin height, the upper half by the  11,314     -29.0    -270.2
+north strip, no climb over slice 0
+the same with a buffer at the head of spine 1 for each wire    4,540      +33.5    0
+of the upper half
+the same with spine 1's hub-side stages inside the hub, and    3,255      +34.2    0
+moves into the west strip allowed within 4 um
+============================================================= ========== ======== =======
+
+The last row is committed; its placement and clock-tree stage are the scratch runs
+of the same scripts and inputs, taken over into ``build/``. The clock-tree stage took
+175 s and ended::
+
+    worst slack max  0.3    tns max 0.0
+    worst slack min 10.0    tns min 0.0    (3,139 and 12 hold buffers)
+
+Groups at SS 852.4 (hub) to 875.9 ps (ring node), at FF 520.7 to 580.4 ps (spine
+3's column at the hub's west edge and in the north strip). A four-round global route
+of it overflowed by 4,780 (3,085 horizontal, 1,687 vertical), in the hub's corner
+above spine 1, where the request and result pins, spine 1's stages and spine 2's
+buses meet, and at the L2 port, whose fence lies across the fill bus's path west.
+``make top-check-floorplan`` and ``make top-early`` (five checks) pass on the
+placement.
+
+A further trial held spine 1's hub-side stages 12 um west of spine 1 and 10 um into
+the hub: its clock-tree database overflowed by 6,414, more at the L2 port and over
+the foot of slice 2, and it was dropped.
+
+In the split fill bus the spine 3 stages of each half sample the same fill data as
+spine 0's and spine 1's stages in the same cycle. Taking spine 3's bits from those
+stages in the RTL would leave one copy of the bus in the lower halves of spines 0 and
+1, where two copies of 133 to 266 wires now run.
 
 Not run
 -------
@@ -285,13 +356,11 @@ shift and IR map.
 Next
 ----
 
-- The north strip at the hub's west edge, where spine 3's hub-side buses turn.
-- Take spine 3's fill bus off spine 0 without horizontal jogs over a slice: its climb
-  must run straight, on M7 over one slice from the south channel into the middle
-  channel where its stages stand.
-- The middle channel at spine 1, where the trunk and the hub's buses meet.
+- The hub's corner above spine 1.
+- The L2 port's fence across the fill bus in the south channel.
+- Spine 3's fill bits taken from spine 0's and spine 1's stages (above).
 
 .. image:: falconet_tex_place.png
 
 The placed top of this record (``make top-place``, reports/place.png): slices in blue, the
-notch in dark blue, the hub's cells in the slot above slice 2.
+notch in dark blue, the hub's cells in the slot above slice 2 and spine 1.

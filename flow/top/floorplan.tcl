@@ -79,9 +79,9 @@ foreach name $slices slot $slice_slots {
 }
 
 # Ports
-# Pins sit four tracks apart. Request pins climb the notch's west edge and result
-# pins run east along its south edge, both from the inner corner. Pins on the
-# notch edges lie outside it and touch it.
+# Pins sit four tracks apart, and those on the notch edges eight. Request pins climb
+# the notch's west edge and result pins run east along its south edge, both from the
+# inner corner. Pins on the notch edges lie outside it and touch it.
 set pin_length 0.4
 set pin_step 0.192
 set m4_offset 0.012
@@ -146,10 +146,12 @@ place_pin_run $test_pins M4 west 0 $start
 
 # Notch edges: requests and results
 set request_pins [port_names req_valid req_ready req_data*]
-place_pin_run $request_pins M4 east $notch_x [on_track [expr {$notch_y + 1.0}] $m4_offset 0.048]
+place_pin_run $request_pins M4 east $notch_x [on_track [expr {$notch_y + 1.0}] $m4_offset 0.048] \
+    [expr {2 * $pin_step}]
 
 set result_pins [port_names res_valid res_ready res_data*]
-place_pin_run $result_pins M5 north $notch_y [on_track [expr {$notch_x + 1.0}] $m5_offset 0.048]
+place_pin_run $result_pins M5 north $notch_y [on_track [expr {$notch_x + 1.0}] $m5_offset 0.048] \
+    [expr {2 * $pin_step}]
 
 foreach bterm [$block getBTerms] {
     set bpins [$bterm getBPins]

@@ -39,8 +39,11 @@ set slice_slots [list \
     [list 0 $top_row_y R0] [list 1 $top_row_y MY]]
 
 # The cluster's L1 cache takes the northeast corner above the middle channel. The hub
-# fills the slot between the top row and the notch.
-set notch_x [expr {[column_x 3] - $spine_width}]
+# fills the slot between the top row and the notch, and takes the width of spine 1
+# too, so that spine 1's buses rise straight into it. With the notch above spine 1,
+# they turned west in the middle channel beside spine 2's buses and the results,
+# about 650 wires across a channel that holds some 420.
+set notch_x [column_x 3]
 set notch_y $top_row_y
 
 # Spines between the slices of a pair, south to north and west to east

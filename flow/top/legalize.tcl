@@ -4,7 +4,10 @@
 # the nearest row. The legalizer searches a window around each cell, and with a
 # window that large a run took ten minutes where a legal placement took ten seconds.
 # Such a cell is therefore first moved just off the slice edge nearest to it.
-# The caller sets block.
+# The die's west strip is taken only by a cell just over its edge, because a cell
+# moved there from further in is joined to the spines by wires straight across the
+# slices of column 0, where the top has no horizontal layer. Such a cell goes to a
+# channel instead. The caller sets block.
 
 set slice_boxes {}
 foreach inst [$block getInsts] {
@@ -14,8 +17,10 @@ foreach inst [$block getInsts] {
     }
 }
 
+set west_edge [tcl::mathfunc::min {*}[lmap slice $slice_boxes {lindex $slice 0}]]
+
 proc move_off_slices {} {
-    global block slice_boxes
+    global block slice_boxes west_edge
     set gap 1000
     set moved 0
     foreach inst [$block getInsts] {
@@ -37,6 +42,9 @@ proc move_off_slices {} {
                 [list [expr {$x1 + $gap - $x}] [expr {$x1 + $gap}] $y] \
                 [list [expr {$y - ($y0 - $gap - $height)}] $x [expr {$y0 - $gap - $height}]] \
                 [list [expr {$y1 + $gap - $y}] $x [expr {$y1 + $gap}]]]
+            set choices [lmap choice $choices {
+                expr {[lindex $choice 1] < $west_edge && [lindex $choice 0] > 4 * $gap ? [continue] : $choice}
+            }]
             lassign [lindex [lsort -integer -index 0 $choices] 0] distance new_x new_y
             $inst setLocation $new_x $new_y
             incr moved

@@ -122,23 +122,33 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Stage areas: the four spines, and a spine-wide column along the hub's west edge,
-# which takes spine 3's stages on the hub side (index 4)
+# Stage areas
+# The four spines, a spine-wide column along the hub's west edge for spine 3's stages
+# on the hub side, the north strip above slice 7 for spine 3's upper fill stages and
+# the buffers that keep its hub-side wires on routable paths, and the hub's column
+# above spine 1
 set hub_west [expr {[column_x 1] + $slice_width}]
 set hub_column 4
-set stage_boxes [concat $spine_boxes [list [list $hub_west $top_row_y \
-    [expr {$hub_west + $spine_width}] $die_height]]]
+set north_strip 5
+set hub_east 6
+set stage_boxes [concat $spine_boxes [list \
+    [list $hub_west $top_row_y [expr {$hub_west + $spine_width}] $die_height] \
+    [list [column_x 1] [expr {$top_row_y + $slice_height}] $hub_west $die_height] \
+    [list [lindex $spine_boxes 1 0] $top_row_y [lindex $spine_boxes 1 2] $die_height]]]
 
 # Free sites in the rows of each stage area, a string of flags a row, by area and row
-# height. A spine's rows lie inside it, while the hub's rows run past its west column.
+# height. A spine's rows lie inside it, while the hub's and the channels' rows run
+# past the area, and one row can serve two areas.
 set spine_rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
-    foreach spine $stage_boxes pair {0 1 2 3 4} {
+    set area 0
+    foreach spine $stage_boxes {
         lassign [lmap value $spine {expr {round($value * $dbu)}}] x0 y0 x1 y1
         if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-            dict set spine_rows $pair [$box yMin] [list $row [string repeat 0 [$row getSiteCount]]]
+            dict set spine_rows $area [$box yMin] [list $row [string repeat 0 [$row getSiteCount]]]
         }
+        incr area
     }
 }
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -146,9 +156,13 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 proc occupy {pair y first count} {
     global spine_rows
-    lassign [dict get $spine_rows $pair $y] row flags
-    set flags [string replace $flags $first [expr {$first + $count - 1}] [string repeat 1 $count]]
-    dict set spine_rows $pair $y [list $row $flags]
+    set row [lindex [dict get $spine_rows $pair $y] 0]
+    dict for {area rows} $spine_rows {
+        if {![dict exists $rows $y] || [lindex [dict get $rows $y] 0] ne $row} continue
+        set flags [lindex [dict get $rows $y] 1]
+        set flags [string replace $flags $first [expr {$first + $count - 1}] [string repeat 1 $count]]
+        dict set spine_rows $area $y [list $row $flags]
+    }
 }
 
 foreach inst [$block getInsts] {
@@ -263,8 +277,10 @@ proc pin_centre {pattern} {
 
 # The hub's units are held in the slot between the top row and the notch, beside the
 # request and result ports. Left free, the placer pushes them off the slices along both
-# channels, and paths inside one unit then cross the die.
-set hub_box [list [expr {[column_x 1] + $slice_width}] $top_row_y $notch_x $die_height]
+# channels, and paths inside one unit then cross the die. The slot's west 24 um are
+# left out of the fence for spine 3's stages, because the legalizer moves every other
+# cell out of a fence. Inside it, they were moved 55 um up into the north strip.
+set hub_box [list [expr {$hub_west + 2 * $spine_width}] $top_row_y $notch_x $die_height]
 fence hub $hub_box {u_config_regs u_invalidate_ctrl u_req_intake u_distributor u_result_merge u_l2_arbiter}
 
 # The ring node is held in the middle channel west of spine 0, so that its ring wires
@@ -301,29 +317,144 @@ set hub_target [lmap value [list [expr {([lindex $hub_box 0] + [lindex $hub_box 
 set strip_target [lmap value [list $hub_west [expr {$top_row_y + 0.75 * $slice_height}]] \
     {expr {round($value * $dbu)}}]
 
+# Spine 1 ends under the hub, so its stages on the hub side stand in the hub just
+# above it, inside the hub's fence. Held at the head of spine 1, they left no room
+# there for the wires that pass it.
+set spine1_head [lmap value [list [expr {([lindex $spine_boxes 1 0] + [lindex $spine_boxes 1 2]) / 2}] \
+    $top_row_y] {expr {round($value * $dbu)}}]
 set far_count 0
+set spine3_fill {}
+set spine3_hub {}
 foreach stage $stages {
     lassign $stage name pair
     if {![dict exists $far_stages $name]} continue
-    set target $hub_target
-    set area $pair
-    if {$pair == 3} {
-        set target $strip_target
-        set area $hub_column
-    }
+    set fill 0
     foreach iterm [data_iterms [$block findInst $name] in] {
         foreach source [registers_beside $iterm 3] {
             if {[string match u_fill_router/* [$source getName]]} {
-                set target $fill_target
-                set area $pair
+                set fill 1
             }
         }
     }
-    place_stage $name $area {*}$target
+    if {$fill && $pair == 3} {
+        lappend spine3_fill $name
+        continue
+    }
+    if {$fill} {
+        place_stage $name $pair {*}$fill_target
+    } elseif {$pair == 3} {
+        place_stage $name $hub_column {*}$strip_target
+        lappend spine3_hub $name
+    } elseif {$pair == 1} {
+        place_stage $name $hub_east {*}$spine1_head
+        [$block findGroup hub] addInst [$block findInst $name]
+    } else {
+        place_stage $name $pair {*}$hub_target
+    }
     [$block findInst $name] setPlacementStatus FIRM
     incr far_count
 }
-puts "place: $near_count near and $far_count far spine stage registers"
+
+# A buffer in front of one input pin, on a net of its own
+proc buffer_before {iterm master name} {
+    global block
+    set net [$iterm getNet]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set out [odb::dbNet_create $block $name]
+    $iterm disconnect
+    $iterm connect $out
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    return $inst
+}
+
+# Spine 3's near stages
+set spine3_near [dict create]
+foreach stage $stages {
+    lassign $stage name pair
+    if {$pair == 3 && ![dict exists $far_stages $name]} {
+        dict set spine3_near $name 1
+    }
+}
+
+proc spine3_near_beside {iterm} {
+    lmap inst [registers_beside $iterm] {
+        expr {[dict exists $::spine3_near [$inst getName]] ? $inst : [continue]}
+    }
+}
+
+# Spine 3's fill bus
+# Spine 3 stands above spine 0, and its whole fill bus climbed spine 0 beside spine
+# 0's own, about 530 wires at both ends of a spine that holds some 500. The global
+# router gives the top no track over a slice, so the bus is split by pin height. The
+# far stages of the lower half stand at spine 3's foot and their bus still climbs
+# spine 0. Those of the upper half stand in the north strip above slice 7, in the
+# order of their pins. Their bus rises through spine 1 and the hub, and comes down
+# spine 3 from the strip beside spine 3's hub-side buses. The fill router stands west
+# of spine 1, so each of these wires gets a buffer in the hub above spine 1. Without it
+# no route inside the wire's bounding box avoids the slices, and the router crossed
+# slices 1 and 2.
+set route_buffers {}
+set fill_order [lsort -real -index 1 [lmap name $spine3_fill {
+    set pins [dict get $stage_pins $name]
+    list $name [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / double([llength $pins])}]
+}]]
+set lower_count [expr {[llength $fill_order] / 2}]
+set upper_count [expr {[llength $fill_order] - $lower_count}]
+set fill_east [expr {$hub_west - 4.0}]
+set fill_pitch [expr {($fill_east - [column_x 1] - 40.0) / max($upper_count, 1)}]
+set strip_y [expr {round(($top_row_y + $slice_height + $die_height) / 2 * $dbu)}]
+set index 0
+foreach entry $fill_order {
+    set name [lindex $entry 0]
+    if {$index < $lower_count} {
+        place_stage $name 3 {*}$fill_target
+    } else {
+        set x [expr {round(($fill_east - ($index - $lower_count + 0.5) * $fill_pitch) * $dbu)}]
+        place_stage $name $north_strip $x $strip_y
+        set data [lindex [data_iterms [$block findInst $name] in] 0]
+        set head [buffer_before $data BUFx4_ASAP7_75t_L spine3_fill_head[expr {$index - $lower_count}]]
+        place_stage [$head getName] $hub_east {*}$spine1_head
+        [$block findGroup hub] addInst $head
+        $head setPlacementStatus FIRM
+        lappend route_buffers $head
+    }
+    [$block findInst $name] setPlacementStatus FIRM
+    incr index
+    incr far_count
+}
+puts "place: $near_count near and $far_count far spine stage registers, $upper_count of\
+    spine 3's fill stages in the north strip"
+
+# Spine 3's hub-side wires
+# A wire between the hub's west edge and spine 3 at the same height has no route
+# inside its own bounding box, since slice 7 lies between, and the router took the
+# detour by the north strip for few of them. Each such wire gets a buffer in the
+# north strip above slice 7, so that both of its parts route as an L.
+set strip_x [expr {round(([column_x 1] + $hub_west) / 2 * $dbu)}]
+set strip_count 0
+foreach name $spine3_hub {
+    set inst [$block findInst $name]
+    set iterms {}
+    foreach iterm [data_iterms $inst out] {
+        foreach near [spine3_near_beside $iterm] {
+            lappend iterms {*}[data_iterms $near in]
+        }
+    }
+    foreach iterm [data_iterms $inst in] {
+        if {[llength [spine3_near_beside $iterm]]} {
+            lappend iterms $iterm
+        }
+    }
+    foreach iterm $iterms {
+        set buffer [buffer_before $iterm BUFx4_ASAP7_75t_L spine3_strip$strip_count]
+        place_stage [$buffer getName] $north_strip $strip_x $strip_y
+        $buffer setPlacementStatus FIRM
+        lappend route_buffers $buffer
+        incr strip_count
+    }
+}
+puts "place: $strip_count buffers in the north strip on spine 3's hub-side wires"
 
 # Global placement
 # The placer charges every placement blockage in full to each region, overlapping or
@@ -443,6 +574,9 @@ repair_slew
 # Legal placement
 foreach stage $stages {
     [$block findInst [lindex $stage 0]] setPlacementStatus PLACED
+}
+foreach inst $route_buffers {
+    $inst setPlacementStatus PLACED
 }
 # A repair buffer can land on a slice, up to 70 um from the nearest row across and
 # 105 um along it, so legalize moves such cells off the slice first. The nets of the

@@ -34,9 +34,9 @@ Figures come from the commits and runs named; run records are in `runs/`.
 | slice setup at SS, routed | met | +5.8 ps (sign-off) | slice sign-off, layout of 3eee2ee |
 | slice hold at FF, routed | met | +2.8 ps (sign-off) | slice sign-off, layout of 3eee2ee |
 | slice utilization | 54% | 53.8% placed, 57.3% routed (missed) | `make check-utilization`, layout of 3eee2ee |
-| top setup at SS | met | -9.8 ps placed; -10.1 ps after the clock tree (missed) | top placement and clock-tree stage, d4d67c5 |
-| top hold at FF | met | +10.0 ps after the clock tree, not routed | top clock-tree stage, d4d67c5 |
-| top routing | no overflow | not routed; 11,008 overflow in a trial global route of four rounds | trial on the clock-tree database of d4d67c5 |
+| top setup at SS | met | +34.2 ps placed; +0.3 ps after the clock tree, not routed | top placement and clock-tree stage, commit of this record (runs/top_backend.rst) |
+| top hold at FF | met | +10.0 ps after the clock tree, not routed | top clock-tree stage, same commit |
+| top routing | no overflow | not routed; 4,780 overflow in a trial global route of four rounds (missed) | trial on the clock-tree database, same commit |
 | SLVT share | at most 35% of cells | 16.3% (slice, routed) | `make check-slvt`, layout of 3eee2ee |
 | slice static IR drop | 0.6% per rail | 0.38% VDD, 0.42% VSS | slice sign-off, layout of 3eee2ee |
 | top static IR drop | 1.8% per rail | not run | |
@@ -126,16 +126,18 @@ Measured misses stand in `signoff/pending` with their figures. Known now:
   trunk to the slice pairs and spine roots, a fishbone for each spine and the
   builder's trees for the hub, the south channel and the ring node, with padding
   that brings every group of registers, and the slices' registers behind their pins,
-  to one arrival (853 to 876 ps at SS). The ring node now stands in the middle
-  channel west of spine 0, out of the fill bus's way in the south channel. On the
-  slice that signs off, placement ends at WNS -9.8 ps, and the clock-tree stage at
-  -10.1 ps setup (one endpoint, the fill bus into spine 3's stages) and +10.0 ps
-  hold, with 4,426 hold buffers. A trial global route of that database (clock
-  non-default rules removed, four rounds) still overflows by 11,008, against 22,772
-  for the earlier placement; the ends of spine 0, which carries spine 3's fill bus
-  beside its own, the north strip at the hub's west edge and the middle channel at
-  spine 1 remain (runs/top_backend.rst). The top's route, GDS, hand-off
-  views, whole sign-off run, flat timing, channel check and IR map wait for that.
+  to one arrival (852 to 876 ps at SS). The global router gives the top no track over
+  a slice, so every top wire must route in the channels, spines, strips and hub, and
+  the placement now keeps each spine wire on a path that stays inside its own
+  bounding box: the hub takes the width of spine 1, spine 3's fill bus is split
+  between spine 0 and a path through spine 1, the hub and the north strip, and
+  buffers in the north strip and above spine 1 carry spine 3's wires. On the slice
+  that signs off, placement ends at WNS +34.2 ps and the clock-tree stage at +0.3 ps
+  setup and +10.0 ps hold. A trial global route of that database (clock non-default
+  rules removed, four rounds) still overflows by 4,780, against 11,008 before, in the
+  hub's corner above spine 1 and at the L2 port (runs/top_backend.rst). The top's
+  route, GDS, hand-off views, whole sign-off run, flat timing, channel check and IR
+  map wait for that.
 - The slice fills 57.3% of its core once routed, against the floorplan's 54%: the
   clock tree, 2,222 balancing buffers and 4,068 hold buffers.
 - The locked goal `bench_pixels_per_cycle` (0.78) is missed at 0.751: at 16 lanes
