@@ -34,9 +34,9 @@ Figures come from the commits and runs named; run records are in `runs/`.
 | slice setup at SS, routed | met | +5.8 ps (sign-off) | slice sign-off, layout of 3eee2ee |
 | slice hold at FF, routed | met | +2.8 ps (sign-off) | slice sign-off, layout of 3eee2ee |
 | slice utilization | 54% | 53.8% placed, 57.3% routed (missed) | `make check-utilization`, layout of 3eee2ee |
-| top setup at SS | met | +34.2 ps placed; +0.3 ps after the clock tree, not routed | top placement and clock-tree stage, commit of this record (runs/top_backend.rst) |
-| top hold at FF | met | +10.0 ps after the clock tree, not routed | top clock-tree stage, same commit |
-| top routing | no overflow | not routed; 4,780 overflow in a trial global route of four rounds (missed) | trial on the clock-tree database, same commit |
+| top setup at SS | met | +34.2 ps placed; +0.3 ps after the clock tree, not routed | top placement and clock-tree stage, aa08320 |
+| top hold at FF | met | +10.0 ps after the clock tree, not routed | top clock-tree stage, aa08320 |
+| top routing | no overflow | not routed; 4,780 overflow in a trial global route of four rounds (missed) | trial on the clock-tree database of aa08320 |
 | SLVT share | at most 35% of cells | 16.3% (slice, routed) | `make check-slvt`, layout of 3eee2ee |
 | slice static IR drop | 0.6% per rail | 0.38% VDD, 0.42% VSS | slice sign-off, layout of 3eee2ee |
 | top static IR drop | 1.8% per rail | not run | |
