@@ -341,10 +341,19 @@ A further trial held spine 1's hub-side stages 12 um west of spine 1 and 10 um i
 the hub: its clock-tree database overflowed by 6,414, more at the L2 port and over
 the foot of slice 2, and it was dropped.
 
+Another held the L2 port in the lower half of the south channel, 80 um long instead
+of 40 um across the whole channel, together with spine 1's stages as in the trial
+above: 4,564 after the clock tree (setup +0.1 ps, hold +10.0 ps). The overflow moved
+from the port to the foot of spine 1, where spine 1's fill stages, the upper half of
+spine 3's fill bus and the L2 requests meet. It was not committed either.
+
 In the split fill bus the spine 3 stages of each half sample the same fill data as
 spine 0's and spine 1's stages in the same cycle. Taking spine 3's bits from those
 stages in the RTL would leave one copy of the bus in the lower halves of spines 0 and
-1, where two copies of 133 to 266 wires now run.
+1, where two copies of 133 to 266 wires now run. A first version of that RTL, with
+spine 3's first stage in a generate branch of its own, passed the bench (11 of 11),
+but its synthesized netlist held 892 registers of the spines' down stages instead of
+about 3,100. The cause was not found, and the change was not committed.
 
 Not run
 -------
