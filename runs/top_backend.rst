@@ -337,6 +337,15 @@ buses meet, and at the L2 port, whose fence lies across the fill bus's path west
 ``make top-check-floorplan`` and ``make top-early`` (five checks) pass on the
 placement.
 
+The flow's own global-route stage (``flow/global_route.tcl``: the same layer
+adjustments, non-default rules on the clock nets, 50 rounds, eight threads) was run on
+that clock-tree database in a scratch folder. It did not reach zero overflow in 50
+rounds (1 h 50 min, the later rounds about 8 minutes each), then printed::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_south
+
+and began 50 more rounds. It was stopped there, at round 18 of the second set.
+
 A further trial held spine 1's hub-side stages 12 um west of spine 1 and 10 um into
 the hub: its clock-tree database overflowed by 6,414, more at the L2 port and over
 the foot of slice 2, and it was dropped.
@@ -358,7 +367,7 @@ about 3,100. The cause was not found, and the change was not committed.
 Not run
 -------
 
-The flow's global-route stage, since its trials overflow. Detailed route of the top,
+The flow's global-route stage to its end (stopped, above). Detailed route of the top,
 its ECO, fill, GDS, hand-off views and whole sign-off run, flat timing, the top's scan
 shift and IR map.
 
