@@ -302,7 +302,8 @@ report gives every vertical edge over slice 0 a capacity of 0, and a trial that
 climbed spine 3's fill bus over slice 0 put the climbs on M3 and M5, which the slice
 blocks. Every top wire must therefore route in the channels, the spines, the strips
 and the hub. The changes, each tried by placement and a four-round global route
-(placed database, no clock tree) in scratch folders:
+(placed database, no clock tree) in scratch folders, on working copies of the scripts
+between e1b8a6b and aa08320; the last row is the committed aa08320:
 
 ============================================================= ========== ======== =======
 placement                                                     overflow   WNS      TNS
