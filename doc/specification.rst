@@ -668,6 +668,17 @@ Slice ports are registered inside the slice, so each top-level wire between a sp
 stage and a slice pin has a whole cycle. Flow control between the levels uses
 credits and pulse counts, never a combinational ready.
 
+Each spine carries a down bundle from the hub to its slice pair and an up bundle back,
+through ``SPINE_STAGES`` registers each way. The slices tie low the four low mantissa
+bits and the top exponent bit of each FP16 result channel, so the up bundle carries
+the other 11 bits of each channel and the hub puts the zeros back. Spine 3 (slices 6
+and 7) has no first stage for the fill fields (slot, beat and data, 264 bits). Its
+second stage takes them from spine 0's first stage, which holds the same fill in the
+same cycle. Slices 6 and 7 thus see each beat in the same cycle as the others, one
+copy of the fill bus serves spines 0 and 3, and the fill port drives three spines
+instead of four. Only the fill valids of slices 6 and 7 have a first stage of their
+own on spine 3.
+
 The distributor starts a quad only at a slice that holds at least 4 credits, so a
 quad never waits for credit once started. The slice that took the last quad needs
 at least 5 to be picked again, because the choice is made while the last request
@@ -919,6 +930,13 @@ hub takes the slot left over at the notch's inner corner, next to the request an
 result pins, and the width of the spine below its east edge, so that this spine's
 buses rise straight into the hub instead of turning along the middle channel beside
 those of the eastern spine.
+
+Spine 3's fill bus is spine 0's (see Top). About half of its wires climb spine 0 to
+spine 3's pins. The other half, those with the lower pins in spine 3, go round slice
+0: west along the south channel, up the west strip, which carries only the ring's
+wires besides, and east along the middle channel's west end to spine 3's foot. All
+264 beside spine 0's own buses would take about 510 of the spine's 570 vertical
+tracks between slice 0's fill and request pins.
 
 ::
 

@@ -72,10 +72,18 @@ foreach module [split [tee -q -s result.string select -list-mod $design/t:* %M] 
     if {$plain in $flatten_units} {
         continue
     }
-    if {$plain ne $module && $plain ni $modules} {
-        yosys rename $module $plain
-        chtype -map $module $plain
-        lappend modules $plain
+    # A parameterization takes the module's plain name, and every further one the
+    # plain name with a number, so that each stays a unit. Left to flattening, equal
+    # registers in several of its instances would merge into one.
+    if {$plain ne $module} {
+        set name $plain
+        for {set number 1} {$name in $modules} {incr number} {
+            set name ${plain}_$number
+        }
+        yosys rename $module $name
+        chtype -map $module $name
+        lappend modules $name
+        set plain $name
     }
     setattr -mod -set keep_hierarchy 1 $plain
     lappend units $plain

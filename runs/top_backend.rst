@@ -365,6 +365,95 @@ spine 3's first stage in a generate branch of its own, passed the bench (11 of 1
 but its synthesized netlist held 892 registers of the spines' down stages instead of
 about 3,100. The cause was not found, and the change was not committed.
 
+Shared fill stages
+------------------
+
+The synthesis script kept as a unit only the first parameterization of a module that
+the top instantiates, and flattened the others into the top. There, registers with
+equal inputs merge into one. The first RTL try above gave spine 3's stages the same
+inputs as spine 0's and spine 1's, so they merged, which is where its 892 registers
+came from. Each parameterization is now a unit of its own (``spine_stage``,
+``spine_stage_1``, ``spine_stage_2`` at the top). The slice's netlist from the changed
+script was compared with ``cmp`` against the one in ``build/`` and is byte for byte the
+same, so the slice's later stages keep their inputs.
+
+The spine stages now hold the fill fields (slot, beat and data, 264 bits) in a stage
+unit of their own. Spine 3 has no first stage for them: its second stage takes them
+from spine 0's first stage, which holds the same beat in the same cycle
+(falconet-tex specification, section "Top"). The up bundle carries only the 11 result bits of
+each FP16 channel that the slices drive, so that no stage samples a tied pin in a unit.
+The spines hold 3,840 registers instead of 4,104. The bench passes 11 of 11 on this
+RTL. Two mutants of the sharing, each rotating the shared bits by one place (first
+with 131 bits from spine 1, then with all from spine 0), were built by hand and fail
+the ``+test=workload`` run (2,519 and 1 failed checks).
+
+Trials, each a placement and a four-round global route in ``build/`` or a scratch
+folder (overflow placed, then after the clock-tree stage; setup and hold at SS and FF
+after the clock-tree stage):
+
+================================================================ ======== ======== ======== ======
+trial                                                            placed   clock    setup    hold
+                                                                          tree
+================================================================ ======== ======== ======== ======
+aa08320 (committed before)                                       3,255    4,780    +0.3     +10.0
+spine 3's fill bits from spine 0 (133) and spine 1 (131); spine  5,250    7,933    -27.2    +10.0
+1's bits west along the middle channel, a buffer at each end
+all 264 from spine 0; the half with the higher pins round slice  1,194    2,675    -22.9    +10.0
+0 by the south channel, west strip and middle channel, three
+buffers each; L2 port fence in the channel's lower half, 80 um
+the same with the fill router fenced behind its pins and the     3,681    not run
+request pins 30 um above the notch's corner
+the second with spine 3's valids at spine 0's foot, the half     1,484    2,631    +0.5     +10.0
+with the lower pins round slice 0, buffers on chain hops round
+the slices, spine 3's hub-side clock column hung on the trunk's
+centre
+the same with the L2 port fence 36 um long under its pins        1,502    2,488    +0.4     +4.3
+the fourth with the reset control fenced at spine 0's foot, and  not run  not run  -2.1     -18.0
+hold repair allowed the kit's delay cells
+the fourth with buffer pairs for the loads that no L route from  984      2,147    +0.5     +10.0
+their driver reaches (committed)
+================================================================ ======== ======== ======== ======
+
+The first trial filled the middle channel between spine 0 and the hub, which carries
+spine 0's hub-side buses, the ring node's register bus and the slices' scan wires:
+its cut at x = 225 um held 453 wires where some 420 fit. The second leaves the middle
+channel at 338 and the north strip at 362, and spine 0 at 368 wires at y = 190 um. Its
+overflow after the clock tree lay at the L2 port (978), where the fill bus to spines 0
+and 3 passes the port and the fill router's cells, in the hub's corner above spine 1
+(825), where the request pins start, spine 1's buses enter the hub and the results
+leave it, and across slice 7 at y = 345 um (478). Two nets made the last: a scan hop
+from the hub's west edge to spine 3 at heights where neither L route avoids the
+slice, buffered by repair on the straight line across it, and the clock net of spine
+3's hub-side column, whose root stood at spine 3's node. Its worst setup paths were
+the fill valids of slices 6 and 7, which stood at spine 3's foot (-22.9 ps from the
+fill router's drain logic), and the shared fill bits (-20.2 ps, 117 ps of clock skew
+between spine 0's foot and spine 3). The third trial made the port and the corner
+worse (850 and 507 placed, against 442 and 400), and was dropped.
+
+In the fourth trial the crossing of slice 7 is gone, but the reset control, which
+the placer put half-way up spine 1, took the wire from ring_rst_n straight across
+slice 0 (422 after the clock tree). A check at the end of placement now lists every
+driver and load that no L route joins off the slices. On the fourth trial it found the
+reset wire and a branch of the scan enable's tree that crossed slice 7; the committed
+placement carries such loads along a channel by a pair of buffers (two nets), and the
+check then finds none.
+
+The clock-tree stage's hold repair inserts 4,929 buffers, 1,295 of them in the south
+channel at the L2 port, between the fill pins and their input buffers and ahead of
+the fill router's and the spines' first fill stages. At FF the south channel's
+registers take the clock up to 113 ps after the mean arrival from which the port
+budgets count. Allowed the delay cells (HB1xp67 to HB4xp67), hold repair used far
+fewer cells but stopped at -18.3 ps (RSZ-0064); that trial also fenced the reset
+control at spine 0's foot, which spread the south channel's group, so the two
+changes were not told apart, and both were dropped. The parallel trial of the request
+pins 30 um up stopped in its placement, whose script was edited while it ran.
+
+The committed placement (WNS +30.7 ps, hold +19.8 ps at SS) overflows by 984 in four
+rounds; its clock-tree stage (186 s) ends at +0.5 ps setup and +10.0 ps hold, groups
+at 923.6 to 948.0 ps (SS) and 566.7 to 613.6 ps (FF), and its four-round global route
+overflows by 2,147: 1,012 at the L2 port, 871 in the hub's corner above spine 1 and 264
+elsewhere.
+
 Not run
 -------
 
@@ -375,9 +464,10 @@ shift and IR map.
 Next
 ----
 
-- The hub's corner above spine 1.
-- The L2 port's fence across the fill bus in the south channel.
-- Spine 3's fill bits taken from spine 0's and spine 1's stages (above).
+- The hold buffers at the L2 port: the south channel's clock group arrives late at
+  FF, and the input paths pay for it.
+- The hub's corner above spine 1, where the request pins start beside spine 1's buses
+  and the results leave the hub.
 
 .. image:: falconet_tex_place.png
 

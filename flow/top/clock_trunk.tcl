@@ -138,8 +138,11 @@ proc liberty_insertion {lib_file} {
 # A spine's registers stand in a column 12 um wide. Its tree is a fishbone: leaf
 # buffers for runs of up to 20 registers by height, branch buffers for runs of up to
 # eight leaves of one column, all driven by the spine's root. The builder, called a second time in
-# one session, stops on its delay tables (CTS-0065).
-proc spine_tree {net prefix group node_net node_x node_y} {
+# one session, stops on its delay tables (CTS-0065). A column apart from the spine hangs on
+# side_net with its root at the column, since from the spine's node its net would cross
+# a slice (spine 3's hub-side column lies beyond slice 7, where the top has no
+# horizontal track).
+proc spine_tree {net prefix group node_net node_x node_y {side_net ""}} {
     global block
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -182,8 +185,15 @@ proc spine_tree {net prefix group node_net node_x node_y} {
             set column_group $group
         } else {
             set column_group ${group}_column$c
-            set column_net [clock_buffer ${prefix}_column$c BUFx12_ASAP7_75t_L $node_x \
-                [expr {$node_y + 3.0}] $node_net]
+            if {$side_net eq ""} {
+                set column_net [clock_buffer ${prefix}_column$c BUFx12_ASAP7_75t_L $node_x \
+                    [expr {$node_y + 3.0}] $node_net]
+            } else {
+                set column_x [expr {[tcl::mathop::+ {*}[lmap m $column { lindex $m 1 }]] / double([llength $column]) / $::dbu}]
+                set column_y [expr {[tcl::mathop::+ {*}[lmap m $column { lindex $m 2 }]] / double([llength $column]) / $::dbu}]
+                set column_net [clock_buffer ${prefix}_column$c BUFx12_ASAP7_75t_L $column_x \
+                    $column_y $side_net]
+            }
             foreach sink $column {
                 [lindex $sink 0] disconnect
                 [lindex $sink 0] connect $column_net
@@ -590,8 +600,11 @@ proc build_top_clock_tree {buffers slice_lib report} {
         [$root findITerm A] connect $node
         [$root findITerm Y] connect [lindex $spine_nets $spine]
         dict set roots spine$spine [$root findITerm A]
+        # Spine 3's hub-side column hangs on the trunk's centre, whose net reaches it
+        # along the middle channel and up the hub's west edge.
+        set side_net [expr {$spine == 3 ? $centre : ""}]
         set roots [dict merge $roots [spine_tree [lindex $spine_nets $spine] clkspine$spine spine$spine \
-            $node $x [expr {$y + 2.0}]]]
+            $node $x [expr {$y + 2.0}] $side_net]]
     }
     set hub_subroots [hub_subroots $hub_net]
     set_propagated_clock [all_clocks]

@@ -33,7 +33,9 @@ repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
 # A register that drives the inputs of one slice pair, or takes its outputs, is a spine
 # stage of that pair, and so is the register one step further from the slices. Up to
 # two gates between them are looked through, which covers the OR of the pair's result
-# and address buses. A register that serves several pairs belongs to the hub.
+# and address buses. A register that serves several pairs belongs to the hub, except a
+# first fill stage of spine 0, which also feeds spine 3's second stage: it stays on
+# spine 0.
 set registers {}
 foreach cell [all_registers -cells] {
     dict set registers [[sta::sta_to_db_inst $cell] getName] 1
@@ -124,17 +126,19 @@ foreach inst [$block getInsts] {
 
 # Stage areas
 # The four spines, a spine-wide column along the hub's west edge for spine 3's stages
-# on the hub side, the north strip above slice 7 for spine 3's upper fill stages and
-# the buffers that keep its hub-side wires on routable paths, and the hub's column
-# above spine 1
+# on the hub side, the north strip above slice 7 for the buffers that keep spine 3's
+# hub-side wires on routable paths, the hub's column above spine 1, and the west strip
+# with the channels' west ends for the buffers of the fill bits that go round slice 0
 set hub_west [expr {[column_x 1] + $slice_width}]
 set hub_column 4
 set north_strip 5
 set hub_east 6
+set west_column 7
 set stage_boxes [concat $spine_boxes [list \
     [list $hub_west $top_row_y [expr {$hub_west + $spine_width}] $die_height] \
     [list [column_x 1] [expr {$top_row_y + $slice_height}] $hub_west $die_height] \
-    [list [lindex $spine_boxes 1 0] $top_row_y [lindex $spine_boxes 1 2] $die_height]]]
+    [list [lindex $spine_boxes 1 0] $top_row_y [lindex $spine_boxes 1 2] $die_height] \
+    [list 0 0 [lindex $spine_boxes 0 2] $die_height]]]
 
 # Free sites in the rows of each stage area, a string of flags a row, by area and row
 # height. A spine's rows lie inside it, while the hub's and the channels' rows run
@@ -205,12 +209,17 @@ proc nearest_spot {pair x y sites} {
     return $best
 }
 
-# Stage registers of one pair, as a list of {name pair}
+# Stage registers of one pair, as a list of {name pair}. A far stage of spine 0 that
+# also feeds spine 3 is a shared first fill stage, kept by spine 0.
 set stages {}
+set shared_fill {}
 dict for {name pairs} $stage_pairs {
     set pairs [lsort -unique $pairs]
     if {[llength $pairs] == 1} {
         lappend stages [list $name $pairs]
+    } elseif {$pairs eq {0 3} && [dict exists $far_stages $name]} {
+        lappend stages [list $name 0]
+        dict set shared_fill $name 1
     }
 }
 
@@ -288,14 +297,18 @@ fence hub $hub_box {u_config_regs u_invalidate_ctrl u_req_intake u_distributor u
 # middle channel to the hub. Left free, the placer spread it along spine 0 and the
 # middle channel. Held in the south channel below the hub, its cells took the
 # horizontal tracks where the fill bus passes to spines 0 and 3, and held at its pins
-# there its register bus climbed spine 0 beside two fill buses (runs/top_backend.rst).
+# there its register bus climbed spine 0 beside two fill buses (record "Top channels,
+# clock tree and route").
 fence ring [list [expr {[column_x 0] + 2.0}] [expr {$bottom_row_y + $slice_height}] \
     [expr {[lindex $spine_boxes 0 0] - 2.0}] $top_row_y] u_ring_node
 
 # The L2 request port is held in the south channel at its pins, because l2_req_ready
-# leaves it 413 ps inside the block for a fanout of about 90 load selects.
+# leaves it 413 ps inside the block for a fanout of about 90 load selects. The fill bus
+# to spines 0 and 3 passes it, so it keeps to the channel's lower half, 80 um long. Held
+# across the whole channel, 40 um long, its cells took the tracks of that bus and the
+# channel overflowed there (record "Top channels, clock tree and route").
 set l2_port_x [expr {[pin_centre l2_req_*] / double($dbu)}]
-fence l2_port [list [expr {$l2_port_x - 20}] 0.27 [expr {$l2_port_x + 20}] $bottom_row_y] u_l2_port
+fence l2_port [list [expr {$l2_port_x - 40}] 0.27 [expr {$l2_port_x + 40}] 5.94] u_l2_port
 
 # Far stages
 # A far stage goes on its spine at the spot nearest its source, which is the L2 fill
@@ -383,48 +396,60 @@ proc spine3_near_beside {iterm} {
     }
 }
 
-# Spine 3's fill bus
-# Spine 3 stands above spine 0, and its whole fill bus climbed spine 0 beside spine
-# 0's own, about 530 wires at both ends of a spine that holds some 500. The global
-# router gives the top no track over a slice, so the bus is split by pin height. The
-# far stages of the lower half stand at spine 3's foot and their bus still climbs
-# spine 0. Those of the upper half stand in the north strip above slice 7, in the
-# order of their pins. Their bus rises through spine 1 and the hub, and comes down
-# spine 3 from the strip beside spine 3's hub-side buses. The fill router stands west
-# of spine 1, so each of these wires gets a buffer in the hub above spine 1. Without it
-# no route inside the wire's bounding box avoids the slices, and the router crossed
-# slices 1 and 2.
+# Spine 3's fill stages
+# Spine 3 has a first stage only for its slices' fill valids. Those stand at spine 0's
+# foot beside the shared stages, since the fill router's valid logic reaches them at
+# the end of its cycle; at spine 3's foot they missed setup by 23 ps after the clock
+# tree. Their wires climb spine 0. Its second stage takes the fill fields from spine 0's
+# first stage (RTL), which stands at spine 0's foot. Climbing spine 0 beside spine 0's
+# own buses, all 264 wires would fill about 510 of the spine's 570 vertical tracks
+# between slice 0's fill and request pins. The half of them whose pins in spine 3 lie
+# lower goes round slice 0 instead, which keeps the longest paths short: west along the
+# south channel, up the west strip,
+# which carries only the ring's wires, and east along the middle channel's west end to
+# spine 3's foot. Each such wire gets a buffer at each corner of that path, so that
+# each part has a route inside its bounding box and a repair buffer on it stays off
+# the slices. Brought from spine 1 along the middle channel or the north strip instead,
+# these bits overflowed those channels and the hub's corner above spine 1
+# (record "Top channels, clock tree and route").
 set route_buffers {}
-set fill_order [lsort -real -index 1 [lmap name $spine3_fill {
-    set pins [dict get $stage_pins $name]
-    list $name [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / double([llength $pins])}]
-}]]
-set lower_count [expr {[llength $fill_order] / 2}]
-set upper_count [expr {[llength $fill_order] - $lower_count}]
-set fill_east [expr {$hub_west - 4.0}]
-set fill_pitch [expr {($fill_east - [column_x 1] - 40.0) / max($upper_count, 1)}]
-set strip_y [expr {round(($top_row_y + $slice_height + $die_height) / 2 * $dbu)}]
-set index 0
-foreach entry $fill_order {
-    set name [lindex $entry 0]
-    if {$index < $lower_count} {
-        place_stage $name 3 {*}$fill_target
-    } else {
-        set x [expr {round(($fill_east - ($index - $lower_count + 0.5) * $fill_pitch) * $dbu)}]
-        place_stage $name $north_strip $x $strip_y
-        set data [lindex [data_iterms [$block findInst $name] in] 0]
-        set head [buffer_before $data BUFx4_ASAP7_75t_L spine3_fill_head[expr {$index - $lower_count}]]
-        place_stage [$head getName] $hub_east {*}$spine1_head
-        [$block findGroup hub] addInst $head
-        $head setPlacementStatus FIRM
-        lappend route_buffers $head
-    }
+foreach name $spine3_fill {
+    place_stage $name 0 {*}$fill_target
     [$block findInst $name] setPlacementStatus FIRM
-    incr index
     incr far_count
 }
-puts "place: $near_count near and $far_count far spine stage registers, $upper_count of\
-    spine 3's fill stages in the north strip"
+set shared_wires {}
+dict for {name flag} $shared_fill {
+    foreach iterm [data_iterms [$block findInst $name] out] {
+        foreach near [spine3_near_beside $iterm] {
+            lappend shared_wires [list [lindex [data_iterms $near in] 0] \
+                [lindex [center_of $near] 1]]
+        }
+    }
+}
+set shared_wires [lsort -integer -index 1 $shared_wires]
+set round_wires [lrange $shared_wires 0 [expr {[llength $shared_wires] / 2 - 1}]]
+set middle_y [expr {round(($bottom_row_y + $slice_height + $top_row_y) / 2 * $dbu)}]
+set corners [list \
+    [list [expr {round(($west_strip + 6.0) * $dbu)}] [expr {round($bottom_row_y / 2 * $dbu)}]] \
+    [list [expr {round($west_strip / 2 * $dbu)}] $middle_y] \
+    [list [expr {round(([lindex $spine_boxes 0 0] + [lindex $spine_boxes 0 2]) / 2 * $dbu)}] $middle_y]]
+set round_count 0
+foreach wire $round_wires {
+    set data [lindex $wire 0]
+    set buffers {}
+    foreach corner [lreverse $corners] label {foot knee head} {
+        set buffer [buffer_before $data BUFx4_ASAP7_75t_L spine3_fill_${label}$round_count]
+        place_stage [$buffer getName] $west_column {*}$corner
+        $buffer setPlacementStatus FIRM
+        lappend route_buffers $buffer
+        set data [$buffer findITerm A]
+    }
+    incr round_count
+}
+puts "place: $near_count near and $far_count far spine stage registers,\
+    [dict size $shared_fill] of them first fill stages shared with spine 3,\
+    $round_count of their wires to spine 3 round slice 0"
 
 # Spine 3's hub-side wires
 # A wire between the hub's west edge and spine 3 at the same height has no route
@@ -432,6 +457,7 @@ puts "place: $near_count near and $far_count far spine stage registers, $upper_c
 # detour by the north strip for few of them. Each such wire gets a buffer in the
 # north strip above slice 7, so that both of its parts route as an L.
 set strip_x [expr {round(([column_x 1] + $hub_west) / 2 * $dbu)}]
+set strip_y [expr {round(($top_row_y + $slice_height + $die_height) / 2 * $dbu)}]
 set strip_count 0
 foreach name $spine3_hub {
     set inst [$block findInst $name]
@@ -540,6 +566,78 @@ foreach net [$block getNets] {
 }
 stitch_scan_chains {{scan_in[35] scan_out[35]}} ring_clk $report_dir/scan_chains_ring_clk.txt
 
+# Chain hops around the slices
+# A hop between registers on either side of a slice, at heights where neither L route
+# stays off the slice, crossed slice 7 straight (the global router gives the top no
+# track there), and repair buffered it there. Such a hop gets a buffer at each end of a
+# run along the channel or strip that serves it. A register that global placement left
+# on a slice is judged only once legalized, at the end, and a hop that only a route
+# through two channels serves is left to the router.
+set slice_boxes {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $slice_master} continue
+    set box [$inst getBBox]
+    lappend slice_boxes [list [expr {[$box xMin] + $dbu}] [expr {[$box yMin] + $dbu}] \
+        [expr {[$box xMax] - $dbu}] [expr {[$box yMax] - $dbu}]]
+}
+
+proc crosses_slice {x0 y0 x1 y1} {
+    foreach box $::slice_boxes {
+        lassign $box a b c d
+        if {max($x0, $x1) > $a && min($x0, $x1) < $c && max($y0, $y1) > $b && min($y0, $y1) < $d} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc has_l_route {x0 y0 x1 y1} {
+    expr {!([crosses_slice $x0 $y0 $x1 $y0] || [crosses_slice $x1 $y0 $x1 $y1])
+          || !([crosses_slice $x0 $y0 $x0 $y1] || [crosses_slice $x0 $y1 $x1 $y1])}
+}
+
+set channel_ys [lmap y [list [expr {$bottom_row_y / 2}] \
+    [expr {($bottom_row_y + $slice_height + $top_row_y) / 2}] \
+    [expr {($top_row_y + $slice_height + $die_height) / 2}]] {expr {round($y * $dbu)}}]
+set detour_count 0
+set detour_missed 0
+foreach inst [$block getInsts] {
+    set si [$inst findITerm SI]
+    if {$si eq "NULL" || [$si getNet] eq "NULL"} continue
+    set driver [[$si getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] - x0 y0
+    lassign [$si getAvgXY] - x1 y1
+    if {[crosses_slice $x0 $y0 $x0 $y0] || [crosses_slice $x1 $y1 $x1 $y1] || [has_l_route $x0 $y0 $x1 $y1]} {
+        continue
+    }
+    set best {}
+    foreach y $channel_ys {
+        if {[crosses_slice $x0 $y0 $x0 $y] || [crosses_slice $x0 $y $x1 $y] || [crosses_slice $x1 $y $x1 $y1]} {
+            continue
+        }
+        set length [expr {abs($y - $y0) + abs($y - $y1)}]
+        if {![llength $best] || $length < [lindex $best 0]} {
+            set best [list $length $y]
+        }
+    }
+    if {![llength $best]} {
+        incr detour_missed
+        continue
+    }
+    set y [lindex $best 1]
+    set data $si
+    foreach x [list $x1 $x0] {
+        set buffer [buffer_before $data BUFx2_ASAP7_75t_L scan_detour$detour_count]
+        $buffer setLocation [expr {$x - $x % $site_width}] [expr {$y - $y % $row_height}]
+        $buffer setPlacementStatus PLACED
+        set data [$buffer findITerm A]
+        incr detour_count
+    }
+}
+puts "place: $detour_count buffers on chain hops round the slices, $detour_missed hops\
+    that no single channel serves left to the router"
+
 # Setup checks
 # rst_n and ring_rst_n are asynchronous and carry no input delay, so that one check is
 # left out.
@@ -592,6 +690,73 @@ legalize
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 30 -max_passes 10
 legalize
+
+# Loads that no L route from their driver reaches, on any net (a branch of the scan
+# enable's tree crossed slice 7 so), get a pair of buffers that carries them along the
+# channel or strip that serves them, like the chain hops above.
+proc mend_routes {} {
+    global block channel_ys site_width row_height
+    set mended 0
+    set missed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+        lassign [$driver getAvgXY] - x0 y0
+        set stranded {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [$iterm getAvgXY] - x1 y1
+            if {![has_l_route $x0 $y0 $x1 $y1]} {
+                lappend stranded [list $iterm $x1 $y1]
+            }
+        }
+        if {![llength $stranded]} continue
+        set x1 [expr {round([tcl::mathop::+ {*}[lmap s $stranded {lindex $s 1}]] / double([llength $stranded]))}]
+        set y1 [expr {round([tcl::mathop::+ {*}[lmap s $stranded {lindex $s 2}]] / double([llength $stranded]))}]
+        set best {}
+        foreach y $channel_ys {
+            if {[crosses_slice $x0 $y0 $x0 $y] || [crosses_slice $x0 $y $x1 $y]} continue
+            set ok 1
+            foreach s $stranded {
+                if {![has_l_route $x1 $y {*}[lrange $s 1 2]]} {
+                    set ok 0
+                }
+            }
+            if {!$ok} continue
+            set length [expr {abs($y - $y0) + abs($y - $y1)}]
+            if {![llength $best] || $length < [lindex $best 0]} {
+                set best [list $length $y]
+            }
+        }
+        if {![llength $best]} {
+            incr missed
+            continue
+        }
+        set y [lindex $best 1]
+        set name mend_route$mended
+        set far [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_far]
+        set near [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_near]
+        set far_net [odb::dbNet_create $block ${name}_far]
+        set near_net [odb::dbNet_create $block ${name}_near]
+        [$near findITerm A] connect $net
+        [$near findITerm Y] connect $near_net
+        [$far findITerm A] connect $near_net
+        [$far findITerm Y] connect $far_net
+        foreach s $stranded {
+            set iterm [lindex $s 0]
+            $iterm disconnect
+            $iterm connect $far_net
+        }
+        foreach {inst x} [list $near $x0 $far $x1] {
+            $inst setLocation [expr {$x - $x % $site_width}] [expr {$y - $y % $row_height}]
+            $inst setPlacementStatus PLACED
+        }
+        incr mended
+    }
+    puts "place: $mended nets carried round the slices by buffer pairs, $missed that no single\
+        channel serves"
+}
+mend_routes
+legalize
 repair_slew
 legalize
 optimize_mirroring
@@ -616,6 +781,22 @@ set channel [open $report_dir/place_area.txt w]
 puts -nonewline $channel $area
 close $channel
 puts [exec cat $report_dir/place_wns.txt]
+
+# Wires with no L route: driver and load pairs that each L route takes over a slice
+set unroutable 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+    lassign [$driver getAvgXY] - x0 y0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] - x1 y1
+        if {![has_l_route $x0 $y0 $x1 $y1]} {
+            puts "place: no L route from [[$driver getInst] getName] to [[$iterm getInst] getName]"
+            incr unroutable
+        }
+    }
+}
+puts "place: $unroutable wires with no L route"
 
 write_db $::env(FLOW_OUT)
 write_def [file rootname $::env(FLOW_OUT)].def

@@ -330,10 +330,29 @@ module falconet_tex #(
   localparam UP_RES_AVAIL = 2;
   localparam UP_L2_PENDING = 4;
   localparam UP_RES_DATA = 6;
-  localparam UP_L2_ADDR = 70;
-  localparam UP_L2_SLOT = 106;
-  localparam UP_WIDTH = 111;
-  localparam [63:0] RESULT_BITS = {4{16'hBFF0}};
+  localparam UP_L2_ADDR = 50;
+  localparam UP_L2_SLOT = 86;
+  localparam UP_WIDTH = 91;
+
+  // An INT8 result scaled by 2^-7 never sets mantissa bits 3:0 or the top
+  // exponent bit of its FP16 channel. The slices tie those pins low, so the up
+  // bundle carries only the other 11 bits of each channel, and no spine flop
+  // samples a tied pin.
+  function automatic [43:0] carried_result(input [63:0] data);
+    integer channel;
+    begin
+      for (channel = 0; channel < 4; channel = channel + 1)
+        carried_result[11*channel +: 11] = {data[16*channel + 15], data[16*channel + 4 +: 10]};
+    end
+  endfunction
+
+  function automatic [63:0] full_result(input [43:0] bits);
+    integer channel;
+    begin
+      for (channel = 0; channel < 4; channel = channel + 1)
+        full_result[16*channel +: 16] = {bits[11*channel + 10], 1'b0, bits[11*channel +: 10], 4'b0000};
+    end
+  endfunction
 
   // Slice pins
   wire         pin_req_valid [0:7];
@@ -359,6 +378,18 @@ module falconet_tex #(
   wire [35:0] pair_l2_addr [0:3];
   wire [4:0]  pair_l2_slot [0:3];
 
+  // Fill fields of the down bundle: slot, beat and data
+  localparam SHARE_LO = DOWN_FILL_SLOT;
+  localparam SHARE_HI = DOWN_CFG_VALID;
+  localparam SHARE_WIDTH = SHARE_HI - SHARE_LO;
+
+  // Spine 3 (slices 6 and 7) stands above spine 0 and has no first stage for the
+  // fill fields. Its second stage takes them from spine 0's first stage, which holds
+  // the same fill in the same cycle. One copy of the fill bus then serves both
+  // spines, and the fill port drives three spines instead of four. Only the valids
+  // of slices 6 and 7 have a first stage of their own on spine 3.
+  wire [SHARE_WIDTH-1:0] spine0_first_fill;
+
   // Stage k of a spine is the k-th register from the hub in both directions
   genvar pair;
   genvar stage;
@@ -382,12 +413,13 @@ module falconet_tex #(
                         slice_rst_n};
 
       for (stage = 0; stage < SPINE_STAGES; stage = stage + 1) begin : g_stage
+        // Every field but the fill fields
         spine_stage #(
-          .WIDTH (DOWN_WIDTH)
+          .WIDTH (DOWN_WIDTH - SHARE_WIDTH)
         ) u_down (
           .clk (clk),
-          .d   (down[stage]),
-          .q   (down[stage+1])
+          .d   ({down[stage][DOWN_WIDTH-1:SHARE_HI], down[stage][SHARE_LO-1:0]}),
+          .q   ({down[stage+1][DOWN_WIDTH-1:SHARE_HI], down[stage+1][SHARE_LO-1:0]})
         );
 
         spine_stage #(
@@ -397,6 +429,24 @@ module falconet_tex #(
           .d   (up[stage+1]),
           .q   (up[stage])
         );
+      end
+
+      // Fill fields: spine 3's stages start at the second
+      for (stage = (pair == 3) ? 1 : 0; stage < SPINE_STAGES; stage = stage + 1) begin : g_fill
+        spine_stage #(
+          .WIDTH (SHARE_WIDTH)
+        ) u_fill (
+          .clk (clk),
+          .d   (down[stage][SHARE_HI-1:SHARE_LO]),
+          .q   (down[stage+1][SHARE_HI-1:SHARE_LO])
+        );
+      end
+
+      if (pair == 0) begin : g_first_fill
+        assign spine0_first_fill = down[1][SHARE_HI-1:SHARE_LO];
+      end
+      if (pair == 3) begin : g_shared
+        assign down[1][SHARE_HI-1:SHARE_LO] = spine0_first_fill;
       end
 
       for (half = 0; half < 2; half = half + 1) begin : g_pin
@@ -414,12 +464,9 @@ module falconet_tex #(
         assign pin_cfg_data[2*pair+half] = down[SPINE_STAGES][DOWN_CFG_DATA +: 32];
       end
 
-      // An INT8 result scaled by 2^-7 never sets mantissa bits 3:0 or the top
-      // exponent bit of its FP16 channel. The slices tie those pins low, so they
-      // are not carried, and no spine flop samples a tied pin.
       assign up[SPINE_STAGES] = {pin_l2_slot[2*pair] | pin_l2_slot[2*pair+1],
                                  pin_l2_addr[2*pair] | pin_l2_addr[2*pair+1],
-                                 (pin_res_data[2*pair] | pin_res_data[2*pair+1]) & RESULT_BITS,
+                                 carried_result(pin_res_data[2*pair] | pin_res_data[2*pair+1]),
                                  pin_l2_pending[2*pair+1],
                                  pin_l2_pending[2*pair],
                                  pin_res_avail[2*pair+1],
@@ -430,7 +477,7 @@ module falconet_tex #(
       assign hub_req_credit[2*pair +: 2] = up[0][UP_REQ_CREDIT +: 2];
       assign hub_res_avail[2*pair +: 2] = up[0][UP_RES_AVAIL +: 2];
       assign hub_l2_pending[2*pair +: 2] = up[0][UP_L2_PENDING +: 2];
-      assign pair_res_data[pair] = up[0][UP_RES_DATA +: 64];
+      assign pair_res_data[pair] = full_result(up[0][UP_RES_DATA +: 44]);
       assign pair_l2_addr[pair] = up[0][UP_L2_ADDR +: 36];
       assign pair_l2_slot[pair] = up[0][UP_L2_SLOT +: 5];
     end
