@@ -34,15 +34,15 @@ Figures come from the commits and runs named; run records are in `runs/`.
 | slice setup at SS, routed | met | +5.8 ps (sign-off) | slice sign-off, layout of 3eee2ee |
 | slice hold at FF, routed | met | +2.8 ps (sign-off) | slice sign-off, layout of 3eee2ee |
 | slice utilization | 54% | 53.8% placed, 57.3% routed (missed) | `make check-utilization`, layout of 3eee2ee |
-| top setup at SS | met | +34.2 ps placed; +0.3 ps after the clock tree, not routed | top placement and clock-tree stage, aa08320 |
-| top hold at FF | met | +10.0 ps after the clock tree, not routed | top clock-tree stage, aa08320 |
-| top routing | no overflow | not routed; 4,780 overflow in a trial global route of four rounds (missed) | trial on the clock-tree database of aa08320 |
+| top setup at SS | met | +30.7 ps placed; +0.5 ps after the clock tree, not routed | top placement and clock-tree stage, e9855ce |
+| top hold at FF | met | +10.0 ps after the clock tree, not routed | top clock-tree stage, e9855ce |
+| top routing | no overflow | not routed; 2,147 overflow in a trial global route of four rounds (missed) | trial on the clock-tree database of e9855ce |
 | SLVT share | at most 35% of cells | 16.3% (slice, routed) | `make check-slvt`, layout of 3eee2ee |
 | slice static IR drop | 0.6% per rail | 0.38% VDD, 0.42% VSS | slice sign-off, layout of 3eee2ee |
 | top static IR drop | 1.8% per rail | not run | |
 | line and branch coverage | 90% | 99.8% lines, 99.5% branches | `make coverage` on the RTL and bench of 28e37b8 |
-| bench runs | all pass, under 40 s | 11 of 11 pass at both levels; `make sim` 27.2 s of CPU | bench of 28e37b8 |
-| mutants | 85% all, 70% control | slice 96.7% and 100%; top 93.3% and 95% | slice sign-off 28e37b8; top `--only mutants` on 28e37b8 |
+| bench runs | all pass, under 40 s | 11 of 11 pass at both levels; `make sim` 28.7 s of CPU | bench of 28e37b8 on the RTL of e9855ce |
+| mutants | 85% all, 70% control | slice 96.7% and 100%; top 93.3% and 95% | slice sign-off 28e37b8; top `--only mutants` in `make ci` on e9855ce |
 | protocol models | no error or deadlock | both pass | `make model`, 784745d |
 
 ## Sign-off of the slice
@@ -126,16 +126,18 @@ Measured misses stand in `signoff/pending` with their figures. Known now:
   trunk to the slice pairs and spine roots, a fishbone for each spine and the
   builder's trees for the hub, the south channel and the ring node, with padding
   that brings every group of registers, and the slices' registers behind their pins,
-  to one arrival (852 to 876 ps at SS). The global router gives the top no track over
-  a slice, so every top wire must route in the channels, spines, strips and hub, and
-  the placement now keeps each spine wire on a path that stays inside its own
-  bounding box: the hub takes the width of spine 1, spine 3's fill bus is split
-  between spine 0 and a path through spine 1, the hub and the north strip, and
-  buffers in the north strip and above spine 1 carry spine 3's wires. On the slice
-  that signs off, placement ends at WNS +34.2 ps and the clock-tree stage at +0.3 ps
-  setup and +10.0 ps hold. A trial global route of that database (clock non-default
-  rules removed, four rounds) still overflows by 4,780, against 11,008 before, in the
-  hub's corner above spine 1 and at the L2 port (runs/top_backend.rst). The top's
+  to one arrival (924 to 948 ps at SS). The global router gives the top no track over
+  a slice, so every top wire must route in the channels, spines, strips and hub. The
+  placement keeps each wire on a path inside its own bounding box: the hub takes the
+  width of spine 1, spine 3's fill fields come from spine 0's first stage (half of
+  them climb spine 0, half go round slice 0 by the west strip), buffers in the north
+  strip carry spine 3's hub-side wires, and a check at the end of placement carries
+  any load that no L route reaches along a channel. On the slice that signs off,
+  placement ends at WNS +30.7 ps and the clock-tree stage at +0.5 ps setup and
+  +10.0 ps hold. A trial global route of that database (clock non-default rules
+  removed, four rounds) still overflows by 2,147, against 4,780 before: 1,012 at the L2
+  port, where the clock-tree stage's hold repair puts 1,295 buffers, and 871 in the
+  hub's corner above spine 1 (record "Top channels, clock tree and route"). The top's
   route, GDS, hand-off views, whole sign-off run, flat timing, channel check and IR
   map wait for that.
 - The slice fills 57.3% of its core once routed, against the floorplan's 54%: the
