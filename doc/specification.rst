@@ -1029,7 +1029,9 @@ Pins
    * - notch, south inner edge
      - results, running east from the inner corner
    * - south
-     - L2 requests and fills, centred on spine 2, with ``clk`` and ``rst_n``
+     - L2 requests and fills, centred on spine 2, with ``clk`` and ``rst_n`` between
+       them; the fill pins start 24 um east of the others, so that the fill port
+       stands apart from the L2 request port
    * - west
      - ring ports at the south channel, test ports at the middle channel
    * - slice, east edge in ``R0``

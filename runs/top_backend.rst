@@ -454,6 +454,34 @@ at 923.6 to 948.0 ps (SS) and 566.7 to 613.6 ps (FF), and its four-round global 
 overflows by 2,147: 1,012 at the L2 port, 871 in the hub's corner above spine 1 and 264
 elsewhere.
 
+Port and corner
+---------------
+
+Trials on e9855ce, each a placement, the clock-tree stage and a four-round global
+route in a scratch folder (overflow placed, then after the clock tree; setup and hold
+after the clock tree):
+
+================================================================ ======== ======== ======== ======
+trial                                                            placed   clock    setup    hold
+                                                                          tree
+================================================================ ======== ======== ======== ======
+e9855ce (committed before)                                       984      2,147    +0.5     +10.0
+spine 1's hub-side column 36 um wider                            979      2,147    +0.5     +10.0
+the same with the fill pins 24 um east of the L2 request pins    381      803      +0.2     +7.5
+spine 1's hub-side stages in a band 60 um long and 3 um high at  284      673      -4.0     -33.4
+the hub's foot, on e9855ce's pins
+================================================================ ======== ======== ======== ======
+
+The wider column changed nothing: the nearest free spot of a stage is searched by
+distance, and a row up costs 0.27 um against a micron sideways, so the stages stacked
+as before. With the fill pins apart from the L2 request pins, the fill router and its
+hold buffers no longer share the channel under the fill bus with the L2 port: the
+port's overflow fell from 1,012 to 56 after the clock tree, and the hub's corner kept
+the rest (706). The band at the hub's foot spreads spine 1's buses over 60 um where
+they enter the hub, and the corner fell to 104 after the clock tree; there the hold of
+l2_req_ready into the L2 port's load selects missed by 33.4 ps, which repair could not
+mend within the setup of the same paths (RSZ-0064).
+
 Not run
 -------
 

@@ -127,12 +127,21 @@ proc on_track {value offset pitch} {
 # South edge: L2 ports centred on spine 1, clock and reset between them. They stand
 # eight tracks apart, since the fill port's registers and input buffers sit right
 # behind its pins, and at four tracks the channel there overflowed in global routing.
-set south_pins [port_names l2_req_valid l2_req_ready l2_req_addr* l2_req_tag* clk rst_n \
-    l2_fill_valid l2_fill_ready l2_fill_tag* l2_fill_data*]
+# The fill pins start 24 um east of the others, so that the fill port and its hold
+# buffers stand apart from the L2 request port, under the fill bus to spines 0 and 3.
+# Adjoining, their cells shared the channel under that bus, which overflowed there by
+# about 1,000 after the clock tree (record "Top channels, clock tree and route").
+set port_pins [port_names l2_req_valid l2_req_ready l2_req_addr* l2_req_tag* clk rst_n]
+set fill_pins [port_names l2_fill_valid l2_fill_ready l2_fill_tag* l2_fill_data*]
 set south_step [expr {2 * $pin_step}]
+set fill_gap 24.0
 set spine1_centre [expr {([lindex $spine_boxes 1 0] + [lindex $spine_boxes 1 2]) / 2}]
-set start [on_track [expr {$spine1_centre - [llength $south_pins] * $south_step / 2}] $m5_offset 0.048]
-place_pin_run $south_pins M5 south 0 $start $south_step
+set south_length [expr {([llength $port_pins] + [llength $fill_pins]) * $south_step + $fill_gap}]
+set start [on_track [expr {$spine1_centre - $south_length / 2}] $m5_offset 0.048]
+place_pin_run $port_pins M5 south 0 $start $south_step
+set fill_start [on_track [expr {$start + [llength $port_pins] * $south_step + $fill_gap}] \
+    $m5_offset 0.048]
+place_pin_run $fill_pins M5 south 0 $fill_start $south_step
 
 # West edge: ring from the south channel up, test ports across the middle channel
 set ring_pins [port_names ring_clk ring_rst_n ring_in_valid ring_in_ready ring_in_data* \

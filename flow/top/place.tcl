@@ -127,8 +127,9 @@ foreach inst [$block getInsts] {
 # Stage areas
 # The four spines, a spine-wide column along the hub's west edge for spine 3's stages
 # on the hub side, the north strip above slice 7 for the buffers that keep spine 3's
-# hub-side wires on routable paths, the hub's column above spine 1, and the west strip
-# with the channels' west ends for the buffers of the fill bits that go round slice 0
+# hub-side wires on routable paths, a band at the hub's foot beside spine 1, and the
+# west strip with the channels' west ends for the buffers of the fill bits that go
+# round slice 0
 set hub_west [expr {[column_x 1] + $slice_width}]
 set hub_column 4
 set north_strip 5
@@ -137,7 +138,8 @@ set west_column 7
 set stage_boxes [concat $spine_boxes [list \
     [list $hub_west $top_row_y [expr {$hub_west + $spine_width}] $die_height] \
     [list [column_x 1] [expr {$top_row_y + $slice_height}] $hub_west $die_height] \
-    [list [lindex $spine_boxes 1 0] $top_row_y [lindex $spine_boxes 1 2] $die_height] \
+    [list [expr {[lindex $spine_boxes 1 2] - 60.0}] $top_row_y [lindex $spine_boxes 1 2] \
+        [expr {$top_row_y + 3.0}]] \
     [list 0 0 [lindex $spine_boxes 0 2] $die_height]]]
 
 # Free sites in the rows of each stage area, a string of flags a row, by area and row
@@ -331,8 +333,12 @@ set strip_target [lmap value [list $hub_west [expr {$top_row_y + 0.75 * $slice_h
     {expr {round($value * $dbu)}}]
 
 # Spine 1 ends under the hub, so its stages on the hub side stand in the hub just
-# above it, inside the hub's fence. Held at the head of spine 1, they left no room
-# there for the wires that pass it.
+# above it, inside the hub's fence, in a band 60 um long and 3 um high at the hub's
+# foot. Held at the head of spine 1, they left no room there for the wires that pass
+# it. Stacked in spine 1's width above it, they brought all of spine 1's buses into
+# the hub through 12 um, which overflowed by about 870 after the clock tree; in the
+# band the buses spread before they enter (record "Top channels, clock tree and
+# route").
 set spine1_head [lmap value [list [expr {([lindex $spine_boxes 1 0] + [lindex $spine_boxes 1 2]) / 2}] \
     $top_row_y] {expr {round($value * $dbu)}}]
 set far_count 0
@@ -599,6 +605,29 @@ proc has_l_route {x0 y0 x1 y1} {
 set channel_ys [lmap y [list [expr {$bottom_row_y / 2}] \
     [expr {($bottom_row_y + $slice_height + $top_row_y) / 2}] \
     [expr {($top_row_y + $slice_height + $die_height) / 2}]] {expr {round($y * $dbu)}}]
+# The channel or strip height from which a run straight from the driver at (x0, y0),
+# along it to x1, and an L route from (x1, height) to each load stay off the slices;
+# the shortest such, or nothing
+proc serving_channel {x0 y0 x1 loads} {
+    set mean_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads])}]
+    set best {}
+    foreach y $::channel_ys {
+        if {[crosses_slice $x0 $y0 $x0 $y] || [crosses_slice $x0 $y $x1 $y]} continue
+        set served 1
+        foreach load $loads {
+            if {![has_l_route $x1 $y {*}$load]} {
+                set served 0
+            }
+        }
+        if {!$served} continue
+        set length [expr {abs($y - $y0) + abs($y - $mean_y)}]
+        if {![llength $best] || $length < [lindex $best 0]} {
+            set best [list $length $y]
+        }
+    }
+    return [lindex $best 1]
+}
+
 set detour_count 0
 set detour_missed 0
 foreach inst [$block getInsts] {
@@ -611,21 +640,11 @@ foreach inst [$block getInsts] {
     if {[crosses_slice $x0 $y0 $x0 $y0] || [crosses_slice $x1 $y1 $x1 $y1] || [has_l_route $x0 $y0 $x1 $y1]} {
         continue
     }
-    set best {}
-    foreach y $channel_ys {
-        if {[crosses_slice $x0 $y0 $x0 $y] || [crosses_slice $x0 $y $x1 $y] || [crosses_slice $x1 $y $x1 $y1]} {
-            continue
-        }
-        set length [expr {abs($y - $y0) + abs($y - $y1)}]
-        if {![llength $best] || $length < [lindex $best 0]} {
-            set best [list $length $y]
-        }
-    }
-    if {![llength $best]} {
+    set y [serving_channel $x0 $y0 $x1 [list [list $x1 $y1]]]
+    if {$y eq ""} {
         incr detour_missed
         continue
     }
-    set y [lindex $best 1]
     set data $si
     foreach x [list $x1 $x0] {
         set buffer [buffer_before $data BUFx2_ASAP7_75t_L scan_detour$detour_count]
@@ -695,7 +714,7 @@ legalize
 # enable's tree crossed slice 7 so), get a pair of buffers that carries them along the
 # channel or strip that serves them, like the chain hops above.
 proc mend_routes {} {
-    global block channel_ys site_width row_height
+    global block site_width row_height
     set mended 0
     set missed 0
     foreach net [$block getNets] {
@@ -711,27 +730,11 @@ proc mend_routes {} {
         }
         if {![llength $stranded]} continue
         set x1 [expr {round([tcl::mathop::+ {*}[lmap s $stranded {lindex $s 1}]] / double([llength $stranded]))}]
-        set y1 [expr {round([tcl::mathop::+ {*}[lmap s $stranded {lindex $s 2}]] / double([llength $stranded]))}]
-        set best {}
-        foreach y $channel_ys {
-            if {[crosses_slice $x0 $y0 $x0 $y] || [crosses_slice $x0 $y $x1 $y]} continue
-            set ok 1
-            foreach s $stranded {
-                if {![has_l_route $x1 $y {*}[lrange $s 1 2]]} {
-                    set ok 0
-                }
-            }
-            if {!$ok} continue
-            set length [expr {abs($y - $y0) + abs($y - $y1)}]
-            if {![llength $best] || $length < [lindex $best 0]} {
-                set best [list $length $y]
-            }
-        }
-        if {![llength $best]} {
+        set y [serving_channel $x0 $y0 $x1 [lmap s $stranded {lrange $s 1 2}]]
+        if {$y eq ""} {
             incr missed
             continue
         }
-        set y [lindex $best 1]
         set name mend_route$mended
         set far [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_far]
         set near [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_near]
