@@ -32,6 +32,8 @@ top placement, routable   aa08320 placement      +34.2     0         +19.7 (SS) 
 top clock tree, routable  aa08320 clock tree     +0.3      0         +10.0      4,780 (b)  not routed 4_cts stage, 175 s
 top placement, shared     e9855ce placement      +30.7     0         +19.8 (SS) 984 (b)    not routed 60% utilization
 top clock tree, shared    e9855ce clock tree     +0.5      0         +10.0      2,147 (b)  not routed 4_cts stage, 186 s
+top placement, port gap   8f01516 placement      -160.9    -1,110.5  +19.7 (SS) 97 (b)     not routed 60% utilization
+top clock tree, port gap  8f01516 clock tree     -9.3      -14.7     +1.6       155 (b)    not routed 4_cts stage, 200 s
 ========================= ======= ============== ========= ========= ========== ========== ========== ====================
 
 The scratch top placement row comes from a top netlist older than cdd452b; its
@@ -47,7 +49,8 @@ trial global route of an earlier scratch placement of the same changes, except t
 spine 3's stages stood at the hub's north-west corner. (b) Overflow
 of a four-round trial global route with the clock nets' non-default rules removed:
 on the tree before repair for 7e8ff29, on the placed and the repaired clock-tree
-databases for d4d67c5, aa08320 and e9855ce. The placement rows of d4d67c5 and aa08320,
+databases for d4d67c5, aa08320, e9855ce and 8f01516. The placement rows of d4d67c5 and aa08320,
 and the clock-tree row of aa08320, are scratch trials of the same scripts and inputs,
 taken over into the build. The rows of aa08320 are in "Routes inside the bounding
-box", those of e9855ce (run by make in the build) in "Shared fill stages".
+box", those of e9855ce and 8f01516 (run by make in the build) in "Shared fill stages"
+and "Port and corner".

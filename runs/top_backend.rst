@@ -438,8 +438,9 @@ reset wire and a branch of the scan enable's tree that crossed slice 7; the comm
 placement carries such loads along a channel by a pair of buffers (two nets), and the
 check then finds none.
 
-The clock-tree stage's hold repair inserts 4,929 buffers, 1,295 of them in the south
-channel at the L2 port, between the fill pins and their input buffers and ahead of
+The clock-tree stage's hold repair inserts about 6,300 buffers (6,278 instances that
+hold repair named in e9855ce's clock-tree database; its log reports 4,929 and 8), 1,295
+of them in the south channel at the L2 port, between the fill pins and their input buffers and ahead of
 the fill router's and the spines' first fill stages. At FF the south channel's
 registers take the clock up to 113 ps after the mean arrival from which the port
 budgets count. Allowed the delay cells (HB1xp67 to HB4xp67), hold repair used far
@@ -470,6 +471,7 @@ spine 1's hub-side column 36 um wider                            979      2,147 
 the same with the fill pins 24 um east of the L2 request pins    381      803      +0.2     +7.5
 spine 1's hub-side stages in a band 60 um long and 3 um high at  284      673      -4.0     -33.4
 the hub's foot, on e9855ce's pins
+both: the fill pins apart and the band (committed, 8f01516)      97       155      -9.3     +1.6
 ================================================================ ======== ======== ======== ======
 
 The wider column changed nothing: the nearest free spot of a stage is searched by
@@ -481,6 +483,19 @@ the rest (706). The band at the hub's foot spreads spine 1's buses over 60 um wh
 they enter the hub, and the corner fell to 104 after the clock tree; there the hold of
 l2_req_ready into the L2 port's load selects missed by 33.4 ps, which repair could not
 mend within the setup of the same paths (RSZ-0064).
+
+With both changes the four-round global route overflows by 97 placed and by 155 after
+the clock tree (53 horizontal and 54 vertical in the hub's corner, 44 at the L2 port).
+The clock-tree stage ends at -9.3 ps setup (TNS -14.7 ps, from the request FIFO's read
+pointer into the distributor's request register in the hub) and +1.6 ps hold. The
+placement stage itself ends at -160.9 ps (TNS -1,110.5 ps) on the L2 request FIFO's
+round trip between the arbiter in the hub and the L2 port in the south channel, which
+the clock-tree stage's repair mends; the trial with the fill pins apart alone ended
+its placement at -172.0 ps on the same path.
+
+The flow's global-route stage on e9855ce's clock-tree database (50 rounds, eight
+threads) had reached round 39 after 38 minutes when the placement above replaced it,
+and was stopped there.
 
 Not run
 -------

@@ -34,9 +34,9 @@ Figures come from the commits and runs named; run records are in `runs/`.
 | slice setup at SS, routed | met | +5.8 ps (sign-off) | slice sign-off, layout of 3eee2ee |
 | slice hold at FF, routed | met | +2.8 ps (sign-off) | slice sign-off, layout of 3eee2ee |
 | slice utilization | 54% | 53.8% placed, 57.3% routed (missed) | `make check-utilization`, layout of 3eee2ee |
-| top setup at SS | met | +30.7 ps placed; +0.5 ps after the clock tree, not routed | top placement and clock-tree stage, e9855ce |
-| top hold at FF | met | +10.0 ps after the clock tree, not routed | top clock-tree stage, e9855ce |
-| top routing | no overflow | not routed; 2,147 overflow in a trial global route of four rounds (missed) | trial on the clock-tree database of e9855ce |
+| top setup at SS | met | -160.9 ps placed; -9.3 ps after the clock tree, not routed (missed) | top placement and clock-tree stage, 8f01516 |
+| top hold at FF | met | +1.6 ps after the clock tree, not routed | top clock-tree stage, 8f01516 |
+| top routing | no overflow | not routed; 155 overflow in a trial global route of four rounds (missed) | trial on the clock-tree database of 8f01516 |
 | SLVT share | at most 35% of cells | 16.3% (slice, routed) | `make check-slvt`, layout of 3eee2ee |
 | slice static IR drop | 0.6% per rail | 0.38% VDD, 0.42% VSS | slice sign-off, layout of 3eee2ee |
 | top static IR drop | 1.8% per rail | not run | |
@@ -124,22 +124,23 @@ Measured misses stand in `signoff/pending` with their figures. Known now:
 
 - The top is not routed. Its clock tree (`flow/top/clock_trunk.tcl`) is a buffered
   trunk to the slice pairs and spine roots, a fishbone for each spine and the
-  builder's trees for the hub, the south channel and the ring node, with padding
-  that brings every group of registers, and the slices' registers behind their pins,
-  to one arrival (924 to 948 ps at SS). The global router gives the top no track over
-  a slice, so every top wire must route in the channels, spines, strips and hub. The
+  builder's trees for the hub, the south channel and the ring node, with padding that
+  brings every group of registers, and the slices' registers behind their pins, to one
+  arrival (927.5 to 950.4 ps at SS). The global router gives the top no track over a
+  slice, so every top wire must route in the channels, spines, strips and hub. The
   placement keeps each wire on a path inside its own bounding box: the hub takes the
   width of spine 1, spine 3's fill fields come from spine 0's first stage (half of
   them climb spine 0, half go round slice 0 by the west strip), buffers in the north
-  strip carry spine 3's hub-side wires, and a check at the end of placement carries
-  any load that no L route reaches along a channel. On the slice that signs off,
-  placement ends at WNS +30.7 ps and the clock-tree stage at +0.5 ps setup and
-  +10.0 ps hold. A trial global route of that database (clock non-default rules
-  removed, four rounds) still overflows by 2,147, against 4,780 before: 1,012 at the L2
-  port, where the clock-tree stage's hold repair puts 1,295 buffers, and 871 in the
-  hub's corner above spine 1 (record "Top channels, clock tree and route"). The top's
-  route, GDS, hand-off views, whole sign-off run, flat timing, channel check and IR
-  map wait for that.
+  strip carry spine 3's hub-side wires, spine 1's hub-side stages stand in a band at
+  the hub's foot, the fill pins stand apart from the L2 request pins, and a check at
+  the end of placement carries any load that no L route reaches along a channel. On
+  the slice that signs off, placement ends at WNS -160.9 ps (the L2 request FIFO's
+  round trip between the hub and the L2 port) and the clock-tree stage at -9.3 ps
+  setup and +1.6 ps hold. A trial global route of that database (clock non-default
+  rules removed, four rounds) still overflows by 155, against 4,780 for aa08320, in
+  the hub's corner above spine 1 and at the L2 port (record "Top channels, clock tree
+  and route"). The top's route, GDS, hand-off views, whole sign-off run, flat timing,
+  channel check and IR map wait for that.
 - The slice fills 57.3% of its core once routed, against the floorplan's 54%: the
   clock tree, 2,222 balancing buffers and 4,068 hold buffers.
 - The locked goal `bench_pixels_per_cycle` (0.78) is missed at 0.751: at 16 lanes
