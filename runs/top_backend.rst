@@ -497,20 +497,41 @@ The flow's global-route stage on e9855ce's clock-tree database (50 rounds, eight
 threads) had reached round 39 after 38 minutes when the placement above replaced it,
 and was stopped there.
 
+The flow's global-route stage (``make top-global-route``: clock non-default rules on,
+50 rounds, eight threads) then ran on 8f01516's clock-tree database in the build. It
+did not reach zero overflow in 50 rounds, printed::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_south
+
+ran 50 more, and stopped after 3,031 s with::
+
+    Total         10170712       1751937           17.23%            25 / 19 / 328
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Of the 328, 284 lie in the hub's corner and at spine 1's top (199 horizontal, 85
+vertical), where the clock trunk also climbs spine 1 under its non-default rule
+(clktrunk_up_3 and clkspine1_branch5 are among the overflowing nets), and 38 at the L2
+port. The four-round trial with the rules on gave 133 on the same database.
+
 Not run
 -------
 
-The flow's global-route stage to its end (stopped, above). Detailed route of the top,
-its ECO, fill, GDS, hand-off views and whole sign-off run, flat timing, the top's scan
-shift and IR map.
+The flow's global-route stage to a routable end (it stops with GRT-0116, above).
+Detailed route of the top, its ECO, fill, GDS, hand-off views and whole sign-off run,
+flat timing, the top's scan shift and IR map.
 
 Next
 ----
 
-- The hold buffers at the L2 port: the south channel's clock group arrives late at
-  FF, and the input paths pay for it.
-- The hub's corner above spine 1, where the request pins start beside spine 1's buses
-  and the results leave the hub.
+- The last overflow of 8f01516 (155 in four rounds without the clock non-default
+  rules, 133 with them, 328 at the end of the flow's stage): the south channel at the L2 port, where the fill bus to spines
+  0 and 3, the L2 requests from spine 1 and the port's own wiring fill all of its
+  horizontal tracks between x = 377 and 395 um, and the hub's corner and the foot of
+  the middle channel at spine 1's top, where scan wires to slices 2 and 3 and the L2
+  requests meet spine 1's buses.
+- The L2 request FIFO's round trip between the arbiter in the hub and the L2 port
+  (-160.9 ps at placement), and the setup and hold window of l2_req_ready into the
+  port's load selects.
 
 .. image:: falconet_tex_place.png
 

@@ -36,7 +36,7 @@ Figures come from the commits and runs named; run records are in `runs/`.
 | slice utilization | 54% | 53.8% placed, 57.3% routed (missed) | `make check-utilization`, layout of 3eee2ee |
 | top setup at SS | met | -160.9 ps placed; -9.3 ps after the clock tree, not routed (missed) | top placement and clock-tree stage, 8f01516 |
 | top hold at FF | met | +1.6 ps after the clock tree, not routed | top clock-tree stage, 8f01516 |
-| top routing | no overflow | not routed; 155 overflow in a trial global route of four rounds (missed) | trial on the clock-tree database of 8f01516 |
+| top routing | no overflow | not routed; 155 overflow in a trial global route of four rounds, 328 when the flow's global-route stage stops (GRT-0116) (missed) | trial and `make top-global-route` on the clock-tree database of 8f01516 |
 | SLVT share | at most 35% of cells | 16.3% (slice, routed) | `make check-slvt`, layout of 3eee2ee |
 | slice static IR drop | 0.6% per rail | 0.38% VDD, 0.42% VSS | slice sign-off, layout of 3eee2ee |
 | top static IR drop | 1.8% per rail | not run | |
@@ -138,7 +138,8 @@ Measured misses stand in `signoff/pending` with their figures. Known now:
   round trip between the hub and the L2 port) and the clock-tree stage at -9.3 ps
   setup and +1.6 ps hold. A trial global route of that database (clock non-default
   rules removed, four rounds) still overflows by 155, against 4,780 for aa08320, in
-  the hub's corner above spine 1 and at the L2 port (record "Top channels, clock tree
+  the hub's corner above spine 1 and at the L2 port, and the flow's global-route
+  stage stops with GRT-0116 at 328 after 100 rounds (record "Top channels, clock tree
   and route"). The top's route, GDS, hand-off views, whole sign-off run, flat timing,
   channel check and IR map wait for that.
 - The slice fills 57.3% of its core once routed, against the floorplan's 54%: the
