@@ -472,6 +472,7 @@ the same with the fill pins 24 um east of the L2 request pins    381      803   
 spine 1's hub-side stages in a band 60 um long and 3 um high at  284      673      -4.0     -33.4
 the hub's foot, on e9855ce's pins
 both: the fill pins apart and the band (committed, 8f01516)      97       155      -9.3     +1.6
+8f01516 with the request pins 30 um above the notch's corner      158      240      +1.2     -11.1
 ================================================================ ======== ======== ======== ======
 
 The wider column changed nothing: the nearest free spot of a stage is searched by
@@ -496,6 +497,10 @@ its placement at -172.0 ps on the same path.
 The flow's global-route stage on e9855ce's clock-tree database (50 rounds, eight
 threads) had reached round 39 after 38 minutes when the placement above replaced it,
 and was stopped there.
+
+Starting the request pins 30 um above the notch's corner, as in the third trial above,
+made the corner worse again (180 after the clock tree, against 107), and missed hold
+by 11.1 ps; the pins stay at the corner.
 
 The flow's global-route stage (``make top-global-route``: clock non-default rules on,
 50 rounds, eight threads) then ran on 8f01516's clock-tree database in the build. It
