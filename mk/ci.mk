@@ -1,5 +1,6 @@
 # Landing checks
-# The RTL checks of both levels and the slice's placement run side by side.
+# The RTL checks of both levels, the slice's placement and, from the RTL freeze on,
+# line and branch coverage (mk/coverage.mk) run side by side.
 
 CI_DIR := build/ci
 CI_JOBS := 5
@@ -8,7 +9,7 @@ CI_RTL_CHECKS := lock,design,bench,mutants
 .PHONY: ci ci-rtl-slice ci-rtl-tex ci-flow ci-early
 
 ci:
-	$(MAKE) -j 3 ci-rtl-slice ci-rtl-tex ci-flow
+	$(MAKE) -j 4 ci-rtl-slice ci-rtl-tex ci-flow coverage
 
 # Bench and mutants on the RTL, once for each level's configuration
 ci-rtl-slice:

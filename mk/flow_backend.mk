@@ -35,23 +35,26 @@ $(2)/4_cts.odb: $(2)/cts.hash
 		FLOW_IN=$(2)/3_place.odb FLOW_OUT=$$@ openroad -no_splash -exit flow/cts.tcl)
 
 # Global route with repair on its parasitics
+# A level may name a script of its own in LEVEL_GLOBAL_ROUTE_SCRIPT that wraps the
+# flow's stage (flow/top/global_route.tcl).
 $(1)-global-route: $(2)/5_global.odb
 
-$(2)/global.hash: $(2)/4_cts.odb flow/global_route.tcl $(FLOW_COMMON) $(4) FORCE
+$(2)/global.hash: $(2)/4_cts.odb flow/global_route.tcl $$($(1)_GLOBAL_ROUTE_SCRIPT) $(FLOW_COMMON) $(4) FORCE
 	$$(call stage_hash,$(3) $(7) $(8))
 
 $(2)/5_global.odb: $(2)/global.hash
 	$$(call flow_run,$(2),5_global,$(3) $(7) FLOW_CORNERS="SS FF" FLOW_THREADS=$(8) \
-		FLOW_IN=$(2)/4_cts.odb FLOW_OUT=$$@ openroad -no_splash -exit flow/global_route.tcl)
+		FLOW_IN=$(2)/4_cts.odb FLOW_OUT=$$@ openroad -no_splash -exit $$(or $$($(1)_GLOBAL_ROUTE_SCRIPT),flow/global_route.tcl))
 
 # Detailed route
+# A level may add settings of its own in LEVEL_ROUTE_ENV (mk/flow_top.mk).
 $(1)-route: $(2)/5_route.odb
 
 $(2)/route.hash: $(2)/5_global.odb flow/detail_route.tcl $(FLOW_COMMON) $(4) FORCE
-	$$(call stage_hash,$(3) $(8))
+	$$(call stage_hash,$(3) $(8)$$(if $$($(1)_ROUTE_ENV), $$($(1)_ROUTE_ENV)))
 
 $(2)/5_route.odb: $(2)/route.hash
-	$$(call flow_run,$(2),5_route,$(3) FLOW_THREADS=$(8) \
+	$$(call flow_run,$(2),5_route,$(3) $$($(1)_ROUTE_ENV) FLOW_THREADS=$(8) \
 		FLOW_IN=$(2)/5_global.odb FLOW_OUT=$$@ openroad -no_splash -exit flow/detail_route.tcl)
 
 # ECO: threshold swaps on the last setup misses, chosen on extracted parasitics.

@@ -104,6 +104,13 @@ TOP_THREADS := 8
 TOP_CORNER_LIBS = EXTRA_LIBS_SS=$(TOP_SLICE_LIB) EXTRA_LIBS_TT=$(TOP_SLICE_LIB_TT) \
 	EXTRA_LIBS_FF=$(TOP_SLICE_LIB_FF)
 TOP_BACKEND_ENV = $(TOP_FLOW_ENV) CTS_TREE_SCRIPT=flow/top/clock_tree.tcl FLOW_DPL_DISPLACEMENT=150
+# The top's global route allows congestion (reason in the script), so that the stages
+# after it run and measure the route.
+top_GLOBAL_ROUTE_SCRIPT := flow/top/global_route.tcl
+# The top's detailed route writes its database with up to 5,000 violations left, so
+# that the stages after it and sign-off can measure the layout; sign-off's DRC check
+# judges the route, and the count stands in the pending list while it is not zero.
+top_ROUTE_ENV := ROUTE_ALLOWED_VIOLATIONS=5000
 $(eval $(call backend_stages,top,$(TOP_DIR),$(TOP_BACKEND_ENV),$(TOP_SDC) $(MACRO_LIBS) $(SLICE_HANDOFF) flow/top/clock_tree.tcl flow/top/clock_trunk.tcl flow/top/legalize.tcl,$(TOP_SLICE_LEF),$(SLICE_DIR)/6_final.gds,$(TOP_CORNER_LIBS),$(TOP_THREADS)))
 
 # Picture of the top's clock tree, from its clock-tree database

@@ -1,0 +1,25 @@
+# The top's global route: the flow's stage (flow/global_route.tcl), with congestion
+# allowed and four rip-up rounds in place of 50
+#
+# Reasons, measured on the clock-tree database of 8f01516 (record "Top channels, clock
+# tree and route"):
+# - The router's rip-up rounds do not converge in the hub's corner, where spine 1's
+#   buses, the scan wires and the clock trunk meet. After 100 rounds (3,031 s) the
+#   overflow was 328 and the worst setup slack on its parasitics -1,314.4 ps; after
+#   four rounds it was 133 and -136.6 ps. Each further round moved wires onto longer
+#   detours without clearing the corner.
+# - Without -allow_congestion the stage stops with GRT-0116 and writes no database,
+#   so nothing downstream can be measured. Detailed routing takes the overflow on; its
+#   violation count is what sign-off judges, and the overflow printed here stands in
+#   the pending list until it is zero.
+set top_congestion_iterations 4
+
+rename global_route global_route_strict
+proc global_route {args} {
+    set i [lsearch -exact $args -congestion_iterations]
+    if {$i >= 0} {
+        lset args [expr {$i + 1}] $::top_congestion_iterations
+    }
+    global_route_strict -allow_congestion {*}$args
+}
+source [file join [file dirname [info script]] .. global_route.tcl]
