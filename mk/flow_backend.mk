@@ -58,21 +58,23 @@ $(2)/5_route.odb: $(2)/route.hash
 		FLOW_IN=$(2)/5_global.odb FLOW_OUT=$$@ openroad -no_splash -exit flow/detail_route.tcl)
 
 # ECO: threshold swaps on the last setup misses, chosen on extracted parasitics.
+# A level may name in LEVEL_ECO_INPUT a database of its own made from 5_route.odb
+# (mk/flow_top.mk).
 # The clock drivers are swapped first at TT, since they move the clock arrivals
 # that the setup swaps at SS then see.
 $(1)-eco: $(2)/5_eco.odb
 
-$(2)/eco.hash: $(2)/5_route.odb flow/eco.tcl flow/eco_apply.tcl $(FLOW_COMMON) $(4) FORCE
+$(2)/eco.hash: $$(or $$($(1)_ECO_INPUT),$(2)/5_route.odb) flow/eco.tcl flow/eco_apply.tcl $(FLOW_COMMON) $(4) FORCE
 	$$(call stage_hash,$(3) $(7) $(8))
 
 $(2)/5_eco.odb: $(2)/eco.hash
 	rm -f $(2)/reports/eco_swaps.txt
 	$$(call flow_run,$(2),5_eco_tt,$(3) $(7) FLOW_CORNER=TT FLOW_THREADS=$(8) ECO_SWAPS=$(2)/reports/eco_swaps.txt \
-		FLOW_IN=$(2)/5_route.odb FLOW_OUT=$$@ openroad -no_splash -exit flow/eco.tcl)
+		FLOW_IN=$$(or $$($(1)_ECO_INPUT),$(2)/5_route.odb) FLOW_OUT=$$@ openroad -no_splash -exit flow/eco.tcl)
 	$$(call flow_run,$(2),5_eco_ss,$(3) $(7) FLOW_CORNER=SS FLOW_THREADS=$(8) ECO_SWAPS=$(2)/reports/eco_swaps.txt \
-		FLOW_IN=$(2)/5_route.odb FLOW_OUT=$$@ openroad -no_splash -exit flow/eco.tcl)
+		FLOW_IN=$$(or $$($(1)_ECO_INPUT),$(2)/5_route.odb) FLOW_OUT=$$@ openroad -no_splash -exit flow/eco.tcl)
 	$$(call flow_run,$(2),5_eco_apply,ECO_SWAPS=$(2)/reports/eco_swaps.txt \
-		FLOW_IN=$(2)/5_route.odb FLOW_OUT=$$@ openroad -no_splash -exit flow/eco_apply.tcl)
+		FLOW_IN=$$(or $$($(1)_ECO_INPUT),$(2)/5_route.odb) FLOW_OUT=$$@ openroad -no_splash -exit flow/eco_apply.tcl)
 
 # Fill, netlist, DEF and SPEF
 $(1)-finish: $(2)/6_final.odb
@@ -109,7 +111,7 @@ $(2)/reports/final_%.txt: $(2)/6_final.odb $(2)/6_final.spef flow/final_report.t
 
 # Picture of the routed layout
 $(2)/reports/route.png: $(2)/6_final.odb flow/route_image.tcl
-	$$(call flow_run,$(2),6_image,QT_QPA_PLATFORM=offscreen CHECK_DB=$(2)/6_final.odb IMAGE=$$@ \
+	$$(call flow_run,$(2),6_image,QT_QPA_PLATFORM=offscreen $$($(1)_IMAGE_ENV) CHECK_DB=$(2)/6_final.odb IMAGE=$$@ \
 		openroad -no_splash -exit flow/route_image.tcl)
 
 $(1)-final: $(2)/6_final.gds $(1)-final-report $(2)/reports/route.png

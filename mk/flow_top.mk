@@ -111,9 +111,24 @@ top_GLOBAL_ROUTE_SCRIPT := flow/top/global_route.tcl
 # that the stages after it and sign-off can measure the layout; sign-off's DRC check
 # judges the route, and the count stands in the pending list while it is not zero.
 top_ROUTE_ENV := ROUTE_ALLOWED_VIOLATIONS=5000
+# The top's routed nets that share a buffer's name are renamed before the ECO
+# (flow/top/net_names.tcl gives the reason).
+top_ECO_INPUT := $(TOP_DIR)/5_route_named.odb
+# The top's routed picture is drawn at 0.125 um a pixel (the drawing caps it at
+# 7,200 pixels) and scaled to 1,600.
+top_IMAGE_ENV := IMAGE_RESOLUTION=0.125 IMAGE_WIDTH=1600
 $(eval $(call backend_stages,top,$(TOP_DIR),$(TOP_BACKEND_ENV),$(TOP_SDC) $(MACRO_LIBS) $(SLICE_HANDOFF) flow/top/clock_tree.tcl flow/top/clock_trunk.tcl flow/top/legalize.tcl,$(TOP_SLICE_LEF),$(SLICE_DIR)/6_final.gds,$(TOP_CORNER_LIBS),$(TOP_THREADS)))
 
 # Picture of the top's clock tree, from its clock-tree database
 .PHONY: top-clock-image
 top-clock-image: $(TOP_DIR)/4_cts.odb
 	CHECK_DB=$< IMAGE=$(TOP_DIR)/reports/clock_tree.png openroad -no_splash -exit flow/top/clock_image.tcl
+
+# Routed nets renamed where they share an instance's name, for the ECO and the stages
+# after it
+$(TOP_DIR)/route_named.hash: $(TOP_DIR)/5_route.odb flow/top/net_names.tcl FORCE
+	$(call stage_hash,)
+
+$(TOP_DIR)/5_route_named.odb: $(TOP_DIR)/route_named.hash
+	$(call top_run,5_route_named,FLOW_IN=$(TOP_DIR)/5_route.odb FLOW_OUT=$@ \
+		openroad -no_splash -exit flow/top/net_names.tcl)
