@@ -34,6 +34,10 @@ top placement, shared     e9855ce placement      +30.7     0         +19.8 (SS) 
 top clock tree, shared    e9855ce clock tree     +0.5      0         +10.0      2,147 (b)  not routed 4_cts stage, 186 s
 top placement, port gap   8f01516 placement      -160.9    -1,110.5  +19.7 (SS) 97 (b)     not routed 60% utilization
 top clock tree, port gap  8f01516 clock tree     -9.3      -14.7     +1.6       155 (b)    not routed 4_cts stage, 200 s
+top global route, 4 rnds  fc7757e global route   -33.0     -640.2    -41.4      122        not routed 5_global stage, 1,449 s
+top routed, ECO           6d14c36 ECO, GDS       -0.5      -0.5      -35.5 (FF) 122        1          route 6,247 s
+top sign-off              6d14c36 sign-off       -60.6     -12,360   -23.1 (FF) 122        fail       IR 13.10% / 2.23%
+slice sign-off, rerun     e9855ce sign-off       +5.8      0         +2.8       0          pass       IR 0.38% / 0.42%
 ========================= ======= ============== ========= ========= ========== ========== ========== ====================
 
 The scratch top placement row comes from a top netlist older than cdd452b; its
@@ -53,4 +57,8 @@ databases for d4d67c5, aa08320, e9855ce and 8f01516. The placement rows of d4d67
 and the clock-tree row of aa08320, are scratch trials of the same scripts and inputs,
 taken over into the build. The rows of aa08320 are in "Routes inside the bounding
 box", those of e9855ce and 8f01516 (run by make in the build) in "Shared fill stages"
-and "Port and corner".
+and "Port and corner". The top's route and sign-off rows are in "Top route and
+sign-off"; their overflow is that of the flow's global-route stage, the DRC column
+there counts the router's violations, and the sign-off row's figures are sign-off's
+own (the flow's final report read -0.5 ps and -35.5 ps). The slice's rerun is its
+whole run on the same layout with the RTL of e9855ce.

@@ -518,25 +518,11 @@ vertical), where the clock trunk also climbs spine 1 under its non-default rule
 (clktrunk_up_3 and clkspine1_branch5 are among the overflowing nets), and 38 at the L2
 port. The four-round trial with the rules on gave 133 on the same database.
 
-Not run
--------
+What followed
+-------------
 
-The flow's global-route stage to a routable end (it stops with GRT-0116, above).
-Detailed route of the top, its ECO, fill, GDS, hand-off views and whole sign-off run,
-flat timing, the top's scan shift and IR map.
-
-Next
-----
-
-- The last overflow of 8f01516 (155 in four rounds without the clock non-default
-  rules, 133 with them, 328 at the end of the flow's stage): the south channel at the L2 port, where the fill bus to spines
-  0 and 3, the L2 requests from spine 1 and the port's own wiring fill all of its
-  horizontal tracks between x = 377 and 395 um, and the hub's corner and the foot of
-  the middle channel at spine 1's top, where scan wires to slices 2 and 3 and the L2
-  requests meet spine 1's buses.
-- The L2 request FIFO's round trip between the arbiter in the hub and the L2 port
-  (-160.9 ps at placement), and the setup and hold window of l2_req_ready into the
-  port's load selects.
+The route of this placement, its ECO, GDS, hand-off views and first whole sign-off
+run are in the record "Top route and sign-off".
 
 .. image:: falconet_tex_place.png
 

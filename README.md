@@ -16,9 +16,22 @@ The routed `falconet_slice` (137.4 x 210 um): SRAM columns on the west, the spin
 pins on the east edge, power grid hidden.
 
 The design is **not signed off**. The slice passes: its whole sign-off run gives
-SIGNOFF PASS (layout of 3eee2ee, testbench of 28e37b8). The top goes through
-placement and its clock tree with `make`, but its route has not finished, so it has
-no GDS and no whole sign-off run yet (see below).
+SIGNOFF PASS (layout of 3eee2ee, RTL and testbench of e9855ce). The top now goes
+from RTL to GDS and hand-off views with `make`, and its first whole sign-off run
+(layout of 6d14c36) ends in SIGNOFF FAIL: setup, hold, slew, clock skew, IR drop,
+the n-well taps of the mirrored slices and the RTL comparison of one register miss,
+as listed below and in `signoff/pending`.
+
+![routed top](runs/falconet_tex_route.png)
+
+The routed `falconet_tex` (868.2 x 455.8 um die with the notch for the L1 cache in
+its north-east corner): eight slices in light blue, the hub above slice 2 and
+spine 1, spines and channels between the slices, the L2 pins on the south edge.
+
+**RTL freeze.** The RTL is frozen at commit e9855ce: no file under `rtl/` has
+changed since, and every figure below comes from that RTL. A later change needs a
+reason from a report, a review or a failing test; the first such reason is open
+(the `rtl` item of the top's sign-off run, below).
 
 ## Targets and measured results
 
@@ -27,20 +40,20 @@ Figures come from the commits and runs named; run records are in `runs/`.
 | target | limit | measured | run |
 |---|---|---|---|
 | slice cells | 27,000 estimate, 54,000 ceiling, 81,000 size bound | 69,885 synthesized, 76,895 routed | slice sign-off, layout of 3eee2ee |
-| top own cells | 14,000 estimate, 28,000 ceiling | 29,195 synthesized | top placement, f2809d6 |
+| top own cells | 14,000 estimate, 28,000 ceiling | 29,567 synthesized (over the ceiling; within sign-off's size bound) | top sign-off, RTL of e9855ce |
 | lane count | 16 to 20, nearest the cell estimate | 16 | trial synthesis, 33bd8e4 |
 | cycles per pixel on hits | 160/LANES = 10 | 10.016 | bench `+test=workload`, b38651f |
 | `bench_pixels_per_cycle` (locked goal) | at least 0.78 | 0.751 (missed) | bench `+test=workload`, b38651f |
 | slice setup at SS, routed | met | +5.8 ps (sign-off) | slice sign-off, layout of 3eee2ee |
 | slice hold at FF, routed | met | +2.8 ps (sign-off) | slice sign-off, layout of 3eee2ee |
 | slice utilization | 54% | 53.8% placed, 57.3% routed (missed) | `make check-utilization`, layout of 3eee2ee |
-| top setup at SS | met | -160.9 ps placed; -9.3 ps after the clock tree, not routed (missed) | top placement and clock-tree stage, 8f01516 |
-| top hold at FF | met | +1.6 ps after the clock tree, not routed | top clock-tree stage, 8f01516 |
-| top routing | no overflow | not routed; 155 overflow in a trial global route of four rounds, 328 when the flow's global-route stage stops (GRT-0116) (missed) | trial and `make top-global-route` on the clock-tree database of 8f01516 |
-| SLVT share | at most 35% of cells | 16.3% (slice, routed) | `make check-slvt`, layout of 3eee2ee |
+| top setup at SS | met | -60.6 ps (sign-off; 397 endpoints), -0.5 ps in the flow's final report (missed) | top sign-off, layout of 6d14c36 |
+| top hold at FF | met | -23.1 ps (sign-off; 112 endpoints), -35.5 ps in the flow's final report (missed) | top sign-off, layout of 6d14c36 |
+| top routing | no overflow, no violation | 122 overflow after four rounds of global route, 1 M4 spacing violation after detailed route (missed) | `make top-route`, fc7757e; top sign-off, layout of 6d14c36 |
+| SLVT share | at most 35% of cells | 16.3% slice, 19.5% top | `make check-slvt`, layouts of 3eee2ee and 6d14c36 |
 | slice static IR drop | 0.6% per rail | 0.38% VDD, 0.42% VSS | slice sign-off, layout of 3eee2ee |
-| top static IR drop | 1.8% per rail | not run | |
-| line and branch coverage | 90% | 99.8% lines, 99.5% branches | `make coverage` on the RTL and bench of 28e37b8 |
+| top static IR drop | 1.8% per rail | 13.10% VDD, 2.23% VSS (missed) | top sign-off, layout of 6d14c36 |
+| line and branch coverage | 90% | 99.8% lines, 99.5% branches | `make coverage` on the RTL of e9855ce and bench of 28e37b8 (in `make ci` from fc7757e) |
 | bench runs | all pass, under 40 s | 11 of 11 pass at both levels; `make sim` 28.7 s of CPU | bench of 28e37b8 on the RTL of e9855ce |
 | mutants | 85% all, 70% control | slice 96.7% and 100%; top 93.3% and 95% | slice sign-off 28e37b8; top `--only mutants` in `make ci` on e9855ce |
 | protocol models | no error or deadlock | both pass | `make model`, 784745d |
@@ -49,7 +62,9 @@ Figures come from the commits and runs named; run records are in `runs/`.
 
 The whole run on the routed slice (`signoff run signoff/falconet_slice.toml -j 6
 --record`, layout from the flow of 3eee2ee, testbench of 28e37b8) ends in SIGNOFF
-PASS with 27 checks passed. Its figures are in `runs/signoff.csv`. The first run,
+PASS with 27 checks passed. Run again on the RTL of e9855ce (the top's RTL changed
+there, and the slice's run counts it), it gave the same verdict and figures. Its
+figures are in `runs/signoff.csv`. The first run,
 on the layout of 6ba5096, failed on IR drop at single clock cells where the rails end
 at the latent banks' halos, and strap pairs at those rail ends cleared it
 (runs/slice_ir_grid.rst).
@@ -66,6 +81,32 @@ at the latent banks' halos, and strap pairs at those rail ends cleared it
 
 ![slice IR map](runs/falconet_slice_ir.png)
 
+## Sign-off of the top
+
+The first whole run on the routed top (`signoff run signoff/falconet_tex.toml -j 12
+--record`, layout of 6d14c36, RTL and testbench of e9855ce, beside the slice's
+passing run on the same RTL) ends in SIGNOFF FAIL: 20 checks pass; rtl, ir, drc, lvs, clocks and electrical fail; routing, slack and goals are open (pending). Record: "Top route and sign-off"
+in `runs/`.
+
+| check | result |
+|---|---|
+| lock, design, bench, coverage, mutants, gatesim | pass |
+| size, equiv, structure, crossings | pass |
+| rtl | fail: synthesis removed the share adapter's cube_step[0] (constant 1 once loaded), and 17 registers' next states are then unmatched |
+| placement, macros, grid, corners, parasitics, sdc, constrained, exceptions | pass |
+| routing | open: 1 M4 spacing violation beside the hub |
+| drc | fail: M9.W.5, 218 markers where the top's M9 bump straps are wider than 2 um (801 of 4,002 windows checked) |
+| lvs | fail: 6,408 n-wells reach no tap, reported inside the mirrored slice copies |
+| slack | open: setup -60.6 ps at SS (397 endpoints), hold -23.1 ps at FF (112) and -10.0 ps at TT, pulse width -9.0 ps |
+| clocks | fail: 360.6 ps of clock slew at two spine 3 flops hung on a leaf 190 um away; port registers up to 51.1 ps from the mean arrival against 47.2 ps |
+| electrical | fail: data slew over 0.32 ns at 147 pins at SS |
+| power | pass: 340.8 mW under the power-virus workload, each slice at the 39.23 mW of its own run |
+| ir | fail: 13.10% VDD (the middle channel under the notch's edge) and 2.23% VSS against 1.8% |
+| levels | pass: the slice's whole run on the same GDS and RTL |
+| goals | open: bench_pixels_per_cycle 0.7508 against 0.78 |
+
+![top IR map](runs/falconet_tex_ir.png)
+
 ## Using it
 
 Tools the project needs: `signoff` (the sign-off command installed on the
@@ -75,13 +116,14 @@ platform of OpenROAD-flow-scripts at `$FLOW_HOME`, and `rumur` for the protocol
 models. `.ci/run` installs the Debian packages it uses and checks for the rest.
 
 The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants`
-for both levels, the slice through placement with its floorplan and scan check,
-and `signoff run --early` on the placed slice and on the top's netlist.
+for both levels, line and branch coverage (`make coverage`, from the RTL freeze on),
+the slice through placement with its floorplan and scan check, and `signoff run
+--early` on the placed slice and on the top's netlist.
 
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks above |
-| `make` | both levels to GDS, with hand-off views (the top's route does not finish yet) |
+| `make` | both levels to GDS, with hand-off views |
 | `make slice-final slice-handoff` | the slice from RTL to GDS, its reports and its views for the top |
 | `make signoff` | both levels' whole sign-off runs, then `make own-checks` |
 | `make own-checks` | the project's own checks listed below |
@@ -102,14 +144,14 @@ can't run, and each has a `-bad` target that shows it failing on a bad input.
 
 | check | target | bar | last result |
 |---|---|---|---|
-| scan shift through every chain | `make scan-sim` (`scan-sim-bad`) | every chain returns its pattern | routed slice of 3eee2ee: four chains of 3,241 and 3,242 pass; top not routed |
-| four-state reset run (Icarus) | `make xprop` (`xprop-bad`) | no control output unknown after reset | pass on the RTL of f2809d6 |
-| coverage | `make coverage` (`coverage-bad`) | 90% of lines and branches | 99.8% and 99.5% (RTL and bench of 28e37b8) |
-| flat timing across the hierarchy | `make flat-timing` | every mode and corner met, skew 100 ps | not run: needs the top's sign-off outputs |
-| SLVT share | `make check-slvt` | at most 35% | slice 16.3% (layout of 3eee2ee); top not routed |
+| scan shift through every chain | `make scan-sim` (`scan-sim-bad`) | every chain returns its pattern | routed slice of 3eee2ee: four chains of 3,241 and 3,242 pass; routed top of 6d14c36 with the slice netlist in each slice: all 36 chains pass (96 s) |
+| four-state reset run (Icarus) | `make xprop` (`xprop-bad`) | no control output unknown after reset | pass on the RTL of e9855ce |
+| coverage | `make coverage` (`coverage-bad`) | 90% of lines and branches | 99.8% and 99.5% (RTL of e9855ce, bench of 28e37b8) |
+| flat timing across the hierarchy | `make flat-timing` | every mode and corner met, skew 100 ps | cannot run (fails): 5,972 drivers without parasitics on the sign-off outputs of 6d14c36, against at most 10 |
+| SLVT share | `make check-slvt` | at most 35% | slice 16.3% (layout of 3eee2ee); top 19.5% (layout of 6d14c36) |
 | slice utilization | `make check-utilization` | 54% within a point | 57.26% (missed; layout of 3eee2ee) |
-| top channel widths | `make check-channels` | at most 12 um | not run on a routed top; 11.88 to 11.99 um on the scratch placement of 1ce29bb |
-| IR maps | `make ir-maps` | a picture of each level | slice drawn from its passing sign-off run (above); top not run |
+| top channel widths | `make check-channels` | at most 12 um | pass on the routed top of 6d14c36: 0 to 11.988 um |
+| IR maps | `make ir-maps` | a picture of each level | both drawn from the levels' sign-off runs: slice (above), top (below) |
 
 ## Documents
 
@@ -122,26 +164,32 @@ can't run, and each has a `-bad` target that shows it failing on a bad input.
 
 Measured misses stand in `signoff/pending` with their figures. Known now:
 
-- The top is not routed. Its clock tree (`flow/top/clock_trunk.tcl`) is a buffered
-  trunk to the slice pairs and spine roots, a fishbone for each spine and the
-  builder's trees for the hub, the south channel and the ring node, with padding that
-  brings every group of registers, and the slices' registers behind their pins, to one
-  arrival (927.5 to 950.4 ps at SS). The global router gives the top no track over a
-  slice, so every top wire must route in the channels, spines, strips and hub. The
-  placement keeps each wire on a path inside its own bounding box: the hub takes the
-  width of spine 1, spine 3's fill fields come from spine 0's first stage (half of
-  them climb spine 0, half go round slice 0 by the west strip), buffers in the north
-  strip carry spine 3's hub-side wires, spine 1's hub-side stages stand in a band at
-  the hub's foot, the fill pins stand apart from the L2 request pins, and a check at
-  the end of placement carries any load that no L route reaches along a channel. On
-  the slice that signs off, placement ends at WNS -160.9 ps (the L2 request FIFO's
-  round trip between the hub and the L2 port) and the clock-tree stage at -9.3 ps
-  setup and +1.6 ps hold. A trial global route of that database (clock non-default
-  rules removed, four rounds) still overflows by 155, against 4,780 for aa08320, in
-  the hub's corner above spine 1 and at the L2 port, and the flow's global-route
-  stage stops with GRT-0116 at 328 after 100 rounds (record "Top channels, clock tree
-  and route"). The top's route, GDS, hand-off views, whole sign-off run, flat timing,
-  channel check and IR map wait for that.
+- The top's layout misses sign-off (record "Top route and sign-off"). Its clock
+  tree (`flow/top/clock_trunk.tcl`) is a buffered trunk to the slice pairs and
+  spine roots, a fishbone for each spine and the builder's trees for the hub, the
+  south channel and the ring node, with padding that brings every group of
+  registers, and the slices' registers behind their pins, to one arrival. Every top
+  wire routes in the channels, spines, strips and hub. Global route runs four
+  rip-up rounds with congestion allowed (more rounds only lengthened detours) and
+  leaves 122 overflow in the hub's corner and at the L2 port; detailed route leaves
+  one M4 spacing violation there. Causes found and not yet mended:
+  - The L2 inputs' budget counts from the mean clock arrival, and the south
+    channel's registers are clocked after it at FF, so their hold buffers take the
+    setup budget at SS (setup and hold both miss on the same inputs).
+  - Two of spine 3's stage registers that stand at spine 0's foot hang on a spine 3
+    clock leaf 190 um away (the tree groups a spine's registers by x only, and
+    spines 0 and 3 share x), which gives 360 ps of clock slew and the pulse-width
+    miss.
+  - The middle channel east of the hub, under the notch's south edge, drops 13.1%
+    on VDD: its cells are fed from afar.
+  - n-wells without a tap are reported inside the mirrored slice copies only; the
+    cause is not known yet.
+  - The top's M9 straps under the bumps are wider than the deck's 2 um (M9.W.5).
+  - Synthesis removes cube_step[0] of the share adapter (constant 1 once loaded),
+    and sign-off's comparison with the RTL then fails on trial_cube.
+  - Flat timing cannot run: it counts the clock trees' dummy loads, whose outputs
+    drive no net, as drivers without parasitics, and 224 slice cells with escaped
+    names find none.
 - The slice fills 57.3% of its core once routed, against the floorplan's 54%: the
   clock tree, 2,222 balancing buffers and 4,068 hold buffers.
 - The locked goal `bench_pixels_per_cycle` (0.78) is missed at 0.751: at 16 lanes
@@ -157,4 +205,5 @@ Measured misses stand in `signoff/pending` with their figures. Known now:
 - The slice is 2.6 times its cell estimate, mostly in flops (12,965) and the
   inverters that ASAP7's QN-only flops need. The whole block is about 640,000
   cells rather than 230,000.
-- The RTL is not frozen.
+- The RTL is frozen at e9855ce, with the share adapter's open `rtl` item above as
+  the first reason for a change.
