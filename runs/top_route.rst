@@ -255,6 +255,11 @@ Next
 - The VDD feed of the middle channel under the notch.
 - The n-well taps of the mirrored slices at the top.
 - M9 straps of the top's grid at most 2 um wide (M9.W.5).
-- The share adapter's cube_step[0] in the RTL comparison.
+- The share adapter's cube_step[0] in the RTL comparison. A trial with the register
+  listed under ``[[retimed]]`` (``--only rtl``, its own output folder, 160 s) could
+  not decide: "nothing behind [[retimed]] changed in the random cycles"; why the
+  random cycles leave the adapter still was not looked into. The entry was not kept; the
+  mend belongs in the RTL (bit 0 of cube_step is always 1), a change after the
+  freeze with this report as its reason.
 - Flat timing's count of drivers without parasitics.
 - Global route overflow (122) in the hub's corner and at the L2 port.

@@ -19,8 +19,8 @@ The design is **not signed off**. The slice passes: its whole sign-off run gives
 SIGNOFF PASS (layout of 3eee2ee, RTL and testbench of e9855ce). The top now goes
 from RTL to GDS and hand-off views with `make`, and its first whole sign-off run
 (layout of 6d14c36) ends in SIGNOFF FAIL: setup, hold, slew, clock skew, IR drop,
-the n-well taps of the mirrored slices and the RTL comparison of one register miss,
-as listed below and in `signoff/pending`.
+the M9 width rule, the n-well taps of the mirrored slices and the RTL comparison of
+one register miss, as listed below and in `signoff/pending`.
 
 ![routed top](runs/falconet_tex_route.png)
 
@@ -29,7 +29,7 @@ its north-east corner): eight slices in light blue, the hub above slice 2 and
 spine 1, spines and channels between the slices, the L2 pins on the south edge.
 
 **RTL freeze.** The RTL is frozen at commit e9855ce: no file under `rtl/` has
-changed since, and every figure below comes from that RTL. A later change needs a
+changed since, and both levels' whole sign-off runs below use that RTL. A later change needs a
 reason from a report, a review or a failing test; the first such reason is open
 (the `rtl` item of the top's sign-off run, below).
 
@@ -85,8 +85,10 @@ at the latent banks' halos, and strap pairs at those rail ends cleared it
 
 The first whole run on the routed top (`signoff run signoff/falconet_tex.toml -j 12
 --record`, layout of 6d14c36, RTL and testbench of e9855ce, beside the slice's
-passing run on the same RTL) ends in SIGNOFF FAIL: 20 checks pass; rtl, ir, drc, lvs, clocks and electrical fail; routing, slack and goals are open (pending). Record: "Top route and sign-off"
-in `runs/`.
+passing run on the same RTL) ends in SIGNOFF FAIL: 20 checks pass; rtl, ir, drc,
+lvs, clocks and electrical fail; routing, slack and goals are open (pending).
+Record: "Top route and sign-off" in `runs/`. The DRC markers lie at the bump rows
+of the top's grid (y = 240.38 um is one of them).
 
 | check | result |
 |---|---|
@@ -186,7 +188,9 @@ Measured misses stand in `signoff/pending` with their figures. Known now:
     cause is not known yet.
   - The top's M9 straps under the bumps are wider than the deck's 2 um (M9.W.5).
   - Synthesis removes cube_step[0] of the share adapter (constant 1 once loaded),
-    and sign-off's comparison with the RTL then fails on trial_cube.
+    and sign-off's comparison with the RTL then fails on trial_cube. Listing it
+    under `[[retimed]]` could not be decided (sign-off saw nothing behind the
+    entry change in its random cycles), so the mend is an RTL change after the freeze.
   - Flat timing cannot run: it counts the clock trees' dummy loads, whose outputs
     drive no net, as drivers without parasitics, and 224 slice cells with escaped
     names find none.
