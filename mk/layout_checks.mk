@@ -22,8 +22,9 @@ layout-checks: flat-timing check-slvt check-utilization check-channels ir-maps
 # Each session loads one mode at one corner, with both levels' netlists and SPEF files
 # as sign-off writes them. A session writes a row of the summary table (slack and skew
 # in ps) and fails on a missing input, a failed link, more than FLAT_UNANNOTATED_MAX
-# drivers without parasitics, negative slack, or a clock skew over 100 ps between the
-# top's flops and the slices' flops.
+# drivers without parasitics (counting only drivers whose net reaches a load),
+# negative slack, or a clock skew over 100 ps between the top's flops and the slices'
+# flops.
 FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/falconet_tex/layout/final.v
 FLAT_SLICE_NETLIST ?= $(SIGNOFF_OUT)/falconet_slice/layout/final.v
 FLAT_TOP_PARASITICS ?= $(SIGNOFF_OUT)/falconet_tex/parasitics

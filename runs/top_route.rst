@@ -229,14 +229,30 @@ Own checks on the routed top
   slice; all 36 chains (32 of the slices, 3 of the top on clk, 1 on ring_clk) return
   their patterns (SCAN SHIFT PASS, 96 s of simulation).
 - ``make xprop`` on the RTL of e9855ce: pass.
-- ``make flat-timing``: cannot run. The first session (func at SS) found 5,972
-  drivers without parasitics against at most 10: 5,748 are the clock trees' dummy
-  loads (clkload*/Y: 212 at the top and 692 in each slice), whose outputs drive no
-  net, and 224 are slice
-  cells with escaped names, such as u_slice0/u_footprint\/_15010__32/H, that the
-  slice's SPEF does not reach under the instance path. The other sessions stop the
-  same way. The script is right to stop; how it should treat a driver with no load is
-  the open question.
+- ``make flat-timing``: the first run could not run. Its first session (func at SS)
+  found 5,972 drivers without parasitics against at most 10: 5,748 are the clock
+  trees' dummy loads (clkload*/Y: 212 at the top and 692 in each slice), whose outputs
+  drive no net, and 224 are slice cells such as the tie cell u_footprint/_15010__32
+  and the unused output wire pix_req[43], whose nets have no load either. None of
+  them has anything to time, so scripts/flat_timing.tcl now counts only drivers
+  whose net reaches a load (another pin or an output port; a name that does not
+  resolve to one pin still counts), and it fails if it cannot read as many names as
+  the count it was given. Seen to fail on the bad input of ``layout-checks-bad`` (the
+  top's placed SPEF cut to its first 1,000 nets, run by hand on the placed netlists
+  of the last ``layout-checks-bad``): 29,276 unannotated drivers, 224 without a load,
+  29,052 counted against 2,000, FAIL.
+- ``make flat-timing`` again, on the same sign-off outputs: all 5,972 drivers have
+  no load, and the session func at SS runs and fails:
+
+  ====== ====== ========== ============ ========== ========== ========= ============
+  mode   corner setup (ps) setup TNS    hold (ps)  hold TNS   skew (ps) unannotated
+  ====== ====== ========== ============ ========== ========== ========= ============
+  func   SS     -122.8     -39,243.5    +3.1       0          249.2     0
+  ====== ====== ========== ============ ========== ========== ========= ============
+
+  Clock arrivals at SS: the top's 8,107 flops from 871.4 to 1,120.6 ps (mean 944.9),
+  the slices' 12,965 each from 906.8 to 1,041.2 ps (means 989.0 to 1,016.2). The
+  other five sessions had not ended when this record was written.
 
 Not run
 -------
@@ -261,5 +277,5 @@ Next
   random cycles leave the adapter still was not looked into. The entry was not kept; the
   mend belongs in the RTL (bit 0 of cube_step is always 1), a change after the
   freeze with this report as its reason.
-- Flat timing's count of drivers without parasitics.
+- Flat timing: skew through the hierarchy (249.2 ps at SS) and setup (-122.8 ps).
 - Global route overflow (122) in the hub's corner and at the L2 port.

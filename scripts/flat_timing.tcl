@@ -179,7 +179,45 @@ if {$without_parasitics} {
     report_parasitic_annotation -report_unannotated
     set annotation [sta::redirect_string_end]
     regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-    set unannotated_names [lmap {line name} [regexp -all -inline -line {^ +(\S+)$} $annotation] { set name }]
+    # The names of the unannotated drivers stand between their count and the count of
+    # partially annotated drivers.
+    set listed $annotation
+    set partial [string first " partially unannotated drivers" $listed]
+    if {$partial >= 0} {
+        set listed [string range $listed 0 $partial]
+    }
+    set unannotated_names [lmap {line name} [regexp -all -inline -line {^ +(\S+)$} $listed] { set name }]
+    if {[llength $unannotated_names] != $unannotated} {
+        fail "read [llength $unannotated_names] names of $unannotated unannotated drivers"
+        finish
+    }
+    # A driver that reaches no load (an unused output, a clock tree's dummy load) has
+    # nothing to time and no wire to extract, so only drivers of loaded nets count. A
+    # name that does not resolve to a single pin counts.
+    set unloaded 0
+    set loaded_names {}
+    foreach name $unannotated_names {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 1} {
+            # An unconnected pin gives the net NULL.
+            set net [get_nets -quiet -of_objects $pin]
+            set loads 0
+            # Every other pin on the net (a load, or a block's pin that leads on) and
+            # every output port counts as a load.
+            if {[llength $net] && $net ne "NULL"} {
+                incr loads [expr {[llength [get_pins -quiet -of_objects $net]] - 1}]
+                incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+            }
+            if {$loads <= 0} {
+                incr unloaded
+                continue
+            }
+        }
+        lappend loaded_names $name
+    }
+    puts "flat_timing: $unannotated drivers without parasitics, $unloaded of them with no load"
+    set unannotated [llength $loaded_names]
+    set unannotated_names $loaded_names
     set file [open $report_dir/${mode}_[string tolower $corner]_unannotated.txt w]
     puts $file $annotation
     close $file

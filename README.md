@@ -149,7 +149,7 @@ can't run, and each has a `-bad` target that shows it failing on a bad input.
 | scan shift through every chain | `make scan-sim` (`scan-sim-bad`) | every chain returns its pattern | routed slice of 3eee2ee: four chains of 3,241 and 3,242 pass; routed top of 6d14c36 with the slice netlist in each slice: all 36 chains pass (96 s) |
 | four-state reset run (Icarus) | `make xprop` (`xprop-bad`) | no control output unknown after reset | pass on the RTL of e9855ce |
 | coverage | `make coverage` (`coverage-bad`) | 90% of lines and branches | 99.8% and 99.5% (RTL of e9855ce, bench of 28e37b8) |
-| flat timing across the hierarchy | `make flat-timing` | every mode and corner met, skew 100 ps | cannot run (fails): 5,972 drivers without parasitics on the sign-off outputs of 6d14c36, against at most 10 |
+| flat timing across the hierarchy | `make flat-timing` | every mode and corner met, skew 100 ps | fails on the sign-off outputs of 6d14c36: func at SS setup -122.8 ps, hold +3.1 ps, skew 249.2 ps (the other sessions unfinished when recorded) |
 | SLVT share | `make check-slvt` | at most 35% | slice 16.3% (layout of 3eee2ee); top 19.5% (layout of 6d14c36) |
 | slice utilization | `make check-utilization` | 54% within a point | 57.26% (missed; layout of 3eee2ee) |
 | top channel widths | `make check-channels` | at most 12 um | pass on the routed top of 6d14c36: 0 to 11.988 um |
@@ -191,9 +191,9 @@ Measured misses stand in `signoff/pending` with their figures. Known now:
     and sign-off's comparison with the RTL then fails on trial_cube. Listing it
     under `[[retimed]]` could not be decided (sign-off saw nothing behind the
     entry change in its random cycles), so the mend is an RTL change after the freeze.
-  - Flat timing cannot run: it counts the clock trees' dummy loads, whose outputs
-    drive no net, as drivers without parasitics, and 224 slice cells with escaped
-    names find none.
+  - Flat timing fails: at SS the top's flops are clocked from 871 to 1,121 ps and
+    the slices' from 907 to 1,041 ps (249.2 ps of skew against 100), and setup
+    misses by 122.8 ps.
 - The slice fills 57.3% of its core once routed, against the floorplan's 54%: the
   clock tree, 2,222 balancing buffers and 4,068 hold buffers.
 - The locked goal `bench_pixels_per_cycle` (0.78) is missed at 0.751: at 16 lanes
