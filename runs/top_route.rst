@@ -242,17 +242,19 @@ Own checks on the routed top
   of the last ``layout-checks-bad``): 29,276 unannotated drivers, 224 without a load,
   29,052 counted against 2,000, FAIL.
 - ``make flat-timing`` again, on the same sign-off outputs: all 5,972 drivers have
-  no load, and the session func at SS runs and fails:
+  no load, and the sessions run and fail:
 
   ====== ====== ========== ============ ========== ========== ========= ============
   mode   corner setup (ps) setup TNS    hold (ps)  hold TNS   skew (ps) unannotated
   ====== ====== ========== ============ ========== ========== ========= ============
   func   SS     -122.8     -39,243.5    +3.1       0          249.2     0
+  func   FF     +104.7     0            -23.1      -888.8     244.6     0
+  func   TT     +28.9      0            -10.0      -49.9      247.0     0
   ====== ====== ========== ============ ========== ========== ========= ============
 
   Clock arrivals at SS: the top's 8,107 flops from 871.4 to 1,120.6 ps (mean 944.9),
   the slices' 12,965 each from 906.8 to 1,041.2 ps (means 989.0 to 1,016.2). The
-  other five sessions had not ended when this record was written.
+  three shift sessions had not ended when this record was written.
 
 Not run
 -------
