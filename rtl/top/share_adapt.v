@@ -52,8 +52,12 @@ module share_adapt (
   reg [15:0] product;
   reg [5:0]  root;
   reg [16:0] trial_cube;
-  reg [12:0] cube_step;
-  reg [7:0]  step_increase;
+  // cube_step is always odd and step_increase always even, so only their upper bits
+  // are stored.
+  reg [12:1] cube_step_upper;
+  reg [7:1]  step_increase_upper;
+  wire [12:0] cube_step = {cube_step_upper, 1'b1};
+  wire [7:0]  step_increase = {step_increase_upper, 1'b0};
   reg [8:0]  remainder;
   reg [3:0]  step;
 
@@ -198,8 +202,8 @@ module share_adapt (
         multiplier <= {1'b0, multiplier[7:1]};
         root <= 6'd0;
         trial_cube <= 17'd1;
-        cube_step <= 13'd7;
-        step_increase <= 8'd12;
+        cube_step_upper <= 12'd3;       // cube_step = 7
+        step_increase_upper <= 7'd6;    // step_increase = 12
         remainder <= 9'd0;
         step <= 4'd0;
       end
@@ -208,8 +212,8 @@ module share_adapt (
         if (root_fits) begin
           root <= root + 6'd1;
           trial_cube <= trial_cube + {4'd0, cube_step};
-          cube_step <= cube_step + {5'd0, step_increase};
-          step_increase <= step_increase + 8'd6;
+          cube_step_upper <= cube_step_upper + {5'd0, step_increase_upper};
+          step_increase_upper <= step_increase_upper + 7'd3;
         end
       end
 
