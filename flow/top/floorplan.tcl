@@ -43,11 +43,14 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # Rows stop at the notch
 # The row just below the notch stops too, since its upper rail would lie on the
-# notch edge.
+# notch edge. So does a row whose upper rail lies within 0.2 um of the edge: the
+# notch's obstructions and the result pins keep pdngen's M5 straps off that rail, and
+# the cells east of the notch corner were fed along the rail alone (13.1% of VDD drop
+# at the notch edge, sign-off run of 6d14c36).
 foreach row [$block getRows] {
     set origin [$row getOrigin]
     set site [$row getSite]
-    if {[lindex $origin 1] + [$site getHeight] < [dbu $notch_y]} continue
+    if {[lindex $origin 1] + [$site getHeight] + [dbu 0.2] < [dbu $notch_y]} continue
     set name [$row getName]
     set orient [$row getOrient]
     set sites [expr {([dbu $notch_x] - [lindex $origin 0]) / [$site getWidth]}]
@@ -142,6 +145,34 @@ place_pin_run $port_pins M5 south 0 $start $south_step
 set fill_start [on_track [expr {$start + [llength $port_pins] * $south_step + $fill_gap}] \
     $m5_offset 0.048]
 place_pin_run $fill_pins M5 south 0 $fill_start $south_step
+
+# The first row stops under the south pins, 2 um either side. Their M5 shapes keep
+# pdngen's M5 straps off that row's VSS rail, and the cells there were fed along the
+# rail alone (2.23% of VSS drop at the L2 port's input buffers, sign-off run of
+# 6d14c36).
+set south_x0 [expr {$start - 2.0}]
+set south_x1 [expr {$fill_start + [llength $fill_pins] * $south_step + 2.0}]
+foreach row [$block getRows] {
+    set origin [$row getOrigin]
+    if {[lindex $origin 1] != [dbu 0.27]} continue
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set end [expr {[lindex $origin 0] + [$row getSiteCount] * $step}]
+    set cut0 [expr {[dbu $south_x0] / $step * $step}]
+    set cut1 [expr {([dbu $south_x1] + $step - 1) / $step * $step}]
+    if {$cut1 <= [lindex $origin 0] || $cut0 >= $end} continue
+    odb::dbRow_destroy $row
+    if {$cut0 > [lindex $origin 0]} {
+        odb::dbRow_create $block ${name}_west $site {*}$origin $orient HORIZONTAL \
+            [expr {($cut0 - [lindex $origin 0]) / $step}] $step
+    }
+    if {$cut1 < $end} {
+        odb::dbRow_create $block ${name}_east $site $cut1 [lindex $origin 1] $orient HORIZONTAL \
+            [expr {($end - $cut1) / $step}] $step
+    }
+}
 
 # West edge: ring from the south channel up, test ports across the middle channel
 set ring_pins [port_names ring_clk ring_rst_n ring_in_valid ring_in_ready ring_in_data* \

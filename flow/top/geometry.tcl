@@ -57,6 +57,7 @@ foreach {column y} [list 0 $bottom_row_y 2 $bottom_row_y 4 $bottom_row_y 0 $top_
 # Each rail has its own 50 um array, and the VSS array sits half a pitch off the VDD
 # array in both directions. No pad may reach into the notch.
 set bump_pitch 50.0
+# bump_pad is the pad's extent, which keeps the arrays off the die edge and the notch.
 set bump_pad 16.0
 
 # M9 straps under a pad, by centre offset from the bump

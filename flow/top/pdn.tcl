@@ -65,17 +65,9 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}
 pdngen
 
 # Bump pads
-# Each bump lands on a 16 um square of M9 over the five straps of its column.
-set m9 [$tech findLayer M9]
-set half_pad [expr {round($bump_pad / 2 * $dbu)}]
-foreach site $bumps {
-    lassign $site net x y
-    set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
-    set x [expr {round($x * $dbu)}]
-    set y [expr {round($y * $dbu)}]
-    odb::dbSBox_create $wire $m9 [expr {$x - $half_pad}] [expr {$y - $half_pad}] \
-        [expr {$x + $half_pad}] [expr {$y + $half_pad}] STRIPE
-}
+# Each bump lands on the five straps of its column. A solid 16 um square of M9 over
+# them broke the kit's 2 um maximum width (M9.W.5, 218 markers in the sign-off run of
+# 6d14c36), so none is drawn; sign-off's feed points lie on the straps themselves.
 
 foreach net {VDD VSS} {
     if {![check_power_grid -net $net]} {
