@@ -58,21 +58,21 @@ $(2)/5_route.odb: $(2)/route.hash
 		FLOW_IN=$(2)/5_global.odb FLOW_OUT=$$@ openroad -no_splash -exit flow/detail_route.tcl)
 
 # ECO: threshold swaps on the last setup misses, chosen on extracted parasitics.
-# A level may name in LEVEL_ECO_INPUT a database of its own made from 5_route.odb
-# (mk/flow_top.mk).
+# A level may name in LEVEL_ECO_INPUT a database of its own made from 5_route.odb, and
+# in LEVEL_ECO_SCRIPT a script that wraps the flow's stage (mk/flow_top.mk).
 # The clock drivers are swapped first at TT, since they move the clock arrivals
 # that the setup swaps at SS then see.
 $(1)-eco: $(2)/5_eco.odb
 
-$(2)/eco.hash: $$(or $$($(1)_ECO_INPUT),$(2)/5_route.odb) flow/eco.tcl flow/eco_apply.tcl $(FLOW_COMMON) $(4) FORCE
+$(2)/eco.hash: $$(or $$($(1)_ECO_INPUT),$(2)/5_route.odb) flow/eco.tcl flow/eco_apply.tcl $$($(1)_ECO_SCRIPT) $(FLOW_COMMON) $(4) FORCE
 	$$(call stage_hash,$(3) $(7) $(8))
 
 $(2)/5_eco.odb: $(2)/eco.hash
 	rm -f $(2)/reports/eco_swaps.txt
 	$$(call flow_run,$(2),5_eco_tt,$(3) $(7) FLOW_CORNER=TT FLOW_THREADS=$(8) ECO_SWAPS=$(2)/reports/eco_swaps.txt \
-		FLOW_IN=$$(or $$($(1)_ECO_INPUT),$(2)/5_route.odb) FLOW_OUT=$$@ openroad -no_splash -exit flow/eco.tcl)
+		FLOW_IN=$$(or $$($(1)_ECO_INPUT),$(2)/5_route.odb) FLOW_OUT=$$@ openroad -no_splash -exit $$(or $$($(1)_ECO_SCRIPT),flow/eco.tcl))
 	$$(call flow_run,$(2),5_eco_ss,$(3) $(7) FLOW_CORNER=SS FLOW_THREADS=$(8) ECO_SWAPS=$(2)/reports/eco_swaps.txt \
-		FLOW_IN=$$(or $$($(1)_ECO_INPUT),$(2)/5_route.odb) FLOW_OUT=$$@ openroad -no_splash -exit flow/eco.tcl)
+		FLOW_IN=$$(or $$($(1)_ECO_INPUT),$(2)/5_route.odb) FLOW_OUT=$$@ openroad -no_splash -exit $$(or $$($(1)_ECO_SCRIPT),flow/eco.tcl))
 	$$(call flow_run,$(2),5_eco_apply,ECO_SWAPS=$(2)/reports/eco_swaps.txt \
 		FLOW_IN=$$(or $$($(1)_ECO_INPUT),$(2)/5_route.odb) FLOW_OUT=$$@ openroad -no_splash -exit flow/eco_apply.tcl)
 
@@ -102,12 +102,13 @@ $(2)/6_final.gds: $(2)/6_final.def $(2)/klayout.lyt $(6)
 		-rd out_file=$$@ -rd tech_file=$(2)/klayout.lyt -rm $(FLOW_HOME)/util/def2stream.py)
 
 # Final slack at SS and FF from the extracted parasitics
+# A level may name in LEVEL_FINAL_REPORT_SCRIPT a script that wraps the flow's.
 $(1)-final-report: $(2)/reports/final_ss.txt $(2)/reports/final_ff.txt
 
-$(2)/reports/final_%.txt: $(2)/6_final.odb $(2)/6_final.spef flow/final_report.tcl
+$(2)/reports/final_%.txt: $(2)/6_final.odb $(2)/6_final.spef flow/final_report.tcl $$($(1)_FINAL_REPORT_SCRIPT)
 	$$(call flow_run,$(2),6_report_$$*,$(3) $(7) FLOW_CORNER=$$(shell echo $$* | tr a-z A-Z) \
 		FLOW_THREADS=$(8) FLOW_IN=$(2)/6_final.odb FLOW_SPEF=$(2)/6_final.spef \
-		openroad -no_splash -exit flow/final_report.tcl)
+		openroad -no_splash -exit $$(or $$($(1)_FINAL_REPORT_SCRIPT),flow/final_report.tcl))
 
 # Picture of the routed layout
 $(2)/reports/route.png: $(2)/6_final.odb flow/route_image.tcl

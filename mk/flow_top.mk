@@ -117,7 +117,12 @@ top_ECO_INPUT := $(TOP_DIR)/5_route_named.odb
 # The top's routed picture is drawn at 0.125 um a pixel (the drawing caps it at
 # 7,200 pixels) and scaled to 1,600.
 top_IMAGE_ENV := IMAGE_RESOLUTION=0.125 IMAGE_WIDTH=1600
-$(eval $(call backend_stages,top,$(TOP_DIR),$(TOP_BACKEND_ENV),$(TOP_SDC) $(MACRO_LIBS) $(SLICE_HANDOFF) flow/top/clock_tree.tcl flow/top/clock_trunk.tcl flow/top/legalize.tcl,$(TOP_SLICE_LEF),$(SLICE_DIR)/6_final.gds,$(TOP_CORNER_LIBS),$(TOP_THREADS)))
+# The top's ECO and final report read the constraints again once the SPEF is loaded
+# (flow/top/sdc_reread.tcl gives the reason); its tree and global route do so after
+# each parasitics estimate.
+top_ECO_SCRIPT := flow/top/eco.tcl
+top_FINAL_REPORT_SCRIPT := flow/top/final_report.tcl
+$(eval $(call backend_stages,top,$(TOP_DIR),$(TOP_BACKEND_ENV),$(TOP_SDC) $(MACRO_LIBS) $(SLICE_HANDOFF) flow/top/clock_tree.tcl flow/top/clock_trunk.tcl flow/top/legalize.tcl flow/top/sdc_reread.tcl,$(TOP_SLICE_LEF),$(SLICE_DIR)/6_final.gds,$(TOP_CORNER_LIBS),$(TOP_THREADS)))
 
 # Picture of the top's clock tree, from its clock-tree database
 .PHONY: top-clock-image

@@ -10,6 +10,9 @@
 # group to one arrival. Its report is cts_groups.txt.
 source [file join [file dirname [info script]] legalize.tcl]
 source [file join [file dirname [info script]] clock_trunk.tcl]
+# Once the tree is built, the constraints are read again after each parasitics estimate,
+# here and in flow/cts.tcl after this script (flow/top/sdc_reread.tcl).
+source [file join [file dirname [info script]] sdc_reread.tcl]
 
 # Every legalization of this stage moves cells off the slices first (legalize.tcl).
 rename detailed_placement detailed_placement_kit

@@ -22,4 +22,15 @@ proc global_route {args} {
     }
     global_route_strict -allow_congestion {*}$args
 }
+# Repair keeps a quarter of the slew limit in hand. Routed, the spines' long nets came
+# out slower than their global-route estimate, and 147 pins missed the 320 ps limit at
+# SS, by up to 73 ps (sign-off run of 6d14c36).
+rename repair_design repair_design_plain
+proc repair_design {args} {
+    repair_design_plain -slew_margin 25 {*}$args
+}
+
+# Once the wires are estimated, the constraints are read again, so that the port budgets
+# count from the register that sign-off picks (flow/top/sdc_reread.tcl).
+source [file join [file dirname [info script]] sdc_reread.tcl]
 source [file join [file dirname [info script]] .. global_route.tcl]
