@@ -142,7 +142,7 @@ proc liberty_insertion {lib_file} {
 # side_net with its root at the column, since from the spine's node its net would cross
 # a slice (spine 3's hub-side column lies beyond slice 7, where the top has no
 # horizontal track).
-proc spine_tree {net prefix group node_net node_x node_y {side_net ""}} {
+proc spine_tree {net prefix group node_net node_x node_y band {side_net ""}} {
     global block
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -168,6 +168,32 @@ proc spine_tree {net prefix group node_net node_x node_y {side_net ""}} {
         set last_x $x
     }
     lappend columns $column
+    # Registers outside the spine's slice rows form a column of their own, rooted at
+    # the nearest spine node. Two of spine 3's stage registers stood at spine 0's foot
+    # and hung on a spine 3 leaf 190 um away (360.6 ps of clock slew at TT, sign-off
+    # run of 6d14c36).
+    lassign $band band_low band_high
+    set split {}
+    set far {}
+    foreach column $columns {
+        set inside {}
+        set outside {}
+        foreach sink $column {
+            set y [lindex $sink 2]
+            if {$y < [um $band_low] || $y > [um $band_high]} {
+                lappend outside $sink
+            } else {
+                lappend inside $sink
+            }
+        }
+        foreach part [list $inside $outside] flag {0 1} {
+            if {[llength $part]} {
+                lappend split $part
+                lappend far $flag
+            }
+        }
+    }
+    set columns $split
     # The largest column stays on the spine's root; each other one gets a root of its
     # own beside it and is balanced as a group of its own.
     set main 0
@@ -185,7 +211,23 @@ proc spine_tree {net prefix group node_net node_x node_y {side_net ""}} {
             set column_group $group
         } else {
             set column_group ${group}_column$c
-            if {$side_net eq ""} {
+            if {[lindex $far $c]} {
+                set column_x [expr {[tcl::mathop::+ {*}[lmap m $column { lindex $m 1 }]] / double([llength $column]) / $::dbu}]
+                set column_y [expr {[tcl::mathop::+ {*}[lmap m $column { lindex $m 2 }]] / double([llength $column]) / $::dbu}]
+                set nearest {}
+                foreach anchor $::spine_nodes {
+                    lassign $anchor anchor_net anchor_x anchor_y
+                    set distance [expr {abs($anchor_x - $column_x) + abs($anchor_y - $column_y)}]
+                    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                        set nearest [list $distance $anchor_net $anchor_x $anchor_y]
+                    }
+                }
+                lassign $nearest - anchor_net anchor_x anchor_y
+                puts [format "clock tree: %s column %d, %d registers at (%.1f, %.1f), rooted at the node at (%.1f, %.1f)" \
+                    $group $c [llength $column] $column_x $column_y $anchor_x $anchor_y]
+                set column_net [clock_buffer ${prefix}_column$c BUFx12_ASAP7_75t_L $anchor_x \
+                    [expr {$anchor_y + 3.0}] $anchor_net]
+            } elseif {$side_net eq ""} {
                 set column_net [clock_buffer ${prefix}_column$c BUFx12_ASAP7_75t_L $node_x \
                     [expr {$node_y + 3.0}] $node_net]
             } else {
@@ -313,11 +355,14 @@ proc tighten_gated_branches {limit} {
     puts "clock tree: [llength $gates] clock gates, $flattened gated trees flattened"
 }
 
-# Register groups of clock clk: each spine apart, each slice's clock pin, the units
-# that stand in the south channel below the slices (the L2 port, fill router and reset
+# Register groups of clock clk: each spine apart, each slice's clock pin, the L2 port,
+# the other units in the south channel below the slices (fill router and reset
 # control), the ring node in the middle channel west of spine 0, and the hub with the
-# rest.
-set south_units {^(u_l2_port|u_fill_router|u_reset_ctrl)\M}
+# rest. The L2 port is a group of its own because its registers are port registers,
+# which sign-off holds to the mean arrival: within the south group they arrived 25 ps
+# after its median, and 51 ps after the mean once routed (sign-off run of 6d14c36).
+set south_units {^(u_fill_router|u_reset_ctrl)\M}
+set l2_port_units {^u_l2_port\M}
 set ring_units {^u_ring_node\M}
 set clock_leaf_group [dict create]
 
@@ -332,6 +377,9 @@ proc top_clock_group {pin} {
     }
     if {[regexp {^(u_slice\d+)/clk$} $name -> slice]} {
         return $slice
+    }
+    if {[regexp $::l2_port_units $name]} {
+        return l2port
     }
     if {[regexp $::south_units $name]} {
         return south
@@ -487,6 +535,8 @@ proc build_top_clock_tree {buffers slice_lib report} {
     $hub_net setSigType CLOCK
     set south_net [odb::dbNet_create $block clk_south]
     $south_net setSigType CLOCK
+    set l2_port_net [odb::dbNet_create $block clk_l2port]
+    $l2_port_net setSigType CLOCK
     set ring_net [odb::dbNet_create $block clk_ring]
     $ring_net setSigType CLOCK
     set hub_count 0
@@ -500,6 +550,9 @@ proc build_top_clock_tree {buffers slice_lib report} {
             lset counts $spine [expr {[lindex $counts $spine] + 1}]
         } elseif {$iterm in $slice_iterms} {
             continue
+        } elseif {[regexp $::l2_port_units $name]} {
+            $iterm connect $l2_port_net
+            incr south_count
         } elseif {[regexp $::south_units $name]} {
             $iterm connect $south_net
             incr south_count
@@ -516,7 +569,8 @@ proc build_top_clock_tree {buffers slice_lib report} {
     set group_roots {}
     foreach {name net x y} [list clkhub_root $hub_net [expr {$x1 - 2.0}] $middle_y \
             clksouth_root $south_net $port_x [expr {$port_y + 1.0}] \
-            clkring_root $ring_net [expr {$x0 - 40.0}] $middle_y] {
+            clkring_root $ring_net [expr {$x0 - 40.0}] $middle_y \
+            clkl2port_root $l2_port_net $port_x [expr {$port_y + 2.0}]] {
         set root [odb::dbInst_create $block [[ord::get_db] findMaster $node_buffer] $name]
         $root setLocation [um $x] [um $y]
         $root setPlacementStatus PLACED
@@ -569,9 +623,10 @@ proc build_top_clock_tree {buffers slice_lib report} {
     # Trunk
     set centre [clock_path clktrunk_up $trunk_buffer $clock_net \
         [list [list $port_x $port_y] [list $x1 $port_y] [list $x1 $middle_y]] $step 1]
-    lassign $group_roots hub_input south_input ring_input
+    lassign $group_roots hub_input south_input ring_input l2_port_input
     $hub_input connect $centre
     $south_input connect [$block findNet clktrunk_up_0]
+    $l2_port_input connect [$block findNet clktrunk_up_0]
     set west [clock_path clktrunk_west $trunk_buffer $centre \
         [list [list $x1 $middle_y] [list $x0 $middle_y]] $step]
     # The ring node stands in the middle channel just west of spine 0, where the west
@@ -585,9 +640,14 @@ proc build_top_clock_tree {buffers slice_lib report} {
         [clock_path clktrunk_spine3 $trunk_buffer $west [list [list $x0 $middle_y] [list $x3 $y3]] $step]]
 
     # Slice pair drivers and spine roots at each node, and the spines' trees
-    set roots [dict create hub $hub_input south $south_input ring $ring_input]
+    set roots [dict create hub $hub_input south $south_input ring $ring_input l2port $l2_port_input]
+    set ::spine_nodes {}
     for {set spine 0} {$spine < 4} {incr spine} {
-        lassign [lindex $nodes $spine] x y iterms
+        lassign [lindex $nodes $spine] x y
+        lappend ::spine_nodes [list [lindex $node_nets $spine] $x $y]
+    }
+    for {set spine 0} {$spine < 4} {incr spine} {
+        lassign [lindex $nodes $spine] x y iterms band_low band_high
         set node [lindex $node_nets $spine]
         set pair_net [clock_buffer clkslice_pair$spine $node_buffer $x $y $node]
         foreach iterm $iterms {
@@ -603,8 +663,9 @@ proc build_top_clock_tree {buffers slice_lib report} {
         # Spine 3's hub-side column hangs on the trunk's centre, whose net reaches it
         # along the middle channel and up the hub's west edge.
         set side_net [expr {$spine == 3 ? $centre : ""}]
+        set band [list [expr {$band_low - 15.0}] [expr {$band_high + 15.0}]]
         set roots [dict merge $roots [spine_tree [lindex $spine_nets $spine] clkspine$spine spine$spine \
-            $node $x [expr {$y + 2.0}] $side_net]]
+            $node $x [expr {$y + 2.0}] $band $side_net]]
     }
     set hub_subroots [hub_subroots $hub_net]
     set_propagated_clock [all_clocks]
@@ -679,7 +740,7 @@ proc top_group_latencies {nodes insertion corner} {
     set gated [median [dict get $groups hub_gated]]
     set ::hub_split [expr {$free - $gated}]
     set late [dict create hub [expr {max($free, $gated)}] south [median [dict get $groups south]] \
-        ring [median [dict get $groups ring]]]
+        ring [median [dict get $groups ring]] l2port [median [dict get $groups l2port]]]
     dict for {group times} $groups {
         if {[string match spine*_column* $group]} {
             dict set late $group [median $times]
