@@ -251,12 +251,15 @@ Own checks on the routed top
   func   FF     +104.7     0            -23.1      -888.8     244.6     0
   func   TT     +28.9      0            -10.0      -49.9      247.0     0
   shift  SS     +3,967.9   0            +3.1       0          249.2     0
+  shift  FF     +4,266.0   0            -23.1      -888.8     244.6     0
+  shift  TT     +4,147.6   0            -10.0      -49.9      247.0     0
   ====== ====== ========== ============ ========== ========== ========= ============
 
   Clock arrivals at SS: the top's 8,107 flops from 871.4 to 1,120.6 ps (mean 944.9),
-  the slices' 12,965 each from 906.8 to 1,041.2 ps (means 989.0 to 1,016.2). The run was
-  stopped at the end of the session, before shift at FF and TT; those two are not
-  run. Shift at SS fails on skew alone.
+  the slices' 12,965 each from 906.8 to 1,041.2 ps (means 989.0 to 1,016.2). Shift at SS
+  fails on skew alone. Shift at FF and TT were run in a later session on the same
+  outputs (``make flat-timing FLAT_MODES=shift FLAT_CORNERS="FF TT"``) and fail on
+  skew and on the same hold misses as func mode.
 
 Not run
 -------

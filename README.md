@@ -149,7 +149,7 @@ can't run, and each has a `-bad` target that shows it failing on a bad input.
 | scan shift through every chain | `make scan-sim` (`scan-sim-bad`) | every chain returns its pattern | routed slice of 3eee2ee: four chains of 3,241 and 3,242 pass; routed top of 6d14c36 with the slice netlist in each slice: all 36 chains pass (96 s) |
 | four-state reset run (Icarus) | `make xprop` (`xprop-bad`) | no control output unknown after reset | pass on the RTL of e9855ce |
 | coverage | `make coverage` (`coverage-bad`) | 90% of lines and branches | 99.8% and 99.5% (RTL of e9855ce, bench of 28e37b8) |
-| flat timing across the hierarchy | `make flat-timing` | every mode and corner met, skew 100 ps | fails on the sign-off outputs of 6d14c36: func setup -122.8 ps at SS, hold -23.1 ps at FF, skew 244.6 to 249.2 ps; shift at SS fails on skew, shift at FF and TT not run |
+| flat timing across the hierarchy | `make flat-timing` | every mode and corner met, skew 100 ps | fails on the sign-off outputs of 6d14c36: func setup -122.8 ps at SS, hold -23.1 ps at FF, skew 244.6 to 249.2 ps; shift at SS, FF and TT fail on skew, and at FF and TT on the same hold misses |
 | SLVT share | `make check-slvt` | at most 35% | slice 16.3% (layout of 3eee2ee); top 19.5% (layout of 6d14c36) |
 | slice utilization | `make check-utilization` | 54% within a point | 57.26% (missed; layout of 3eee2ee) |
 | top channel widths | `make check-channels` | at most 12 um | pass on the routed top of 6d14c36: 0 to 11.988 um |
