@@ -1,4 +1,4 @@
-# Layout checks of both levels: flat timing, SLVT share, floorplan targets, IR maps
+# Layout checks of both levels: flat timing, SLVT share, floorplan targets, IR maps, n-well taps
 #
 # These read the final databases and the sign-off outputs, so they run outside CI,
 # after both levels have passed through sign-off. layout-checks-bad shows each check
@@ -14,9 +14,9 @@ SLICE_PLACED_DB ?= $(SLICE_DIR)/3_place.odb
 TOP_PLACED_DB ?= $(TOP_DIR)/3_place.odb
 
 .PHONY: layout-checks flat-timing flat-timing-placed check-slvt check-utilization \
-	check-channels ir-maps layout-checks-bad
+	check-channels ir-maps check-wells layout-checks-bad check-wells-bad
 
-layout-checks: flat-timing check-slvt check-utilization check-channels ir-maps
+layout-checks: flat-timing check-slvt check-utilization check-channels ir-maps check-wells
 
 # Flat timing
 # Each session loads one mode at one corner, with both levels' netlists and SPEF files
@@ -138,9 +138,18 @@ ir-maps:
 		--block-power falconet_slice=$(IR_WORK)/falconet_slice/power.txt \
 		--output $(IR_MAP_DIR)/falconet_tex_ir.png
 
+# N-well taps of the top
+# Sign-off's lvs item wells reports the n-wells of the mirrored slices as untapped,
+# although each holds a tap, so this check stands in for it on the top's GDS.
+TOP_GDS ?= $(TOP_DIR)/6_final.gds
+
+check-wells:
+	$(PYTHON) scripts/check_wells.py $(TOP_GDS) falconet_tex $(LAYOUT_CHECKS_DIR)/wells.txt
+
 # Bad inputs
 # Each check runs on an input made wrong on purpose, and on a missing input, and must
-# fail on both. The inputs are made from the placed databases and netlists.
+# fail on both. The inputs are made from the placed databases and netlists, and for
+# the n-well check from the top's GDS.
 BAD_DIR := $(LAYOUT_CHECKS_DIR)/bad
 
 # Every flavored cell of the slice swapped to its SLVT twin
@@ -221,11 +230,70 @@ define expect_failure
 	fi
 endef
 
+# Two tapped wells in a block placed as is and mirrored, and one well of the top
+# without a tap
+define untapped_well_py
+import sys
+import klayout.db as db
+
+layout = db.Layout()
+layout.dbu = 0.00025
+nwell = layout.layer(1, 0)
+tap = layout.create_cell("TAPCELL_ASAP7_75t_R")
+tap.shapes(nwell).insert(db.DBox(0, 0.135, 0.108, 0.27))
+block = layout.create_cell("block")
+block.shapes(nwell).insert(db.DBox(0, 0.135, 5, 0.405))
+block.insert(db.DCellInstArray(tap.cell_index(), db.DTrans(4, 0)))
+top = layout.create_cell("falconet_tex")
+top.insert(db.DCellInstArray(block.cell_index(), db.DTrans(0, 0)))
+top.insert(db.DCellInstArray(block.cell_index(), db.DTrans(db.DTrans.M90, 20, 0)))
+top.shapes(nwell).insert(db.DBox(0, 1, 5, 1.27))
+layout.write(sys.argv[1])
+endef
+export untapped_well_py
+
+# The slice's taps between y = 100 and 110 um removed, in every copy
+define missing_taps_py
+import sys
+import klayout.db as db
+
+layout = db.Layout()
+layout.read(sys.argv[1])
+slice_cell = layout.cell("falconet_slice")
+band = db.DBox(-1, 100, 140, 110).to_itype(layout.dbu)
+removed = [instance for instance in slice_cell.each_overlapping_inst(band) if instance.cell.name.startswith("TAPCELL_ASAP7_75t_")]
+for instance in removed:
+    instance.delete()
+print(f"{len(removed)} taps removed")
+layout.write(sys.argv[2])
+endef
+export missing_taps_py
+
+$(BAD_DIR)/untapped_well.gds: FORCE
+	@mkdir -p $(BAD_DIR)
+	echo "$$untapped_well_py" > $(basename $@).py
+	$(PYTHON) $(basename $@).py $@
+
+# Made again on every run, and the top's GDS is no prerequisite, so that this case
+# never starts the top's flow.
+$(BAD_DIR)/top_missing_taps.gds: FORCE
+	@mkdir -p $(BAD_DIR)
+	echo "$$missing_taps_py" > $(basename $@).py
+	$(PYTHON) $(basename $@).py $(TOP_GDS) $@
+
+check-wells-bad: $(BAD_DIR)/untapped_well.gds $(BAD_DIR)/top_missing_taps.gds
+	$(call expect_failure,wells_untapped,$(PYTHON) scripts/check_wells.py \
+		$(BAD_DIR)/untapped_well.gds falconet_tex $(BAD_DIR)/wells_untapped.txt)
+	$(call expect_failure,wells_missing_taps,$(PYTHON) scripts/check_wells.py \
+		$(BAD_DIR)/top_missing_taps.gds falconet_tex $(BAD_DIR)/wells_missing_taps.txt)
+	$(call expect_failure,wells_missing_gds,$(PYTHON) scripts/check_wells.py \
+		$(BAD_DIR)/missing.gds falconet_tex $(BAD_DIR)/wells_missing_gds.txt)
+
 FLAT_BAD_SETTINGS = FLAT_MODE=func FLAT_CORNER=SS MACRO_LIB_DIR=$(MACRO_LIB_DIR) \
 	FLAT_TOP_NETLIST=$(PLACED_DIR)/falconet_tex.v FLAT_SLICE_NETLIST=$(PLACED_DIR)/falconet_slice.v \
 	FLAT_TOP_PARASITICS=$(PLACED_DIR)/falconet_tex FLAT_SLICE_PARASITICS=$(PLACED_DIR)/falconet_slice
 
-layout-checks-bad: $(PLACED_DIR)/falconet_slice.v $(PLACED_DIR)/falconet_tex.v \
+layout-checks-bad: check-wells-bad $(PLACED_DIR)/falconet_slice.v $(PLACED_DIR)/falconet_tex.v \
 		$(BAD_DIR)/tex_broken_link.v $(BAD_DIR)/tex_few_nets/SS.spef \
 		$(BAD_DIR)/slice_slvt.odb $(BAD_DIR)/slice_extra_cells.odb $(BAD_DIR)/top_moved_slice.odb
 	$(call expect_failure,flat_missing_netlist,env $(FLAT_BAD_SETTINGS) FLAT_REPORT_DIR=$(BAD_DIR)/flat \
