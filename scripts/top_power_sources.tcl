@@ -18,7 +18,14 @@ if {![regexp {MACRO\s+falconet_slice\M.*?SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $lef
 }
 source flow/top/geometry.tcl
 
-# Points on each M9 strap under the pad: at the bump's height and 5 um either side
+# Points on each M9 strap under the bump: at the bump's height and 5 um either side.
+# pdngen builds the straps at -6.4, 0 and +6.4 um from the bump and drops those at
+# -3.2 and +3.2, whose 1.2 um gaps to their neighbours are under M9's spacing. The
+# stripe offset in flow/top/pdn.tcl puts each strap's centre 1 um (half its width)
+# west of the bump's x plus the shift. Points on the dropped straps lay on the 16 um
+# pad squares until those were removed, and then on no wire (sign-off run of
+# 4452c79, which stopped at that error).
+set built_straps {-6.4 0.0 6.4}
 set section "$marker\n# from flow/top/geometry.tcl and the slice abstract. Do not edit below this line.\n"
 append section "\[power.sources\]\n"
 foreach net {VDD VSS} {
@@ -27,9 +34,9 @@ foreach net {VDD VSS} {
         lassign $site site_net x y
         if {$site_net ne $net} continue
         set points {}
-        foreach shift $bump_straps {
+        foreach shift $built_straps {
             foreach rise {-5.0 0.0 5.0} {
-                lappend points [format {["M9", %.3f, %.3f]} [expr {$x + $shift}] [expr {$y + $rise}]]
+                lappend points [format {["M9", %.3f, %.3f]} [expr {$x + $shift - $bump_strap_width / 2}] [expr {$y + $rise}]]
             }
         }
         append section "    [join $points {, }],\n"
