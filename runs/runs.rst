@@ -38,6 +38,11 @@ top global route, 4 rnds  fc7757e global route   -33.0     -640.2    -41.4      
 top routed, ECO           6d14c36 ECO, GDS       -0.5      -0.5      -35.5 (FF) 122        1          route 6,247 s
 top sign-off              6d14c36 sign-off       -60.6     -12,360   -23.1 (FF) 122        fail       IR 13.10% / 2.23%
 slice sign-off, rerun     e9855ce sign-off       +5.8      0         +2.8       0          pass       IR 0.38% / 0.42%
+slice sign-off, adac0bc   adac0bc sign-off       +5.8      0         +2.8       0          pass       IR 0.38% / 0.42%
+top clock tree, rebuilt   4452c79 clock tree     -62.0     -408.7    +10.0      not routed not routed 4_cts stage, 335 s
+top global route, rebuilt 4452c79 global route   -59.0     -244.4    +7.7       197        not routed 5_global stage, 1,726 s
+top routed, ECO, rebuilt  4452c79 ECO, GDS       -3.4      -3.4      -27.3 (FF) 197        2          route 7,536 s
+top sign-off, rebuilt     4452c79 sign-off       -3.4      -3.4      -27.3 (FF) 197        pass       IR 1.70% / 1.54%
 ========================= ======= ============== ========= ========= ========== ========== ========== ====================
 
 The scratch top placement row comes from a top netlist older than cdd452b; its
@@ -60,5 +65,8 @@ box", those of e9855ce and 8f01516 (run by make in the build) in "Shared fill st
 and "Port and corner". The top's route and sign-off rows are in "Top route and
 sign-off"; their overflow is that of the flow's global-route stage, the DRC column
 there counts the router's violations, and the sign-off row's figures are sign-off's
-own (the flow's final report read -0.5 ps and -35.5 ps). The slice's rerun is its
-whole run on the same layout with the RTL of e9855ce.
+own (the flow's final report read -0.5 ps and -35.5 ps). The slice's reruns are its
+whole run on the same layout with the RTL of e9855ce and of adac0bc. The rebuilt
+top's rows (RTL of adac0bc, flow of 4452c79) are in "Top rebuilt after its first
+sign-off"; from them on, every stage reads the SDC again once its parasitics are
+loaded, so their figures count the port budgets as sign-off does.

@@ -31,17 +31,17 @@ falconet_tex,bench_lane_occupancy_pct,93.86
 falconet_tex,bench_pixels_per_cycle,0.7508
 falconet_tex,bench_workload_end_ns,13073.3
 falconet_tex,bench_workload_start_ns,5537.8
-falconet_tex,cell_area_um2,6752.79
+falconet_tex,cell_area_um2,6808.79
 falconet_tex,core_area_um2,395227
 falconet_tex,die_area_um2,395696
 falconet_tex,excepted_endpoints,516
 falconet_tex,exceptions,16
-falconet_tex,hold_slack_ns,-0.02308
+falconet_tex,hold_slack_ns,-0.027301
 falconet_tex,max_delays_ns,10.943
 falconet_tex,multicycles,3
 falconet_tex,period_ns,0.943
-falconet_tex,power_mw,340.819
-falconet_tex,setup_slack_ns,-0.060557
-falconet_tex,synth_cells,29567
+falconet_tex,power_mw,341.058
+falconet_tex,setup_slack_ns,-0.003376
+falconet_tex,synth_cells,29514
 falconet_tex,timed_endpoints,40247
-falconet_tex,wire_length_um,986598
+falconet_tex,wire_length_um,984779
