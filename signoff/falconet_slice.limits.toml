@@ -24,3 +24,9 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze: the rectangle that 54% utilization of the placed slice
+# gives, 137.376 x 210 um
+[[goal]]
+figure = "die_area_um2"
+max = 28900

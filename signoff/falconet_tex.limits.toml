@@ -75,3 +75,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 0.78
+
+# Outline fixed at RTL freeze: the bounding box of the L, 868.212 x 455.76 um, which
+# the slice outline and channels of at most 12 um give
+[[goal]]
+figure = "die_area_um2"
+max = 396000
