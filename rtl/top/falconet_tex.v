@@ -242,7 +242,7 @@ module falconet_tex #(
   wire [4:0]   hub_l2_slot;
   wire         l2_request_valid;
   wire [43:0]  l2_request_data;
-  wire         l2_request_pop;
+  wire         l2_request_ready;
   wire         l2_draining;
   wire [7:0]   hub_fill_valid;
   wire [4:0]   hub_fill_slot;
@@ -267,7 +267,7 @@ module falconet_tex #(
     .l2_draining      (l2_draining),
     .request_valid    (l2_request_valid),
     .request_data     (l2_request_data),
-    .request_pop      (l2_request_pop)
+    .request_ready    (l2_request_ready)
   );
 
   // The L2 request port is a unit of its own, so that it can be placed at its
@@ -280,7 +280,8 @@ module falconet_tex #(
     .rst_port_n   (core_rst_port_n),
     .source_valid (l2_request_valid),
     .source_data  (l2_request_data),
-    .source_pop   (l2_request_pop),
+    .source_pop   (),
+    .source_ready (l2_request_ready),
     .port_valid   (l2_req_valid),
     .port_data    ({l2_req_tag, l2_req_addr}),
     .port_ready   (l2_req_ready)

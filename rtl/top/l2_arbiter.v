@@ -33,7 +33,7 @@ module l2_arbiter #(
 
   output        request_valid,
   output [43:0] request_data,
-  input         request_pop
+  input         request_ready
 );
 
   // Late reset, registered here from the copy one cycle ahead. The keep stops
@@ -56,6 +56,10 @@ module l2_arbiter #(
   reg [2:0] last_grant;
   reg [2:0] last_spare;
   reg [2:0] reserved;
+
+  // The L2 port's ready comes from its registers alone
+  wire request_pop = request_valid && request_ready;
+
   reg [7:0] granted;
   reg [2:0] granted_slice;
 

@@ -8,6 +8,7 @@ module port_output #(
   input              source_valid,
   input  [WIDTH-1:0] source_data,
   output             source_pop,
+  output             source_ready,
   output             port_valid,
   output [WIDTH-1:0] port_data,
   input              port_ready
@@ -27,9 +28,12 @@ module port_output #(
   reg             skid_valid;
   reg [WIDTH-1:0] skid_data;
 
-  // The pop depends on these registers only. The ready pin reaches
-  // nothing but the load selects of the two registers.
-  assign source_pop = source_valid && !(main_valid && skid_valid);
+  // The ready depends on these registers only. The ready pin reaches
+  // nothing but the load selects of the two registers. A source far from
+  // the port takes source_ready and forms its own pop, so that its valid
+  // does not travel to the port and back within one cycle.
+  assign source_ready = !(main_valid && skid_valid);
+  assign source_pop = source_valid && source_ready;
 
   wire advance = !main_valid || port_ready;
 

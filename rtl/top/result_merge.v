@@ -144,6 +144,7 @@ module result_merge #(
     .source_valid (fifo_valid),
     .source_data  (fifo_data),
     .source_pop   (fifo_pop),
+    .source_ready (),
     .port_valid   (res_valid),
     .port_data    (res_data),
     .port_ready   (res_ready)
