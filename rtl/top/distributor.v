@@ -34,14 +34,17 @@ module distributor (
     rst_n <= rst_ahead_n;
   end
 
-  localparam ORDER_DEPTH = 128;
+  // 256 requests in flight (32 a slice) let each slice fill its pixel queue, so
+  // that a tile miss is raised far enough ahead of the lanes. At 128 the workload
+  // reached 0.751 pixels a cycle against 0.78.
+  localparam ORDER_DEPTH = 256;
 
   reg [3:0] credit [0:7];
   reg [2:0] target;
   reg       target_valid;
   reg [1:0] quad_count;
 
-  wire [7:0] order_count;
+  wire [8:0] order_count;
   wire       order_full = order_count == ORDER_DEPTH;
 
   wire issue = intake_valid && !order_full && (intake_null || target_valid);
@@ -141,7 +144,7 @@ module distributor (
   gated_fifo #(
     .WIDTH         (4),
     .DEPTH         (ORDER_DEPTH),
-    .POINTER_WIDTH (7)
+    .POINTER_WIDTH (8)
   ) u_order_fifo (
     .clk        (clk),
     .rst_n      (rst_n),

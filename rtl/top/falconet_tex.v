@@ -731,10 +731,16 @@ module falconet_tex #(
       check_slice[check_index] <= check_slice[check_index-1];
   end
 
+  // The guard is cleared by the reset pin itself, so that it is defined from
+  // the first edge of the power-up reset and the assertion can run from the
+  // first clock on.
   reg check_rst_n;
 
-  always @(posedge clk) begin
-    check_rst_n <= core_rst_ahead_n;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      check_rst_n <= 1'b0;
+    else
+      check_rst_n <= core_rst_ahead_n;
   end
 
   // The reset test is written so that an unknown reset at power-up clears
