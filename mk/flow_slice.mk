@@ -120,10 +120,16 @@ $(SLICE_VIEWS) &: $(SLICE_DIR)/views.hash
 		FLOW_IN=$(SLICE_DIR)/3_place.odb openroad -no_splash -exit flow/views.tcl)
 
 # Back end: clock tree, route, fill, GDS and final reports
+# The slice builds its own clock tree (flow/slice/clock_tree.tcl), which the tree
+# stage counts among its inputs.
 SLICE_THREADS := 8
-$(eval $(call backend_stages,slice,$(SLICE_DIR),$(SLICE_FLOW_ENV),$(SLICE_SDC) $(MACRO_LIBS),,,,$(SLICE_THREADS)))
+SLICE_BACKEND_ENV = $(SLICE_FLOW_ENV) CTS_TREE_SCRIPT=flow/slice/clock_tree.tcl
+$(eval $(call backend_stages,slice,$(SLICE_DIR),$(SLICE_BACKEND_ENV),$(SLICE_SDC) $(MACRO_LIBS),,,,$(SLICE_THREADS)))
+$(SLICE_DIR)/cts.hash: flow/slice/clock_tree.tcl
 
 # Hand-off views of the routed slice, built by the back-end template
 SLICE_HANDOFF_DIR := $(SLICE_DIR)/handoff
 SLICE_HANDOFF := $(SLICE_HANDOFF_DIR)/falconet_slice.lef $(SLICE_HANDOFF_DIR)/falconet_slice_ss.lib \
-	$(SLICE_HANDOFF_DIR)/falconet_slice_tt.lib $(SLICE_HANDOFF_DIR)/falconet_slice_ff.lib
+	$(SLICE_HANDOFF_DIR)/falconet_slice_tt.lib $(SLICE_HANDOFF_DIR)/falconet_slice_ff.lib \
+	$(SLICE_HANDOFF_DIR)/falconet_slice_ss_clock.txt $(SLICE_HANDOFF_DIR)/falconet_slice_tt_clock.txt \
+	$(SLICE_HANDOFF_DIR)/falconet_slice_ff_clock.txt
