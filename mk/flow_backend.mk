@@ -126,7 +126,8 @@ $(2)/handoff/views.hash: $(2)/6_final.odb $(2)/6_final.spef $(2)/6_final.gds flo
 	$$(call stage_hash,$(3) $(7))
 
 $(2)/handoff/$(notdir $(2)).lef $(2)/handoff/$(notdir $(2))_ss.lib $(2)/handoff/$(notdir $(2))_tt.lib \
-		$(2)/handoff/$(notdir $(2))_ff.lib &: $(2)/handoff/views.hash
+		$(2)/handoff/$(notdir $(2))_ff.lib $(2)/handoff/$(notdir $(2))_ss_clock.txt \
+		$(2)/handoff/$(notdir $(2))_tt_clock.txt $(2)/handoff/$(notdir $(2))_ff_clock.txt &: $(2)/handoff/views.hash
 	cp $(2)/6_final.gds $(2)/6_final.v $(2)/6_final.spef $(2)/6_final.sdc $(2)/handoff/
 	$$(call flow_run,$(2),7_views_ss,$(3) $(7) FLOW_CORNER=SS VIEW_DIR=$(2)/handoff \
 		FLOW_SPEF=$(2)/6_final.spef FLOW_IN=$(2)/6_final.odb openroad -no_splash -exit flow/views.tcl)
