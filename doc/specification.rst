@@ -641,7 +641,8 @@ Top
      - request port register, ``req_ready`` flop, 16-entry descriptor table
    * - ``distributor``
      - quads of four known requests to one slice, round robin over the slices, and
-       an order FIFO of ``{null, slice}`` that also holds the null requests
+       an order FIFO of 256 ``{null, slice}`` entries that also holds the null
+       requests, so that up to 256 requests are in flight
    * - ``result_merge``
      - grants results in order-FIFO order, ORs the slices' result buses, output
        FIFO with credits so one result a cycle can leave, zero for null entries
@@ -952,8 +953,12 @@ tracks between slice 0's fill and request pins.
 Sizes
 -----
 
-The slice outline starts at about 80 x 210 um. The first synthesis settles it, and
-RTL freeze fixes the die.
+The slice outline was first estimated at 80 x 210 um from the port widths and a cell
+count of about 27,000. Synthesis gave 69,885 cells, so the outline was widened at
+RTL freeze to the rectangle that holds the placed slice (scan flops in, before the
+clock tree) at 54% of its core. The figures below are those of the placed slice of
+3eee2ee, whose placement every later slice layout keeps, and of the top built from
+it.
 
 .. list-table::
    :header-rows: 1
@@ -963,33 +968,29 @@ RTL freeze fixes the die.
      - Value
    * - macros per slice
      - 4 x 702.24 um2 (16.72 x 42 um) + 8 x 234.08 um2 (8.36 x 28 um)
-     - 4,682 um2
+     - 4,681.6 um2
+   * - placed cells and taps per slice
+     - 72,796 cells and taps, 12,965 of them flops
+     - 10,423.7 um2
+   * - slice core at 54%
+     - (10,423.7 + 4,681.6) / 0.54
+     - 27,973 um2 (built: 28,074.9 um2, 53.8%)
    * - slice outline
-     - 80 x 210 um
-     - 16,800 um2
-   * - cell area at 54% utilization
-     - 0.54 x 16,800 - 4,682
-     - 4,390 um2
-   * - scan flops
-     - 5,800 to 7,700 at 0.365 um2 (``SDFHx1``)
-     - 2,110 to 2,810 um2
-   * - other cells
-     - about 19,000 to 21,000
-     - 1,580 to 2,280 um2
+     - 210 um tall as planned, width from the core
+     - 137.376 x 210 um (28,849 um2)
    * - die width
-     - 8 um west strip + 6 x 80 + 3 x 12 um spines
-     - 524 um
+     - 7.992 um west strip + 6 x 137.376 + 3 x 11.988 um spines
+     - 868.212 um
    * - die height
-     - 12 south + 210 + 12 middle + 210 + 12 north
-     - 456 um
+     - 11.904 south + 210 + 11.952 middle + 210 + 11.904 north, on the row grid
+     - 455.76 um
    * - notch
      - east of the hub, north of the middle channel
-     - 264 x 222 um
+     - 424.116 x 221.904 um
 
-Other cells average 0.08 to 0.11 um2, which is plausible for ASAP7 logic but leaves
-little slack at the high end of the flop estimate. The 8 um west strip holds the
-ring and test pins and their port registers. The north strip is kept to the channel
-width as well.
+The routed slice fills 57.26% of its core, because the clock tree and hold repair
+add cells after placement. The 8 um west strip holds the ring and test pins and their
+port registers. The north strip is kept to the channel width as well.
 
 Channels
 --------
@@ -1054,25 +1055,49 @@ channels between macros are kept free of cells by placement blockages.
 Clocking
 ========
 
-The slice builds a clock tree from its ``clk`` pin and publishes the
-insertion delay in its timing model. The top builds its tree from the ``clk`` port
-on the south edge and balances its sinks (spine stages, hub, fill router, ring
-node clk side) against the slice clock pins plus that insertion delay, so that
-flops that talk to each other across the boundary stay within the skew budget of
-Timing budgets. ``ring_clk`` has a small tree in the ring node. Clock gates are
-the kit's ICG behind the ``clock_gate`` wrapper.
+The slice builds a clock tree from its ``clk`` pin. Beside each Liberty view, its
+hand-off records the mean clock latency of its registers at that corner, each register
+taken midway between its early and late arrival as flat timing takes it. The
+Liberty's own clock-tree paths are the extremes over every sink, SRAMs and clock gates
+among them. On the slice of 3eee2ee at SS their mean was 421.9 ps, against a mean
+register latency of 449.6 ps in the same session.
 
-The tree builder gives the clock gates and SRAMs a tree of their own and balances
-it against the free registers only roughly. In the slice its first tree put the
-registers between 352 and 534 ps at SS and the SRAM clock pins about 150 ps ahead of
-the registers that drive their addresses. After the builder, the flow therefore
-times every leaf net and gives each one that reaches its registers or SRAMs early
-a chain of delay buffers at its root, up to the 90th percentile of the register
-latencies, and takes the builder's last delay buffer off a leaf that ends up late.
-Leaves that also feed a clock gate or a lower branch are left alone. A hardened
-block's clock pin is balanced by the builder itself from the insertion delay in its
-timing model.
+The top builds its tree from the ``clk`` port on the south edge. A buffered trunk
+climbs spine 1's channel to the middle channel and branches there to the four slice
+pairs and the spine roots. The hub hangs on the trunk's centre, and the units beside
+the port (the L2 port and the fill router) take their clock from the centre too, down
+a return path built like the trunk. Each spine has a fishbone of leaf and branch
+buffers, and the builder makes the trees of the hub and of the south channel. Every
+group is then padded to one arrival, which is the slice pins' arrival plus the slices'
+mean register latency, so that every ``clk`` flop of both levels stays within the skew
+budget of Timing budgets. The padding is balanced at SS and at FF together. A
+padding buffer at FF takes about 0.6 of its SS delay while the trunk's wires keep
+more of theirs, so groups met at SS alone spread over 66 ps at FF. Each group's
+padding is therefore a mix of LVT, SLVT and RVT buffers, whose delays scale differently
+between the corners, chosen to meet the target at both. The L2 port's registers stand
+15 ps ahead of the others at FF. Their ready input's hold counts from a reference
+register's early arrival to theirs late, and its setup at SS leaves no room for hold
+buffers. ``ring_clk`` has a small tree in the ring node. Clock gates are the kit's ICG
+behind the ``clock_gate`` wrapper.
 
+The slice's tree is built by structure rather than by the tree builder. Every
+register and SRAM clock pin sits three cells below the trunk: its clock gate, a branch
+buffer and a leaf buffer. The 2,291 free registers (in groups of up to 40) and the SRAM
+clock pins (in groups of four) hang on a twin buffer that stands in the place of a
+gate, so every leaf net has the same depth. Leaves take up to 20 registers, and each
+SRAM clock pin has a leaf of its own, because its 25 fF is worth about 50 register
+pins. Branches take four leaves, and each gate is moved to the centre of its branches.
+The single gate with more than four branches (the MAC array's texel gate, 512
+registers) gets one more level. Every driver is sized from its load, from the leaves
+up. The trunk is built in two passes. The first times each gate's subtree, and in the
+second a gate whose subtree is slower than the median joins the trunk one or two levels
+higher. What is left is balanced at the leaves, first by the RVT or SLVT flavour of
+leaf and branch buffers and only then by delay buffers. At global route on the
+placement of 3eee2ee, the registers spread over 29.2, 28.8 and 31.7 ps at SS, TT and
+FF and the SRAM clock pins fall inside that band, with no delay buffer. The builder's
+tree with leaf balancing had spread them over 106.4 ps at SS with 2,222 delay buffers.
+The mean register latency at SS fell from 544.6 to 332.0 ps, which the top's tree
+copies as padding.
 
 Power grid
 ==========
@@ -1222,7 +1247,7 @@ block the budgets below also hold.
    * - L2 beat from the top pin to its slice's pins
      - 5 cycles
      - RTL and testbench assertions
-   * - clock skew between communicating ``clk`` flops, through the hierarchy
+   * - clock skew over every ``clk`` flop of both levels, through the hierarchy
      - 100 ps
      - the project's flat-timing script on the routed levels
    * - SLVT cells
@@ -1357,5 +1382,48 @@ The slow and fast macro views described under SRAM timing views are built at the
 flow's macro-library step, and timing sign-off checks them at both corners. That step
 does not scale the views yet, so timing on SRAM paths so far rests on the typical
 views with the 10% derate.
+
+Mutants
+-------
+
+Sign-off draws mutants from the RTL and counts one as caught when a bench run fails
+or hangs on it. Mutants that it proves equivalent, or sets aside by its rule for RAM
+pins, need nothing from us. Every other survivor gets a test that kills it, or, where
+no input that this specification allows can show it at a port, the argument below.
+The mutants below stay survivors in the sign-off count, because the tool could not
+prove them. The last one rests on the input rules rather than on the logic alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no port shows it
+   * - ``footprint.v``, ``desc_tap_block`` of taps 4 to 7 of a one-mip pixel,
+       bit 0 of the constant ``3'd0`` inverted
+     - The same register stage clears ``desc_tap_present`` of those taps. The
+       block index only selects a tap's line, and through it the tap's bank. The
+       pixel queue gives a tap that is not present no bank read, and the MAC array
+       masks its texel and its weight to zero, so the line it points at is never
+       used.
+   * - ``egress.v``, ``res_data[48]`` stuck at 0
+     - Bit 48 is bit 0 of channel 3. ``int8_to_fp16`` always sets the three
+       lowest fraction bits to zero, so the flop only ever loads 0. The same holds
+       for bits 0 to 2 of every channel.
+   * - ``mac_array.v``, the reset write ``quad_count[i] <= 3'd0`` enabled in
+       every cycle
+     - The write at issue and the count while the quad is busy come later in the
+       same block, so they override it. In the remaining cycles the quad is idle,
+       and an idle quad's count is already 0: reset clears it, issue sets it to 0,
+       and it wraps from 7 to 0 in the cycle in which busy falls.
+   * - ``clock_gate.v``, ``CLK`` inverted at the ICG of one word of
+       ``weights``
+     - The word then loads on the falling edge within the cycle in which its
+       write is enabled, half a cycle early, so the MAC array sees the new value
+       one cycle sooner. It loads its reset value the same way, because the gate
+       is open throughout reset. The weights read as zero over the ring, so only
+       a pixel in flight in that slice could see the early value. The slice
+       registers may be written only while the block is idle (Configuration
+       writes), so this rests on the input rules.
 
 .. include:: protocol_models.rst

@@ -10,6 +10,9 @@ module falconet_tb;
   localparam int SHARE_WINDOW = 256;
   localparam int SHARE_PIXELS = 1200;
   localparam real HIT_TOLERANCE = 0.025;
+  localparam real VIRUS_TOLERANCE = 0.025;
+  localparam real TOGGLE_FLOOR = 0.25;
+  localparam int OPERANDS = 6;
   localparam logic [255:0] STALE_PATTERN = {8{32'hC3A5_5A3C}};
   localparam logic [31:0] ID_VALUE = 32'h46540001;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
@@ -113,6 +116,23 @@ module falconet_tb;
     #3.217;
     forever #5 ring_clk = ~ring_clk;
   end
+
+  // Scan inputs
+  // The functional constraints give scan_in two cycles because scan_en is low in that mode.
+  // Every chain input is therefore driven with random bits on every edge of its clock, and no
+  // result may change. The bits come from a generator of their own, so that the rest of the
+  // stimulus stays as it was. scan_out is not checked here, because after scan insertion each
+  // bit follows the last flop of its chain in functional mode too.
+  logic [63:0] scan_state = 64'h9E37_79B9_7F4A_7C15;
+
+  always @(posedge clk) begin
+    scan_state = scan_state ^ (scan_state << 13);
+    scan_state = scan_state ^ (scan_state >> 7);
+    scan_state = scan_state ^ (scan_state << 17);
+    scan_in[34:0] <= scan_state[34:0];
+  end
+
+  always @(posedge ring_clk) scan_in[35] <= scan_state[63];
 
   // Errors and progress
   longint cycle = 0;
@@ -237,25 +257,101 @@ module falconet_tb;
   int old_results = 0;
   int either_results = 0;
 
-  // Even-mip blocks held for requests in flight. Quad q goes to slice q mod 8 while every
-  // slice has credit, as in the sustained workload, so the count per slice holds there only.
+  // Blocks held by requests in flight. Quad q goes to slice q mod 8 while every slice has
+  // credit, so the figures per slice hold only then. An L2 request for a tile that no request
+  // of its slice holds shows a quad that went elsewhere, and such requests are counted.
   typedef struct packed {
     logic [2:0] slice;
     logic [3:0] count;
     logic [7:0][39:0] tags;
+    logic [3:0] banks;
+    logic [5:0][9:0] changed;
+    logic [5:0][9:0] compared;
   } held_blocks_t;
 
   bit track_blocks = 1'b0;
   longint tracked_requests = 0;
   held_blocks_t held_blocks [$];
   int slice_block_users [8][logic [39:0]];
+  int slice_tile_users [8][logic [35:0]];
   int top_block_users [logic [39:0]];
+  int even_blocks_slice [8];
+  int even_blocks_top = 0;
   int even_blocks_slice_max = 0;
   int even_blocks_top_max = 0;
+  int unattributed_tiles = 0;
+
+  // Power-virus figures of the steady window
+  bit measuring = 1'b0;
+  longint window_cycles = 0;
+  longint window_refused = 0;
+  longint window_in_flight = 0;
+  longint window_in_flight_max = 0;
+  longint window_pixels = 0;
+  longint window_bank_reads = 0;
+  longint window_tiles [8];
+  longint window_beats [8];
+  longint operand_changed [OPERANDS];
+  longint operand_compared [OPERANDS];
+  longint fill_changed = 0;
+  longint fill_compared = 0;
+  logic [255:0] last_beat [8];
+  bit last_beat_valid [8];
+  bit window_blocks [8][logic [39:0]];
+
+  // Lane operands of the dot products of one pixel, in term order: filter latents and tap
+  // weights, layer-1 weights and inputs, layer-2 weights and inputs. Operand bits that change
+  // between neighbouring terms are counted over the eight cyclic pairs, because a group starts
+  // at whatever term the MAC array's free-running counter holds.
+  string operand_names [OPERANDS] = '{"filter_latents", "filter_weights", "layer1_weights", "layer1_inputs",
+                                      "layer2_weights", "layer2_inputs"};
+
+  function automatic void operand_toggles(tap_t taps [8], logic [63:0] texels [8], weights_t weights,
+                                          output logic [5:0][9:0] changed, output logic [5:0][9:0] compared);
+    logic [7:0] operand [OPERANDS][8][8];
+    int lanes [OPERANDS] = '{8, 1, 8, 1, 4, 1};
+    int filtered [8];
+    int hidden [8];
+    for (int channel = 0; channel < 8; channel++) begin
+      int total;
+      total = 0;
+      for (int tap = 0; tap < 8; tap++)
+        if (taps[tap].present) total += int'(taps[tap].weight) * int'($signed(texels[tap][8 * channel +: 8]));
+      filtered[channel] = sat8(total >>> weights.shift_f);
+    end
+    for (int j = 0; j < 8; j++) begin
+      int total;
+      total = int'($signed(weights.b1[16 * j +: 16]));
+      for (int i = 0; i < 8; i++) total += w1_of(weights, j, i) * filtered[i];
+      total = sat8(total >>> weights.shift_1);
+      hidden[j] = total < 0 ? 0 : total;
+    end
+    for (int term = 0; term < 8; term++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        operand[0][lane][term] = taps[term].present ? texels[term][8 * lane +: 8] : 8'd0;
+        operand[2][lane][term] = weights.w1[64 * lane + 8 * term +: 8];
+        operand[4][lane][term] = lane < 4 ? weights.w2[64 * lane + 8 * term +: 8] : 8'd0;
+      end
+      operand[1][0][term] = taps[term].present ? taps[term].weight : 8'd0;
+      operand[3][0][term] = 8'(filtered[term]);
+      operand[5][0][term] = 8'(hidden[term]);
+    end
+    for (int kind = 0; kind < OPERANDS; kind++) begin
+      changed[kind] = '0;
+      compared[kind] = '0;
+      for (int lane = 0; lane < lanes[kind]; lane++)
+        for (int term = 0; term < 8; term++) begin
+          changed[kind] += 10'($countones(operand[kind][lane][term] ^ operand[kind][lane][(term + 1) % 8]));
+          compared[kind] += 10'd8;
+        end
+    end
+  endfunction
 
   function automatic bit blocks_taken(logic [95:0] data);
     held_blocks_t entry;
     tap_t taps [8];
+    logic [63:0] texels [8];
+    bit banks [logic [2:0]];
     int found;
     if (!track_blocks) return 1'b0;
     found = -1;
@@ -270,7 +366,10 @@ module falconet_tb;
     for (int tap = 0; tap < 8; tap++) begin
       logic [39:0] tag;
       bit seen;
-      if (!taps[tap].present || taps[tap].mip[0]) continue;
+      texels[tap] = 64'd0;
+      if (!taps[tap].present) continue;
+      texels[tap] = texel_word(data[95:80], int'(taps[tap].mip), int'(taps[tap].x), int'(taps[tap].y), generation_of(data[95:80]));
+      banks[{taps[tap].mip[0], taps[tap].y[0], taps[tap].x[0]}] = 1'b1;
       tag = {tile_address(data[95:80], int'(taps[tap].mip), int'(taps[tap].x), int'(taps[tap].y)),
              taps[tap].y[3:2], taps[tap].x[3:2]};
       seen = 1'b0;
@@ -280,12 +379,22 @@ module falconet_tb;
       entry.tags[entry.count] = tag;
       entry.count++;
       if (slice_block_users[entry.slice].exists(tag)) slice_block_users[entry.slice][tag]++;
-      else slice_block_users[entry.slice][tag] = 1;
+      else begin
+        slice_block_users[entry.slice][tag] = 1;
+        if (!tag[20]) even_blocks_slice[entry.slice]++;
+      end
+      if (slice_tile_users[entry.slice].exists(tag[39:4])) slice_tile_users[entry.slice][tag[39:4]]++;
+      else slice_tile_users[entry.slice][tag[39:4]] = 1;
       if (top_block_users.exists(tag)) top_block_users[tag]++;
-      else top_block_users[tag] = 1;
+      else begin
+        top_block_users[tag] = 1;
+        if (!tag[20]) even_blocks_top++;
+      end
     end
-    if (slice_block_users[entry.slice].num() > even_blocks_slice_max) even_blocks_slice_max = slice_block_users[entry.slice].num();
-    if (top_block_users.num() > even_blocks_top_max) even_blocks_top_max = top_block_users.num();
+    entry.banks = 4'(banks.num());
+    operand_toggles(taps, texels, weights_now, entry.changed, entry.compared);
+    if (even_blocks_slice[entry.slice] > even_blocks_slice_max) even_blocks_slice_max = even_blocks_slice[entry.slice];
+    if (even_blocks_top > even_blocks_top_max) even_blocks_top_max = even_blocks_top;
     held_blocks.push_back(entry);
     return 1'b1;
   endfunction
@@ -293,12 +402,52 @@ module falconet_tb;
   function automatic void blocks_returned();
     held_blocks_t entry;
     entry = held_blocks.pop_front();
+    if (measuring) pixel_measured(entry);
     for (int index = 0; index < int'(entry.count); index++) begin
       logic [39:0] tag;
       tag = entry.tags[index];
-      if (--slice_block_users[entry.slice][tag] == 0) slice_block_users[entry.slice].delete(tag);
-      if (--top_block_users[tag] == 0) top_block_users.delete(tag);
+      if (--slice_block_users[entry.slice][tag] == 0) begin
+        slice_block_users[entry.slice].delete(tag);
+        if (!tag[20]) even_blocks_slice[entry.slice]--;
+      end
+      if (--slice_tile_users[entry.slice][tag[39:4]] == 0) slice_tile_users[entry.slice].delete(tag[39:4]);
+      if (--top_block_users[tag] == 0) begin
+        top_block_users.delete(tag);
+        if (!tag[20]) even_blocks_top--;
+      end
     end
+  endfunction
+
+  function automatic void tile_requested(logic [35:0] address, logic [7:0] tag);
+    if (track_blocks && held_blocks.size() > 0 && !slice_tile_users[tag[7:5]].exists(address)) unattributed_tiles++;
+  endfunction
+
+  function automatic void pixel_measured(held_blocks_t entry);
+    window_pixels++;
+    window_bank_reads += entry.banks;
+    for (int kind = 0; kind < OPERANDS; kind++) begin
+      operand_changed[kind] += entry.changed[kind];
+      operand_compared[kind] += entry.compared[kind];
+    end
+    for (int index = 0; index < int'(entry.count); index++) window_blocks[entry.slice][entry.tags[index]] = 1'b1;
+  endfunction
+
+  // Write data of the 256x64 macros, from one beat of a slice to the next
+  function automatic void beat_measured(logic [2:0] slice, logic [255:0] data);
+    window_beats[slice]++;
+    if (last_beat_valid[slice]) begin
+      fill_changed += $countones(data ^ last_beat[slice]);
+      fill_compared += 256;
+    end
+    last_beat[slice] = data;
+    last_beat_valid[slice] = 1'b1;
+  endfunction
+
+  function automatic void cycle_measured();
+    window_cycles++;
+    if (req_valid && !req_ready) window_refused++;
+    window_in_flight += expected.size();
+    if (expected.size() > window_in_flight_max) window_in_flight_max = expected.size();
   endfunction
 
   // With old_generation set, a result may come from the old or the current data, because a
@@ -421,6 +570,8 @@ module falconet_tb;
     if (in_reset) l2_stale += 8;
     tiles_requested++;
     slice_requests[tag[7:5]]++;
+    if (!in_reset) tile_requested(address, tag);
+    if (measuring) window_tiles[tag[7:5]]++;
     latency = $urandom_range(l2_latency_max, l2_latency_min);
     if (address[35:20] == l2_slow_texture) latency += l2_slow_latency;
     held = l2_by_slice;
@@ -492,7 +643,12 @@ module falconet_tb;
     expected.delete();
     held_blocks.delete();
     top_block_users.delete();
-    foreach (slice_block_users[slice]) slice_block_users[slice].delete();
+    even_blocks_top = 0;
+    for (int slice = 0; slice < 8; slice++) begin
+      slice_block_users[slice].delete();
+      slice_tile_users[slice].delete();
+      even_blocks_slice[slice] = 0;
+    end
   endfunction
 
   // Core clock domain: port checks, handshakes and drivers
@@ -538,6 +694,8 @@ module falconet_tb;
     if (taken[1] && core_edge <= 2 && core_started) result_seen(res_data);
     if (taken[2] && core_started) l2_request(l2_req_addr, l2_req_tag, core_edge >= 2);
     if (taken[3]) l2_beat_taken(l2_offered);
+    if (taken[3] && measuring) beat_measured(l2_offered.tag[7:5], l2_fill_data);
+    if (measuring) cycle_measured();
     if (core_edge == 1 || core_edge == 2)
       for (int port = 0; port < 4; port++)
         if (taken[port]) reset_transfers[core_edge][port]++;
@@ -1112,14 +1270,16 @@ module falconet_tb;
     start_cycle = cycle;
     start_beats = beats_taken;
     start_ns = $realtime;
+    measuring = 1'b1;
     wait_results(first + 8000);
+    measuring = 1'b0;
     pixels_per_cycle = 6000.0 / real'(cycle - start_cycle);
     tiles_per_cycle = real'(beats_taken - start_beats) / 8.0 / real'(cycle - start_cycle);
     $display("FIGURE pixels_per_cycle %0.4f", pixels_per_cycle);
-    $display("FIGURE lane_occupancy_pct %0.2f", 100.0 * pixels_per_cycle * 160.0 / (8.0 * LANES));
     $display("FIGURE l2_tiles_per_cycle %0.4f", tiles_per_cycle);
     $display("FIGURE workload_start_ns %0.1f", start_ns);
     $display("FIGURE workload_end_ns %0.1f", $realtime);
+    power_virus_figures(pixels_per_cycle);
     drain();
     track_blocks = 1'b0;
 
@@ -1127,6 +1287,9 @@ module falconet_tb;
     // of victims
     $display("FIGURE even_blocks_in_flight_slice %0d", even_blocks_slice_max);
     $display("FIGURE even_blocks_in_flight_top %0d", even_blocks_top_max);
+    $display("FIGURE unattributed_l2_requests %0d", unattributed_tiles);
+    if (unattributed_tiles > 0)
+      $display("note: %0d L2 requests came from another slice than q mod 8, so the figures per slice are estimates", unattributed_tiles);
     if (even_blocks_slice_max <= 16)
       fail($sformatf("at most %0d even-mip blocks in flight in one slice, not more than its 16 even lines", even_blocks_slice_max));
 
@@ -1149,6 +1312,76 @@ module falconet_tb;
                      hit_rate, cycles_per_pixel, 160 / LANES, 100.0 * HIT_TOLERANCE));
     drain();
   endtask
+
+  // A rate of the power virus that falls more than VIRUS_TOLERANCE short of its full value is
+  // reported as a miss. At 16 lanes the throughput goal of 0.78 pixels a cycle is that margin
+  // below the 0.8 that the lanes allow. Random data toggles half of the bits, and an operand
+  // or data stream below TOGGLE_FLOOR is reported as not random.
+  function automatic void virus_rate(string name, real figure, real full);
+    $display("FIGURE %s %0.4f", name, figure);
+    if (figure < (1.0 - VIRUS_TOLERANCE) * full)
+      $display("MISS power virus %s %0.4f against %0.4f at full rate", name, figure, full);
+  endfunction
+
+  function automatic void virus_toggle(string name, real figure);
+    $display("FIGURE %s %0.4f", name, figure);
+    if (figure < TOGGLE_FLOOR)
+      $display("MISS power virus %s %0.4f against at least %0.2f for random data", name, figure, TOGGLE_FLOOR);
+  endfunction
+
+  function automatic void power_virus_figures(real pixels_per_cycle);
+    real cycles;
+    real full_pixel_rate;
+    real beats;
+    real decoded;
+    real tiles;
+    longint changed;
+    longint compared;
+    cycles = real'(window_cycles);
+    full_pixel_rate = 8.0 * LANES / 160.0;
+    beats = 0.0;
+    decoded = 0.0;
+    tiles = 0.0;
+    for (int slice = 0; slice < 8; slice++) begin
+      beats += real'(window_beats[slice]);
+      decoded += real'(window_blocks[slice].num());
+      tiles += real'(window_tiles[slice]);
+    end
+
+    // Lanes and L2
+    virus_rate("lane_occupancy_pct", 100.0 * pixels_per_cycle / full_pixel_rate, 100.0);
+    virus_rate("l2_beats_per_cycle", beats / cycles, 1.0);
+
+    // Macros. Every beat is written into the four 256x64 macros of its slice, and every pixel
+    // reads one word from each 64x64 bank that its taps use. A decoded block is a read of two
+    // 256x64 macros and four writes into each of four banks. The ports do not show how often a
+    // block is decoded, so the last two figures count each block once for each slice that uses
+    // it in the window and are estimates.
+    virus_rate("sram_256x64_writes_per_cycle", 4.0 * beats / (32.0 * cycles), 4.0 / 32.0);
+    virus_rate("sram_64x64_reads_per_cycle", real'(window_bank_reads) / (64.0 * cycles),
+               full_pixel_rate * real'(window_bank_reads) / real'(window_pixels) / 64.0);
+    $display("FIGURE sram_256x64_reads_per_cycle_est %0.4f", 2.0 * decoded / (32.0 * cycles));
+    $display("FIGURE sram_64x64_writes_per_cycle_est %0.4f", 16.0 * decoded / (64.0 * cycles));
+    virus_toggle("sram_256x64_write_toggle", real'(fill_changed) / real'(fill_compared));
+
+    // Lane operands
+    changed = 0;
+    compared = 0;
+    for (int kind = 0; kind < OPERANDS; kind++) begin
+      virus_toggle({"toggle_", operand_names[kind]}, real'(operand_changed[kind]) / real'(operand_compared[kind]));
+      changed += operand_changed[kind];
+      compared += operand_compared[kind];
+    end
+    $display("FIGURE lane_operand_toggle %0.4f", real'(changed) / real'(compared));
+
+    // Requests in flight and unused L2 slots
+    $display("FIGURE requests_in_flight_mean %0.2f", real'(window_in_flight) / cycles);
+    $display("FIGURE requests_in_flight_max %0d", window_in_flight_max);
+    $display("FIGURE request_port_refused_pct %0.2f", 100.0 * real'(window_refused) / cycles);
+    $display("FIGURE l2_slots_unused_pct %0.2f", 100.0 * (1.0 - 8.0 * tiles / cycles));
+    for (int slice = 0; slice < 8; slice++)
+      $display("FIGURE slice%0d_l2_tiles_per_cycle %0.4f", slice, real'(window_tiles[slice]) / cycles);
+  endfunction
 
   // Random traffic, L2 latency, beat order and back-pressure
   task automatic test_random_l2();
@@ -2359,15 +2592,6 @@ module falconet_tb;
     end
   end
 
-  // The top's assertion reads check flops that the power-up reset clears only at E2, so it
-  // is held off until then.
-  initial begin
-    $assertoff(0, dut);
-    repeat (2) @(posedge clk);
-    @(negedge clk);
-    $asserton(0, dut);
-  end
-
   initial begin
     // Power-up reset. Both resets fall at time 0 rather than start low, because the reset
     // synchronizers clear on the falling edge and a variable that starts low gives none.
@@ -2379,6 +2603,7 @@ module falconet_tb;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     trace_pixels = $test$plusargs("trace_pixels");
     void'($urandom(seed));
+    scan_state = scan_state ^ {32'(seed), 32'd0};
     reset_configuration();
     for (int tag = 0; tag < 256; tag++) begin
       l2_left[tag] = 8'd0;
