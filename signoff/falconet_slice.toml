@@ -33,8 +33,14 @@ what = "constant_output"
 names = ["res_data[0]", "res_data[1]", "res_data[2]", "res_data[14]", "res_data[16]", "res_data[17]", "res_data[18]", "res_data[30]", "res_data[32]", "res_data[33]", "res_data[34]", "res_data[46]", "res_data[48]", "res_data[49]", "res_data[50]", "res_data[62]"]
 reason = "each FP16 channel holds an INT8 value times 2^-7, so its exponent is 8 to 15 (bit 14 clear) and its three lowest fraction bits are zero"
 
+# Power is that of the power virus: the workload run's steady window, which the
+# bench marks with its figures workload_start_ns and workload_end_ns. Over the whole
+# run, set-up and drain included, the cells' power was 13% (slice) and 19% (top)
+# below the window's.
 [power]
 mode = "func"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 macro_mw.fakeram_256x64 = 2.5
 macro_mw.fakeregfile_64x64 = 1.6
 
