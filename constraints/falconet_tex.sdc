@@ -110,16 +110,18 @@ port_budget $ring_clock [expr {$ring_period / 2.0}] {scan_in[35]} {scan_out[35]}
 
 # In functional mode a scan input that arrives half a period late cannot also meet the
 # 450 ps that a slice leaves outside its pins, and the same holds for scan outputs.
-# scan_en is low in that mode, so the chains carry no data there. Their paths get two
-# cycles instead, and are timed at the shift period in shift mode. Sign-off's
-# equivalence check holds scan_en at 0 and proves the netlist equal to the RTL, where
-# scan_in is unread and scan_out is tied low, so no functional result depends on them.
+# scan_en is low in that mode, so no flop takes scan_in, and nothing outside samples
+# scan_out, which then shows the last flop of its chain. Their paths get two cycles
+# instead, and are timed at the shift period in shift mode. Sign-off's equivalence
+# check holds scan_en at 0 and proves the netlist equal to the RTL, where scan_in is
+# unread and scan_out is tied low. The testbench drives random scan_in in every run
+# with scan_en low and checks every result.
 if {$sdc_mode eq "func"} {
     # scan inputs: no data while scan_en is low, two cycles
     set_multicycle_path 2 -setup -from [get_ports {scan_in[*]}]
     # scan inputs: hold stays on the launch edge
     set_multicycle_path 1 -hold -from [get_ports {scan_in[*]}]
-    # scan outputs: no data while scan_en is low, two cycles
+    # scan outputs: not sampled while scan_en is low, two cycles
     set_multicycle_path 2 -setup -to [get_ports {scan_out[*]}]
     # scan outputs: hold stays on the launch edge
     set_multicycle_path 1 -hold -to [get_ports {scan_out[*]}]

@@ -6,10 +6,12 @@
 # early tree, which cost the gates' enables 350 ps, and spread the slice pins over
 # 320 ps. The tree is therefore built by flow/top/clock_trunk.tcl: a buffered trunk
 # to the slice pairs and spine roots, a fishbone for each spine, the builder's tree
-# for the hub and for the south channel's units, and padding buffers that bring every
-# group to one arrival. Its report is cts_groups.txt.
+# for the hub and for the south channel's units, and padding buffers of three flavours
+# that bring every group to one arrival at SS and at FF. The slices' registers count
+# from the mean latency that the slice's views record. Its report is cts_groups.txt.
 source [file join [file dirname [info script]] legalize.tcl]
 source [file join [file dirname [info script]] clock_trunk.tcl]
+source [file join [file dirname [info script]] .. clock_balance.tcl]
 # Once the tree is built, the constraints are read again after each parasitics estimate,
 # here and in flow/cts.tcl after this script (flow/top/sdc_reread.tcl).
 source [file join [file dirname [info script]] sdc_reread.tcl]

@@ -118,21 +118,20 @@ proc median {values} {
     expr {([lindex $values [expr {$n / 2 - 1}]] + [lindex $values [expr {$n / 2}]]) / 2.0}
 }
 
-# Mean of the rising min and max clock-tree paths of a block's Liberty view: the
-# latency from its clock pin to its registers.
-proc liberty_insertion {lib_file} {
-    set channel [open $lib_file]
+# Mean register clock latency of a block at a corner, from the file that its views
+# write beside each Liberty view
+proc slice_register_latency {lib_file corner} {
+    set name [regsub {_ss\.lib$} $lib_file "_${corner}_clock.txt"]
+    if {$name eq $lib_file} {
+        error "slice_register_latency: $lib_file is not an SS view"
+    }
+    set channel [open $name]
     set text [read $channel]
     close $channel
-    set found {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        set pattern "timing_type : $kind;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"\\)"
-        if {![regexp $pattern $text -> value]} {
-            error "liberty_insertion: no rising $kind in $lib_file"
-        }
-        lappend found $value
+    if {![regexp {mean_ps ([0-9.]+)} $text -> value]} {
+        error "slice_register_latency: no mean in $name"
     }
-    expr {([lindex $found 0] + [lindex $found 1]) / 2.0}
+    return $value
 }
 
 # A spine's registers stand in a column 12 um wide. Its tree is a fishbone: leaf
@@ -231,10 +230,16 @@ proc spine_tree {net prefix group node_net node_x node_y band {side_net ""}} {
                 set column_net [clock_buffer ${prefix}_column$c BUFx12_ASAP7_75t_L $node_x \
                     [expr {$node_y + 3.0}] $node_net]
             } else {
+                # The side column is fed by a buffered path from the trunk's centre.
+                # Hung on the centre's net itself, it put 310 um of wire on that net
+                # (408 ps of slew at TT at the placement estimate).
                 set column_x [expr {[tcl::mathop::+ {*}[lmap m $column { lindex $m 1 }]] / double([llength $column]) / $::dbu}]
                 set column_y [expr {[tcl::mathop::+ {*}[lmap m $column { lindex $m 2 }]] / double([llength $column]) / $::dbu}]
+                lassign $::trunk_centre centre_x centre_y
+                set feed [clock_path ${prefix}_column${c}_feed BUFx16f_ASAP7_75t_L $side_net \
+                    [list [list $centre_x $centre_y] [list $column_x $centre_y] [list $column_x $column_y]] 110.0]
                 set column_net [clock_buffer ${prefix}_column$c BUFx12_ASAP7_75t_L $column_x \
-                    $column_y $side_net]
+                    $column_y $feed]
             }
             foreach sink $column {
                 [lindex $sink 0] disconnect
@@ -382,6 +387,10 @@ proc top_clock_group {pin} {
         return l2port
     }
     if {[regexp $::south_units $name]} {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[lindex [$inst getLocation] 1] > [um $::south_channel_top]} {
+            return [expr {[behind_clock_gate $net] ? "hub_gated" : "hub"}]
+        }
         return south
     }
     if {[regexp $::ring_units $name]} {
@@ -506,7 +515,8 @@ proc build_top_clock_tree {buffers slice_lib report} {
         error "clock tree: [llength $nodes] slice pairs, 4 expected"
     }
     lassign [lindex $nodes 3] - - - top_y0
-    lassign [lindex $nodes 0] - - - - bottom_y1
+    lassign [lindex $nodes 0] - - - bottom_y0 bottom_y1
+    set ::south_channel_top $bottom_y0
     set middle_y [expr {($bottom_y1 + $top_y0) / 2.0}]
     lassign [lindex $nodes 0] x0 y0
     lassign [lindex $nodes 1] x1 y1
@@ -553,6 +563,24 @@ proc build_top_clock_tree {buffers slice_lib report} {
         } elseif {[regexp $::l2_port_units $name]} {
             $iterm connect $l2_port_net
             incr south_count
+        } elseif {[regexp $::south_units $name] && [lindex [$inst getLocation] 1] > [um $bottom_y0]} {
+            # The reset controller's registers that the placer drew up a spine's
+            # channel join that spine's tree, and those in the middle channel the hub's,
+            # whose root is there. On the south group's they stretched its branch 150 um
+            # (101.7 ps of clock slew at TT, layout of 4452c79).
+            lassign [$inst getLocation] reg_x reg_y
+            set target_net $hub_net
+            for {set spine 0} {$spine < 4} {incr spine} {
+                lassign [lindex $nodes $spine] spine_x - - spine_y0 spine_y1
+                if {abs($reg_x - [um $spine_x]) < [um 8.0] && $reg_y > [um $spine_y0] && $reg_y < [um $spine_y1]} {
+                    set target_net [lindex $spine_nets $spine]
+                    lset counts $spine [expr {[lindex $counts $spine] + 1}]
+                }
+            }
+            $iterm connect $target_net
+            if {$target_net eq $hub_net} {
+                incr hub_count
+            }
         } elseif {[regexp $::south_units $name]} {
             $iterm connect $south_net
             incr south_count
@@ -621,12 +649,20 @@ proc build_top_clock_tree {buffers slice_lib report} {
     puts "clock tree: [llength $removed] buffers of the builder between the port and the group roots removed"
 
     # Trunk
+    set ::trunk_centre [list $x1 $middle_y]
     set centre [clock_path clktrunk_up $trunk_buffer $clock_net \
         [list [list $port_x $port_y] [list $x1 $port_y] [list $x1 $middle_y]] $step 1]
     lassign $group_roots hub_input south_input ring_input l2_port_input
     $hub_input connect $centre
-    $south_input connect [$block findNet clktrunk_up_0]
-    $l2_port_input connect [$block findNet clktrunk_up_0]
+    # The south channel's units and the L2 port stand beside the clock pin, but take
+    # their clock from the trunk's centre, down a return path built like the trunk.
+    # Fed beside the pin, they needed 25 to 33 padding buffers, and at FF they came
+    # 40 to 66 ps ahead of the slices, whose clock travels the trunk's wires.
+    set back [clock_path clktrunk_down $trunk_buffer $centre \
+        [list [list [expr {$x1 - 3.0}] $middle_y] [list [expr {$x1 - 3.0}] [expr {$port_y + 3.0}]] \
+            [list $port_x [expr {$port_y + 3.0}]]] $step]
+    $south_input connect $back
+    $l2_port_input connect $back
     set west [clock_path clktrunk_west $trunk_buffer $centre \
         [list [list $x1 $middle_y] [list $x0 $middle_y]] $step]
     # The ring node stands in the middle channel just west of spine 0, where the west
@@ -670,66 +706,274 @@ proc build_top_clock_tree {buffers slice_lib report} {
     set hub_subroots [hub_subroots $hub_net]
     set_propagated_clock [all_clocks]
     detailed_placement
+    balance_group_leaves {hub hub_gated south l2port ring spine0 spine1 spine2 spine3} 12.0 \
+        [file rootname $report]_leaves.txt
 
-    # Balance: every group meets the latest one, by buffers in front of its root. The
-    # first round assumes a little more delay a buffer than it gives, and later rounds
-    # use what each group's buffers gave.
-    set insertion [liberty_insertion $slice_lib]
+    # Balance at SS and FF together
+    # A padding buffer at FF takes about 0.61 of its SS delay while the trunk's wires
+    # keep more of theirs, so groups met at SS alone spread over 66 ps at FF. Each group
+    # gets a mix of LVT, SLVT and RVT padding whose delay meets the target at both
+    # corners. The SLVT and RVT delays start from the LVT ones by the ratios of the
+    # kit's BUFx4 tables, and each round scales a group's estimate by what its last
+    # buffers gave.
+    set slow [string tolower $::corner]
+    set fast ff
+    if {[lsearch -exact [string tolower $::corners] $fast] < 0} {
+        error "clock tree: the balance needs FF loaded beside $::corner"
+    }
+    set latency [dict create $slow [slice_register_latency $slice_lib $slow] \
+        $fast [slice_register_latency $slice_lib $fast]]
     set channel [open $report w]
-    puts $channel "slice insertion delay from its view: [format %.1f $insertion] ps"
-    set units [dict create]
-    set added [dict create]
-    set previous {}
-    set target 0.0
+    puts $channel [format "slice register latency from its views: %.1f ps at %s, %.1f ps at %s" \
+        [dict get $latency $slow] $slow [dict get $latency $fast] $fast]
+    set pad_types [dict create \
+        L  [list $pad_buffer 1.0 1.0] \
+        SL [list BUFx4_ASAP7_75t_SL 0.828 0.907] \
+        R  [list BUFx4_ASAP7_75t_R 1.330 1.186]]
+    # The L2 port's registers stand 15 ps ahead of the rest at FF. The ready input's
+    # hold counts the clock from a reference register's early arrival to the port
+    # register's late one, and its setup at SS left 3.8 ps for hold buffers (trial on
+    # the placement of 4452c79), so hold at FF missed by 11 ps with every group met.
+    set fast_offsets [dict create l2port 15.0]
+    set scale [dict create]
+    set predicted [dict create]
+    set previous [dict create]
     for {set round 1} {$round <= 4} {incr round} {
-        set late [top_group_latencies $nodes $insertion $::corner]
+        set late [dict create]
+        foreach key [list $fast $slow] {
+            dict set late $key [top_group_latencies $nodes [dict get $latency $key] $key]
+        }
+        set hub_split $::hub_split
+        set late_slow [dict get $late $slow]
+        set late_fast [dict get $late $fast]
         if {$round == 1} {
-            set target [tcl::mathfunc::max {*}[dict values $late]]
-        }
-        puts $channel "round $round, target [format %.1f $target] ps"
-        set pads [dict create]
-        dict for {group time} $late {
-            if {[dict exists $added $group] && [dict get $added $group] > 0} {
-                dict set units $group [expr {max(5.0, ($time - [dict get $previous $group]) / [dict get $added $group])}]
-            } elseif {![dict exists $units $group]} {
-                dict set units $group 28.0
+            # Every group gets some padding, so that each has room to meet both targets.
+            set target_slow [expr {[tcl::mathfunc::max {*}[dict values $late_slow]] + 15.0}]
+            set lows {}
+            set highs {}
+            dict for {group time} $late_slow {
+                set room [expr {$target_slow - $time}]
+                lappend lows [expr {[dict get $late_fast $group] + 0.50 * $room}]
+                lappend highs [expr {[dict get $late_fast $group] + 0.68 * $room}]
             }
-            set count [expr {($target - $time) / [dict get $units $group]}]
-            set count [expr {int(floor($count + ($round == 1 ? 0.0 : 0.3)))}]
-            dict set pads $group [expr {max(0, $count)}]
-            puts $channel [format "  %-8s %7.1f ps, %5.1f ps a buffer, %2d buffers" $group $time \
-                [dict get $units $group] [dict get $pads $group]]
+            set target_fast [expr {([tcl::mathfunc::max {*}$lows] + [tcl::mathfunc::min {*}$highs]) / 2.0}]
         }
-        if {([tcl::mathfunc::max {*}[dict values $pads]] == 0 && abs($::hub_split) < 17.5) || $round == 4} {
+        puts $channel [format "round %d, targets %.1f ps at %s and %.1f ps at %s" $round \
+            $target_slow $slow $target_fast $fast]
+        set plan [dict create]
+        dict for {group time} $late_slow {
+            set time_fast [dict get $late_fast $group]
+            if {![dict exists $scale $group]} {
+                dict set scale $group [list 1.0 1.0]
+            }
+            if {[dict exists $predicted $group]} {
+                lassign [dict get $predicted $group] predicted_slow predicted_fast
+                lassign [dict get $previous $group] before_slow before_fast
+                lassign [dict get $scale $group] scale_slow scale_fast
+                if {$predicted_slow > 5.0} {
+                    set scale_slow [expr {$scale_slow * max(0.5, min(2.0, ($time - $before_slow) / $predicted_slow))}]
+                }
+                if {$predicted_fast > 3.0} {
+                    set scale_fast [expr {$scale_fast * max(0.5, min(2.0, ($time_fast - $before_fast) / $predicted_fast))}]
+                }
+                dict set scale $group [list $scale_slow $scale_fast]
+            }
+            lassign [dict get $scale $group] scale_slow scale_fast
+            set unit_slow [expr {28.0 * $scale_slow}]
+            set unit_fast [expr {17.0 * $scale_fast}]
+            # The first round aims a little short, since buffers can only be added.
+            set aim [expr {$round == 1 ? 0.92 : 1.0}]
+            set need_slow [expr {$aim * ($target_slow - $time)}]
+            set offset [expr {[dict exists $fast_offsets $group] ? [dict get $fast_offsets $group] : 0.0}]
+            set need_fast [expr {$aim * ($target_fast - $offset - $time_fast)}]
+            set best {}
+            set limit [expr {max(0, min(45, int(ceil($need_slow / ($unit_slow * 0.828))) + 1))}]
+            for {set count_l 0} {$count_l <= $limit} {incr count_l} {
+                for {set count_sl 0} {$count_l + $count_sl <= $limit} {incr count_sl} {
+                    for {set count_r 0} {$count_l + $count_sl + $count_r <= $limit} {incr count_r} {
+                        set sum_slow [expr {$unit_slow * ($count_l + 0.828 * $count_sl + 1.330 * $count_r)}]
+                        set sum_fast [expr {$unit_fast * ($count_l + 0.907 * $count_sl + 1.186 * $count_r)}]
+                        set cost [expr {abs($need_slow - $sum_slow) + abs($need_fast - $sum_fast)
+                            + 0.1 * ($count_l + $count_sl + $count_r)}]
+                        if {$best eq "" || $cost < [lindex $best 0]} {
+                            set best [list $cost $count_l $count_sl $count_r $sum_slow $sum_fast]
+                        }
+                    }
+                }
+            }
+            lassign $best - count_l count_sl count_r sum_slow sum_fast
+            dict set plan $group [list $count_l $count_sl $count_r]
+            dict set predicted $group [list $sum_slow $sum_fast]
+            dict set previous $group [list $time $time_fast]
+            puts $channel [format "  %-16s %7.1f ps %7.1f ps, %2d LVT %2d SLVT %2d RVT" $group $time $time_fast \
+                $count_l $count_sl $count_r]
+        }
+        set total 0
+        dict for {group counts} $plan {
+            incr total [tcl::mathop::+ {*}$counts]
+        }
+        if {$total == 0 || $round == 4} {
             break
         }
-        dict for {group count} $pads {
-            pad_load [dict get $roots $group] $count $pad_buffer clkpad_$group
+        dict for {group counts} $plan {
+            foreach type {L SL R} count $counts {
+                pad_load [dict get $roots $group] $count [lindex [dict get $pad_types $type] 0] clkpad_$group
+            }
         }
         # The hub's gated and free registers meet by buffers on the earlier one's tree.
-        set split_count [expr {int(floor(abs($::hub_split) / 25.0 + 0.3))}]
-        set early [expr {$::hub_split > 0 ? "gated" : "free"}]
+        set split_count [expr {int(floor(abs($hub_split) / 25.0 + 0.3))}]
+        set early [expr {$hub_split > 0 ? "gated" : "free"}]
         puts $channel [format "  hub free minus gated %.1f ps, %d buffers on the %s tree" \
-            $::hub_split $split_count $early]
+            $hub_split $split_count $early]
         pad_load [dict get $hub_subroots $early] $split_count $pad_buffer clkpad_hub_$early
-        set previous $late
-        set added $pads
         detailed_placement
     }
-    set late [top_group_latencies $nodes $insertion $::corner]
     puts $channel "after balancing:"
-    dict for {group time} $late {
-        puts $channel [format "  %-8s %7.1f ps" $group $time]
-    }
-    foreach other_corner [lrange $::corners 1 end] {
-        puts $channel "at $other_corner, slice insertion [format %.1f [liberty_insertion [string map [list _ss.lib _[string tolower $other_corner].lib] $slice_lib]]] ps:"
-        dict for {group time} [top_group_latencies $nodes \
-                [liberty_insertion [string map [list _ss.lib _[string tolower $other_corner].lib] $slice_lib]] $other_corner] {
-            puts $channel [format "  %-8s %7.1f ps" $group $time]
+    foreach key [lsort -unique [concat [list $slow $fast] [string tolower $::corners]]] {
+        if {![dict exists $latency $key]} {
+            dict set latency $key [slice_register_latency $slice_lib $key]
         }
+        set times [top_group_latencies $nodes [dict get $latency $key] $key]
+        puts $channel [format "  at %s, slice register latency %.1f ps, groups %.1f to %.1f ps" $key \
+            [dict get $latency $key] [tcl::mathfunc::min {*}[dict values $times]] \
+            [tcl::mathfunc::max {*}[dict values $times]]]
+        set extremes [clock_group_arrivals top_clock_group $key]
+        dict for {group time} $times {
+            if {[dict exists $extremes $group]} {
+                set values [dict get $extremes $group]
+                puts $channel [format "    %-16s %7.1f ps, registers %7.1f to %7.1f ps" $group $time \
+                    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+            } else {
+                puts $channel [format "    %-16s %7.1f ps" $group $time]
+            }
+        }
+        set all {}
+        dict for {group values} $extremes {
+            if {![string match u_slice* $group]} {
+                lappend all {*}$values
+            }
+        }
+        puts $channel [format "    top registers %.1f to %.1f ps" [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
     }
     close $channel
     puts [exec cat $report]
+}
+
+# Leaves inside the builder's groups
+# The builder balances a group's gated and free branches only roughly, and the groups
+# are met at their medians, so the order FIFO's gated leaves stood 60 ps early and the
+# fill router's far leaves 50 ps late in the hub and south groups (placement estimate
+# of 8aa7c67). Every leaf net of those groups that drives registers alone is brought
+# to its group's 75th percentile at SS: an early leaf by LVT delay buffers at its root,
+# a late one by the SLVT flavour of its driving buffer.
+proc balance_group_leaves {groups tolerance report} {
+    global block
+    set channel [open $report w]
+    set count 0
+    set targets [dict create]
+    foreach pass {1 2 3} {
+        estimate_parasitics -placement
+        set arrivals [dict create]
+        set leaves [dict create]
+        set leaf_pins [dict create]
+        set branch_pins {}
+        set swaps {}
+        dict for {clock pins} [::clock_arrival::latencies] {
+            if {$clock ne "clk"} {
+                continue
+            }
+            dict for {pin corners} $pins {
+                set group [top_clock_group $pin]
+                if {$group ni $groups} {
+                    continue
+                }
+                set time [expr {[dict get $corners [string tolower $::corner]] * 1e12}]
+                dict lappend arrivals $group $time
+                dict lappend leaves [list $group [$pin net]] $time
+                dict lappend leaf_pins [list $group [$pin net]] $pin
+            }
+        }
+        # The targets are taken once, since the delay buffers move the percentile.
+        dict for {group times} $arrivals {
+            set times [lsort -real $times]
+            if {$pass == 1} {
+                dict set targets $group [lindex $times [expr {int(0.75 * ([llength $times] - 1))}]]
+            }
+            puts $channel [format "pass %d: %-16s %5d registers, %.1f to %.1f ps, target %.1f ps" $pass $group \
+                [llength $times] [lindex $times 0] [lindex $times end] [dict get $targets $group]]
+        }
+        set changed 0
+        dict for {key times} $leaves {
+            lassign $key group sta_net
+            set net [sta::sta_to_db_net $sta_net]
+            set net_name [$net getName]
+            set target [dict get $targets $group]
+            # A register on a branch net gets its delay in front of its own clock pin,
+            # so that the buffers and gates on that net keep their arrival.
+            if {![leaf_net_ok $net]} {
+                set early [tcl::mathfunc::min {*}$times]
+                if {$early >= $target - $tolerance} {
+                    continue
+                }
+                set buffers [expr {$pass == 1 ? max(1, int(round(($target - $early) / 26.0))) : 1}]
+                foreach pin [dict get $leaf_pins $key] {
+                    lappend branch_pins [list [sta::sta_to_db_pin $pin] $buffers]
+                }
+                puts $channel [format "pass %d: %d registers on branch net %s at %.1f ps, %d buffers" $pass \
+                    [llength [dict get $leaf_pins $key]] $net_name $early $buffers]
+                incr changed
+                continue
+            }
+            set early [tcl::mathfunc::min {*}$times]
+            set late [tcl::mathfunc::max {*}$times]
+            set driver [[$net getFirstOutput] getInst]
+            if {$late > $target + $tolerance} {
+                set master [[$driver getMaster] getName]
+                if {[regexp {^(BUF\w+_ASAP7_75t_)(L|R)$} $master -> stem]} {
+                    lappend swaps [list $driver ${stem}SL]
+                    puts $channel [format "pass %d: %s at %.1f ps, driver to SLVT" $pass $net_name $late]
+                    incr changed
+                }
+                continue
+            }
+            if {$early >= $target - $tolerance} {
+                continue
+            }
+            set buffers [expr {$pass == 1 ? max(1, int(round(($target - $early) / 26.0))) : 1}]
+            set box [$driver getBBox]
+            set location [list [$block dbuToMicrons [$box xMin]] [$block dbuToMicrons [$box yMin]]]
+            set load [lindex [get_pins -of_objects $sta_net -filter "direction == input"] 0]
+            if {$load eq ""} {
+                error "balance_group_leaves: no load on $net_name"
+            }
+            for {set index 0} {$index < $buffers} {incr index} {
+                incr count
+                insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$load net] -location $location \
+                    -buffer_name clkleaf_delay_$count -net_name clkleaf_delay_net_$count
+            }
+            puts $channel [format "pass %d: %s at %.1f ps, %d buffers" $pass $net_name $early $buffers]
+            incr changed
+        }
+        # The pins on branch nets are padded, and the late drivers swapped, in odb after
+        # every insert_buffer of the pass, since insert_buffer stops with EST-0104 once
+        # the netlist has changed beside it.
+        foreach entry $branch_pins {
+            lassign $entry iterm buffers
+            pad_load $iterm $buffers BUFx4_ASAP7_75t_L clkleaf_pad
+            incr count $buffers
+        }
+        foreach entry $swaps {
+            lassign $entry driver master
+            $driver swapMaster [[ord::get_db] findMaster $master]
+        }
+        puts $channel "pass $pass: $changed leaves changed"
+        if {$changed == 0} {
+            break
+        }
+        detailed_placement
+    }
+    close $channel
+    puts "clock tree: $count leaf delay buffers in [join $groups {, }]"
 }
 
 # Median register arrival of each group, and each slice pair's pins plus the slice's

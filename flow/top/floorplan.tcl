@@ -185,13 +185,61 @@ set start [on_track [expr {$middle_centre - [llength $test_pins] * $pin_step / 2
 place_pin_run $test_pins M4 west 0 $start
 
 # Notch edges: requests and results
+# Request pins stand sixteen tracks apart. At eight, the request intake's cells
+# crowded the notch's inner corner with the hub's other units, where global route
+# overflowed by 151 (layout of 4452c79).
 set request_pins [port_names req_valid req_ready req_data*]
 place_pin_run $request_pins M4 east $notch_x [on_track [expr {$notch_y + 1.0}] $m4_offset 0.048] \
-    [expr {2 * $pin_step}]
+    [expr {4 * $pin_step}]
 
 set result_pins [port_names res_valid res_ready res_data*]
 place_pin_run $result_pins M5 north $notch_y [on_track [expr {$notch_x + 1.0}] $m5_offset 0.048] \
     [expr {2 * $pin_step}]
+
+# Routing halo along the notch
+# The router left two wires closer to the notch's obstruction than the layer spacing
+# beside the request pins (M2 and M4, layout of 4452c79). A strip 0.05 um wide inside
+# the die keeps every wire off the notch, with a gap around each pin on its own layer.
+set halo 0.05
+set pin_gap 0.036
+proc halo_pieces {low high holes} {
+    set pieces {}
+    foreach hole [lsort -real -index 0 $holes] {
+        lassign $hole hole_low hole_high
+        if {$hole_low > $low} {
+            lappend pieces [list $low $hole_low]
+        }
+        set low [expr {max($low, $hole_high)}]
+    }
+    if {$high > $low} {
+        lappend pieces [list $low $high]
+    }
+    return $pieces
+}
+set request_holes {}
+foreach name $request_pins {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    lappend request_holes [list [expr {[$box yMin] / double($::dbu) - $pin_gap}] [expr {[$box yMax] / double($::dbu) + $pin_gap}]]
+}
+set result_holes {}
+foreach name $result_pins {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    lappend result_holes [list [expr {[$box xMin] / double($::dbu) - $pin_gap}] [expr {[$box xMax] / double($::dbu) + $pin_gap}]]
+}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > [[$tech findLayer $top_routing_layer] getRoutingLevel]} continue
+    set name [$layer getName]
+    set west_holes [expr {$name eq "M4" ? $request_holes : {}}]
+    foreach piece [halo_pieces [expr {$notch_y - $halo}] $die_height $west_holes] {
+        lassign $piece low high
+        odb::dbObstruction_create $block $layer [dbu [expr {$notch_x - $halo}]] [dbu $low] [dbu $notch_x] [dbu $high]
+    }
+    set south_holes [expr {$name eq "M5" ? $result_holes : {}}]
+    foreach piece [halo_pieces $notch_x $die_width $south_holes] {
+        lassign $piece low high
+        odb::dbObstruction_create $block $layer [dbu $low] [dbu [expr {$notch_y - $halo}]] [dbu $high] [dbu $notch_y]
+    }
+}
 
 foreach bterm [$block getBTerms] {
     set bpins [$bterm getBPins]

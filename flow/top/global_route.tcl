@@ -30,6 +30,21 @@ proc repair_design {args} {
     repair_design_plain -slew_margin 25 {*}$args
 }
 
+# Hold is repaired with 20 ps in hand. The routed top's hold at FF came out 35 ps worse
+# than global route had estimated it (+7.7 ps there, -27.3 ps after the ECO, layout of
+# 4452c79), on the hub's paths into spine 1's first stage, most of it from groups that
+# met at SS and spread over 66 ps at FF. With 30 ps in hand, 9,906 endpoints came under
+# the margin and the repair had not ended after 30 minutes.
+set top_hold_margin 20
+rename repair_timing repair_timing_plain
+proc repair_timing {args} {
+    set i [lsearch -exact $args -hold_margin]
+    if {$i >= 0} {
+        lset args [expr {$i + 1}] $::top_hold_margin
+    }
+    repair_timing_plain {*}$args
+}
+
 # Once the wires are estimated, the constraints are read again, so that the port budgets
 # count from the register that sign-off picks (flow/top/sdc_reread.tcl).
 source [file join [file dirname [info script]] sdc_reread.tcl]
