@@ -11,8 +11,10 @@ include mk/dft.mk
 include mk/flow_backend.mk
 include mk/flow_slice.mk
 include mk/flow_top.mk
+include mk/handoff.mk
 include mk/ci.mk
 include mk/layout_checks.mk
+include mk/ir.mk
 include mk/signoff.mk
 
 .PHONY: all

@@ -114,7 +114,8 @@ check-slvt:
 # Floorplan targets on the final databases: the slice's utilization of 54% (within a
 # point) with its other floorplan and scan targets, and every top channel at most 12 um
 check-utilization:
-	CHECK_DB=$(SLICE_FINAL_DB) openroad -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_DB=$(SLICE_DIR)/3_place.odb openroad -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_UTILIZATION=report CHECK_DB=$(SLICE_FINAL_DB) openroad -no_splash -exit scripts/check_floorplan.tcl
 
 check-channels:
 	CHECK_DB=$(TOP_FINAL_DB) openroad -no_splash -exit scripts/check_top_floorplan.tcl
@@ -293,7 +294,7 @@ FLAT_BAD_SETTINGS = FLAT_MODE=func FLAT_CORNER=SS MACRO_LIB_DIR=$(MACRO_LIB_DIR)
 	FLAT_TOP_NETLIST=$(PLACED_DIR)/falconet_tex.v FLAT_SLICE_NETLIST=$(PLACED_DIR)/falconet_slice.v \
 	FLAT_TOP_PARASITICS=$(PLACED_DIR)/falconet_tex FLAT_SLICE_PARASITICS=$(PLACED_DIR)/falconet_slice
 
-layout-checks-bad: check-wells-bad $(PLACED_DIR)/falconet_slice.v $(PLACED_DIR)/falconet_tex.v \
+layout-checks-bad: check-wells-bad ir-hierarchy-bad $(PLACED_DIR)/falconet_slice.v $(PLACED_DIR)/falconet_tex.v \
 		$(BAD_DIR)/tex_broken_link.v $(BAD_DIR)/tex_few_nets/SS.spef \
 		$(BAD_DIR)/slice_slvt.odb $(BAD_DIR)/slice_extra_cells.odb $(BAD_DIR)/top_moved_slice.odb
 	$(call expect_failure,flat_missing_netlist,env $(FLAT_BAD_SETTINGS) FLAT_REPORT_DIR=$(BAD_DIR)/flat \
@@ -312,6 +313,8 @@ layout-checks-bad: check-wells-bad $(PLACED_DIR)/falconet_slice.v $(PLACED_DIR)/
 	$(call expect_failure,utilization,env CHECK_DB=$(BAD_DIR)/slice_extra_cells.odb \
 		openroad -no_splash -exit scripts/check_floorplan.tcl)
 	$(call expect_failure,utilization_missing_database,env CHECK_DB=$(BAD_DIR)/missing.odb \
+		openroad -no_splash -exit scripts/check_floorplan.tcl)
+	$(call expect_failure,utilization_mode,env CHECK_UTILIZATION=judged CHECK_DB=$(SLICE_DIR)/3_place.odb \
 		openroad -no_splash -exit scripts/check_floorplan.tcl)
 	$(call expect_failure,channels,env CHECK_DB=$(BAD_DIR)/top_moved_slice.odb \
 		openroad -no_splash -exit scripts/check_top_floorplan.tcl)

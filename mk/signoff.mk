@@ -19,4 +19,4 @@ top-signoff: slice-signoff top-final
 # The project's own checks, each of which stops make when it fails or can't run.
 # The first failure stops the rest, so that no check is reported as passed unseen.
 .PHONY: own-checks
-own-checks: scan-sim xprop coverage layout-checks
+own-checks: scan-sim xprop coverage layout-checks ir-hierarchy

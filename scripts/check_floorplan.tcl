@@ -23,9 +23,12 @@ proc pass {message} {
 set_thread_count 2
 
 # Utilization
-# The specification asks for 54% of the core, counting cells, taps and macros. Fill
-# and decap cells (class CORE SPACER) only take up what is left, so they are not
-# counted. It names no tolerance, and we hold the slice to 1 point either way.
+# The specification asks for 54% of the core, counting cells, taps and macros, for the
+# placed slice (scan flops in, before the tree), from which the outline was sized.
+# Fill and decap cells (class CORE SPACER) only take up what is left, so they are not
+# counted. It names no tolerance, and we hold the slice to 1 point either way. On a
+# later database (CHECK_UTILIZATION=report) the figure is reported, not judged, since
+# the tree and hold repair add cells after placement.
 set core [$block getCoreArea]
 set used 0.0
 foreach inst [$block getInsts] {
@@ -36,7 +39,12 @@ foreach inst [$block getInsts] {
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
-if {abs($utilization - 54.0) > 1.0} {
+set utilization_mode [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : "judge"}]
+if {$utilization_mode eq "report"} {
+    puts [format "check_floorplan: utilization %.2f%% (reported, not judged)" $utilization]
+} elseif {$utilization_mode ne "judge"} {
+    fail "CHECK_UTILIZATION is $utilization_mode, not judge or report"
+} elseif {abs($utilization - 54.0) > 1.0} {
     fail [format "utilization %.2f%%, target 54 +- 1%%" $utilization]
 } else {
     pass [format "utilization %.2f%%" $utilization]
