@@ -207,3 +207,257 @@ that ``make model`` runs.
        and reports completion in STATUS. Software issues it before it reuses an ID
        for new data.
      - ``+test=random_l2`` (the texture ID reuse check at its end)
+
+
+Clocking of both levels
+=======================
+
+Both clock trees were rebuilt after the top's first sign-off. The slice now builds
+its tree by structure, and the top pads every register group to one arrival (the
+slice pins plus the slices' mean register latency) with a mix of LVT, SLVT and RVT
+buffers chosen at SS and FF together. This review added C1 to C11. We read the
+scripts and the records and timed these databases in func mode, one corner a session:
+
+- the top's tree stage of this tree (``build/falconet_tex/4_cts.odb``) at SS, TT
+  and FF, with the placement estimate,
+- the slice's new tree stage (``build/falconet_slice/4_cts.odb``) at SS and FF, with
+  the placement estimate,
+- the routed top of 4452c79 with its SPEF at SS and FF, and with the placement
+  estimate at FF,
+- the routed slice of 3eee2ee with its SPEF at SS.
+
+Figures on the new trees are therefore estimates. A port register may lie 47.2 ps
+(5% of 943 ps) from the mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 32 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The top balances the median of each group, not its registers. The group
+       medians meet within 26.7 ps at SS and 31.0 ps at FF, but the top's own
+       registers span 904.4 to 1,044.6 ps at SS (140.2 ps), 691.6 to 804.9 ps at TT
+       and 570.4 to 669.2 ps at FF. The earliest are entries of the distributor's
+       gated order FIFO, which are all 66 registers more than 50 ps before the mean
+       at SS, and the latest are the fill router's ``beat_data`` registers. The
+       new slice's registers spread over another 29 to 37 ps, so the 100 ps through
+       the hierarchy cannot be met.
+     - serious
+     - After the group padding, time every leaf net of the hub's and the south
+       channel's builder trees and bring each leaf within 15 ps of its group's
+       target, first by the flavour of its leaf buffer and then by delay buffers, as
+       the slice's leaf balancing does. The order FIFO's gated leaves get a target of
+       their own. ``cts_groups.txt`` then reports each group's earliest and latest
+       register at SS, TT and FF, not only its median.
+     - flat timing (``make flat-timing``) of the next routed build, skew at SS, TT
+       and FF. Not run on this tree.
+   * - C2
+     - The fill router's 270 port registers (behind the L2 fill pins) belong to the
+       south group, whose builder tree is balanced by its median only. They lie from
+       -8.1 to +50.5 ps of the top's mean at SS, up to +42.2 ps at TT and +38.9 ps
+       at FF, and 10 of the fill router's clock pins have 60.2 to 70.5 ps of slew at
+       TT. The L2 port, which has a group of its own, stays within 10.4 ps of the
+       mean. The routed top of 4452c79 failed the same rule at 55.0 ps.
+     - serious
+     - Give the registers behind the fill pins a group of their own, rooted beside
+       the L2 port's, with its leaves balanced as in C1.
+     - sign-off's clocks item (port skew and clock slew) at every corner. Not run
+       on this tree.
+   * - C3
+     - Spine 3's hub-side column hangs on the trunk's centre net. That net
+       (``clktrunk_up_3``, one BUFx16f at (438.1, 227.9) um) drives six loads, one
+       of them the column's first padding buffer about 310 um away at (298.6, 398.8)
+       um. That buffer's input sees 408.1 ps of slew at TT, above Liberty's 320 ps,
+       and
+       ``clktrunk_west_1``, which feeds spines 0 and 3, the ring node and pairs 0 and
+       3, sees 239.7 ps and takes 93 to 104 ps at FF against about 35 ps for the next
+       trunk stage. The routed top of 4452c79 had the same net, with 267.0 and 203.4
+       ps at FF on its SPEF, and there the groups behind ``clktrunk_west_1`` moved
+       most from the estimate to the SPEF (C6). Every group below the centre, and
+       the west half most, rests on one long wire.
+     - serious
+     - Take the column off the centre net. A path of its own from the centre, built
+       with ``clock_path`` west along the middle channel and up the hub's west edge
+       at the trunk's step of 110 um, replaces ``side_net``. The centre net then
+       drives only buffers within one step, and the tree report lists the worst slew
+       of every clock-tree pin at SS, TT and FF.
+     - sign-off's electrical item (Liberty transition) and the tree report of the
+       next tree stage. Not run.
+   * - C4
+     - The reset controller lies in the south channel and in spine 1's channel, and
+       its registers are still grouped by name. The rule that moves them to the hub
+       tree takes every one above the bottom slice row's lower edge. Five
+       ``core_delay`` registers at x = 433.3 um, y = 34.8 to 58.6 um, now end a hub
+       branch about 190 um long and arrive at up to 1,043.8 ps at SS, about 50 ps
+       after the mean, because ``top_clock_group`` counts them in the south group
+       while the hub's padding moves them. The synchronizer ``u_ring_in_core`` at
+       (294.7, 10.8) um hangs on a south leaf 82 um away (96.4 ps of slew at SS and
+       80.4 ps at TT), and ``u_ring_sync`` on a ``ring_clk`` repair buffer 100 um
+       away (94.3 ps at TT).
+     - serious
+     - Keep the reset controller's registers in the south channel beside the fill
+       router with a placement region of their own in ``flow/top/place.tcl``. A
+       register that still lies more than 40 um from its group's root gets a column
+       rooted at the nearest trunk node, as ``spine_tree`` gives spine registers. A
+       register's group is taken from the root it hangs on, not from its name.
+     - sign-off's clocks item (clock slew at TT) and flat timing skew on the next
+       routed top. Not run.
+   * - C5
+     - The ring clock's leaf buffer ``clkbuf_4_15__f_ring_clk`` stands at (7, 151)
+       um in the west strip, about 115 um from its 18 ring-node registers at x = 44
+       to 53 um, y = 223 to 230 um. These and the other ring-node registers on
+       ``ring_clk`` (85 clock pins) see about 206 ps of slew at TT against 60 ps.
+       The tree report covers ``clk`` only, so the stage does not flag it. On the
+       routed top of 4452c79 the same registers had 15 ps at FF.
+     - serious
+     - Find whether the tree builder or the stage's legalization off the slices put
+       the buffer there, place the ring clock's leaf buffers beside their registers
+       and keep them FIRM through each legalization, and add ``ring_clk`` to
+       ``cts_groups.txt``.
+     - sign-off's clocks item on the next routed top. Not run.
+   * - C6
+     - The padding is chosen on the placement estimate and never checked again.
+       ASAP7 has one RC set, so a wire keeps its delay at every corner while the
+       padding cells scale, and a change of wire delay after routing moves a group
+       by about the same time at SS and FF, which a flavour mix chosen beforehand
+       cannot absorb. We timed the routed top of 4452c79 at FF once with the
+       placement estimate and once with its SPEF. The group medians moved by -10.3 ps
+       (fill router), +2.1 ps (hub), +31.2 ps (ring node) and +51.5 ps (spine 0), and
+       the slice pins by +36.0 ps, so the groups moved by up to 62 ps against each
+       other. The slice's mean went from 544.6 ps at its global-route estimate
+       to 449.6 ps once routed, extracted and its clock drivers swapped by the ECO.
+     - serious
+     - Balance again on the extracted SPEF. Before its setup swaps, ``flow/top/eco.tcl``
+       times every group and port register at SS and FF and swaps the flavour of
+       padding buffers until each group meets both targets. A flavour swap needs no
+       new routing. A repeat of the stage's balance at global route, on its
+       parasitics, narrows what the ECO has to do.
+     - flat timing and sign-off's clocks item after that ECO. Not run.
+   * - C7
+     - The slice's views and latency files are written with no driving cell on
+       ``clk``, so the mean that the top balances to (449.6 ps at SS) holds for a
+       step edge at the pin. On the routed slice of 3eee2ee the mean is 455.7, 460.2
+       and 464.4 ps with 20, 40 and 60 ps of transition at ``clk``. The routed top of
+       4452c79 gives its slice pins about 36 ps at SS, and the previous flat run put
+       each slice's flops 456.0 to 456.3 ps after its pin's arrival in the top's own
+       timing, 6.6 ps more than the view. The top's sign-off reads the view, so it
+       times hold into the slices and setup out of them optimistically by that much.
+       The run record's figure of about 502 ps after the pin is not borne out by
+       these numbers. The new slice's tree stage behaves alike at the placement
+       estimate, with a mean of 322.0, 327.8 and 333.6 ps at SS for 0, 20 and 40 ps
+       at ``clk``.
+     - moderate
+     - Write the latency files and the views with ``clk`` driven at the slew that
+       the top gives its slice pins at that corner (``set_input_transition`` from the
+       top's tree report). Flat timing prints, for each slice, the mean register
+       arrival minus the arrival at its ``clk`` pin beside the view's mean, and fails
+       when the two differ by more than 10 ps.
+     - flat timing on the next routed build of both levels. Not run.
+   * - C8
+     - The target puts the top's registers about 994 ps after the ``clk`` pin at SS
+       and 630 ps at FF, and most of that is not shared. A register path between two
+       groups gets credit only for the trunk up to the centre (17.7 ps of
+       reconvergence credit at FF between the distributor and spine 1), while each
+       group has up to 26 BUFx4 of padding below it (233 in all, 130 of them SLVT).
+       A port path gets no credit at all, since its reference register shares no
+       credited path with the port register. At FF the hold from ``l2_fill_data[42]``
+       counts from the reference register's early arrival (591.7 ps) to
+       ``u_fill_router/beat_data[42]`` late (709.0 ps) and misses by 6.5 ps after
+       nine hold buffers. By the 5% derates every input port needs about 63 ps of
+       hold delay at FF and 99 ps at SS within its setup budget. The 15 ps offset
+       that the L2 port gets for ``l2_req_ready`` applies at FF only, while hold is
+       also checked at SS and TT. At SS that input's hold counts from 931.7 ps
+       (reference, early) to 1,057.4 ps (``u_l2_port/main_data[12]``, late) and misses
+       by 7.1 ps with no hold buffer on the path, and at TT by 7.4 ps.
+     - serious
+     - Lower the target first. The top must be rebuilt on the new slice's views
+       before its timing is judged, since this tree used the old slice's 449.6 and
+       270.2 ps, while the new slice's tree stage gives 322.0 and 196.4 ps at SS and
+       FF (placement estimate). Then give the L2 port an offset at SS as well, derived
+       like the one at FF (its outputs keep 120.5 ps of hold at SS), and derive in the
+       specification's timing budgets the hold delay that port inputs and paths
+       between groups need at SS and FF.
+     - sign-off's slack item (hold at SS, TT and FF) on the next routed top. Not
+       run.
+   * - C9
+     - The slice's hand-off views in ``build/falconet_slice/handoff`` predate the
+       rewrite of the ``clk`` pin's clock-tree paths in ``flow/views.tcl`` and still
+       give 358.2 and 485.6 ps at SS, the extremes over every sink. A test write of
+       the same slice gives the registers' 367.6 and 474.9 ps. Once rewritten, the
+       values are register midpoints for a step edge, without SRAM or clock-gate
+       pins, and the top's view covers only the top's own registers, while the
+       slices hold 103,720 of the 111,827 ``clk`` flops of the last flat run.
+       ``doc/integration.rst`` says none of this to an integrator who balances the
+       cluster's tree against the top's Liberty.
+     - moderate
+     - Write the hand-off again with the current ``flow/views.tcl``. State in
+       ``doc/integration.rst`` what the clock-tree paths and the latency files hold,
+       and give beside them the slices' register arrivals from flat timing.
+     - ``make handoff`` with its view comparison, and a reading of the integration
+       notes. Not run on the rewritten views.
+   * - C10
+     - The specification's Clocking section does not describe what is built. It
+       says the Liberty's clock-tree paths are the extremes over every sink, which
+       ``flow/views.tcl`` now replaces by the registers' extremes. It says the slice's
+       mean fell from 544.6 to 332.0 ps and that the top copies this, but 544.6 ps
+       is a global-route estimate of the old slice, the top used the extracted 449.6
+       ps, and 332.0 ps is again an estimate. It says every ``clk`` flop of both
+       levels stays within the skew budget, while the balance meets group medians
+       (C1). It does not say that reset-controller registers join the hub's tree,
+       that TT and ``ring_clk`` are not balanced, or what the latency costs in OCV
+       (C8).
+     - moderate
+     - Rewrite the section from the scripts as they stand, mark estimates as such,
+       give register extremes per corner rather than group medians, and derive the
+       OCV margins in the timing budgets.
+     - a reading of the specification against ``flow/top/clock_trunk.tcl`` and
+       ``flow/views.tcl``. No run covers it.
+   * - C11
+     - ``scripts/flat_timing.tcl`` counts flops without a ``clk`` arrival but does
+       not fail on them. If the kit's clock-gate condition changed and the Liberty
+       mend stopped matching, every gated flop would drop out of the shift-mode skew
+       and the check would still pass. Its port budgets also count from the register
+       nearest the mean of all flops, which the slices' flops dominate. In the last
+       flat run at FF the worst hold (-27.8 ps at ``l2_req_addr[14]``) counted from
+       ``u_slice4/u_pixel_queue/entry[6].data[91]``, while the top's own timing of
+       that layout gives the same output +14.1 ps against its own reference.
+     - moderate
+     - Fail when any ``clk`` flop has no arrival. Let the flat run take the port
+       budgets' reference register from the top's own registers, the one that
+       sign-off picks, through a variable that the constraints read in place of
+       ``at_mean_arrival``. Flat timing then judges the ports as sign-off does and
+       adds the paths through the boundary.
+     - flat timing, once with a library that lacks the mend, which must fail. Not
+       run.
+
+We found no fault in the following. The L2 port's registers stay within 10.4 ps of
+the mean at SS, TT and FF, and TT shows no fault at the estimate that SS or FF does
+not show. The top's tree stage runs again when the slice's latency files change,
+because they are inputs of its stage hash. The previous flat run gave equal arrivals
+in shift and func mode with no flop unclocked, so the clock gates pass the clock
+with ``scan_en`` high. The slice's SRAM clock pins lie inside its registers' band at
+SS, TT and FF in the tree's run report (global-route estimate). The top's view
+leaves the notch free, and the routed top of 4452c79 has no cell or power shape
+there.
+
+Nothing of today's trees has been routed, extracted, timed flat or signed off, and
+the new slice has no views yet. We did not time the slice's new tree in shift mode,
+nor the power and IR drop of the 233 padding buffers.
+
+What was done with these findings. C1 got a leaf balance inside every group of the
+hub, the south channel, the L2 port, the ring node and the spines, with registers on
+branch nets padded at their own clock pins (891c64d). On the tree stage of 891c64d,
+with the new slice's views, the top's own registers span 51.6 ps at SS and 31.6 ps at
+FF at the placement estimate. C3 got a buffered path of its own (891c64d). C4 was met
+in part: a reset-controller register that stands in a spine's channel joins that
+spine's tree, and one in the middle channel the hub's, each grouped by where it hangs,
+but the synchronizers in the south channel were not moved. C8 was met in part: the
+top was rebuilt on the routed slice's views (296.7 ps at SS), with no offset for the
+L2 port at SS. C9: the slice's hand-off was written again from its new layout. C10:
+the specification's Clocking section was rewritten for both trees. C2, C5, C6, C7 and
+C11 are open. None of the covering runs has run on a routed top yet.

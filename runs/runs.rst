@@ -43,6 +43,13 @@ top clock tree, rebuilt   4452c79 clock tree     -62.0     -408.7    +10.0      
 top global route, rebuilt 4452c79 global route   -59.0     -244.4    +7.7       197        not routed 5_global stage, 1,726 s
 top routed, ECO, rebuilt  4452c79 ECO, GDS       -3.4      -3.4      -27.3 (FF) 197        2          route 7,536 s
 top sign-off, rebuilt     4452c79 sign-off       -3.4      -3.4      -27.3 (FF) 197        pass       IR 1.70% / 1.54%
+slice clock tree, built   0978f41 clock tree     +1.5      0         +10.0      not routed not routed 2,534 hold buffers
+slice global route, built 0978f41 global route   +0.2      0         +10.1      0          not routed 55.35% utilization
+slice routed, ECO, built  0978f41 ECO, GDS       +7.6      0         -4.3 (a)   0          0          route 1,208 s
+slice sign-off, built     3218a86 sign-off       +7.6      0         +0.9 (FF)  0          pass       IR 0.34% / 0.33%
+top global route, 0.35    8aa7c67 global route   -116.5    not timed -30.4      453        not routed stopped in repair
+top clock tree, new trees 891c64d clock tree     -33.8     -33.8     +10.0      not routed not routed 4,595 hold buffers
+top global route, new     891c64d global route   -50.4     -1,009.4  +14.8      111 / 152  not routed 5_global stage, 3,696 s
 ========================= ======= ============== ========= ========= ========== ========== ========== ====================
 
 The scratch top placement row comes from a top netlist older than cdd452b; its
@@ -70,3 +77,10 @@ whole run on the same layout with the RTL of e9855ce and of adac0bc. The rebuilt
 top's rows (RTL of adac0bc, flow of 4452c79) are in "Top rebuilt after its first
 sign-off"; from them on, every stage reads the SDC again once its parasitics are
 loaded, so their figures count the port budgets as sign-off does.
+
+The rows from 0978f41 on are in "Clock trees rebuilt, throughput met, slice signed off
+again". (a) The slice's hold in the flow's final report at SS, in the flow's mode
+where scan_en is free, on a scan input path; sign-off's func and shift modes read
++4.7 ps there and +0.9 ps at FF. The top's global route row gives the overflow before
+and after the repairs. The density 0.35 row is that stage before its repair, which
+was stopped.

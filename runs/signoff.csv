@@ -1,26 +1,52 @@
 name,figure,value
-falconet_slice,bench_even_blocks_in_flight_slice,27
-falconet_slice,bench_even_blocks_in_flight_top,48
+falconet_slice,bench_even_blocks_in_flight_slice,44
+falconet_slice,bench_even_blocks_in_flight_top,72
 falconet_slice,bench_hit_cycles_per_pixel,10.016
 falconet_slice,bench_hit_pixels_per_cycle,0.7987
+falconet_slice,bench_l2_beats_per_cycle,0.964
 falconet_slice,bench_l2_share_slice0,0.4961
-falconet_slice,bench_l2_tiles_per_cycle,0.1174
-falconet_slice,bench_lane_occupancy_pct,93.86
-falconet_slice,bench_pixels_per_cycle,0.7508
-falconet_slice,bench_workload_end_ns,13073.3
-falconet_slice,bench_workload_start_ns,5537.8
-falconet_slice,cell_area_um2,11261.7
+falconet_slice,bench_l2_slots_unused_pct,3.72
+falconet_slice,bench_l2_tiles_per_cycle,0.1205
+falconet_slice,bench_lane_occupancy_pct,97.8984
+falconet_slice,bench_lane_operand_toggle,0.4596
+falconet_slice,bench_pixels_per_cycle,0.7832
+falconet_slice,bench_request_port_refused_pct,21.72
+falconet_slice,bench_requests_in_flight_max,269
+falconet_slice,bench_requests_in_flight_mean,267.41
+falconet_slice,bench_slice0_l2_tiles_per_cycle,0.0148
+falconet_slice,bench_slice1_l2_tiles_per_cycle,0.015
+falconet_slice,bench_slice2_l2_tiles_per_cycle,0.0148
+falconet_slice,bench_slice3_l2_tiles_per_cycle,0.015
+falconet_slice,bench_slice4_l2_tiles_per_cycle,0.0154
+falconet_slice,bench_slice5_l2_tiles_per_cycle,0.0154
+falconet_slice,bench_slice6_l2_tiles_per_cycle,0.0148
+falconet_slice,bench_slice7_l2_tiles_per_cycle,0.0153
+falconet_slice,bench_sram_256x64_reads_per_cycle_est,0.0594
+falconet_slice,bench_sram_256x64_write_toggle,0.4995
+falconet_slice,bench_sram_256x64_writes_per_cycle,0.1205
+falconet_slice,bench_sram_64x64_reads_per_cycle,0.0979
+falconet_slice,bench_sram_64x64_writes_per_cycle_est,0.2375
+falconet_slice,bench_toggle_filter_latents,0.4487
+falconet_slice,bench_toggle_filter_weights,0.3714
+falconet_slice,bench_toggle_layer1_inputs,0.4984
+falconet_slice,bench_toggle_layer1_weights,0.4805
+falconet_slice,bench_toggle_layer2_inputs,0.2979
+falconet_slice,bench_toggle_layer2_weights,0.4922
+falconet_slice,bench_unattributed_l2_requests,20
+falconet_slice,bench_workload_end_ns,12683.8
+falconet_slice,bench_workload_start_ns,5459.5
+falconet_slice,cell_area_um2,10723.7
 falconet_slice,core_area_um2,28074.9
 falconet_slice,die_area_um2,28849
 falconet_slice,excepted_endpoints,0
 falconet_slice,exceptions,2
-falconet_slice,hold_slack_ns,0.002783
+falconet_slice,hold_slack_ns,0.000892
 falconet_slice,period_ns,0.943
-falconet_slice,power_mw,39.226
-falconet_slice,setup_slack_ns,0.005832
+falconet_slice,power_mw,40.542
+falconet_slice,setup_slack_ns,0.007554
 falconet_slice,synth_cells,69885
 falconet_slice,timed_endpoints,54014
-falconet_slice,wire_length_um,494116
+falconet_slice,wire_length_um,484264
 falconet_tex,bench_even_blocks_in_flight_slice,27
 falconet_tex,bench_even_blocks_in_flight_top,48
 falconet_tex,bench_hit_cycles_per_pixel,10.016
