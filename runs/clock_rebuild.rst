@@ -191,8 +191,11 @@ register to the configuration registers' read data in the hub (-50.4 ps), on wir
 the last incremental route detoured. The corner's overflow lies at the top of spine 1's
 channel beside slice 2 (y 218 to 221 um) and at the notch's inner corner (y 233 to 236
 um), where both pin rows started 1 um from the corner. A scratch run with both rows
-starting 6 um from the corner was started beside it. The detailed route was started on
-this database although it has overflow, to measure the route and its violations.
+starting 6 um from the corner (same flow otherwise) overflowed by 140 before its repair,
+141 of it in the corner, so the pins were left where they are and that run was
+stopped. The detailed route was started on the database of 891c64d although it has
+overflow, to measure the route and its violations; it had not ended when this record
+was written.
 
 Routed ECO on the slice
 -----------------------
