@@ -217,6 +217,37 @@ with 8 ps in hand (33 buffers and 2 upsized inverters, 69 nets) routed in 435 s 
 333 s with none, and the other 77,357 nets came back identical. The recipe's scripts
 are not in the flow yet, and the result was not timed or signed off.
 
+Clock groups on the global route's parasitics
+---------------------------------------------
+
+The padding was chosen on the placement estimate. We timed the group medians of the
+top of 891c64d again, once on its tree-stage database with the placement estimate and
+once on its global-route database with the global route's parasitics (a scratch
+session, SS and FF loaded, groups taken from the root each register hangs on):
+
+=================== =============== =============== =============== ===============
+group               SS, placement   SS, global      FF, placement   FF, global
+                    (ps)            route (ps)      (ps)            route (ps)
+=================== =============== =============== =============== ===============
+hub                 769.1           799.1           482.2           505.0
+L2 port             762.1           793.3           469.9           494.3
+south               759.9           800.9           482.6           514.7
+ring                765.5           807.7           490.0           523.5
+spine 0             762.0           807.4           487.5           523.5
+spine 1             762.0           798.6           483.8           512.6
+spine 2             760.7           815.8           485.1           531.0
+spine 3             758.9           797.9           490.6           521.4
+pair 1 (pins plus   773.7           797.0           487.9           507.1
+latency)
+pair 2              767.2           817.6           495.7           538.5
+=================== =============== =============== =============== ===============
+
+Every group comes later on the global route's wires, by 23 to 55 ps at SS, and the
+groups that were within 15.1 ps at SS and 27.1 ps at FF spread over 29.2 and 44.2 ps.
+This is review finding C6 seen at global route: the tree must be balanced again on the
+routed wires (at global route, where padding can still be added) before the skew
+through the hierarchy can be judged.
+
 Review of the new clocking
 --------------------------
 

@@ -194,10 +194,12 @@ Measured misses stand in `signoff/pending` with their figures. Known now:
   views. That top has reached global route only. Still open there:
   - Global route leaves overflow in the hub's corner beside the notch (107 of 111
     after four rip-up rounds), and the detailed route is meant to start at none.
-  - The padding is chosen on the placement estimate. On the routed top of 4452c79
-    the groups moved by up to 62 ps against each other once extracted (review
-    finding C6), and a threshold swap cannot move FF and SS apart, so a second
-    balance at global route is the next step.
+  - The padding is chosen on the placement estimate. On the global route's wires of
+    891c64d the groups came 23 to 55 ps later at SS and spread over 29.2 ps at SS and
+    44.2 ps at FF (15.1 and 27.1 at the estimate); on the routed top of 4452c79 they
+    had moved by up to 62 ps against each other once extracted (review finding C6).
+    A threshold swap cannot move FF and SS apart, so a second balance at global route
+    is the next step.
   - The L2 port's inputs have little room between setup and hold, because the 5%
     derate falls on a clock path of about 760 ps that the reference register does
     not share.
