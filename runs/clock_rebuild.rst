@@ -268,3 +268,20 @@ Not done or not checked
   about 760 ps: on trial 1, ``l2_req_ready`` had 3.8 ps of setup at SS and -11.1 ps of
   hold at FF before the 15 ps offset.
 - Shift mode was not measured on the top's trials.
+
+Next
+----
+
+1. Balance the top's clock groups again at global route, on its parasitics, where
+   padding can still be added and routed incrementally, and add the SS offset of the
+   L2 port (review C8); then route, and check the groups on the SPEF before the ECO.
+2. Give the fill router's port registers a group of their own (C2), place the ring
+   clock's leaf buffers beside their registers (C5), and write the slice's views at
+   the top's pin slew (C7).
+3. Clear the hub corner's overflow before the detailed route. Neither a lower density
+   nor pins moved off the corner did it; the corner carries spine 1's and spine 2's
+   buses into the hub.
+4. Put the routed-ECO recipe into the flow for the last hold and slew fixes.
+5. Sign off the top, run flat timing on both rebuilt levels, and run make
+   ir-hierarchy once both levels' sign-off power is taken over the steady window.
+
