@@ -246,7 +246,11 @@ Every group comes later on the global route's wires, by 23 to 55 ps at SS, and t
 groups that were within 15.1 ps at SS and 27.1 ps at FF spread over 29.2 and 44.2 ps.
 This is review finding C6 seen at global route: the tree must be balanced again on the
 routed wires (at global route, where padding can still be added) before the skew
-through the hierarchy can be judged.
+through the hierarchy can be judged. A scratch trial of such a balance, run inside the
+global-route stage after its first route with the same mix of flavours, found pair 2
+(spine 2's slices) latest at both corners, so the targets left most groups one pad or
+none; the estimate taken again after the pads stopped with EST-0104. That trial was
+not pursued and nothing of it is in the flow.
 
 Review of the new clocking
 --------------------------
