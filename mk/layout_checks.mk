@@ -306,6 +306,9 @@ layout-checks-bad: check-wells-bad ir-hierarchy-bad $(PLACED_DIR)/falconet_slice
 		sta -no_splash -exit scripts/flat_timing.tcl)
 	$(call expect_failure,flat_negative_slack,env $(FLAT_BAD_SETTINGS) FLAT_REPORT_DIR=$(BAD_DIR)/flat \
 		FLAT_NO_SPEF=1 sta -no_splash -exit scripts/flat_timing.tcl)
+	$(call expect_failure,flat_unclocked,env $(FLAT_BAD_SETTINGS) FLAT_REPORT_DIR=$(BAD_DIR)/flat_unclocked \
+		FLAT_MODE=shift FLAT_NO_SPEF=1 FLAT_MEND_CLOCK_GATES=0 sta -no_splash -exit scripts/flat_timing.tcl)
+	grep -q "flops on clk without a clock arrival" $(BAD_DIR)/flat_unclocked.log
 	$(call expect_failure,slvt_share,env CHECK_DB=$(BAD_DIR)/slice_slvt.odb \
 		openroad -no_splash -exit scripts/check_slvt.tcl)
 	$(call expect_failure,slvt_missing_database,env CHECK_DB=$(BAD_DIR)/missing.odb \

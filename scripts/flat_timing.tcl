@@ -91,10 +91,11 @@ suppress_msg 1212
 # The kit's clock gate (ICGx*) conditions its falling CLK to GCLK arc on the enables.
 # OpenSTA then passes no rising edge through a gate that case analysis holds open, as
 # scan_en does in the shift mode, and every flop behind it goes untimed. We read a
-# copy of such a library with that condition removed.
+# copy of such a library with that condition removed. FLAT_MEND_CLOCK_GATES=0 reads
+# the kit's library as it is, which the bad-input check uses.
 file mkdir $report_dir/liberty
 foreach library $libraries {
-    if {[file extension $library] eq ".lib"} {
+    if {[file extension $library] eq ".lib" && [setting FLAT_MEND_CLOCK_GATES 1]} {
         set channel [open $library]
         set text [read $channel]
         close $channel
@@ -320,6 +321,11 @@ if {![llength $arrivals] || ![dict exists $groups top] || [dict size $groups] !=
     if {$skew > $skew_limit} {
         fail [format "clock skew %.1f ps through the hierarchy, limit %s ps" $skew $skew_limit]
     }
+}
+# A flop that clk reaches in the netlist but not in timing (a clock gate's condition
+# that case analysis closes, for one) would drop out of the skew unseen.
+if {$unclocked > 0} {
+    fail "$unclocked flops on clk without a clock arrival"
 }
 close $skew_file
 puts [exec cat ${prefix}_clock_arrival.txt]
