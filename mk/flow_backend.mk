@@ -22,7 +22,7 @@ define flow_run
 endef
 
 define backend_stages
-.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-finish $(1)-gds $(1)-final-report $(1)-final
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-patch $(1)-eco $(1)-finish $(1)-gds $(1)-final-report $(1)-final
 
 # Clock tree and repair, SS and FF together
 $(1)-cts: $(2)/4_cts.odb
@@ -57,24 +57,50 @@ $(2)/5_route.odb: $(2)/route.hash
 	$$(call flow_run,$(2),5_route,$(3) $$($(1)_ROUTE_ENV) FLOW_THREADS=$(8) \
 		FLOW_IN=$(2)/5_global.odb FLOW_OUT=$$@ openroad -no_splash -exit flow/detail_route.tcl)
 
+# Patch: hold buffers and setup resizing on the routed database. Only the nets whose
+# pins changed are routed again, while every other wire is held (flow/patch_route.tcl).
+# A level takes the stage by setting LEVEL_PATCH, and may name in LEVEL_PATCH_INPUT a
+# database of its own made from 5_route.odb,
+# in LEVEL_PATCH_SCRIPT a script that the edit session sources before its repairs, with
+# the files that script reads in LEVEL_PATCH_DEPS, and
+# in LEVEL_PATCH_ENV settings such as PATCH_HOLD_MARGIN (ps, 10 by default).
+$(1)-patch: $(2)/5_patch.odb
+
+$(2)/patch.hash: $$(or $$($(1)_PATCH_INPUT),$(2)/5_route.odb) flow/patch_extract.tcl flow/patch.tcl \
+		flow/patch_route.tcl flow/patch_round.tcl scripts/held_shapes.py $$($(1)_PATCH_SCRIPT) $$($(1)_PATCH_DEPS) $(FLOW_COMMON) $(4) FORCE
+	$$(call stage_hash,$(3) $(7) $(8)$$(if $$($(1)_PATCH_ENV), $$($(1)_PATCH_ENV)))
+
+$(2)/5_patch.odb: $(2)/patch.hash
+	rm -rf $(2)/patch $$@
+	$$(call flow_run,$(2),5_patch_extract,PATCH_DIR=$(2)/patch \
+		FLOW_IN=$$(or $$($(1)_PATCH_INPUT),$(2)/5_route.odb) openroad -no_splash -exit flow/patch_extract.tcl)
+	$$(call flow_run,$(2),5_patch_edit,$(3) $(7) $$($(1)_PATCH_ENV) FLOW_CORNERS="SS FF" FLOW_THREADS=$(8) \
+		PATCH_DIR=$(2)/patch PATCH_SCRIPT=$$($(1)_PATCH_SCRIPT) \
+		FLOW_IN=$$(or $$($(1)_PATCH_INPUT),$(2)/5_route.odb) FLOW_OUT=$(2)/patch/edited.odb openroad -no_splash -exit flow/patch.tcl)
+	$$(call flow_run,$(2),5_patch_route,$(3) $$($(1)_PATCH_ENV) FLOW_THREADS=$(8) PATCH_DIR=$(2)/patch \
+		FLOW_IN=$$(or $$($(1)_PATCH_INPUT),$(2)/5_route.odb) FLOW_OUT=$$@ tclsh flow/patch_route.tcl)
+
 # ECO: threshold swaps on the last setup misses, chosen on extracted parasitics.
-# A level may name in LEVEL_ECO_INPUT a database of its own made from 5_route.odb, and
-# in LEVEL_ECO_SCRIPT a script that wraps the flow's stage (mk/flow_top.mk).
+# It reads the patch's database where the level takes that stage, else the routed
+# one or, from LEVEL_ECO_INPUT, a database of the level's own made from it. A level
+# may name in LEVEL_ECO_SCRIPT a script that wraps the flow's stage (mk/flow_top.mk).
 # The clock drivers are swapped first at TT, since they move the clock arrivals
 # that the setup swaps at SS then see.
 $(1)-eco: $(2)/5_eco.odb
 
-$(2)/eco.hash: $$(or $$($(1)_ECO_INPUT),$(2)/5_route.odb) flow/eco.tcl flow/eco_apply.tcl $$($(1)_ECO_SCRIPT) $(FLOW_COMMON) $(4) FORCE
+$(1)_ECO_FROM = $$(if $$($(1)_PATCH),$(2)/5_patch.odb,$$(or $$($(1)_ECO_INPUT),$(2)/5_route.odb))
+
+$(2)/eco.hash: $$($(1)_ECO_FROM) flow/eco.tcl flow/eco_apply.tcl $$($(1)_ECO_SCRIPT) $(FLOW_COMMON) $(4) FORCE
 	$$(call stage_hash,$(3) $(7) $(8))
 
 $(2)/5_eco.odb: $(2)/eco.hash
 	rm -f $(2)/reports/eco_swaps.txt
 	$$(call flow_run,$(2),5_eco_tt,$(3) $(7) FLOW_CORNER=TT FLOW_THREADS=$(8) ECO_SWAPS=$(2)/reports/eco_swaps.txt \
-		FLOW_IN=$$(or $$($(1)_ECO_INPUT),$(2)/5_route.odb) FLOW_OUT=$$@ openroad -no_splash -exit $$(or $$($(1)_ECO_SCRIPT),flow/eco.tcl))
+		FLOW_IN=$$($(1)_ECO_FROM) FLOW_OUT=$$@ openroad -no_splash -exit $$(or $$($(1)_ECO_SCRIPT),flow/eco.tcl))
 	$$(call flow_run,$(2),5_eco_ss,$(3) $(7) FLOW_CORNER=SS FLOW_THREADS=$(8) ECO_SWAPS=$(2)/reports/eco_swaps.txt \
-		FLOW_IN=$$(or $$($(1)_ECO_INPUT),$(2)/5_route.odb) FLOW_OUT=$$@ openroad -no_splash -exit $$(or $$($(1)_ECO_SCRIPT),flow/eco.tcl))
+		FLOW_IN=$$($(1)_ECO_FROM) FLOW_OUT=$$@ openroad -no_splash -exit $$(or $$($(1)_ECO_SCRIPT),flow/eco.tcl))
 	$$(call flow_run,$(2),5_eco_apply,ECO_SWAPS=$(2)/reports/eco_swaps.txt \
-		FLOW_IN=$$(or $$($(1)_ECO_INPUT),$(2)/5_route.odb) FLOW_OUT=$$@ openroad -no_splash -exit flow/eco_apply.tcl)
+		FLOW_IN=$$($(1)_ECO_FROM) FLOW_OUT=$$@ openroad -no_splash -exit flow/eco_apply.tcl)
 
 # Fill, netlist, DEF and SPEF
 $(1)-finish: $(2)/6_final.odb

@@ -111,9 +111,17 @@ top_GLOBAL_ROUTE_SCRIPT := flow/top/global_route.tcl
 # that the stages after it and sign-off can measure the layout; sign-off's DRC check
 # judges the route, and the count stands in the pending list while it is not zero.
 top_ROUTE_ENV := ROUTE_ALLOWED_VIOLATIONS=5000
-# The top's routed nets that share a buffer's name are renamed before the ECO
-# (flow/top/net_names.tcl gives the reason).
-top_ECO_INPUT := $(TOP_DIR)/5_route_named.odb
+# The top's routed nets that share a buffer's name are renamed before the patch and
+# the ECO (flow/top/net_names.tcl gives the reason).
+top_PATCH := 1
+top_PATCH_INPUT := $(TOP_DIR)/5_route_named.odb
+# The top's patch meets its clock groups on the routed parasitics (flow/top/patch.tcl).
+# Its repairs stay off until the patch's routing rounds converge: on the slice the
+# rounds still left violations against held wires (record "Routed patch stage, clock
+# groups on the routed parasitics, ring node trial").
+top_PATCH_SCRIPT := flow/top/patch.tcl
+top_PATCH_DEPS := flow/top/patch_clock.tcl
+top_PATCH_ENV := PATCH_REPAIRS=0
 # The top's routed picture is drawn at 0.125 um a pixel (the drawing caps it at
 # 7,200 pixels) and scaled to 1,600.
 top_IMAGE_ENV := IMAGE_RESOLUTION=0.125 IMAGE_WIDTH=1600

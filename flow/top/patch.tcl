@@ -1,0 +1,15 @@
+# The top's own edits in the patch stage (flow/patch.tcl)
+# The constraints are read again on the SPEF, so that the port budgets count from the
+# register that sign-off picks (flow/top/sdc_reread.tcl), the clock groups are met on
+# the routed parasitics, and the legalizer moves repair buffers off the slices first.
+source [file join [file dirname [info script]] sdc_reread.tcl]
+top_sdc::reread
+
+source [file join [file dirname [info script]] legalize.tcl]
+rename detailed_placement detailed_placement_kit
+proc detailed_placement {args} {
+    move_off_slices
+    detailed_placement_kit {*}$args
+}
+
+source [file join [file dirname [info script]] patch_clock.tcl]
