@@ -461,3 +461,14 @@ top was rebuilt on the routed slice's views (296.7 ps at SS), with no offset for
 L2 port at SS. C9: the slice's hand-off was written again from its new layout. C10:
 the specification's Clocking section was rewritten for both trees. C2, C5, C6, C7 and
 C11 are open. None of the covering runs has run on a routed top yet.
+
+Later, C6 got a balance on the routed parasitics (``flow/top/patch_clock.tcl``, run in
+the top's patch stage before its repairs): each group's padding buffers change flavour
+until the group medians meet one target at SS and one at FF on the extracted SPEF.
+Tried on the routed top of 4452c79 it took the groups from 175.8 to 111.7 ps of spread
+at SS and from 153.2 to 121.4 ps at FF with 155 swaps, the most that padding chosen
+on that layout's estimate allows (record "Routed patch stage, clock groups on the
+routed parasitics, ring node trial"). The first half of C11 is done:
+``scripts/flat_timing.tcl`` fails when a ``clk`` flop has no clock arrival. The second
+half changes the top's constraints, and so every stage of the top, and waits for the
+next rebuild.

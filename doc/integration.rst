@@ -12,8 +12,9 @@ from bumps on M9.
 
 The top is **not signed off**. Its layout is that of commit 4452c79 (RTL of
 adac0bc), whose whole sign-off run ends in SIGNOFF FAIL, and the items still open
-are listed at the end. The slice's layout of commit 3eee2ee passes its whole
-sign-off run on the same RTL. Every figure below names the run it comes from.
+are listed at the end. The slice has since been rebuilt with a structured clock tree
+(layout of 0978f41, RTL of 8aa7c67), and that layout passes its whole sign-off run;
+figures that name the slice of 3eee2ee come from its earlier layout. Every figure below names the run it comes from.
 Figures that rest on the SRAM macros' stated power (2.5 mW per
 ``fakeram_256x64`` and 1.6 mW per ``fakeregfile_64x64``) are marked as estimates.
 
@@ -493,7 +494,7 @@ the routed databases, with a MANIFEST of checksums. It then times each Liberty v
 against the routed netlist and SPEF in the same folder, one corner a session, and
 prints the differences.
 
-.. list-table:: Views (make handoff at checkout c808e27, from the layouts named)
+.. list-table:: Views (make handoff, the top at checkout c808e27 and the slice at 274c4b5, from the layouts named)
    :header-rows: 1
 
    * - File
@@ -501,28 +502,29 @@ prints the differences.
      - Layout
    * - ``falconet_tex.gds``, ``falconet_slice.gds``
      - layout (the kit has no layout for its SRAMs)
-     - 4452c79, 3eee2ee
+     - 4452c79, 0978f41
    * - ``LEVEL.lef``
      - abstract: pins, obstructions, power pins
-     - 4452c79, 3eee2ee
+     - 4452c79, 0978f41
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - timing models
-     - 4452c79, 3eee2ee
+     - 4452c79, 0978f41
    * - ``LEVEL.v``
      - gate-level netlist, the slices as cells in the top's
-     - 4452c79, 3eee2ee
+     - 4452c79, 0978f41
    * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
      - parasitics (the kit's extraction rules have one process corner, so the
        three files are equal)
-     - 4452c79, 3eee2ee
+     - 4452c79, 0978f41
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - constraints of each mode, read after the SPEF
-     - 4452c79, 3eee2ee
+     - 4452c79, 0978f41
    * - ``falconet_tex_ir.png``
      - the IR map above
      - 4452c79
 
-The RTL of both layouts is that of adac0bc. The views have these known faults:
+The top's layout has the RTL of adac0bc and the slice's that of 8aa7c67. The views have
+these known faults:
 
 - The top's LEF covers the notch with obstructions on every layer, and its power
   pins are small shapes at the die's west and east edges on M8, M6, M2 and M1, not
@@ -534,7 +536,7 @@ The RTL of both layouts is that of adac0bc. The views have these known faults:
 - The setup arcs of both levels ask for less than the routed timing with 5% OCV,
   and the clock-to-output arcs a little more.
 
-.. list-table:: Liberty view less routed timing, in ps (make handoff, layouts of 4452c79 and 3eee2ee)
+.. list-table:: Liberty view less routed timing, in ps (make handoff; top: layout of 4452c79, checkout c808e27; slice: layout of 0978f41, checkout 274c4b5)
    :header-rows: 1
 
    * - Figure
@@ -564,19 +566,19 @@ The RTL of both layouts is that of adac0bc. The views have these known faults:
      - +6.8, -7.2
    * - input setup, 9 ports
      - slice
-     - -32.6 to -16.3
-     - -23.5 to -12.2
-     - -18.3 to -9.9
+     - -22.5 to -11.3
+     - -16.0 to -8.4
+     - -12.7 to -6.8
    * - clock to output, 6 ports
      - slice
-     - +9.3 to +9.5
-     - +6.4 to +6.6
+     - +9.3 to +9.4
+     - +6.4 to +6.5
      - +4.7 to +4.8
    * - ``clk`` insertion, min and max
      - slice
-     - +17.9, -24.2
-     - +13.4, -18.0
-     - +10.8, -14.4
+     - +20.1, -24.3
+     - +14.4, -16.1
+     - +11.0, -13.0
 
 A negative setup difference means that the view lets data arrive later than the
 layout allows. Until the views are mended, the integrator should take the port
@@ -630,7 +632,8 @@ run or from the project's own checks.
        the hierarchy against 100 ps
      - none at the ports
    * - slice utilization
-     - 57.26% against 54% (layout of 3eee2ee)
+     - met since: 53.80% placed against 54%, 55.35% routed (layout of 0978f41;
+       57.26% routed on 3eee2ee)
      - none
 
 The power figure and the IR drop rest on the SRAM macros' stated power, and the

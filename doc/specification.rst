@@ -1077,8 +1077,13 @@ padding is therefore a mix of LVT, SLVT and RVT buffers, whose delays scale diff
 between the corners, chosen to meet the target at both. The L2 port's registers stand
 15 ps ahead of the others at FF. Their ready input's hold counts from a reference
 register's early arrival to theirs late, and its setup at SS leaves no room for hold
-buffers. ``ring_clk`` has a small tree in the ring node. Clock gates are the kit's ICG
-behind the ``clock_gate`` wrapper.
+buffers. Once routed, the groups move against each other, since a wire keeps its
+delay at every corner while the padding cells scale. The patch stage after the
+detailed route therefore times the groups' median arrivals on the extracted
+parasitics at SS and FF and changes the flavour of each group's padding buffers until
+the groups meet one target at each corner. A flavour swap keeps the cell's footprint,
+so no wire changes. ``ring_clk`` has a small tree in the ring node. Clock gates are the
+kit's ICG behind the ``clock_gate`` wrapper.
 
 The slice's tree is built by structure rather than by the tree builder. Every
 register and SRAM clock pin sits three cells below the trunk: its clock gate, a branch

@@ -50,6 +50,11 @@ slice sign-off, built     3218a86 sign-off       +7.6      0         +0.9 (FF)  
 top global route, 0.35    8aa7c67 global route   -116.5    not timed -30.4      453        not routed stopped in repair
 top clock tree, new trees 891c64d clock tree     -33.8     -33.8     +10.0      not routed not routed 4,595 hold buffers
 top global route, new     891c64d global route   -50.4     -1,009.4  +14.8      111 / 152  not routed 5_global stage, 3,696 s
+top detailed route, new   891c64d detailed route not timed not timed not timed  152        3,767 (b)  killed at 6,325 s
+slice patch, by hand      scratch patch, GDS     +5.6      0         +9.0 (FF)  0          fail (c)   402 nets routed
+top placement, ring trial scratch placement      +9.7      0         +19.8 (SS) not routed not routed ring core in the hub
+top clock tree, ring tri. scratch clock tree     -30.4     -30.4     +9.9       not routed not routed 4_cts stage
+top global route, ring t. scratch global route   -23.8     -128.0    +0.8       242 / 277  not routed 5_global stage, 4,528 s
 ========================= ======= ============== ========= ========= ========== ========== ========== ====================
 
 The scratch top placement row comes from a top netlist older than cdd452b; its
@@ -84,3 +89,10 @@ where scan_en is free, on a scan input path; sign-off's func and shift modes rea
 +4.7 ps there and +0.9 ps at FF. The top's global route row gives the overflow before
 and after the repairs. The density 0.35 row is that stage before its repair, which
 was stopped.
+
+The rows after the top's global route of 891c64d are in "Routed patch stage, clock
+groups on the routed parasitics, ring node trial". Scratch rows ran the committed
+stages of their time with the changes that record describes, in folders of their own.
+(b) Violations at 60% of the router's third iteration, when the kernel stopped the run
+for lack of memory; the route was started again. (c) Sign-off's DRC failed on 21
+corner spacings between new and held wires; setup and hold are sign-off's.

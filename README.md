@@ -21,9 +21,11 @@ bench of 200f23f, record "Clock trees rebuilt, throughput met, slice signed off
 again"). The top goes from RTL to GDS and hand-off views with `make`. Its last whole
 sign-off run (layout of 4452c79) ended in SIGNOFF FAIL on hold, a few slews, clock
 slew and port skew, two routing spacings at the notch and the n-well item that we
-hold to be a fault of the check. The top has since been rebuilt up to global route
-on a new clock tree, a new slice and the changes for those misses, but it has not
-been routed or signed off again, and flat timing has not run on the new layouts.
+hold to be a fault of the check. The top has since been rebuilt on a new clock tree, a new slice and the changes for
+those misses. Its global route left 152 overflow and -50.4 ps of setup, and its
+detailed route had not finished when this was written (record "Routed patch stage,
+clock groups on the routed parasitics, ring node trial"), so it has not been signed
+off again, and flat timing has not run on the new layouts.
 
 ![routed top](runs/falconet_tex_route.png)
 
@@ -150,6 +152,8 @@ Stages of a level, each saving its database in `build/LEVEL/`: `1_synth.v`,
 `2_floorplan.odb`, `2_pdn.odb`, `3_place.odb`, `4_cts.odb` (tree, leaf balancing,
 chains reordered by leaf, repair at SS and FF; the top builds its tree with
 `flow/top/clock_tree.tcl` and `flow/top/clock_trunk.tcl` instead), `5_global.odb`, `5_route.odb`,
+`5_patch.odb` (the top only: its own edits, and repairs whose nets alone are routed
+again while every other wire is held; the top now runs only its clock balance there),
 `5_eco.odb` (threshold swaps only, on extracted parasitics), `6_final.odb` with its
 DEF, netlist, SDC and SPEF, and `6_final.gds`. `build/` holds every result and is
 rebuilt from the committed files; a stage reruns when the content of its inputs
@@ -163,7 +167,7 @@ can't run, and each has a `-bad` target that shows it failing on a bad input.
 | scan shift through every chain | `make scan-sim` (`scan-sim-bad`) | every chain returns its pattern | routed slice of 0978f41: four chains of 3,241 and 3,242 pass; routed top of 4452c79 with the slice netlist in each slice: all 36 chains pass (94 s) |
 | four-state reset run (Icarus) | `make xprop` (`xprop-bad`) | no control output unknown after reset | pass on the RTL of adac0bc |
 | coverage | `make coverage` (`coverage-bad`) | 90% of lines and branches | 100% and 99.6% in the slice's sign-off run (RTL of 8aa7c67, bench of 200f23f) |
-| flat timing across the hierarchy | `make flat-timing` | every mode and corner met, skew 100 ps | fails on the sign-off outputs of 4452c79: func setup -50.4 ps at SS, hold -27.8 ps at FF, skew 181.0 to 201.8 ps; every session fails on skew and hold |
+| flat timing across the hierarchy | `make flat-timing` (bad inputs in `layout-checks-bad`) | every mode and corner met, skew 100 ps, every `clk` flop clocked | fails on the sign-off outputs of 4452c79: func setup -50.4 ps at SS, hold -27.8 ps at FF, skew 181.0 to 201.8 ps; every session fails on skew and hold. The unclocked-flop rule fails as it should with the kit's clock gate unmended (87,665 flops, shift mode, placed netlists) and finds none with it mended |
 | SLVT share | `make check-slvt` | at most 35% | slice 16.3% (layout of 3eee2ee); top 20.0% (layout of 4452c79) |
 | slice utilization | `make check-utilization` | 54% within a point, placed; the routed figure reported | 53.80% placed (pass), 55.35% routed (layout of 0978f41) |
 | top channel widths | `make check-channels` | at most 12 um | pass on the routed top of 4452c79: 0 to 11.988 um |
@@ -198,8 +202,19 @@ Measured misses stand in `signoff/pending` with their figures. Known now:
     891c64d the groups came 23 to 55 ps later at SS and spread over 29.2 ps at SS and
     44.2 ps at FF (15.1 and 27.1 at the estimate); on the routed top of 4452c79 they
     had moved by up to 62 ps against each other once extracted (review finding C6).
-    A threshold swap cannot move FF and SS apart, so a second balance at global route
-    is the next step.
+    The top's patch stage now meets the groups again on the routed SPEF by the flavour
+    of their padding; on the routed top of 4452c79 that took the spread from 175.8 to
+    111.7 ps at SS and from 153.2 to 121.4 ps at FF, as far as that layout's padding
+    allows. It has not run on the new top yet.
+  - The setup path at global route (-50.4 ps) runs from the ring node in the middle
+    channel to the configuration registers and back, 290 um each way within one
+    cycle. A trial that moved the ring node's registers on `clk` into the hub took
+    setup at global route to -23.8 ps but added a hot spot of overflow at the middle
+    channel's west end (277 in all), so it was not adopted.
+  - The patch stage's hold and setup repairs on the routed top are off: on the slice
+    the rounds that route the repaired nets among the held wires did not converge
+    (down to 2 items in round 8, 8 left after round 10). Until they do, hold at the top rests on
+    the global route's repair with its 20 ps margin.
   - The L2 port's inputs have little room between setup and hold, because the 5%
     derate falls on a clock path of about 760 ps that the reference register does
     not share.
