@@ -51,6 +51,7 @@ top global route, 0.35    8aa7c67 global route   -116.5    not timed -30.4      
 top clock tree, new trees 891c64d clock tree     -33.8     -33.8     +10.0      not routed not routed 4,595 hold buffers
 top global route, new     891c64d global route   -50.4     -1,009.4  +14.8      111 / 152  not routed 5_global stage, 3,696 s
 top detailed route, new   891c64d detailed route not timed not timed not timed  152        3,767 (b)  killed at 6,325 s
+top detailed route, rerun 891c64d detailed route not timed not timed not timed  152        241 (b)    stopped, 3.3 hours
 slice patch, by hand      scratch patch, GDS     +5.6      0         +9.0 (FF)  0          fail (c)   402 nets routed
 top placement, ring trial scratch placement      +9.7      0         +19.8 (SS) not routed not routed ring core in the hub
 top clock tree, ring tri. scratch clock tree     -30.4     -30.4     +9.9       not routed not routed 4_cts stage
@@ -94,5 +95,5 @@ The rows after the top's global route of 891c64d are in "Routed patch stage, clo
 groups on the routed parasitics, ring node trial". Scratch rows ran the committed
 stages of their time with the changes that record describes, in folders of their own.
 (b) Violations at 60% of the router's third iteration, when the kernel stopped the run
-for lack of memory; the route was started again. (c) Sign-off's DRC failed on 21
+for lack of memory; in the rerun, after its sixth iteration, when we stopped it. (c) Sign-off's DRC failed on 21
 corner spacings between new and held wires; setup and hold are sign-off's.

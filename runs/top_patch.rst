@@ -28,7 +28,27 @@ iteration  violations     time                                  memory
 The kernel's OOM killer stopped it during iteration 2, while test sessions of the
 patch stage ran beside it on the same machine (the last of them took 1.7 GB; the
 others' peaks were not logged). The route was started again alone, with a watchdog
-that stops any other OpenROAD session when less than 4 GB is free.
+that stops any other OpenROAD session when less than 4 GB is free. The rerun repeated
+the first run's counts exactly (eight threads) and went on:
+
+========== ============== ========== ================
+iteration  violations     time       memory (peak)
+========== ============== ========== ================
+0          19,020         34 min     21.6 GB
+1          4,225          52 min     23.7 GB
+2          3,506          35 min     23.7 GB
+3          572            33 min     23.7 GB
+4          292            19 min     23.7 GB
+5          241            13 min     23.7 GB
+========== ============== ========== ================
+
+After iteration 5 the 241 violations were 88 shorts, 78 end-of-line keep-outs, 68
+metal spacings and 16 cut spacings, most on M4 (100) and M3 (42). The count fell by
+17% in the last iteration, with up to 58 more allowed, so the route could not end
+within the session, and we stopped it during iteration 6 (224 at 30%) to free the
+machine. No routed database of 891c64d exists. This bears out the rule to start the
+detailed route only at zero overflow: the hub corner's 152 overflow became some
+3,500 violations that took the router three more hours to bring to 241.
 
 Patch stage
 -----------
@@ -193,8 +213,8 @@ a next step with that corner cleared.
 Not done or not checked
 -----------------------
 
-- The top's detailed route of 891c64d was still running when this was written, so
-  nothing of the new top has been extracted, patched, timed on its SPEF or signed off.
+- The top's detailed route of 891c64d was stopped with 241 violations, so nothing of
+  the new top has been extracted, patched, timed on its SPEF or signed off.
 - The patch stage's passing path has not been seen on any level, and its check
   session has not run on the top.
 - The clock balance on the routed parasitics ran only on the layout of 4452c79.
@@ -203,9 +223,9 @@ Not done or not checked
 Next
 ----
 
-1. Finish the top's route, run the patch (clock balance), swap ECO and finish, and
-   sign off the top alone; then flat timing on both levels and ``make ir-hierarchy``.
+1. Clear the hub corner's overflow (and, with it, take up the ring node trial again
+   with the middle channel's west end cleared), route, run the patch (clock balance),
+   swap ECO and finish, and sign off the top alone; then flat timing on both levels
+   and ``make ir-hierarchy``.
 2. Make the patch's rounds converge (keep the round with the fewest items, route
    every net near a spot that keeps coming back), then turn the top's repairs on.
-3. Take up the ring node trial again with the middle channel's west end cleared, and
-   clear the hub corner's overflow, so that the detailed route starts at none.

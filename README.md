@@ -23,9 +23,9 @@ sign-off run (layout of 4452c79) ended in SIGNOFF FAIL on hold, a few slews, clo
 slew and port skew, two routing spacings at the notch and the n-well item that we
 hold to be a fault of the check. The top has since been rebuilt on a new clock tree, a new slice and the changes for
 those misses. Its global route left 152 overflow and -50.4 ps of setup, and its
-detailed route had not finished when this was written (record "Routed patch stage,
-clock groups on the routed parasitics, ring node trial"), so it has not been signed
-off again, and flat timing has not run on the new layouts.
+detailed route, stopped after six of the router's iterations, still had 241
+violations (record "Routed patch stage, clock groups on the routed parasitics, ring
+node trial"), so it has not been signed off again, and flat timing has not run on the new layouts.
 
 ![routed top](runs/falconet_tex_route.png)
 
@@ -198,6 +198,8 @@ Measured misses stand in `signoff/pending` with their figures. Known now:
   views. That top has reached global route only. Still open there:
   - Global route leaves overflow in the hub's corner beside the notch (107 of 111
     after four rip-up rounds), and the detailed route is meant to start at none.
+    Started with it anyway, to measure the route, the detailed route came down from
+    19,020 violations to 241 in six iterations (3.3 hours) and was stopped there.
   - The padding is chosen on the placement estimate. On the global route's wires of
     891c64d the groups came 23 to 55 ps later at SS and spread over 29.2 ps at SS and
     44.2 ps at FF (15.1 and 27.1 at the estimate); on the routed top of 4452c79 they
