@@ -59,8 +59,16 @@ set_load 10 [all_outputs]
 # Budgets are the time taken outside the block, counted from the mean clock arrival
 # at the registers. In shift mode every port gets half its clock period.
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
-set ring_clock [at_mean_arrival ring_clk]
+# A flat run through the slices' netlists names, in port_reference_pins, the registers
+# that the top's own sign-off picked, since the mean over the slices' flops as well
+# would pick another one.
+if {[info exists ::port_reference_pins]} {
+    set core_clock [list -clock clk -reference_pin [get_pins [dict get $::port_reference_pins clk]]]
+    set ring_clock [list -clock ring_clk -reference_pin [get_pins [dict get $::port_reference_pins ring_clk]]]
+} else {
+    set core_clock [at_mean_arrival clk]
+    set ring_clock [at_mean_arrival ring_clk]
+}
 
 proc port_budget {clock budget inputs outputs} {
     if {[llength $inputs]} {

@@ -468,7 +468,13 @@ until the group medians meet one target at SS and one at FF on the extracted SPE
 Tried on the routed top of 4452c79 it took the groups from 175.8 to 111.7 ps of spread
 at SS and from 153.2 to 121.4 ps at FF with 155 swaps, the most that padding chosen
 on that layout's estimate allows (record "Routed patch stage, clock groups on the
-routed parasitics, ring node trial"). The first half of C11 is done:
-``scripts/flat_timing.tcl`` fails when a ``clk`` flop has no clock arrival. The second
-half changes the top's constraints, and so every stage of the top, and waits for the
-next rebuild.
+routed parasitics, ring node trial"). C11 is done.
+``scripts/flat_timing.tcl`` fails when a ``clk`` flop has no clock arrival (seen failing
+with the kit's clock gate left unmended, 87,665 flops in shift mode). The top's
+constraints take the port budgets' reference registers from ``port_reference_pins``
+when it is set, and the flat run sets it from the constraints that the top's sign-off
+wrote for the same mode and corner, failing when they are missing. On the sign-off
+outputs of the top of 4452c79 and the slice of 0978f41, flat timing in func mode at SS
+now counts from the top's ``u_distributor/request_data[80]`` and reads setup -3.4 ps,
+the top's own sign-off figure (those two layouts do not belong together, since that
+top was balanced for the old slice, so their hold and skew say nothing).

@@ -28,6 +28,9 @@ layout-checks: flat-timing check-slvt check-utilization check-channels ir-maps c
 FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/falconet_tex/layout/final.v
 FLAT_SLICE_NETLIST ?= $(SIGNOFF_OUT)/falconet_slice/layout/final.v
 FLAT_TOP_PARASITICS ?= $(SIGNOFF_OUT)/falconet_tex/parasitics
+# The constraints that the top's sign-off wrote for each mode and corner, which name the
+# registers its port budgets count from
+FLAT_REFERENCE_DIR ?= $(SIGNOFF_OUT)/falconet_tex/timing
 FLAT_SLICE_PARASITICS ?= $(SIGNOFF_OUT)/falconet_slice/parasitics
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF TT
@@ -57,7 +60,7 @@ define flat_sessions
 endef
 
 flat-timing:
-	$(call flat_sessions,$(FLAT_DIR),$(FLAT_TOP_NETLIST),$(FLAT_SLICE_NETLIST),$(FLAT_TOP_PARASITICS),$(FLAT_SLICE_PARASITICS),FLAT_NO_SPEF=0 FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX))
+	$(call flat_sessions,$(FLAT_DIR),$(FLAT_TOP_NETLIST),$(FLAT_SLICE_NETLIST),$(FLAT_TOP_PARASITICS),$(FLAT_SLICE_PARASITICS),FLAT_NO_SPEF=0 FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) FLAT_REFERENCE_SDC=$(FLAT_REFERENCE_DIR)/$$mode/$$corner/effective.sdc)
 
 # Development run on the placed levels
 # Netlists are written from the placed databases, with the placer's parasitic estimate
@@ -306,6 +309,8 @@ layout-checks-bad: check-wells-bad ir-hierarchy-bad $(PLACED_DIR)/falconet_slice
 		sta -no_splash -exit scripts/flat_timing.tcl)
 	$(call expect_failure,flat_negative_slack,env $(FLAT_BAD_SETTINGS) FLAT_REPORT_DIR=$(BAD_DIR)/flat \
 		FLAT_NO_SPEF=1 sta -no_splash -exit scripts/flat_timing.tcl)
+	$(call expect_failure,flat_missing_reference,env $(FLAT_BAD_SETTINGS) FLAT_REPORT_DIR=$(BAD_DIR)/flat \
+		FLAT_NO_SPEF=1 FLAT_REFERENCE_SDC=$(BAD_DIR)/missing.sdc sta -no_splash -exit scripts/flat_timing.tcl)
 	$(call expect_failure,flat_unclocked,env $(FLAT_BAD_SETTINGS) FLAT_REPORT_DIR=$(BAD_DIR)/flat_unclocked \
 		FLAT_MODE=shift FLAT_NO_SPEF=1 FLAT_MEND_CLOCK_GATES=0 sta -no_splash -exit scripts/flat_timing.tcl)
 	grep -q "flops on clk without a clock arrival" $(BAD_DIR)/flat_unclocked.log

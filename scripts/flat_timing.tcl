@@ -242,6 +242,28 @@ set ::SIGNOFF_ROLE [dict get {SS slow TT typical FF fast} $corner]
 foreach name {SIGNOFF_MODE SIGNOFF_CORNER SIGNOFF_ROLE} {
     set ::env($name) [set ::$name]
 }
+# The port budgets count from the registers that the top's own sign-off picked in this
+# mode and corner, read from the constraints it wrote.
+set reference_sdc [setting FLAT_REFERENCE_SDC]
+if {$reference_sdc ne ""} {
+    if {![file readable $reference_sdc]} {
+        fail "missing reference constraints '$reference_sdc'"
+        finish
+    }
+    set channel [open $reference_sdc]
+    set text [read $channel]
+    close $channel
+    set ::port_reference_pins [dict create]
+    foreach clock {clk ring_clk} {
+        set pattern [string map [list CLOCK $clock] {-clock \[get_clocks \{CLOCK\}\] [^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]}]
+        if {![regexp -- $pattern $text -> pin]} {
+            fail "$reference_sdc names no reference register of $clock"
+            finish
+        }
+        dict set ::port_reference_pins $clock $pin
+        puts "flat_timing: ports of $clock count from $pin"
+    }
+}
 set ::clock_tree_built 1
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1

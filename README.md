@@ -167,7 +167,7 @@ can't run, and each has a `-bad` target that shows it failing on a bad input.
 | scan shift through every chain | `make scan-sim` (`scan-sim-bad`) | every chain returns its pattern | routed slice of 0978f41: four chains of 3,241 and 3,242 pass; routed top of 4452c79 with the slice netlist in each slice: all 36 chains pass (94 s) |
 | four-state reset run (Icarus) | `make xprop` (`xprop-bad`) | no control output unknown after reset | pass on the RTL of adac0bc |
 | coverage | `make coverage` (`coverage-bad`) | 90% of lines and branches | 100% and 99.6% in the slice's sign-off run (RTL of 8aa7c67, bench of 200f23f) |
-| flat timing across the hierarchy | `make flat-timing` (bad inputs in `layout-checks-bad`) | every mode and corner met, skew 100 ps, every `clk` flop clocked | fails on the sign-off outputs of 4452c79: func setup -50.4 ps at SS, hold -27.8 ps at FF, skew 181.0 to 201.8 ps; every session fails on skew and hold. The unclocked-flop rule fails as it should with the kit's clock gate unmended (87,665 flops, shift mode, placed netlists) and finds none with it mended |
+| flat timing across the hierarchy | `make flat-timing` (bad inputs in `layout-checks-bad`) | every mode and corner met, skew 100 ps, every `clk` flop clocked | fails on the sign-off outputs of 4452c79: func setup -50.4 ps at SS, hold -27.8 ps at FF, skew 181.0 to 201.8 ps; every session fails on skew and hold. The unclocked-flop rule fails as it should with the kit's clock gate unmended (87,665 flops, shift mode, placed netlists) and finds none with it mended. Port budgets now count from the registers that the top's own sign-off picked (review C11) |
 | SLVT share | `make check-slvt` | at most 35% | slice 16.3% (layout of 3eee2ee); top 20.0% (layout of 4452c79) |
 | slice utilization | `make check-utilization` | 54% within a point, placed; the routed figure reported | 53.80% placed (pass), 55.35% routed (layout of 0978f41) |
 | top channel widths | `make check-channels` | at most 12 um | pass on the routed top of 4452c79: 0 to 11.988 um |
