@@ -223,9 +223,15 @@ Not done or not checked
 Next
 ----
 
-1. Clear the hub corner's overflow (and, with it, take up the ring node trial again
-   with the middle channel's west end cleared), route, run the patch (clock balance),
-   swap ECO and finish, and sign off the top alone; then flat timing on both levels
-   and ``make ir-hierarchy``.
+1. Clear the hub corner's overflow. On the global route of 891c64d, 73 of its
+   entries lie at x = 428 to 448 um and y = 216 to 240 um, where spine 1's channel
+   opens into the middle channel right under the notch's corner. The nets named there
+   are mostly repair buffers' nets, spine 1's and spine 2's stage nets, and the L2
+   port's nets that climb spine 1's channel to the arbiter in the hub (37 entries).
+   Take up the ring node trial again in the same rebuild, with the middle channel's
+   west end cleared. Then route, run the patch (clock balance), the swap ECO and
+   finish, and sign off the top alone; then flat timing on both levels and
+   ``make ir-hierarchy``. The top's constraints changed for review C11, so the top
+   is rebuilt from its floorplan in any case.
 2. Make the patch's rounds converge (keep the round with the fewest items, route
    every net near a spot that keeps coming back), then turn the top's repairs on.
