@@ -1307,7 +1307,11 @@ equal count with both ends at the scan pins. Once the clock tree exists, each ch
 keeps its flops and its two ends but visits its flops leaf by leaf, so most shift
 paths run between flops of one leaf net and need no hold buffer. The last flop of
 the first stitch stays last, so no chain ends on the first stage of a
-synchronizer. The project's scan shift simulation shifts a
+synchronizer. At the top, placement's repair buffers long hops, so the walk there
+passes buffers: those that serve only the hop are taken out when the chain is
+stitched again, and those that also drive other loads stay. A hop through an inverter
+would change a chain's inversion, so the walk does not pass one and the stage stops
+when a chain's end is not reached. The project's scan shift simulation shifts a
 pattern through every chain.
 
 

@@ -130,7 +130,7 @@ top_IMAGE_ENV := IMAGE_RESOLUTION=0.125 IMAGE_WIDTH=1600
 # each parasitics estimate.
 top_ECO_SCRIPT := flow/top/eco.tcl
 top_FINAL_REPORT_SCRIPT := flow/top/final_report.tcl
-$(eval $(call backend_stages,top,$(TOP_DIR),$(TOP_BACKEND_ENV),$(TOP_SDC) $(MACRO_LIBS) $(SLICE_HANDOFF) flow/top/clock_tree.tcl flow/top/clock_trunk.tcl flow/top/legalize.tcl flow/top/sdc_reread.tcl,$(TOP_SLICE_LEF),$(SLICE_DIR)/6_final.gds,$(TOP_CORNER_LIBS),$(TOP_THREADS)))
+$(eval $(call backend_stages,top,$(TOP_DIR),$(TOP_BACKEND_ENV),$(TOP_SDC) $(MACRO_LIBS) $(SLICE_HANDOFF) flow/top/clock_tree.tcl flow/top/clock_trunk.tcl flow/top/scan_hops.tcl flow/top/legalize.tcl flow/top/sdc_reread.tcl,$(TOP_SLICE_LEF),$(SLICE_DIR)/6_final.gds,$(TOP_CORNER_LIBS),$(TOP_THREADS)))
 
 # Picture of the top's clock tree, from its clock-tree database
 .PHONY: top-clock-image

@@ -70,15 +70,15 @@ foreach inst [$block getInsts] {
 close $channel
 puts [exec cat $report_dir/cts_arrivals.txt]
 
-# Scan chains leaf by leaf
-source $flow_dir/scan_reorder.tcl
+# Scan chains leaf by leaf, through the buffers on their hops (flow/top/scan_hops.tcl)
+source [file join [file dirname [info script]] scan_hops.tcl]
 set chain_ports {}
 foreach bterm [$block getBTerms] {
     if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index] && $index >= 32} {
         lappend chain_ports [list "scan_in\[$index\]" "scan_out\[$index\]"]
     }
 }
-reorder_chains_by_leaf [lsort -dictionary $chain_ports] $report_dir/scan_chains_cts.txt
+reorder_top_chains_by_leaf [lsort -dictionary $chain_ports] $report_dir/scan_chains_cts.txt
 
 # Repair against the built tree
 # Repair puts some buffers over the slices, so the slew repair is legalized before the
