@@ -123,6 +123,20 @@ proc flop_leaf {inst} {
     return [$net getName]
 }
 
+# Placement stitched each chain up one column 24 um wide and down the next, so that a
+# hop crosses a slice only along M7 or through a channel's buffers (flow/top/place.tcl).
+# A run of a chain within one column is reordered by leaf inside, with its first and
+# last flop kept, so that the hops between columns stay as they were routed around the
+# slices. Visiting each leaf at once over the whole chain instead joined registers on
+# either side of slice 7 at one height, across the slice where the top has no
+# horizontal layer (239 overflow at global route).
+set ::scan_column_width 24.0
+
+proc flop_column {inst} {
+    set box [$inst getBBox]
+    expr {int(([$box xMin] + [$box xMax]) / 2.0 / ($::scan_column_width * 1000))}
+}
+
 proc reorder_top_chains_by_leaf {chain_ports report_file} {
     set block [ord::get_db_block]
     set report [open $report_file w]
@@ -141,9 +155,50 @@ proc reorder_top_chains_by_leaf {chain_ports report_file} {
             error "scan hops: $out_port is not reached from the last stage of its chain"
         }
 
-        # Leaves in the order the chain first reached them, each flop in its old
-        # order; the old last flop's leaf and that flop last
-        set leaves {}
+        # Runs of the chain within one column
+        set runs {}
+        set run {}
+        set run_column ""
+        foreach inst $old {
+            set column [flop_column $inst]
+            if {$column ne $run_column && [llength $run]} {
+                lappend runs $run
+                set run {}
+            }
+            lappend run $inst
+            set run_column $column
+        }
+        lappend runs $run
+
+        # Inside a run: its first flop, then the leaves in the order the run first
+        # reached them, each flop in its old order, and its last flop
+        set order {}
+        foreach run $runs {
+            if {[llength $run] < 4} {
+                lappend order {*}$run
+                continue
+            }
+            set first [lindex $run 0]
+            set final [lindex $run end]
+            set leaves [dict create [flop_leaf $first] {}]
+            foreach inst [lrange $run 1 end-1] {
+                dict lappend leaves [flop_leaf $inst] $inst
+            }
+            set final_leaf [flop_leaf $final]
+            set inner {}
+            dict for {leaf members} $leaves {
+                if {$leaf ne $final_leaf} {
+                    lappend inner {*}$members
+                }
+            }
+            if {[dict exists $leaves $final_leaf]} {
+                lappend inner {*}[dict get $leaves $final_leaf]
+            }
+            lappend order $first {*}$inner $final
+        }
+        if {[llength $order] != [llength $old] || [lindex $order end] ne $last} {
+            error "scan hops: chain $in_port lost flops in the new order"
+        }
         set before 0
         set previous_leaf ""
         foreach inst $old {
@@ -152,27 +207,32 @@ proc reorder_top_chains_by_leaf {chain_ports report_file} {
                 incr before
             }
             set previous_leaf $leaf
-            if {$inst ne $last} {
-                dict lappend leaves $leaf $inst
-            }
         }
-        set last_leaf [flop_leaf $last]
-        set order {}
-        dict for {leaf members} $leaves {
-            if {$leaf ne $last_leaf} {
-                lappend order {*}$members
-            }
-        }
-        if {[dict exists $leaves $last_leaf]} {
-            lappend order {*}[dict get $leaves $last_leaf]
-        }
-        lappend order $last
 
-        # The hops' repeaters go; every hop is stitched again straight from QN to SI.
+        # A hop that keeps its two flops keeps its buffers. The others lose the
+        # buffers that served only them and are stitched straight from QN to SI.
+        set old_previous [dict create]
+        set previous ""
+        foreach inst $old {
+            dict set old_previous $inst $previous
+            set previous $inst
+        }
+        set new_previous [dict create]
+        set previous ""
+        foreach inst $order {
+            dict set new_previous $inst $previous
+            set previous $inst
+        }
         set removed 0
         set hop_nets {}
+        set changed {}
         foreach stage [lrange $stages 1 end] {
-            foreach repeater [lindex $stage 1] {
+            lassign $stage inst repeaters
+            if {[dict get $old_previous $inst] eq [dict get $new_previous $inst]} {
+                continue
+            }
+            lappend changed $inst
+            foreach repeater $repeaters {
                 lappend hop_nets [[$repeater findITerm Y] getNet]
                 odb::dbInst_destroy $repeater
                 incr removed
@@ -187,34 +247,31 @@ proc reorder_top_chains_by_leaf {chain_ports report_file} {
             }
             odb::dbNet_destroy $net
         }
-        set previous $head
+        foreach inst $changed {
+            set si [$inst findITerm SI]
+            $si disconnect
+            $si connect [[[dict get $new_previous $inst] findITerm QN] getNet]
+        }
         set after 0
         set previous_leaf ""
         foreach inst $order {
-            set si [$inst findITerm SI]
-            $si disconnect
-            $si connect $previous
-            set previous [[$inst findITerm QN] getNet]
             set leaf [flop_leaf $inst]
             if {$leaf ne $previous_leaf} {
                 incr after
             }
             set previous_leaf $leaf
         }
-        if {$previous ne $tail_net} {
-            error "scan hops: the last flop of $in_port moved"
-        }
         set check [lmap stage [chain_stages $in_port] {lindex $stage 0}]
-        if {[llength $check] != [llength $old] || [lsort $check] ne [lsort $old]} {
+        if {$check ne $order} {
             error "scan hops: chain $in_port lost flops in the new order"
         }
         if {$out_port ni [lindex [buffer_tree_loads $tail_net] 1]} {
             error "scan hops: $out_port lost its chain"
         }
-        puts $report "chain $in_port $out_port length [llength $order] leaf changes $before before,\
-            $after after, hop repeaters removed $removed"
-        puts "scan hops: chain $in_port, [llength $order] flops, leaf changes $before -> $after,\
-            $removed hop repeaters removed"
+        puts $report "chain $in_port $out_port length [llength $order] runs [llength $runs] leaf changes\
+            $before before, $after after, hops stitched again [llength $changed], hop buffers removed $removed"
+        puts "scan hops: chain $in_port, [llength $order] flops in [llength $runs] column runs, leaf\
+            changes $before -> $after, [llength $changed] hops stitched again, $removed hop buffers removed"
         incr removed_total $removed
     }
     close $report
