@@ -35,13 +35,31 @@ proc repair_design {args} {
 # 4452c79), on the hub's paths into spine 1's first stage, most of it from groups that
 # met at SS and spread over 66 ps at FF. With 30 ps in hand, 9,906 endpoints came under
 # the margin and the repair had not ended after 30 minutes.
+#
+# Shift paths keep the tree stage's 10 ps. They run between neighbours in a chain,
+# mostly on one clock leaf (flow/top/scan_hops.tcl), whose clocks share their path to
+# the leaf, so the groups' spread at FF does not reach them. With 20 ps on them too,
+# 3,775 endpoints came under the margin at global route (layout of 2540a92), most of
+# them shift paths in the hub (at the tree stage, 3,198 shift paths and 924 data paths
+# had 10 to 20 ps of hold at FF), and the hold buffers crowded the hub's corner. The
+# shift paths' hold checks (CLK to SI) are therefore left out of the first repair and
+# repaired alone after it.
 set top_hold_margin 20
+set top_shift_hold_margin 10
 rename repair_timing repair_timing_plain
 proc repair_timing {args} {
     set i [lsearch -exact $args -hold_margin]
-    if {$i >= 0} {
-        lset args [expr {$i + 1}] $::top_hold_margin
+    if {$i < 0} {
+        return [repair_timing_plain {*}$args]
     }
+    set flops [get_cells -of_objects [get_pins -of_objects [all_registers] -filter "name == SI"]]
+    set_disable_timing -from CLK -to SI $flops
+    lset args [expr {$i + 1}] $::top_hold_margin
+    repair_timing_plain {*}$args
+    foreach flop $flops {
+        sta::unset_disable_timing_instance $flop CLK SI
+    }
+    lset args [expr {$i + 1}] $::top_shift_hold_margin
     repair_timing_plain {*}$args
 }
 
