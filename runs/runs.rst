@@ -56,6 +56,14 @@ slice patch, by hand      scratch patch, GDS     +5.6      0         +9.0 (FF)  
 top placement, ring trial scratch placement      +9.7      0         +19.8 (SS) not routed not routed ring core in the hub
 top clock tree, ring tri. scratch clock tree     -30.4     -30.4     +9.9       not routed not routed 4_cts stage
 top global route, ring t. scratch global route   -23.8     -128.0    +0.8       242 / 277  not routed 5_global stage, 4,528 s
+top placement, T1 0.35    scratch placement      -79.7     -314.2    +16.1 (SS) not routed not routed density 0.35
+top clock tree, T1 0.35   scratch clock tree     -32.1     -122.1    +10.0      425 (d)    not routed 5,935 hold buffers
+top placement, T2         scratch placement      -84.0     -468.8    +19.0 (SS) not routed not routed 0.35, ring core in hub
+top clock tree, T2        scratch clock tree     -52.2     -985.2    +10.0      581 (d)    not routed 5,807 hold buffers
+top clock tree, leaf scan de3e32b clock tree     -33.8     -33.8     +10.0      340 (d)    not routed 1,951 hold buffers
+top clock tree, col. runs 2540a92 clock tree     -33.8     -33.8     +10.0      110 (d)    not routed 2,029 hold buffers
+top global route, 20 ps   2540a92 global route   -55.7     -1,440.5  +10.6      145        not routed 5_global stage, 5,188 s
+top global route, split   1c098ef global route   -27.2     -446.0    +10.0      139        not routed 5_global stage, 2,112 s
 ========================= ======= ============== ========= ========= ========== ========== ========== ====================
 
 The scratch top placement row comes from a top netlist older than cdd452b; its
@@ -97,3 +105,10 @@ stages of their time with the changes that record describes, in folders of their
 (b) Violations at 60% of the router's third iteration, when the kernel stopped the run
 for lack of memory; in the rerun, after its sixth iteration, when we stopped it. (c) Sign-off's DRC failed on 21
 corner spacings between new and held wires; setup and hold are sign-off's.
+
+The rows from the T1 placement on are in "Hub corner: shift-path hold buffers, spread
+trials". T1 and T2 ran from the floorplan of 063e121
+in folders of their own. (d) Overflow of the stage's first global route, before
+its repairs; the global-route rows give the overflow after the repairs, summed over
+the stage's last congestion report.
+

@@ -1,0 +1,150 @@
+Hub corner: shift-path hold buffers, spread trials
+===================================================
+
+The top's global route of 891c64d left 152 overflow, most of it in the hub's corner
+above spine 1 (x = 428 to 448 um, y = 216 to 240 um), and its detailed route did not
+converge from there (record "Routed patch stage, clock groups on the routed
+parasitics, ring node trial"). This record covers what was found in that corner, the
+changes made for it, and two trials that were not adopted. The main of 063e121 had
+reproduced the placement (-27.5 ps) and tree (-33.8 ps) of 891c64d exactly, so its
+tree-stage database served as the reference.
+
+What sits in the corner
+-----------------------
+
+Read from the tree-stage database (``4_cts.odb``) with an OpenROAD script, box
+x = 400 to 460 um, y = 215 to 275 um:
+
+- The hub's cells fill its lowest 28 um: 58% of the area in x = 400 to 444 um
+  (the result merge's 1,855 cells and 519 of the request intake's), 48% west of it,
+  6% over the rest of the hub.
+- 1,663 of the tree stage's 5,199 hold buffers stand in the box. Following each
+  buffer chain to its end pin: 1,272 of them end on a scan input (SI), 171 on a D
+  pin, 222 on other cells (mostly the request ports' input buffers). Over the whole
+  top, 3,001 hold buffers end on SI pins.
+- The tree stage's report of its chain reorder (``scan_chains_cts.txt``) says why:
+  chains 32 and 33 were "kept as stitched, repeaters after stage 90" and "after stage
+  290", and chain 34 "has no flop at this level". ``flow/scan_reorder.tcl`` walks
+  a chain from QN straight to the next SI, and placement's repair had put buffers on
+  some hops, so none of the three ``clk`` chains (8,529 flops) was reordered by
+  leaf. Neighbours in placement order hang on different leaves, and with 5% derates
+  on about 450 ps of clock path the common-path credit is small, so each such shift
+  path needed hold buffers.
+- In the first global route's congestion report (``grt_congestion.rpt``, before
+  repair), 134 overflow in all: 107 in the corner, 20 at the L2 port on the south
+  edge, 7 at spine 0's foot. The nets named in the corner are repair and port buffer
+  nets, spine 1's and spine 2's stage nets and the L2 port's nets.
+
+The scan chains at the top, leaf by leaf
+----------------------------------------
+
+``flow/top/scan_hops.tcl`` (sourced by ``flow/top/clock_tree.tcl`` in place of the
+shared reorder) walks each chain through buffers of any fanout. A buffer that serves
+only the hop goes when the hop is stitched again; one that repair put there for other
+loads too stays. The walk passes no inverter, since that would change a chain's
+inversion, and the stage stops when a chain's end is not reached.
+
+A first version (de3e32b) visited each leaf once over the whole chain. On the tree
+stage it took the hold buffers from 4,595 to 1,951 (endpoints from 3,051 to 1,066)
+and the hold buffers in the box from 1,663 to 508, with setup unchanged at -33.8 ps.
+Its first global route showed 340 overflow, 239 of them one hop net, between
+registers on either side of slice 7 at y = 350 um, routed straight across the slice,
+where the top has no horizontal track (capacity 0). Placement stitches each chain up
+one 24 um column and down the next so that no hop needs such a route.
+
+The version that stays (2540a92) reorders by leaf only inside each run of a chain
+within one 24 um column and keeps each run's first and last flop, so the hops
+between columns are those that placement routed round the slices. Tested on a
+tree-stage database whose chains were still in placement order: leaf changes over
+the three ``clk`` chains fall from 4,429 to 1,044, and 108 shift endpoints stay under
+10 ps of hold at FF (49 with the whole-chain order; 839 in placement order on the
+reference tree). In the build:
+
+======================== ================ ================ ================
+figure                   891c64d / main   whole chain      column runs
+                                          (de3e32b)        (2540a92)
+======================== ================ ================ ================
+hold endpoints repaired  3,051            1,066            1,133
+hold buffers, tree stage 4,595            1,951            2,029
+setup after the tree     -33.8 ps         -33.8 ps         -33.8 ps
+first global route       134 overflow     340 (239 on one  110
+                                          hop net)
+======================== ================ ================ ================
+
+The first global route's overflow splits into edges of gcells with some capacity
+and edges of capacity 0 (gcells over a slice's edge or the notch, where a pin sits).
+For 2540a92: 75 and 32. Of the 75, 48 lie in the hub's corner and 22 at the L2 port.
+
+Spread trials (not adopted)
+---------------------------
+
+Two trials ran from the floorplan of 063e121 in folders of their own, with
+eight threads, to see whether the hub's cells spread over more of its slot would
+clear the corner:
+
+- T1: global placement's target density 0.35 in place of 0.60 (the hub holds 2,889
+  of the 3,573 um2 of cells that move there).
+- T2: T1 and the ring node's core side in the hub (the trial of the record named
+  above).
+
+============================= ========== ========== ==========
+figure                        main       T1         T2
+============================= ========== ========== ==========
+setup at placement            -27.5 ps   -79.7 ps   -84.0 ps
+setup after the tree          -33.8 ps   -32.1 ps   -52.2 ps
+hold buffers, tree stage      4,595      5,935      5,807
+first global route overflow   134        425        581
+============================= ========== ========== ==========
+
+The worst placement paths of both trials run through the distributor's order FIFO
+(256 entries since 8aa7c67), whose read mux and clock gates spread with the hub. The
+overflow moved to the south channel at spine 0's foot and at the L2 port (x = 140 to
+160 um and 420 to 460 um, y under 20 um), where the fill router's and the L2 port's
+cells spread along the fill bus. Both runs were stopped in their global route's rip-up
+rounds. This bears out the earlier row "top global route, 0.35" (453 overflow,
+8aa7c67).
+
+Hold margins at global route
+----------------------------
+
+The global-route stage of 2540a92 (``make top-global-route``, eight threads; run in a
+folder of its own) found 3,775 endpoints under its 20 ps hold margin after the setup
+repair. Read on that tree-stage database at FF (placement estimate), 3,198 shift paths
+and 924 data paths had 10 to 20 ps of hold, most of the shift paths in the hub (request
+intake 876, distributor 862, result merge 660, L2 arbiter 263). The 20 ps margin stands
+for the groups' spread at FF once routed (hub into spine 1's first stage, layout of
+4452c79). Shift paths now run mostly between flops of one leaf, whose clocks share
+their path to the leaf, so that spread does not reach them.
+
+``flow/top/global_route.tcl`` (1c098ef) therefore leaves the shift paths' hold checks
+(CLK to SI) out of the first hold repair, which keeps 20 ps, and repairs them after it
+with the tree stage's 10 ps. Both runs started from the same tree-stage database:
+
+================================ ================== ==================
+figure                           20 ps on every     20 ps on data,
+                                 path (2540a92)     10 ps on shift
+                                                    paths (1c098ef)
+================================ ================== ==================
+hold endpoints under the margin  3,775              851, then 47
+hold buffers inserted            4 (RSZ-0064: not   163 + 1 (RSZ-0064
+                                 all repaired)      in the first pass)
+setup after the repairs          -55.7 ps           -27.2 ps
+TNS after the repairs            -1,440.5 ps        -446.0 ps
+hold after the repairs           +10.6 ps           +10.0 ps
+overflow after the repairs       145 (73 on gcells  139 (74 on gcells
+                                 with capacity)     with capacity)
+stage time                       5,188 s            2,112 s
+================================ ================== ==================
+
+The overflow figures are sums over the stage's last congestion report
+(``grt_congestion.rpt``). Of the 74 on gcells with capacity in 1c098ef, 47 lie in the
+hub's corner (x = 420 to 460 um, y = 200 to 240 um) and 22 at the L2 port on the south
+edge (x = 380 to 400 um). The other 65 lie on gcell edges of capacity 0 beside pins at
+the notch's edges and at slice 2's and slice 3's edges next to spine 1, where the
+router must reach a pin through a gcell that the obstruction covers.
+
+The corner's overflow is therefore not the hold buffers' doing: with a third of the
+tree stage's hold buffers and a twentieth of global route's hold endpoints it stays at
+about 100 in the corner. What remains there are spine 2's westbound stage wires and
+spine 1's stage wires crossing at the mouth of spine 1's channel under the notch's
+corner, the L2 port's wires that climb spine 1, and the pins on the notch's edges.
