@@ -143,8 +143,29 @@ edge (x = 380 to 400 um). The other 65 lie on gcell edges of capacity 0 beside p
 the notch's edges and at slice 2's and slice 3's edges next to spine 1, where the
 router must reach a pin through a gcell that the obstruction covers.
 
-The corner's overflow is therefore not the hold buffers' doing: with a third of the
-tree stage's hold buffers and a twentieth of global route's hold endpoints it stays at
-about 100 in the corner. What remains there are spine 2's westbound stage wires and
-spine 1's stage wires crossing at the mouth of spine 1's channel under the notch's
-corner, the L2 port's wires that climb spine 1, and the pins on the notch's edges.
+The corner's overflow is therefore not the hold buffers' doing: with less than half the
+tree stage's hold buffers and a quarter of global route's hold endpoints it stays at
+about 100 in the corner. On the global route of 1c098ef, 1,360 nets have guides in the
+zone x = 428 to 446 um, y = 214 to 235.5 um, where spine 1's channel opens under the
+notch's corner (read from ``5_global.odb`` with an OpenROAD script, each net classed by
+its driver and loads):
+
+======================================================== =====
+nets with guides in the zone                             count
+======================================================== =====
+spine 1's stages (its buses between the channel and the    630
+hub's band above it)
+request inputs and their hold chains                       198
+result merge and the result outputs                        123
+request intake and distributor                             115
+repair and hold buffers between other units                 97
+spine 2's stages (westbound along the middle channel)       91
+L2 port and arbiter                                         54
+slice pins of slices 2 and 3                                36
+clock                                                       16
+======================================================== =====
+
+Spine 1's channel is 12 um wide, the only way its buses have into the hub, since the
+top has no horizontal track over slice 2. At its mouth those 630 nets turn west into
+the middle channel toward the band at the hub's foot (x = 384 to 444 um), across the
+request pins' and result pins' wires at the notch's corner.
