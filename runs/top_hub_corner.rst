@@ -169,3 +169,24 @@ Spine 1's channel is 12 um wide, the only way its buses have into the hub, since
 top has no horizontal track over slice 2. At its mouth those 630 nets turn west into
 the middle channel toward the band at the hub's foot (x = 384 to 444 um), across the
 request pins' and result pins' wires at the notch's corner.
+
+The request ports' buffers
+--------------------------
+
+Of the 198 request nets in that zone, every one runs through the request port's input
+buffer, which stood in the channel row under the notch (x = 446 um, y = 231 um on the
+tree-stage database; 98 buffers), not beside its pin on the notch's west edge. The
+buffers that ``buffer_ports`` adds belong to no group, and the legalizer keeps a cell of
+no group out of every fence, so it moved them out of the hub's fence to the nearest
+row outside it. Each request wire then ran from its pin round the notch's corner to its
+buffer and back up into the hub, and the hold chains that the request inputs need
+(about 50 ps at FF, the 5% derates on the reference register's clock path) stood on
+both sides of the corner.
+
+A first try (scratch, eight threads, from the floorplan of 1c098ef) let every cell of
+no group that stood inside a fence before each legalization join that fence's group:
+1,438 cells joined the hub's at the first legalization. The hub's foot then held a
+diamond of displaced cells in the layout picture and setup at placement fell to
+-216.4 ps (TNS -713.7 ps), through the distributor's order FIFO. That run was stopped
+after placement. The change that stays (``flow/top/place.tcl``) puts only the request
+ports' 98 buffers into the hub's group.

@@ -686,6 +686,24 @@ proc repair_slew {} {
 }
 
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
+# The request ports' buffers in the hub
+# The port buffers belong to no group, and the legalizer keeps a cell of no group out
+# of every fence. The request ports' input buffers, on the notch's west edge beside the
+# hub, were moved out of the hub's fence to the channel row under the notch (x = 446
+# um), so each request wire ran from its pin round the notch's corner to its buffer and
+# back up into the hub: 198 request nets had global-route guides where spine 1's
+# channel opens under that corner (layout of 1c098ef). These buffers join the hub's
+# group. Letting every repair buffer that stands in a fence join its group as well
+# piled them up in the hub's foot and cost 189 ps of setup at placement (-216.4 ps,
+# through the distributor's order FIFO).
+foreach bterm [$block getBTerms] {
+    if {![string match req_* [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        [$block findGroup hub] addInst [$iterm getInst]
+    }
+}
+
 repair_slew
 
 # Legal placement
