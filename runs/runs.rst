@@ -64,6 +64,11 @@ top clock tree, leaf scan de3e32b clock tree     -33.8     -33.8     +10.0      
 top clock tree, col. runs 2540a92 clock tree     -33.8     -33.8     +10.0      110 (d)    not routed 2,029 hold buffers
 top global route, 20 ps   2540a92 global route   -55.7     -1,440.5  +10.6      145        not routed 5_global stage, 5,188 s
 top global route, split   1c098ef global route   -27.2     -446.0    +10.0      139        not routed 5_global stage, 2,112 s
+top detailed route, split 1c098ef detailed route not timed not timed not timed  139        3,081 (e)  stopped in iteration 3
+top placement, adopt all  scratch placement      -216.4    -713.7    +17.4 (SS) not routed not routed stopped after placement
+top placement, req. bufs  6344ab2 placement      -27.5     -71.0     +17.9 (SS) not routed not routed 60% utilization
+top clock tree, req. bufs 6344ab2 clock tree     -33.7     -33.7     +10.0      33 (d)     not routed 2,354 hold buffers
+top global route, req. b. 6344ab2 global route   +0.3      0         +10.0      31         not routed 5_global stage, 1,442 s
 ========================= ======= ============== ========= ========= ========== ========== ========== ====================
 
 The scratch top placement row comes from a top netlist older than cdd452b; its
@@ -110,5 +115,7 @@ The rows from the T1 placement on are in "Hub corner: shift-path hold buffers, s
 trials". T1 and T2 ran from the floorplan of 063e121
 in folders of their own. (d) Overflow of the stage's first global route, before
 its repairs; the global-route rows give the overflow after the repairs, summed over
-the stage's last congestion report.
+the stage's last congestion report. (e) Violations after the router's third iteration
+(0 to 2), when we stopped it for the global route of 6344ab2. The "adopt all" row let
+every cell of no group inside a fence join its group before each legalization.
 

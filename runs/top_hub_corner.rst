@@ -190,3 +190,37 @@ diamond of displaced cells in the layout picture and setup at placement fell to
 -216.4 ps (TNS -713.7 ps), through the distributor's order FIFO. That run was stopped
 after placement. The change that stays (``flow/top/place.tcl``) puts only the request
 ports' 98 buffers into the hub's group.
+
+Run from placement with that change (6344ab2; in a folder of its own, eight threads,
+then taken over into the build):
+
+============================== ================ ================
+figure                         1c098ef          6344ab2
+============================== ================ ================
+setup at placement             -27.5 ps         -27.5 ps
+setup after the tree           -33.8 ps         -33.7 ps
+hold buffers, tree stage       2,029            2,354
+first global route overflow    110 (48 in the   33 (none in the
+                               hub's corner)    hub's corner)
+hold endpoints at global route 851, then 47     685, then 37
+hold buffers at global route   164              543
+setup after the repairs        -27.2 ps         +0.3 ps
+TNS after the repairs          -446.0 ps        0
+hold after the repairs         +10.0 ps         +10.0 ps
+overflow after the repairs     139              31
+stage time (global route)      2,112 s          1,442 s
+============================== ================ ================
+
+The 31 left lie at the L2 port on the south edge (22, x = 360 to 400 um), at spine
+0's foot (5, three of them on gcells of capacity 0) and at the middle channel's west
+end (1). The hub's corner is clear. With setup met and the overflow that low, the
+detailed route was started on this database.
+
+Detailed route of 1c098ef (stopped)
+-----------------------------------
+
+The detailed route had been started on the global route of 1c098ef (139 overflow)
+while the change above ran. Its violations after iterations 0, 1 and 2 were 17,467,
+3,662 and 3,081 (19,020, 4,225 and 3,506 on 891c64d), about 50 minutes an iteration at
+eight threads. It was stopped in iteration 3 once the global route of 6344ab2 was in
+hand.
