@@ -211,6 +211,16 @@ overflow after the repairs     139              31
 stage time (global route)      2,112 s          1,442 s
 ============================== ================ ================
 
+Global-route overflow after the repairs, drawn by ``scripts/congestion_map.tcl`` from
+each stage's last congestion report (red: gcell edges with capacity, orange: edges of
+capacity 0 beside pins; a square grows with the overflow). Before, 1c098ef:
+
+.. image:: falconet_tex_congestion_1c098ef.png
+
+After, 6344ab2:
+
+.. image:: falconet_tex_congestion_6344ab2.png
+
 The 31 left lie at the L2 port on the south edge (22, x = 360 to 400 um), at spine
 0's foot (5, three of them on gcells of capacity 0) and at the middle channel's west
 end (1). The hub's corner is clear. With setup met and the overflow that low, the
