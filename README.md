@@ -21,11 +21,16 @@ bench of 200f23f, record "Clock trees rebuilt, throughput met, slice signed off
 again"). The top goes from RTL to GDS and hand-off views with `make`. Its last whole
 sign-off run (layout of 4452c79) ended in SIGNOFF FAIL on hold, a few slews, clock
 slew and port skew, two routing spacings at the notch and the n-well item that we
-hold to be a fault of the check. The top has since been rebuilt on a new clock tree, a new slice and the changes for
-those misses. Its global route left 152 overflow and -50.4 ps of setup, and its
-detailed route, stopped after six of the router's iterations, still had 241
-violations (record "Routed patch stage, clock groups on the routed parasitics, ring
-node trial"), so it has not been signed off again, and flat timing has not run on the new layouts.
+hold to be a fault of the check. The top has since been rebuilt on a new clock tree,
+a new slice and the changes for those misses. Its global route had left 152 overflow
+in the hub's corner above spine 1 (891c64d). That corner is now clear: the request
+ports' input buffers stay beside their pins in the hub instead of in the channel under
+the notch, the scan chains are reordered by clock leaf through the buffers on their
+hops, and shift paths keep a 10 ps hold margin at global route (record "Hub corner:
+shift-path hold buffers, spread trials"). The global route of 6344ab2 leaves 31
+overflow, 22 of it at the L2 port on the south edge, with setup at +0.3 ps and hold at
++10.0 ps. Its detailed route had not ended when this was written, so the new top has
+not been signed off, and flat timing has not run on the new layouts.
 
 ![routed top](runs/falconet_tex_route.png)
 
@@ -196,10 +201,12 @@ Measured misses stand in `signoff/pending` with their figures. Known now:
   FF together and balanced inside, the L2 port's round trip is gone from the RTL, a
   routing halo keeps wires off the notch, and the tree sits on the slice's new
   views. That top has reached global route only. Still open there:
-  - Global route leaves overflow in the hub's corner beside the notch (107 of 111
-    after four rip-up rounds), and the detailed route is meant to start at none.
-    Started with it anyway, to measure the route, the detailed route came down from
-    19,020 violations to 241 in six iterations (3.3 hours) and was stopped there.
+  - Global route of 6344ab2 leaves 31 overflow: 22 at the L2 port on the south
+    edge, 5 at spine 0's foot, none in the hub's corner (152 on 891c64d, most of it
+    in that corner). The detailed route is meant to start at none; it was started
+    at 31, with setup met at global route, and had not ended when this was written.
+    The detailed route of 891c64d, started at 152, had come down from 19,020
+    violations to 241 in six iterations (3.3 hours) when it was stopped.
   - The padding is chosen on the placement estimate. On the global route's wires of
     891c64d the groups came 23 to 55 ps later at SS and spread over 29.2 ps at SS and
     44.2 ps at FF (15.1 and 27.1 at the estimate); on the routed top of 4452c79 they
@@ -208,15 +215,16 @@ Measured misses stand in `signoff/pending` with their figures. Known now:
     of their padding; on the routed top of 4452c79 that took the spread from 175.8 to
     111.7 ps at SS and from 153.2 to 121.4 ps at FF, as far as that layout's padding
     allows. It has not run on the new top yet.
-  - The setup path at global route (-50.4 ps) runs from the ring node in the middle
-    channel to the configuration registers and back, 290 um each way within one
-    cycle. A trial that moved the ring node's registers on `clk` into the hub took
-    setup at global route to -23.8 ps but added a hot spot of overflow at the middle
-    channel's west end (277 in all), so it was not adopted.
+  - The setup path at global route of 891c64d and 1c098ef (-50.4 and -27.2 ps) runs
+    from the ring node in the middle channel to the configuration registers and
+    back, 290 um each way within one cycle; on 6344ab2 setup is met there (+0.3 ps).
+    A trial that moved the ring node's registers on `clk` into the hub was not
+    adopted (more overflow at the middle channel's west end).
   - The patch stage's hold and setup repairs on the routed top are off: on the slice
     the rounds that route the repaired nets among the held wires did not converge
-    (down to 2 items in round 8, 8 left after round 10). Until they do, hold at the top rests on
-    the global route's repair with its 20 ps margin.
+    (down to 2 items in round 8, 8 left after round 10). Until they do, hold at the
+    top rests on the global route's repair with its 20 ps margin on data paths and
+    10 ps on shift paths, which now run mostly between flops of one clock leaf.
   - The L2 port's inputs have little room between setup and hold, because the 5%
     derate falls on a clock path of about 760 ps that the reference register does
     not share.
