@@ -56,9 +56,12 @@ The version that stays (2540a92) reorders by leaf only inside each run of a chai
 within one 24 um column and keeps each run's first and last flop, so the hops
 between columns are those that placement routed round the slices. Tested on a
 tree-stage database whose chains were still in placement order: leaf changes over
-the three ``clk`` chains fall from 4,429 to 1,044, and 108 shift endpoints stay under
-10 ps of hold at FF (49 with the whole-chain order; 839 in placement order on the
-reference tree). In the build:
+the three ``clk`` chains fall from 4,429 to 1,044, and before any hold repair 108 shift
+endpoints have negative hold slack at FF and 312 less than 10 ps (the whole-chain
+order left 49 negative on the reference tree, and placement order 839 there). The
+commit message of 2540a92 calls the 108, 49 and 839 "under 10 ps": the script that
+counted them compared slack in ps with 10e-12, so it counted negative slacks only. In
+the build:
 
 ======================== ================ ================ ================
 figure                   891c64d / main   whole chain      column runs
