@@ -69,6 +69,7 @@ top placement, adopt all  scratch placement      -216.4    -713.7    +17.4 (SS) 
 top placement, req. bufs  6344ab2 placement      -27.5     -71.0     +17.9 (SS) not routed not routed 60% utilization
 top clock tree, req. bufs 6344ab2 clock tree     -33.7     -33.7     +10.0      33 (d)     not routed 2,354 hold buffers
 top global route, req. b. 6344ab2 global route   +0.3      0         +10.0      31         not routed 5_global stage, 1,442 s
+top detailed route, req.  6344ab2 detailed route not timed not timed not timed  31         3,333 (f)  stopped in iteration 2
 ========================= ======= ============== ========= ========= ========== ========== ========== ====================
 
 The scratch top placement row comes from a top netlist older than cdd452b; its
@@ -118,4 +119,6 @@ its repairs; the global-route rows give the overflow after the repairs, summed o
 the stage's last congestion report. (e) Violations after the router's third iteration
 (0 to 2), when we stopped it for the global route of 6344ab2. The "adopt all" row let
 every cell of no group inside a fence join its group before each legalization.
+(f) Violations after the router's second iteration (0 and 1); stopped 10% into the
+third to end the session.
 

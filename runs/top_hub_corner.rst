@@ -237,3 +237,38 @@ while the change above ran. Its violations after iterations 0, 1 and 2 were 17,4
 3,662 and 3,081 (19,020, 4,225 and 3,506 on 891c64d), about 50 minutes an iteration at
 eight threads. It was stopped in iteration 3 once the global route of 6344ab2 was in
 hand.
+
+Detailed route of 6344ab2 (stopped)
+-----------------------------------
+
+``make top-route`` on the global route of 6344ab2 (31 overflow, eight threads) was
+started at once:
+
+========== ================ ================ ================
+iteration  891c64d (152)    1c098ef (139)    6344ab2 (31)
+========== ================ ================ ================
+0          19,020           17,467           17,465
+1          4,225            3,662            3,333
+2          3,506            3,081            stopped
+========== ================ ================ ================
+
+Iteration 0 took about 46 minutes with pin access, iteration 1 about 54. The first
+iteration's count hardly depends on the corner, so most of those violations lie
+elsewhere and are cleared by the later iterations; the corner shows from iteration 1
+on. The route was stopped 10% into iteration 2, so that the session could end with its
+landing checks run; at that pace it could not have ended within the session. No
+routed database of the new top exists. The global route of 6344ab2 stays in the build,
+and the detailed route starts from it.
+
+Not done
+--------
+
+- The new top has not been routed, patched, finished or signed off, and flat timing
+  has not run on it.
+- The L2 port's 22 overflow on the south edge lie where the fill bus passes the strap
+  columns at x = 383.6, 388.7 and 394.4 um, one or two over capacity on each gcell
+  edge; they were not worked on.
+- The scan shift simulation has not run on a top with the new chain order. The order
+  keeps each chain's flops, ends and inversion, which is what the simulation's
+  expected lengths come from.
+

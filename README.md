@@ -29,8 +29,10 @@ the notch, the scan chains are reordered by clock leaf through the buffers on th
 hops, and shift paths keep a 10 ps hold margin at global route (record "Hub corner:
 shift-path hold buffers, spread trials"). The global route of 6344ab2 leaves 31
 overflow, 22 of it at the L2 port on the south edge, with setup at +0.3 ps and hold at
-+10.0 ps. Its detailed route had not ended when this was written, so the new top has
-not been signed off, and flat timing has not run on the new layouts.
++10.0 ps. Its detailed route was stopped after two of the router's iterations (3,333
+violations left, against 4,225 on 891c64d at that point) to end the session, so the
+new top has not been routed or signed off, and flat timing has not run on the new
+layouts.
 
 ![routed top](runs/falconet_tex_route.png)
 
@@ -204,7 +206,8 @@ Measured misses stand in `signoff/pending` with their figures. Known now:
   - Global route of 6344ab2 leaves 31 overflow: 22 at the L2 port on the south
     edge, 5 at spine 0's foot, none in the hub's corner (152 on 891c64d, most of it
     in that corner). The detailed route is meant to start at none; it was started
-    at 31, with setup met at global route, and had not ended when this was written.
+    at 31, with setup met at global route, and stopped after two iterations
+    (3,333 violations) to end the session.
     The detailed route of 891c64d, started at 152, had come down from 19,020
     violations to 241 in six iterations (3.3 hours) when it was stopped.
   - The padding is chosen on the placement estimate. On the global route's wires of
