@@ -268,7 +268,9 @@ Not done
 - The L2 port's 22 overflow on the south edge lie where the fill bus passes the strap
   columns at x = 383.6, 388.7 and 394.4 um, one or two over capacity on each gcell
   edge; they were not worked on.
-- The scan shift simulation has not run on a top with the new chain order. The order
-  keeps each chain's flops, ends and inversion, which is what the simulation's
-  expected lengths come from.
+- The scan shift simulation ran on the global-route database of 6344ab2 only (its
+  nets renamed by ``flow/top/net_names.tcl`` into a scratch copy, ``make scan-sim-top
+  SCAN_TOP_DB=... DFT_DIR=...``, with the routed slice's netlist in every slice): all
+  36 chains pass, the top's chains 32 to 34 at 2,872 flops each and 35 at 172. It has
+  not run on a routed top with the new order.
 
