@@ -214,6 +214,12 @@ overflow after the repairs     139              31
 stage time (global route)      2,112 s          1,442 s
 ============================== ================ ================
 
+Placement of 6344ab2 (the flow's placement picture, ``reports/place.png``; slices in
+light blue, the hub's cells at the foot of its slot above slice 2, the notch in dark
+blue):
+
+.. image:: falconet_tex_place_6344ab2.png
+
 Global-route overflow after the repairs, drawn by ``scripts/congestion_map.tcl`` from
 each stage's last congestion report (red: gcell edges with capacity, orange: edges of
 capacity 0 beside pins; a square grows with the overflow). Before, 1c098ef:
