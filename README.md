@@ -69,6 +69,7 @@ Figures come from the commits and runs named; run records are in `runs/`.
 | top setup at SS | met | -3.4 ps (sign-off; 1 endpoint), the same in the flow's final report (missed) | top sign-off, layout of 4452c79 |
 | top hold at FF | met | -27.3 ps (sign-off; 97 endpoints), the same in the flow's final report (missed) | top sign-off, layout of 4452c79 |
 | top routing | no overflow, no violation | 197 overflow after four rounds of global route, 2 spacing violations at the notch after detailed route (missed) | `make top-route` and top sign-off, layout of 4452c79 |
+| top global route, rebuilt | no overflow, timing nearly met, before the detailed route | 31 overflow (22 at the L2 port, none in the hub's corner; 152 on 891c64d), setup +0.3 ps, hold +10.0 ps; detailed route stopped after two iterations at 3,333 violations (missed, not routed) | `make top-global-route` and `make top-route`, 6344ab2 (record "Hub corner: shift-path hold buffers, spread trials") |
 | SLVT share | at most 35% of cells | 16.3% slice, 20.0% top | `make check-slvt`, layouts of 3eee2ee and 4452c79 |
 | slice static IR drop | 0.6% per rail | 0.34% VDD, 0.33% VSS, over the workload's steady window | slice sign-off, layout of 0978f41 |
 | top static IR drop | 1.8% per rail | 1.70% VDD, 1.54% VSS | top sign-off, layout of 4452c79 |
