@@ -13,6 +13,7 @@ module falconet_tb;
   localparam real VIRUS_TOLERANCE = 0.025;
   localparam real TOGGLE_FLOOR = 0.25;
   localparam int OPERANDS = 6;
+  localparam int SLOT_REASONS = 7;
   localparam logic [255:0] STALE_PATTERN = {8{32'hC3A5_5A3C}};
   localparam logic [31:0] ID_VALUE = 32'h46540001;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
@@ -422,6 +423,102 @@ module falconet_tb;
     if (track_blocks && held_blocks.size() > 0 && !slice_tile_users[tag[7:5]].exists(address)) unattributed_tiles++;
   endfunction
 
+  // Tile slots of every slice, as named by the tags of its L2 requests
+  logic [35:0] slot_tile [256];
+  bit slot_used [256];
+  int slice_slot_tiles [8][logic [35:0]];
+
+  function automatic void slot_filled(logic [35:0] address, logic [7:0] tag);
+    logic [2:0] slice;
+    slice = tag[7:5];
+    if (slot_used[tag])
+      if (--slice_slot_tiles[slice][slot_tile[tag]] == 0) slice_slot_tiles[slice].delete(slot_tile[tag]);
+    if (slice_slot_tiles[slice].exists(address)) slice_slot_tiles[slice][address]++;
+    else slice_slot_tiles[slice][address] = 1;
+    slot_tile[tag] = address;
+    slot_used[tag] = 1'b1;
+  endfunction
+
+  function automatic bit slots_filling(int slice);
+    for (int slot = 0; slot < 32; slot++)
+      if (l2_left[{3'(slice), 5'(slot)}] == 8'd0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The slice that uses a tile that it holds in no slot, preferring one whose slots all wait for beats
+  function automatic int tile_owed();
+    int owing;
+    owing = -1;
+    for (int slice = 0; slice < 8; slice++)
+      foreach (slice_tile_users[slice][address])
+        if (!slice_slot_tiles[slice].exists(address)) begin
+          if (slots_filling(slice)) return slice;
+          owing = slice;
+        end
+    return owing;
+  endfunction
+
+  // L2 pacer ledger
+  // The bench keeps the arbiter's pacer at the request port: a slot every 8 cycles, at most two
+  // held, one spent in the cycle after each grant. With l2_req_ready high a grant reaches
+  // l2_req_valid exactly 9 cycles later, so the ledger runs 9 cycles behind the arbiter and sees
+  // the same slots. Counting from the first edge with rst_n high, the arbiter leaves reset at
+  // edge 6, earns its first slot at edge 14, and a grant in that cycle shows at edge 23.
+  localparam int PACER_FIRST_SLOT = 23;
+  localparam int GRANT_AT_CAP = 0;
+  localparam int AFTER_GRANT = 1;
+  localparam int DRAINING = 2;
+  localparam int PORT_FULL = 3;
+  localparam int SLOTS_FILLING = 4;
+  localparam int TILE_OWED = 5;
+  localparam int NO_TILE_OWED = 6;
+
+  string slot_reason_names [SLOT_REASONS] = '{"grant_at_cap", "after_grant", "draining", "port_full", "slots_filling",
+                                              "tile_owed", "no_tile_owed"};
+  int pacer_credit = 0;
+  longint pacer_edges = 0;
+  bit pacer_spending = 1'b0;
+  longint window_slots = 0;
+  longint window_slots_lost [SLOT_REASONS];
+  longint window_slot_cycles [SLOT_REASONS];
+
+  // A slot held without a grant is charged to the first reason that applies. A tile is owed
+  // when a pixel in flight uses a tile that its slice holds in no slot, so the slice has not
+  // raised that request yet.
+  function automatic int slot_reason(bit granted);
+    int owing;
+    if (granted) return GRANT_AT_CAP;
+    if (pacer_spending) return AFTER_GRANT;
+    if (l2_stale > 0) return DRAINING;
+    if (l2_req_valid && !l2_req_ready) return PORT_FULL;
+    owing = tile_owed();
+    if (owing < 0) return NO_TILE_OWED;
+    if (slots_filling(owing)) return SLOTS_FILLING;
+    return TILE_OWED;
+  endfunction
+
+  function automatic void pacer_step(bit in_reset, bit granted);
+    bit earned;
+    if (in_reset) begin
+      pacer_credit = 0;
+      pacer_edges = 0;
+      pacer_spending = 1'b0;
+      return;
+    end
+    earned = pacer_edges >= PACER_FIRST_SLOT && (pacer_edges - PACER_FIRST_SLOT) % 8 == 0;
+    pacer_edges++;
+    if (measuring) begin
+      if (granted && (pacer_credit == 0 || pacer_spending))
+        fail($sformatf("L2 request %h at cycle %0d without a pacer slot", l2_req_addr, cycle));
+      if (earned) window_slots++;
+      if (earned && !pacer_spending && pacer_credit == 2) window_slots_lost[slot_reason(granted)]++;
+      if (pacer_credit != 0 && !granted) window_slot_cycles[slot_reason(1'b0)]++;
+    end
+    if (earned && !pacer_spending && pacer_credit != 2) pacer_credit++;
+    else if (pacer_spending && !earned) pacer_credit--;
+    pacer_spending = granted;
+  endfunction
+
   function automatic void pixel_measured(held_blocks_t entry);
     window_pixels++;
     window_bank_reads += entry.banks;
@@ -571,6 +668,7 @@ module falconet_tb;
     tiles_requested++;
     slice_requests[tag[7:5]]++;
     if (!in_reset) tile_requested(address, tag);
+    if (!in_reset) slot_filled(address, tag);
     if (measuring) window_tiles[tag[7:5]]++;
     latency = $urandom_range(l2_latency_max, l2_latency_min);
     if (address[35:20] == l2_slow_texture) latency += l2_slow_latency;
@@ -647,8 +745,10 @@ module falconet_tb;
     for (int slice = 0; slice < 8; slice++) begin
       slice_block_users[slice].delete();
       slice_tile_users[slice].delete();
+      slice_slot_tiles[slice].delete();
       even_blocks_slice[slice] = 0;
     end
+    for (int tag = 0; tag < 256; tag++) slot_used[tag] = 1'b0;
   endfunction
 
   // Core clock domain: port checks, handshakes and drivers
@@ -696,6 +796,7 @@ module falconet_tb;
     if (taken[3]) l2_beat_taken(l2_offered);
     if (taken[3] && measuring) beat_measured(l2_offered.tag[7:5], l2_fill_data);
     if (measuring) cycle_measured();
+    pacer_step(core_low, taken[2]);
     if (core_edge == 1 || core_edge == 2)
       for (int port = 0; port < 4; port++)
         if (taken[port]) reset_transfers[core_edge][port]++;
@@ -1379,6 +1480,13 @@ module falconet_tb;
     $display("FIGURE requests_in_flight_max %0d", window_in_flight_max);
     $display("FIGURE request_port_refused_pct %0.2f", 100.0 * real'(window_refused) / cycles);
     $display("FIGURE l2_slots_unused_pct %0.2f", 100.0 * (1.0 - 8.0 * tiles / cycles));
+
+    // Pacer slots that the cap threw away, and cycles with a slot held and no grant, by reason
+    $display("FIGURE l2_pacer_slots %0d", window_slots);
+    for (int reason = 0; reason < SLOT_REASONS; reason++)
+      $display("FIGURE l2_slots_lost_%s %0d", slot_reason_names[reason], window_slots_lost[reason]);
+    for (int reason = AFTER_GRANT; reason < SLOT_REASONS; reason++)
+      $display("FIGURE l2_slot_cycles_%s %0d", slot_reason_names[reason], window_slot_cycles[reason]);
     for (int slice = 0; slice < 8; slice++)
       $display("FIGURE slice%0d_l2_tiles_per_cycle %0.4f", slice, real'(window_tiles[slice]) / cycles);
   endfunction
