@@ -1209,10 +1209,13 @@ module falconet_tb;
   longint anchor_x [16];
   longint anchor_y [16];
 
-  // The walk asks exactly the L2 rate of one tile every eight cycles when the slices run at
-  // 160/LANES cycles a pixel, that is 8 * LANES / 160 pixels a cycle at the top. Every slice
-  // keeps its own copy, so each 16 texels of walk on mip 2 cost 8 tiles of mip 2 and 4 of mip 3,
-  // and the step is 10 / (3 * LANES) texels a pixel (1/6 at 20 lanes, 5/24 at 16). Quad q is
+  // The walk asks the L2 rate of one tile every eight cycles when the top returns pixels
+  // VIRUS_TOLERANCE below the 8 * LANES / 160 a cycle that the lanes allow (0.78 at 16 lanes).
+  // Refills then stay back to back whenever the lanes run faster than that. A walk matched to the
+  // lanes' full rate asked for fewer tiles than L2 delivers as soon as the lanes fell short, and
+  // the pacer dropped 3.7% of its slots at its cap with no request pending. Every slice keeps its
+  // own copy, so each 16 texels of walk on mip 2 cost 8 tiles of mip 2 and 4 of mip 3, and the
+  // step is 10 / (3 * LANES * (1 - VIRUS_TOLERANCE)) texels a pixel (0.2137 at 16 lanes). Quad q is
   // moved 2(q mod 8) texels ahead, so that the slices cross tile edges one after another instead
   // of all in one burst that the pacer would serve over 64 cycles. Rows spread over one tile row
   // of mip 2 and of mip 3 (texels 321 to 334.5 of mip 2), so that a slice has more even-mip
@@ -1220,7 +1223,8 @@ module falconet_tb;
   function automatic logic [95:0] workload_request(int index);
     longint x;
     longint y;
-    x = longint'(index) * 2560 / (3 * LANES) + longint'((index / 4) % 8) * 512 + longint'($urandom_range(127, 0)) - 64;
+    x = longint'(real'(index) * 2560.0 / (3.0 * LANES * (1.0 - VIRUS_TOLERANCE))) + longint'((index / 4) % 8) * 512 +
+        longint'($urandom_range(127, 0)) - 64;
     y = 321 * 256 + longint'($urandom_range(3456, 0));
     return request(TEX_BIG, {8'd2, 8'($urandom())}, coordinate(x, 10), coordinate(y, 10));
   endfunction
