@@ -414,6 +414,9 @@ the way is not empty.
    * - a grant leaving the hub's grant register to the slice's answer back at the
        hub (2 x ``SPINE_STAGES`` + 2)
      - 6
+   * - the arbiter's choice of an L2 grant to ``l2_req_valid``, while
+       ``l2_req_ready`` is high (the hub's return delay of 6 and three registers)
+     - 9
    * - a request taken at ``req_*`` to the slice's ``req_valid`` pin
      - at least 7
    * - ``res_avail`` at a slice pin to ``res_valid``

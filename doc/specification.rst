@@ -856,7 +856,8 @@ one from its bucket as soon as the bucket holds one, and the slice keeps the tak
 token until one of its requests is granted. A backlogged slice therefore moves its
 tokens out of the bucket as they arrive and loses none at the cap while it waits
 for its turn. The pacer and the buckets start empty after a core reset, and so do
-the taken tokens.
+the taken tokens. The first slot is earned in the eighth cycle in which the arbiter
+runs, which is the cycle before edge S + 12 of the release sequence.
 
 Grants
 ------
@@ -1331,8 +1332,13 @@ specification by someone other than the RTL's author.
    * - ``+test=workload``
      - Sustained power-virus traffic. Refills come back to back at the full L2
        rate, the data is random, and the activity feeds the power analysis. It
-       prints ``FIGURE pixels_per_cycle``. A hits-only phase follows, which must
-       give 160/``LANES`` cycles per pixel in each slice within 2.5%.
+       prints ``FIGURE pixels_per_cycle``. The walk asks one tile every eight
+       cycles when the top returns 0.78 pixels a cycle, so that L2 stays the
+       bottleneck while the lanes run faster than the throughput goal. The
+       testbench keeps the pacer's slots at the L2 request port and prints, by
+       reason, each slot dropped at the cap and each cycle in which a slot is
+       held without a grant. A hits-only phase follows, which must give
+       160/``LANES`` cycles per pixel in each slice within 2.5%.
    * - ``+test=random_l2``
      - Random requests with random L2 latency and beat order, tiles interleaved,
        and tile eviction under heavy fill traffic. It ends with the reuse of a

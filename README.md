@@ -60,11 +60,11 @@ Figures come from the commits and runs named; run records are in `runs/`.
 | top own cells | 14,000 estimate, 28,000 ceiling | 29,514 synthesized (over the ceiling; within sign-off's size bound) | top sign-off, RTL of adac0bc |
 | lane count | 16 to 20, nearest the cell estimate | 16 | trial synthesis, 33bd8e4 |
 | cycles per pixel on hits | 160/LANES = 10 | 10.016 | bench `+test=workload`, b38651f |
-| `bench_pixels_per_cycle` (locked goal) | at least 0.78 | 0.7832 (met; 0.751 before 8aa7c67) | bench `+test=workload` in the slice's sign-off run, RTL of 8aa7c67, bench of 200f23f |
+| `bench_pixels_per_cycle` (locked goal) | at least 0.78 | 0.7832 (met; 0.751 before 8aa7c67); 0.7807 with the workload of df54e43, which keeps L2 busy (met, not yet in a sign-off run) | bench `+test=workload` in the slice's sign-off run, RTL of 8aa7c67, bench of 200f23f; `make sim`, bench of df54e43 |
 | slice setup at SS, routed | met | +7.6 ps (sign-off) | slice sign-off, layout of 0978f41 |
 | slice hold at FF, routed | met | +0.9 ps (sign-off) | slice sign-off, layout of 0978f41 |
 | slice clock skew, routed | within the 100 ps budget with the top | 40.7 ps (sign-off; 107 ps before) | slice sign-off, layout of 0978f41 |
-| power-virus parts | every lane busy, L2 at full rate | lanes 97.90%, L2 0.964 beats a cycle (listed miss), 256x64 writes 0.1205 a macro a cycle (listed miss), 64x64 reads 0.0979 | bench figures in the slice's sign-off run, RTL of 8aa7c67 |
+| power-virus parts | every lane busy, L2 at full rate | lanes 97.59%, L2 0.9947 beats a cycle, 256x64 writes 0.1243 a macro a cycle, 64x64 reads 0.0976 (L2 0.964 and writes 0.1205 with the earlier workload) | `make sim`, bench of df54e43 on the RTL of 8aa7c67 (record "Power virus: refills at the full L2 rate") |
 | slice utilization | `make check-utilization` | 54% within a point, placed; the routed figure reported | 53.80% placed (pass), 55.35% routed (layout of 0978f41) |
 | top setup at SS | met | -3.4 ps (sign-off; 1 endpoint), the same in the flow's final report (missed) | top sign-off, layout of 4452c79 |
 | top hold at FF | met | -27.3 ps (sign-off; 97 endpoints), the same in the flow's final report (missed) | top sign-off, layout of 4452c79 |
@@ -244,9 +244,12 @@ Measured misses stand in `signoff/pending` with their figures. Known now:
   since the top's GDS still holds the old slice.
 - The register ring's hop field has 4 bits, so one host reaches 16 tops, not 48
   (`doc/integration.rst` proposes three rings of 16).
-- Two parts of the power virus fall short of full rate and stand as listed misses:
-  0.964 L2 beats a cycle and 0.1205 writes a 256x64 macro a cycle (3.7% of the L2
-  pacer's slots go unused).
+- The workload now keeps L2 busy (0.9947 beats a cycle, 5 of 961 pacer slots
+  dropped), and the pixel rate falls to 0.7807, 0.0007 above the goal. The power and
+  IR figures of both levels were taken over the earlier workload and must be run
+  again. A 16-entry result FIFO in the slice gave 0.786 to 0.792 pixels a cycle in a
+  scratch build, but it would change the signed-off slice (record "Power virus:
+  refills at the full L2 rate").
 - Mutants that survive the bench and are argued equivalent in the specification's
   Verification section: the footprint's tap block of a one-mip pixel, a result bit
   that the FP16 format never sets, a write of the MAC lanes' quad count that later
