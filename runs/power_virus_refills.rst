@@ -18,11 +18,12 @@ cycle in which it holds a slot without a grant, the bench prints the first reaso
 applies: a grant in the earning cycle at the cap, the cycle after a grant, the tracker
 draining, the request port full, a tile owed by a slice whose 32 slots all wait for
 beats, any other owed tile (a pixel in flight uses a tile that its slice holds in no
-slot), and no tile owed at all. A probe bound into a scratch build read the arbiter's
-own ``pace_credit``, ``tick``, ``updating`` and ``found`` over the same window and
-agreed: 958 slots, 35 dropped (10 with a grant at the cap, 25 with no slice pending),
-and 1,133 against the ledger's 1,132 cycles with a slot held, no grant and no grant in
-the cycle before.
+slot), and no tile owed at all. The bench also fails on an L2 request that finds no
+slot in its ledger. A scratch copy of the bench that read the arbiter's own
+``pace_credit``, ``tick``, ``updating`` and ``found`` over the same window agreed: 958
+slots and 35 dropped (10 with a grant at the cap, 25 with no slice pending). It counted
+1,133 cycles with a slot held, no slice pending and no grant in the cycle before, where
+the ledger counts 1,132.
 
 From ``make sim``, ``+test=workload +seed=1``, RTL of 01bfe94::
 
@@ -64,7 +65,10 @@ Fix
 The walk now asks one tile every eight cycles when the top returns pixels at the
 throughput goal, 2.5% below the lanes' full rate (``1 - VIRUS_TOLERANCE``), which is
 2.6% more than before (df54e43). L2 is then the bottleneck whenever the lanes run
-faster than the goal. All 11 bench runs pass under ``make sim``.
+faster than the goal. All 11 bench runs pass under ``make sim``, and
+``signoff run signoff/falconet_tex.toml --only design,bench`` passes with
+``bench_pixels_per_cycle`` at 0.7807. ``make check-model`` passes, and so does the same
+comparison on the workload's 12,000 pixels.
 
 =============================== ========== ========== ==========================
 figure (seed 1)                 before     after      full rate
@@ -91,6 +95,6 @@ Not done or not checked
 
 - Sign-off's power and IR figures of both levels were taken over the old workload. The
   new one writes 3.2% more 256x64 words, so both must be run again.
-- Mutants, coverage and ``make check-model`` were not run on the new bench.
+- Coverage was not run on the new bench.
 - The ledger holds only while ``l2_req_ready`` stays high, which is true of the
   workload alone.
