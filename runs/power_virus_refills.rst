@@ -68,7 +68,10 @@ throughput goal, 2.5% below the lanes' full rate (``1 - VIRUS_TOLERANCE``), whic
 faster than the goal. All 11 bench runs pass under ``make sim``, and
 ``signoff run signoff/falconet_tex.toml --only design,bench`` passes with
 ``bench_pixels_per_cycle`` at 0.7807. ``make check-model`` passes, and so does the same
-comparison on the workload's 12,000 pixels.
+comparison on the workload's 12,000 pixels. On the top's configuration, sign-off's
+mutants check catches 28 of 30 (93.3%) and 19 of 20 in control logic (95%), the
+survivors being those already argued in the specification, and coverage reaches
+99.85% of lines and 99.64% of branches.
 
 =============================== ========== ========== ==========================
 figure (seed 1)                 before     after      full rate
@@ -95,6 +98,7 @@ Not done or not checked
 
 - Sign-off's power and IR figures of both levels were taken over the old workload. The
   new one writes 3.2% more 256x64 words, so both must be run again.
-- Coverage was not run on the new bench.
+- Gate-level simulation and the slice's own sign-off configuration were not run on
+  the new bench.
 - The ledger holds only while ``l2_req_ready`` stays high, which is true of the
   workload alone.
