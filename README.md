@@ -10,45 +10,34 @@ bandwidth among the slices with token buckets and returns four FP16 channels per
 request, in order. The design is built in ASAP7 for 1.06 GHz with its own Yosys and
 OpenROAD scripts, driven by make.
 
-![routed slice](runs/falconet_slice_route.png)
+<img src="runs/falconet_tex_place_6344ab2.png" width="560" alt="placed top">
 
-The routed `falconet_slice` (137.4 x 210 um): SRAM columns on the west, the spine
-pins on the east edge, power grid hidden.
+The placed `falconet_tex` of 6344ab2 (868.2 x 455.8 um, the notch for the L1 cache
+in its north-east corner): eight slices, the hub above slice 2 and spine 1, spines
+and channels between the slices, the L2 pins on the south edge.
 
-The design is **not signed off**. The slice passes: its whole sign-off run gives
-SIGNOFF PASS on its layout rebuilt with a structured clock tree (RTL of 8aa7c67,
-bench of 200f23f, record "Clock trees rebuilt, throughput met, slice signed off
-again"). The top goes from RTL to GDS and hand-off views with `make`. Its last whole
-sign-off run (layout of 4452c79) ended in SIGNOFF FAIL on hold, a few slews, clock
-slew and port skew, two routing spacings at the notch and the n-well item that we
-hold to be a fault of the check. The top has since been rebuilt on a new clock tree,
-a new slice and the changes for those misses. Its global route had left 152 overflow
-in the hub's corner above spine 1 (891c64d). That corner is now clear: the request
-ports' input buffers stay beside their pins in the hub instead of in the channel under
-the notch, the scan chains are reordered by clock leaf through the buffers on their
-hops, and shift paths keep a 10 ps hold margin at global route (record "Hub corner:
-shift-path hold buffers, spread trials"). The global route of 6344ab2 leaves 31
-overflow, 22 of it at the L2 port on the south edge, with setup at +0.3 ps and hold at
-+10.0 ps. Its detailed route was stopped after two of the router's iterations (3,333
-violations left, against 4,225 on 891c64d at that point) to end the session, so the
-new top has not been routed or signed off, and flat timing has not run on the new
-layouts.
+## Status
 
-![routed top](runs/falconet_tex_route.png)
+The design is **not signed off**, and no release has been made.
 
-The routed `falconet_tex` (868.2 x 455.8 um die with the notch for the L1 cache in
-its north-east corner): eight slices in light blue, the hub above slice 2 and
-spine 1, spines and channels between the slices, the L2 pins on the south edge.
+Closed:
 
-**RTL freeze.** The RTL was frozen at commit e9855ce. A later change needs a reason
-from a report, a review or a failing test. Three have been made since. adac0bc keeps
-only the upper bits of the share adapter's cube_step and step_increase, for the top's
-`rtl` report. c808e27 lets the L2 port hand the arbiter its registered ready, for the
-top's last setup path and worst slew (the request FIFO's valid went to the port and
-back within one cycle). 8aa7c67 deepens the distributor's order FIFO from 128 to 256,
-for the throughput goal (0.751 against 0.78), and clears the fill check's assertion
-guard from the reset pin, so the bench can check from the first cycle. All 11 bench
-runs pass on 8aa7c67.
+- The slice passes its whole sign-off run (SIGNOFF PASS, 28 checks) on its layout
+  with the structured clock tree (0978f41), the RTL of 8aa7c67 and the bench of
+  df54e43, whose workload keeps L2 at its full rate.
+- The throughput goal is met in that run (0.7807 pixels a cycle against 0.78).
+- Scan shift through the routed slice's four chains and the slice's utilization
+  pass (layout of 0978f41).
+
+Open (each stands in `signoff/pending` with its figure):
+
+- The top was rebuilt on the new slice and a new clock tree, but the rebuilt top has
+  not yet been routed to the end, finished or signed off. Its last whole sign-off run
+  (layout of 4452c79) failed on hold, clock slew, port skew, a few data slews and two
+  routing spacings at the notch.
+- Flat timing through both levels and the IR drop through the hierarchy at 1.25 times
+  the power virus wait for that sign-off.
+- Sign-off's n-well item, which we hold to be a fault of the check (`tool:` row).
 
 ## Targets and measured results
 
@@ -60,31 +49,32 @@ Figures come from the commits and runs named; run records are in `runs/`.
 | top own cells | 14,000 estimate, 28,000 ceiling | 29,514 synthesized (over the ceiling; within sign-off's size bound) | top sign-off, RTL of adac0bc |
 | lane count | 16 to 20, nearest the cell estimate | 16 | trial synthesis, 33bd8e4 |
 | cycles per pixel on hits | 160/LANES = 10 | 10.016 | bench `+test=workload`, b38651f |
-| `bench_pixels_per_cycle` (locked goal) | at least 0.78 | 0.7832 (met; 0.751 before 8aa7c67); 0.7807 with the workload of df54e43, which keeps L2 busy (met, not yet in a sign-off run) | bench `+test=workload` in the slice's sign-off run, RTL of 8aa7c67, bench of 200f23f; `make sim`, bench of df54e43 |
+| `bench_pixels_per_cycle` (locked goal) | at least 0.78 | 0.7807 (met; 0.7832 with the earlier workload, which left L2 short, and 0.751 before 8aa7c67) | bench `+test=workload` in the slice's sign-off run of 8ca1002 (RTL of 8aa7c67, bench of df54e43) |
 | slice setup at SS, routed | met | +7.6 ps (sign-off) | slice sign-off, layout of 0978f41 |
 | slice hold at FF, routed | met | +0.9 ps (sign-off) | slice sign-off, layout of 0978f41 |
 | slice clock skew, routed | within the 100 ps budget with the top | 40.7 ps (sign-off; 107 ps before) | slice sign-off, layout of 0978f41 |
-| power-virus parts | every lane busy, L2 at full rate | lanes 97.59%, L2 0.9947 beats a cycle, 256x64 writes 0.1243 a macro a cycle, 64x64 reads 0.0976 (L2 0.964 and writes 0.1205 with the earlier workload) | `make sim`, bench of df54e43 on the RTL of 8aa7c67 (record "Power virus: refills at the full L2 rate") |
+| power-virus parts | every lane busy, L2 at full rate | lanes 97.59%, L2 0.9947 beats a cycle, 256x64 writes 0.1243 a macro a cycle, 64x64 reads 0.0976, lane operand toggle rate 0.460 (L2 0.964 and writes 0.1205 with the earlier workload) | bench figures in the slice's sign-off run of 8ca1002 (record "Power virus: refills at the full L2 rate") |
 | slice utilization | `make check-utilization` | 54% within a point, placed; the routed figure reported | 53.80% placed (pass), 55.35% routed (layout of 0978f41) |
 | top setup at SS | met | -3.4 ps (sign-off; 1 endpoint), the same in the flow's final report (missed) | top sign-off, layout of 4452c79 |
 | top hold at FF | met | -27.3 ps (sign-off; 97 endpoints), the same in the flow's final report (missed) | top sign-off, layout of 4452c79 |
 | top routing | no overflow, no violation | 197 overflow after four rounds of global route, 2 spacing violations at the notch after detailed route (missed) | `make top-route` and top sign-off, layout of 4452c79 |
 | top global route, rebuilt | no overflow, timing nearly met, before the detailed route | 31 overflow (22 at the L2 port, none in the hub's corner; 152 on 891c64d), setup +0.3 ps, hold +10.0 ps; detailed route stopped after two iterations at 3,333 violations (missed, not routed) | `make top-global-route` and `make top-route`, 6344ab2 (record "Hub corner: shift-path hold buffers, spread trials") |
 | SLVT share | at most 35% of cells | 16.3% slice, 20.0% top | `make check-slvt`, layouts of 3eee2ee and 4452c79 |
-| slice static IR drop | 0.6% per rail | 0.34% VDD, 0.33% VSS, over the workload's steady window | slice sign-off, layout of 0978f41 |
+| slice power and static IR drop | 0.6% per rail | 40.75 mW (an estimate: it rests on the macros' stated power), 0.34% VDD, 0.33% VSS, over the workload's steady window | slice sign-off of 8ca1002, layout of 0978f41 |
 | top static IR drop | 1.8% per rail | 1.70% VDD, 1.54% VSS | top sign-off, layout of 4452c79 |
-| line and branch coverage | 90% | 100% lines, 99.6% branches | slice sign-off, RTL of 8aa7c67, bench of 200f23f |
-| bench runs | all pass, under 40 s | 11 of 11 pass; 29.2 s of simulation | slice sign-off and `--only bench` of the top, RTL of 8aa7c67, bench of 200f23f |
-| mutants | 85% all, 70% control | slice 96.7% and 100%; top 93.3% and 95% | slice sign-off (bench of 200f23f); top `--only mutants` on 8aa7c67 with the same bench |
+| line and branch coverage | 90% | 100% lines, 99.6% branches | slice sign-off of 8ca1002 (bench of df54e43) |
+| bench runs | all pass, under 40 s | 11 of 11 pass; 31.1 s of simulation | slice sign-off of 8ca1002 (bench of df54e43) |
+| mutants | 85% all, 70% control | slice 96.7% and 100%; top 93.3% and 95% | slice sign-off of 8ca1002; top `--only mutants` with the bench of df54e43 (record "Power virus: refills at the full L2 rate") |
 | protocol models | no error or deadlock | both pass | `make model`, 784745d |
 
 ## Sign-off of the slice
 
-The whole run on the routed slice (`signoff run signoff/falconet_slice.toml -j 6
---record`, layout built with the structured clock tree of 0978f41, RTL of 8aa7c67,
-bench of 200f23f, power over the workload's steady window from 3218a86 on) ends in
-SIGNOFF PASS with 28 checks passed. Its figures are in `runs/signoff.csv`. The slice's
-earlier layout (3eee2ee, builder's clock tree with 2,222 delay buffers) had passed as
+The whole run on the routed slice (`signoff run signoff/falconet_slice.toml -j 4
+--record`, recorded in 8ca1002: layout built with the structured clock tree of
+0978f41, RTL of 8aa7c67, bench of df54e43, power over the workload's steady window)
+ends in SIGNOFF PASS with 28 checks passed. Its figures are in `runs/signoff.csv`. The
+same layout had passed with the earlier workload (bench of 200f23f, 40.54 mW). The
+slice's earlier layout (3eee2ee, builder's clock tree with 2,222 delay buffers) had passed as
 well, with 107 ps of register spread (record "Clock trees rebuilt, throughput met,
 slice signed off again").
 
@@ -96,9 +86,9 @@ slice signed off again").
 | equiv, rtl, structure, crossings, design, size | pass |
 | bench, gatesim (three power-up states), coverage, mutants | pass (coverage 100% lines, 99.6% branches; mutants 96.7%, control 100%) |
 | placement, grid, routing, drc, lvs, macros | pass (ASAP7 has no LVS deck; the fakeram macros have no layout) |
-| power | pass: 40.54 mW over the workload's steady window (an estimate, from the macros' stated power) |
+| power | pass: 40.75 mW over the workload's steady window (an estimate, from the macros' stated power) |
 | ir | pass: 0.34% VDD and 0.33% VSS against 0.6% |
-| goals | pass: bench_pixels_per_cycle 0.7832 |
+| goals | pass: bench_pixels_per_cycle 0.7807 |
 
 ![slice IR map](runs/falconet_slice_ir.png)
 
@@ -132,6 +122,18 @@ first sign-off" in `runs/`).
 | goals | open: bench_pixels_per_cycle 0.7508 against 0.78 |
 
 ![top IR map](runs/falconet_tex_ir.png)
+
+## RTL freeze
+
+The RTL was frozen at commit e9855ce. A later change needs a reason from a report, a
+review or a failing test. Three have been made since. adac0bc keeps only the upper
+bits of the share adapter's cube_step and step_increase, for the top's `rtl` report.
+c808e27 lets the L2 port hand the arbiter its registered ready, for the top's last
+setup path and worst slew (the request FIFO's valid went to the port and back within
+one cycle). 8aa7c67 deepens the distributor's order FIFO from 128 to 256, for the
+throughput goal (0.751 against 0.78), and clears the fill check's assertion guard from
+the reset pin, so the bench can check from the first cycle. All 11 bench runs pass on
+8aa7c67.
 
 ## Using it
 
@@ -245,9 +247,9 @@ Measured misses stand in `signoff/pending` with their figures. Known now:
 - The register ring's hop field has 4 bits, so one host reaches 16 tops, not 48
   (`doc/integration.rst` proposes three rings of 16).
 - The workload now keeps L2 busy (0.9947 beats a cycle, 5 of 961 pacer slots
-  dropped), and the pixel rate falls to 0.7807, 0.0007 above the goal. The power and
-  IR figures of both levels were taken over the earlier workload and must be run
-  again. A 16-entry result FIFO in the slice gave 0.786 to 0.792 pixels a cycle in a
+  dropped), and the pixel rate falls to 0.7807, 0.0007 above the goal. The slice's
+  sign-off ran again on it (8ca1002: 40.75 mW, IR 0.34% and 0.33%); the top's power
+  and IR figures above still come from the earlier workload. A 16-entry result FIFO in the slice gave 0.786 to 0.792 pixels a cycle in a
   scratch build, but it would change the signed-off slice (record "Power virus:
   refills at the full L2 rate").
 - Mutants that survive the bench and are argued equivalent in the specification's
