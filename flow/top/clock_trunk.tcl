@@ -361,13 +361,17 @@ proc tighten_gated_branches {limit} {
 }
 
 # Register groups of clock clk: each spine apart, each slice's clock pin, the L2 port,
-# the other units in the south channel below the slices (fill router and reset
-# control), the ring node in the middle channel west of spine 0, and the hub with the
-# rest. The L2 port is a group of its own because its registers are port registers,
-# which sign-off holds to the mean arrival: within the south group they arrived 25 ps
-# after its median, and 51 ps after the mean once routed (sign-off run of 6d14c36).
+# the fill port, the other units in the south channel below the slices (the fill
+# router's tracker and the reset control), the ring node in the middle channel west of
+# spine 0, and the hub with the rest. The L2 port and the fill port are groups of their
+# own because their registers are port registers, which sign-off holds to the mean
+# arrival. Within the south group the L2 port's registers arrived 25 ps after its
+# median, and 51 ps after the mean once routed (sign-off run of 6d14c36). The fill
+# port's 269 registers span 100 um of the fill pins, and as the bulk of the south
+# group they stood up to 50.5 ps after the mean at SS (tree of 4452c79).
 set south_units {^(u_fill_router|u_reset_ctrl)\M}
 set l2_port_units {^u_l2_port\M}
+set fill_port_units {^u_fill_router/(beat_|ready\M)}
 set ring_units {^u_ring_node\M}
 set clock_leaf_group [dict create]
 
@@ -385,6 +389,10 @@ proc top_clock_group {pin} {
     }
     if {[regexp $::l2_port_units $name]} {
         return l2port
+    }
+    if {[regexp $::fill_port_units $name]
+            && [lindex [[[sta::sta_to_db_pin $pin] getInst] getLocation] 1] <= [um $::south_channel_top]} {
+        return fill
     }
     if {[regexp $::south_units $name]} {
         set inst [[sta::sta_to_db_pin $pin] getInst]
@@ -547,10 +555,13 @@ proc build_top_clock_tree {buffers slice_lib report} {
     $south_net setSigType CLOCK
     set l2_port_net [odb::dbNet_create $block clk_l2port]
     $l2_port_net setSigType CLOCK
+    set fill_net [odb::dbNet_create $block clk_fill]
+    $fill_net setSigType CLOCK
     set ring_net [odb::dbNet_create $block clk_ring]
     $ring_net setSigType CLOCK
     set hub_count 0
     set south_count 0
+    set fill_count 0
     foreach iterm [$clock_net getITerms] {
         set inst [$iterm getInst]
         set name [$inst getName]
@@ -563,6 +574,9 @@ proc build_top_clock_tree {buffers slice_lib report} {
         } elseif {[regexp $::l2_port_units $name]} {
             $iterm connect $l2_port_net
             incr south_count
+        } elseif {[regexp $::fill_port_units $name] && [lindex [$inst getLocation] 1] <= [um $bottom_y0]} {
+            $iterm connect $fill_net
+            incr fill_count
         } elseif {[regexp $::south_units $name] && [lindex [$inst getLocation] 1] > [um $bottom_y0]} {
             # The reset controller's registers that the placer drew up a spine's
             # channel join that spine's tree, and those in the middle channel the hub's,
@@ -598,7 +612,8 @@ proc build_top_clock_tree {buffers slice_lib report} {
     foreach {name net x y} [list clkhub_root $hub_net [expr {$x1 - 2.0}] $middle_y \
             clksouth_root $south_net $port_x [expr {$port_y + 1.0}] \
             clkring_root $ring_net [expr {$x0 - 40.0}] $middle_y \
-            clkl2port_root $l2_port_net $port_x [expr {$port_y + 2.0}]] {
+            clkl2port_root $l2_port_net $port_x [expr {$port_y + 2.0}] \
+            clkfill_root $fill_net [expr {$port_x + 2.0}] [expr {$port_y + 2.0}]] {
         set root [odb::dbInst_create $block [[ord::get_db] findMaster $node_buffer] $name]
         $root setLocation [um $x] [um $y]
         $root setPlacementStatus PLACED
@@ -606,7 +621,8 @@ proc build_top_clock_tree {buffers slice_lib report} {
         [$root findITerm Y] connect $net
         lappend group_roots [$root findITerm A]
     }
-    puts "clock tree: spine registers [join $counts {, }], hub $hub_count, south channel $south_count"
+    puts "clock tree: spine registers [join $counts {, }], hub $hub_count, south channel $south_count,\
+        fill port $fill_count"
 
     # The builder: the trees of the hub, the south channel and the ring node, and the
     # ring clock's
@@ -615,6 +631,90 @@ proc build_top_clock_tree {buffers slice_lib report} {
         -repair_clock_nets
 
     tighten_gated_branches 24
+
+    # Ring clock leaves
+    # The builder leaves ring_clk's leaf buffers on the branch points of its H-tree, at
+    # the west end of the ring node's registers, and the legalizer moves them little:
+    # on the placement of 6344ab2, clkbuf_4_15__f_ring_clk stood 33 um west of its 18
+    # registers, and clkbuf_4_0__f_ring_clk drove three registers in the middle channel
+    # and the ring reset synchronizer 75 um south of them. Each leaf buffer goes to the
+    # centre of its registers, a register more than 25 um from the others gets a leaf
+    # buffer of its own on the same branch, and after the first legalization the leaf
+    # buffers are held FIRM, so that later legalizations keep them there.
+    set ring_leaves {}
+    set nets [list [[$block findBTerm ring_clk] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set registers {}
+        set dummies {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            # The builder's dummy loads here are buffers and inverters as well.
+            if {[string match clkload* [$inst getName]]} {
+                lappend dummies $inst
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                lappend registers $iterm
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {![llength $registers] || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        # Clusters split where the registers lie 25 um apart, first by height, then
+        # across
+        set clusters [list [lmap iterm $registers {list $iterm {*}[[$iterm getInst] getLocation]}]]
+        foreach by {2 1} {
+            set split {}
+            foreach cluster $clusters {
+                set part {}
+                set last ""
+                foreach sink [lsort -integer -index $by $cluster] {
+                    if {$last ne "" && [lindex $sink $by] - $last > [um 25.0]} {
+                        lappend split $part
+                        set part {}
+                    }
+                    lappend part $sink
+                    set last [lindex $sink $by]
+                }
+                lappend split $part
+            }
+            set clusters $split
+        }
+        set leaf [$driver getInst]
+        set feed [[$leaf findITerm A] getNet]
+        set index 0
+        foreach cluster $clusters {
+            set x [expr {round([tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 1}]] / double([llength $cluster]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 2}]] / double([llength $cluster]))}]
+            if {$index == 0} {
+                $leaf setLocation $x $y
+                foreach dummy $dummies {
+                    $dummy setLocation $x $y
+                }
+                lappend ring_leaves $leaf
+            } else {
+                set name [$leaf getName]_part$index
+                set out [clock_buffer $name [[$leaf getMaster] getName] [expr {double($x) / $::dbu}] \
+                    [expr {double($y) / $::dbu}] $feed]
+                foreach sink $cluster {
+                    [lindex $sink 0] disconnect
+                    [lindex $sink 0] connect $out
+                }
+                lappend ring_leaves [$block findInst $name]
+            }
+            incr index
+        }
+    }
+    puts "clock tree: [llength $ring_leaves] ring_clk leaf buffers placed at their registers"
 
     # The builder's buffers between the port and the two roots give way to the trunk.
     set removed {}
@@ -652,7 +752,7 @@ proc build_top_clock_tree {buffers slice_lib report} {
     set ::trunk_centre [list $x1 $middle_y]
     set centre [clock_path clktrunk_up $trunk_buffer $clock_net \
         [list [list $port_x $port_y] [list $x1 $port_y] [list $x1 $middle_y]] $step 1]
-    lassign $group_roots hub_input south_input ring_input l2_port_input
+    lassign $group_roots hub_input south_input ring_input l2_port_input fill_input
     $hub_input connect $centre
     # The south channel's units and the L2 port stand beside the clock pin, but take
     # their clock from the trunk's centre, down a return path built like the trunk.
@@ -663,6 +763,7 @@ proc build_top_clock_tree {buffers slice_lib report} {
             [list $port_x [expr {$port_y + 3.0}]]] $step]
     $south_input connect $back
     $l2_port_input connect $back
+    $fill_input connect $back
     set west [clock_path clktrunk_west $trunk_buffer $centre \
         [list [list $x1 $middle_y] [list $x0 $middle_y]] $step]
     # The ring node stands in the middle channel just west of spine 0, where the west
@@ -676,7 +777,8 @@ proc build_top_clock_tree {buffers slice_lib report} {
         [clock_path clktrunk_spine3 $trunk_buffer $west [list [list $x0 $middle_y] [list $x3 $y3]] $step]]
 
     # Slice pair drivers and spine roots at each node, and the spines' trees
-    set roots [dict create hub $hub_input south $south_input ring $ring_input l2port $l2_port_input]
+    set roots [dict create hub $hub_input south $south_input ring $ring_input l2port $l2_port_input \
+        fill $fill_input]
     set ::spine_nodes {}
     for {set spine 0} {$spine < 4} {incr spine} {
         lassign [lindex $nodes $spine] x y
@@ -706,7 +808,10 @@ proc build_top_clock_tree {buffers slice_lib report} {
     set hub_subroots [hub_subroots $hub_net]
     set_propagated_clock [all_clocks]
     detailed_placement
-    balance_group_leaves {hub hub_gated south l2port ring spine0 spine1 spine2 spine3} 12.0 \
+    foreach leaf $ring_leaves {
+        $leaf setPlacementStatus FIRM
+    }
+    balance_group_leaves {hub hub_gated south l2port fill ring spine0 spine1 spine2 spine3} 12.0 \
         [file rootname $report]_leaves.txt
 
     # Balance at SS and FF together
@@ -734,7 +839,10 @@ proc build_top_clock_tree {buffers slice_lib report} {
     # hold counts the clock from a reference register's early arrival to the port
     # register's late one, and its setup at SS left 3.8 ps for hold buffers (trial on
     # the placement of 4452c79), so hold at FF missed by 11 ps with every group met.
-    set fast_offsets [dict create l2port 15.0]
+    # The fill port takes the same offset. Balanced to the others, it stood 5 to 12 ps
+    # after the mean at FF, and at global route its inputs took up to nine hold buffers
+    # and missed setup at SS by 5.5 ps (l2_fill_data[25], first trial of its group).
+    set fast_offsets [dict create l2port 15.0 fill 15.0]
     set scale [dict create]
     set predicted [dict create]
     set previous [dict create]
@@ -854,6 +962,27 @@ proc build_top_clock_tree {buffers slice_lib report} {
             }
         }
         puts $channel [format "    top registers %.1f to %.1f ps" [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
+        set ring {}
+        dict for {pin corners} [dict get [::clock_arrival::latencies] ring_clk] {
+            lappend ring [expr {[dict get $corners $key] * 1e12}]
+        }
+        puts $channel [format "    ring_clk registers %.1f to %.1f ps" [tcl::mathfunc::min {*}$ring] [tcl::mathfunc::max {*}$ring]]
+    }
+
+    # Clock-pin slew of the registers, at the slower loaded corner
+    set slews [dict create]
+    dict for {clock pins} [::clock_arrival::latencies] {
+        dict for {pin corners} $pins {
+            set group [expr {$clock eq "clk" ? [top_clock_group $pin] : $clock}]
+            set slew [get_property $pin slew_max]
+            if {![dict exists $slews $group] || $slew > [lindex [dict get $slews $group] 0]} {
+                dict set slews $group [list $slew [get_full_name $pin]]
+            }
+        }
+    }
+    puts $channel "worst clock-pin slew by group, slower loaded corner:"
+    foreach group [lsort [dict keys $slews]] {
+        puts $channel [format "  %-16s %6.1f ps at %s" $group {*}[dict get $slews $group]]
     }
     close $channel
     puts [exec cat $report]
@@ -984,7 +1113,8 @@ proc top_group_latencies {nodes insertion corner} {
     set gated [median [dict get $groups hub_gated]]
     set ::hub_split [expr {$free - $gated}]
     set late [dict create hub [expr {max($free, $gated)}] south [median [dict get $groups south]] \
-        ring [median [dict get $groups ring]] l2port [median [dict get $groups l2port]]]
+        ring [median [dict get $groups ring]] l2port [median [dict get $groups l2port]] \
+        fill [median [dict get $groups fill]]]
     dict for {group times} $groups {
         if {[string match spine*_column* $group]} {
             dict set late $group [median $times]

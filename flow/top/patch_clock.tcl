@@ -14,7 +14,7 @@ set slice_lib [lindex [env_or EXTRA_LIBS_SS {}] 0]
 # Group roots
 # A register's group is the root it hangs on, found by walking up its clock net.
 set root_patterns {
-    {^clk(hub|south|ring|l2port)_root$} {}
+    {^clk(hub|south|ring|l2port|fill)_root$} {}
     {^clkspine_root(\d)$} spine
     {^clkspine(\d)_column(\d+)$} spine
     {^clkslice_pair(\d)$} pair
@@ -122,8 +122,9 @@ set flavour_ratio [dict create L {1.0 1.0} SL {0.828 0.907} R {1.330 1.186}]
 
 set slice_latency [dict create ss [slice_register_latency $slice_lib ss] \
     ff [slice_register_latency $slice_lib ff]]
-# The L2 port's registers stand 15 ps ahead at FF, as the tree stage sets them.
-set fast_offsets [dict create l2port 15.0]
+# The L2 port's and the fill port's registers stand 15 ps ahead at FF, as the tree
+# stage sets them.
+set fast_offsets [dict create l2port 15.0 fill 15.0]
 
 set channel [open $report_dir/patch_clock.txt w]
 puts $channel [format "slice register latency %.1f ps at SS, %.1f ps at FF" \
