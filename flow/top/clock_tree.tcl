@@ -35,6 +35,123 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# Fill bus repeaters
+# Placement's slew repair buffers each fill bit on its way west to spine 0 from the
+# load back, so every bit's repeaters stand at the same distances from spine 0's fill
+# stage, whatever the place of its port register. On the placement of 6344ab2 that put
+# 271 BUFx16f at x = 378 to 397 um, beside the L2 request port, the clock pin and the
+# tracker, where the M5 straps' via stacks take horizontal tracks, and 22 of the global
+# route's 31 overflow lay there. The repeaters of each such chain are set evenly
+# between its driver and its load instead, which spreads them as far apart as the port
+# registers. They keep their rows, and the first legalization below makes them legal.
+# A buffer that drives several loads stays, and starts chains of its own.
+set south_top [tcl::mathfunc::min {*}[lmap slice $slice_boxes {lindex $slice 1}]]
+set starts {}
+foreach inst [$block getInsts] {
+    if {[string match u_fill_router/* [$inst getName]]} {
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend starts $output
+            }
+        }
+    }
+}
+set spread 0
+while {[llength $starts]} {
+    set output [lindex $starts 0]
+    set starts [lrange $starts 1 end]
+    lassign [$output getAvgXY] - start_x
+    foreach load [[$output getNet] getITerms] {
+        if {[$load isOutputSignal]} {
+            continue
+        }
+        set chain {}
+        set end $load
+        while {[string match BUF* [[[$end getInst] getMaster] getName]]} {
+            set buffer [$end getInst]
+            lassign [$buffer getLocation] x y
+            if {$y >= $south_top || $x >= $start_x} {
+                break
+            }
+            set loads [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
+                expr {[$iterm isOutputSignal] ? [continue] : $iterm}
+            }]
+            if {[llength $loads] != 1} {
+                lappend starts [$buffer findITerm Y]
+                set chain {}
+                break
+            }
+            lappend chain $buffer
+            set end [lindex $loads 0]
+        }
+        lassign [$end getAvgXY] - end_x
+        if {[llength $chain] < 2 || $end_x >= [lindex [[lindex $chain end] getLocation] 0]} {
+            continue
+        }
+        set step [expr {($start_x - $end_x) / double([llength $chain] + 1)}]
+        set index 0
+        foreach buffer $chain {
+            incr index
+            $buffer setLocation [expr {round($start_x - $index * $step)}] [lindex [$buffer getLocation] 1]
+            incr spread
+        }
+    }
+}
+puts "clock tree: $spread fill bus repeaters spread between their drivers and loads"
+
+# Fill tracker
+# The fill router's cells west of its pins (the L2 tracker, the drain flag and the
+# fill valids, 113 cells) lay across x = 369 to 408 um and three M5 strap columns.
+# With the repeaters spread, 64 of their nets still crossed the column at 389.1 um,
+# where the fill bus takes most of the horizontal tracks, and that column kept 4 of the
+# 6 overflow left at the L2 port. These cells are drawn together, in their order,
+# into the gap between the last two strap columns before the fill pins.
+set fill_west [tcl::mathfunc::min {*}[lmap bterm [$block getBTerms] {
+    expr {[string match l2_fill_* [$bterm getName]] ? [[[lindex [$bterm getBPins] 0] getBBox] xMin] : [continue]}
+}]]
+set straps {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5" && [$wire yMin] < $south_top
+                    && [$wire xMax] < $fill_west} {
+                lappend straps [list [$wire xMin] [$wire xMax]]
+            }
+        }
+    }
+}
+# A VDD and a VSS strap 0.072 um apart make one column.
+set columns {}
+foreach strap [lsort -integer -index 0 $straps] {
+    lassign $strap x0 x1
+    if {[llength $columns] && $x0 - [lindex $columns end 1] < [expr {round(1.0 * $dbu)}]} {
+        lset columns end 1 [expr {max($x1, [lindex $columns end 1])}]
+    } else {
+        lappend columns [list $x0 $x1]
+    }
+}
+set gap_west [expr {[lindex $columns end-1 1] + round(0.3 * $dbu)}]
+set gap_east [expr {[lindex $columns end 0] - round(0.3 * $dbu)}]
+set tracker {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    if {[string match u_fill_router/* $name] && ![string match u_fill_router/beat_* $name]
+            && $x < $fill_west && $y < $south_top} {
+        lappend tracker $inst
+    }
+}
+set xs [lmap inst $tracker {lindex [$inst getLocation] 0}]
+set low [tcl::mathfunc::min {*}$xs]
+set span [expr {max(1, [tcl::mathfunc::max {*}$xs] - $low)}]
+foreach inst $tracker {
+    lassign [$inst getLocation] x y
+    set room [expr {$gap_east - $gap_west - [[$inst getMaster] getWidth]}]
+    $inst setLocation [expr {$gap_west + round(double($x - $low) / $span * $room)}] $y
+}
+puts [format "clock tree: %d fill tracker cells drawn into x = %.1f to %.1f um" [llength $tracker] \
+    [expr {$gap_west / double($dbu)}] [expr {$gap_east / double($dbu)}]]
+
 set slice_lib [env_or EXTRA_LIBS_SS {}]
 if {$slice_lib eq ""} {
     error "clock_tree: EXTRA_LIBS_SS names no slice view"
