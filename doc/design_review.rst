@@ -478,3 +478,13 @@ outputs of the top of 4452c79 and the slice of 0978f41, flat timing in func mode
 now counts from the top's ``u_distributor/request_data[80]`` and reads setup -3.4 ps,
 the top's own sign-off figure (those two layouts do not belong together, since that
 top was balanced for the old slice, so their hold and skew say nothing).
+
+C2 and C5 were then met at the tree stage (e8c9b3a, record "Fill port group, ring clock
+leaves and the L2 port's overflow"). The fill port's registers form a group of their
+own beside the L2 port's, 15 ps ahead at FF like it, and lie -10.3 to +12.9 ps from the
+mean at global route over SS, TT and FF. The ring clock's leaf buffers, which the
+builder had left on its H-tree's branch points, now stand at their registers and are
+held FIRM. At global route the ring clock's worst clock-pin slew at TT went from 75.7
+ps (48 pins over 60 ps) to 18.8 ps.
+Both were measured on the placement of 6344ab2 at global route. Their covering runs,
+sign-off's clocks item on a routed top, have not run.

@@ -70,6 +70,10 @@ top placement, req. bufs  6344ab2 placement      -27.5     -71.0     +17.9 (SS) 
 top clock tree, req. bufs 6344ab2 clock tree     -33.7     -33.7     +10.0      33 (d)     not routed 2,354 hold buffers
 top global route, req. b. 6344ab2 global route   +0.3      0         +10.0      31         not routed 5_global stage, 1,442 s
 top detailed route, req.  6344ab2 detailed route not timed not timed not timed  31         3,333 (f)  stopped in iteration 2
+top clock tree, trial 1   scratch clock tree     -4.7      -7.9      +10.0      8 (d)      not routed 2,303 hold buffers
+top global route, trial 1 scratch global route   -5.5      -12.2     +9.8       8          not routed 5_global stage, 1,235 s
+top clock tree, groups    93b626e clock tree     -34.3     -34.3     +10.0      14 (d)     not routed 2,171 hold buffers
+top global route, groups  93b626e global route   -0.3      -0.3      +10.0      14         not routed 5_global stage, 1,356 s
 ========================= ======= ============== ========= ========= ========== ========== ========== ====================
 
 The scratch top placement row comes from a top netlist older than cdd452b; its
@@ -121,4 +125,9 @@ the stage's last congestion report. (e) Violations after the router's third iter
 every cell of no group inside a fence join its group before each legalization.
 (f) Violations after the router's second iteration (0 and 1); stopped 10% into the
 third to end the session.
+
+The rows of trial 1 and 93b626e are in "Fill port group, ring clock leaves and the L2
+port's overflow". Both ran on the placement of 6344ab2 with four threads, trial 1 with
+an earlier state of the tree stage's scripts. Their first global route's overflow is
+the router's own total, which reads 32 for the tree row of 6344ab2.
 
