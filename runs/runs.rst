@@ -74,6 +74,9 @@ top clock tree, trial 1   scratch clock tree     -4.7      -7.9      +10.0      
 top global route, trial 1 scratch global route   -5.5      -12.2     +9.8       8          not routed 5_global stage, 1,235 s
 top clock tree, groups    93b626e clock tree     -34.3     -34.3     +10.0      14 (d)     not routed 2,171 hold buffers
 top global route, groups  93b626e global route   -0.3      -0.3      +10.0      14         not routed 5_global stage, 1,356 s
+top placement, fill feet  scratch placement      -48.6     -85.0     +17.4 (SS) not routed not routed 60% utilization
+top clock tree, fill feet scratch clock tree     -23.0     -23.0     +10.0      21 (d)     not routed 1,896 hold buffers
+top global route, fill f. scratch global route   +0.9      0         +10.0      17         not routed 5_global stage, 1,452 s
 ========================= ======= ============== ========= ========= ========== ========== ========== ====================
 
 The scratch top placement row comes from a top netlist older than cdd452b; its
@@ -126,8 +129,10 @@ every cell of no group inside a fence join its group before each legalization.
 (f) Violations after the router's second iteration (0 and 1); stopped 10% into the
 third to end the session.
 
-The rows of trial 1 and 93b626e are in "Fill port group, ring clock leaves and the L2
-port's overflow". Both ran on the placement of 6344ab2 with four threads, trial 1 with
-an earlier state of the tree stage's scripts. Their first global route's overflow is
-the router's own total, which reads 32 for the tree row of 6344ab2.
+The rows of trial 1, 93b626e and the fill feet are in "Fill port group, ring clock
+leaves and the L2 port's overflow". Trial 1 and 93b626e ran on the placement of 6344ab2
+with four threads, trial 1 with an earlier state of the tree stage's scripts. The fill
+feet rows placed the top again at four threads with spine 0's fill stages centred, and
+that change was not kept. Their first global route's overflow is the router's own
+total, which reads 32 for the tree row of 6344ab2.
 

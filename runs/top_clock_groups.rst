@@ -77,7 +77,9 @@ hold repair at global route then took up to nine hold buffers, which cost setup 
 
 The group therefore takes the L2 port's offset and stands 15 ps ahead at FF. Its
 registers then lie -8.8 to -1.6 ps from the mean at FF, and nothing through the fill
-inputs is among the global route's setup paths.
+inputs is among the global route's setup paths. The group's worst clock-pin slew at TT
+at global route is 45.7 ps (40.5 ps on main), on a leaf of the builder's that drives
+20 registers over 27 um. That is under the limit but no better than before.
 
 Ring clock leaves (C5)
 ----------------------
@@ -167,9 +169,41 @@ the same. In each of the three databases, 107 to 109 nets cross y = 12.3 um with
 x = 155.6 to 157.3 um, the east side of spine 0's channel, where gcell edges take 21
 to 27 wires, and half of each run's overflow lies on edges of capacity 0 over the
 slices' edges. Placement puts spine 0's fill stages on the free spot nearest the fill
-pins, so they fill the spine's south-east corner first, and every fill bit turns up
-along the spine's east 2 um. Targeting those stages at the middle of the spine would
-spread the turns over its 12 um. That is a placement change and was not tried.
+pins, so they fill the spine's south-east corner first, and we took that for the cause.
+
+A third run (scratch, four threads, from the floorplan of 6344ab2 with the tree stage
+of 93b626e) aimed the fill stages of every spine at the middle of the spine's foot in
+``flow/top/place.tcl``. It did not help, and the change was not kept:
+
+======================================= ================ ================
+figure                                  93b626e          fill stages
+                                                         centred
+======================================= ================ ================
+setup at placement (TNS)                -27.5 (-71.0) ps -48.6 (-85.0) ps
+setup after the tree                    -34.3 ps         -23.0 ps
+hold buffers, tree stage                2,171            1,896
+first global route overflow             14               21
+overflow after the repairs              14               17
+at the L2 port                          0                3
+at spine 0's foot                       12               11
+elsewhere                               2                3 (middle
+                                                         channel's west
+                                                         end)
+setup at global route (TNS)             -0.3 (-0.3) ps   +0.9 (0) ps
+hold at global route                    +10.0 ps         +10.0 ps
+stage times, placement to global route  main's, 306 s,   696 s, 314 s,
+                                        1,356 s          1,452 s
+======================================= ================ ================
+
+The loads of the nets in the east band spread from x = 152 to 156 um over x = 148 to
+156 um, but the nets crossing y = 12.3 um, counted in four bands across the spine from
+west to east, stayed the same (200, 195, 110 and 109 in 93b626e, 204, 200, 109 and 107
+with the stages centred). The spine's foot is full across its width, and the stages'
+places do not set where the bus enters it. The worst placement path of that run lies in the hub (from
+``u_req_intake/u_fifo.read_pointer[0]`` to ``u_distributor/request_valid[7]``), away
+from the change, and the run's other differences come from a new placement at four
+threads. Its fill port registers lay +2.4 to +18.0 ps from the mean at TT at global
+route, with 53.6 ps of clock slew.
 
 Not done
 --------
@@ -182,6 +216,8 @@ Not done
   sees them piled up. Moving the step into ``flow/top/place.tcl`` after its last
   repair has not been tried.
 - Spine 0's foot (above) and the two capacity-0 edges at the hub's corner remain.
+- The fill port's leaves are the builder's clusters of 20 registers along 100 um of
+  pins; their slew was not worked on.
 - The reset controller's synchronizer on ring_clk now has a leaf buffer beside it, but
   the region for the reset controller that review C4 asks for is not made.
 - The runs used four threads, so their figures are not directly comparable with
