@@ -368,7 +368,8 @@ proc tighten_gated_branches {limit} {
 # arrival. Within the south group the L2 port's registers arrived 25 ps after its
 # median, and 51 ps after the mean once routed (sign-off run of 6d14c36). The fill
 # port's 269 registers span 100 um of the fill pins, and as the bulk of the south
-# group they stood up to 50.5 ps after the mean at SS (tree of 4452c79).
+# group they stood up to 50.5 ps after the mean at SS (the tree stage that review C2
+# timed).
 set south_units {^(u_fill_router|u_reset_ctrl)\M}
 set l2_port_units {^u_l2_port\M}
 set fill_port_units {^u_fill_router/(beat_|ready\M)}
