@@ -153,7 +153,10 @@ worst clock-tree slew at TT, 104.9 ps on ``clkspine1_branch6/A`` at the tree sta
 the same in all three. The tree stage's setup miss is a path from
 ``u_l2_port/skid_valid`` to ``u_l2_arbiter/reserved`` in all three runs, and none of
 the global routes lists it among its worst paths. The miss at global route in 93b626e
-is one endpoint of the distributor's order FIFO.
+is one endpoint of the distributor's order FIFO. Both stages were run once more at
+a868d4c, whose only change to them is a comment, and gave the same ``cts_groups.txt``
+and ``grt_congestion.rpt`` byte for byte, with the same slacks and hold buffers (292 s
+and 1,181 s, 4.8 GB).
 
 Global-route overflow of 93b626e after the repairs, drawn by
 ``scripts/congestion_map.tcl`` (red: edges with capacity, orange: edges of capacity
