@@ -234,8 +234,15 @@ Measured misses stand in `signoff/pending` with their figures. Known now:
   - The L2 port's inputs have little room between setup and hold, because the 5%
     derate falls on a clock path of about 760 ps that the reference register does
     not share.
-  - The fill router's port registers, the ring clock's leaf buffers and the reset
-    controller's synchronizers are open review findings (C2, C4 in part, C5).
+  - The fill router's port registers now form a clock group of their own and the
+    ring clock's leaf buffers stand at their registers (review findings C2 and C5),
+    and the tree stage spreads the fill bus's repeaters, which placement had piled
+    at the L2 port. On the placement of 6344ab2 at global route that left no
+    overflow at the L2 port (14 in all, against 31) and took the ring clock's worst
+    clock-pin slew at TT from 75.7 to 18.8 ps (record "Fill port group, ring clock
+    leaves and the L2 port's overflow", 93b626e, four threads). These changes came
+    after the detailed route of 6344ab2 had started, so that route does not hold
+    them. The reset controller's synchronizers (C4 in part) are still open.
 - Flat timing has not run on the new layouts; on those of 4452c79 it failed on
   181 to 202 ps of skew. The slice's own spread is now 40.7 ps (sign-off) and the
   top's own registers span 51.6 ps at SS at the tree stage. The slice's hold at FF
