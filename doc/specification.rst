@@ -1078,12 +1078,16 @@ padding is therefore a mix of LVT, SLVT and RVT buffers, whose delays scale diff
 between the corners, chosen to meet the target at both. The L2 port's registers stand
 15 ps ahead of the others at FF. Their ready input's hold counts from a reference
 register's early arrival to theirs late, and its setup at SS leaves no room for hold
-buffers. Once routed, the groups move against each other, since a wire keeps its
+buffers. The fill port's registers behind the L2 fill pins form a group of their own
+beside the L2 port's and take the same offset, since hold buffers on the fill inputs
+cost their setup at SS. Once routed, the groups move against each other, since a wire keeps its
 delay at every corner while the padding cells scale. The patch stage after the
 detailed route therefore times the groups' median arrivals on the extracted
 parasitics at SS and FF and changes the flavour of each group's padding buffers until
 the groups meet one target at each corner. A flavour swap keeps the cell's footprint,
-so no wire changes. ``ring_clk`` has a small tree in the ring node. Clock gates are the
+so no wire changes. ``ring_clk`` has a small tree in the ring node. Its leaf buffers
+are placed at the centre of their registers and fixed before the later legalizations,
+and a register more than 25 um from the others gets a leaf buffer of its own. Clock gates are the
 kit's ICG behind the ``clock_gate`` wrapper.
 
 The slice's tree is built by structure rather than by the tree builder. Every
