@@ -77,6 +77,7 @@ top global route, groups  93b626e global route   -0.3      -0.3      +10.0      
 top placement, fill feet  scratch placement      -48.6     -85.0     +17.4 (SS) not routed not routed 60% utilization
 top clock tree, fill feet scratch clock tree     -23.0     -23.0     +10.0      21 (d)     not routed 1,896 hold buffers
 top global route, fill f. scratch global route   +0.9      0         +10.0      17         not routed 5_global stage, 1,452 s
+top detailed route, again 6344ab2 detailed route not timed not timed not timed  31         63 (g)     stopped in iteration 12
 ========================= ======= ============== ========= ========= ========== ========== ========== ====================
 
 The scratch top placement row comes from a top netlist older than cdd452b; its
@@ -136,3 +137,8 @@ feet rows placed the top again at four threads with spine 0's fill stages centre
 that change was not kept. Their first global route's overflow is the router's own
 total, which reads 32 for the tree row of 6344ab2.
 
+(g) The detailed route of 6344ab2 started again on the same global route: 86
+violations after its eleventh iteration, 63 halfway through the twelfth (the router's
+first "stubborn tiles" iteration), when we stopped it four hours in (record "Hub
+corner: shift-path hold buffers, spread trials", section "Detailed route of 6344ab2,
+second start").

@@ -266,6 +266,42 @@ landing checks run; at that pace it could not have ended within the session. No
 routed database of the new top exists. The global route of 6344ab2 stays in the build,
 and the detailed route starts from it.
 
+Detailed route of 6344ab2, second start (stopped)
+-------------------------------------------------
+
+``make top-route`` was later started again on the same global route (eight threads),
+with the build's hashes unchanged. The first two iterations repeated the
+stopped run's counts exactly. The router's log names its later iterations "guides
+tiles" (8 to 11) and "stubborn tiles" (12 on):
+
+=========== ============== ====================== =====================
+iteration   violations     minutes, after the     kind
+                           iteration's start
+=========== ============== ====================== =====================
+0           17,465         30 (pin access before) optimization
+1           3,333          41                     optimization
+2           2,782          29                     optimization
+3           445            23                     optimization
+4           192            15                     optimization
+5           132            12                     optimization
+6           111            11                     optimization
+7           100            9                      optimization
+8           88             5                      guides tiles
+9           88             5                      guides tiles
+10          86             5                      guides tiles
+11          86             5                      guides tiles
+12          63 at 50%      about 50 so far        stubborn tiles
+=========== ============== ====================== =====================
+
+From iteration 7 on the count fell by a few a round, and the first stubborn-tiles
+iteration ran about ten minutes for each tenth of the die. The peak memory was 21.8
+GB. At that pace the route could not have ended, been finished and been signed off
+within the session, so we stopped it four hours in, to run the tree stage
+and global route of the later tree changes on the machine instead (record "Fill port
+group, ring clock leaves and the L2 port's overflow"). The router writes its violation
+report only at its end, so where the last 63 lay is not known. Most of the 31 overflow
+of this global route lay at the L2 port, which the later changes clear.
+
 Not done
 --------
 
