@@ -111,6 +111,10 @@ top_GLOBAL_ROUTE_SCRIPT := flow/top/global_route.tcl
 # that the stages after it and sign-off can measure the layout; sign-off's DRC check
 # judges the route, and the count stands in the pending list while it is not zero.
 top_ROUTE_ENV := ROUTE_ALLOWED_VIOLATIONS=5000
+# The detailed route is the top's longest stage by far and runs alone, so it takes 11
+# threads. Its first iteration took 19 minutes at 11 threads against 31 at 8, on global
+# routes of the same placement.
+top_ROUTE_THREADS := 11
 # The top's routed nets that share a buffer's name are renamed before the patch and
 # the ECO (flow/top/net_names.tcl gives the reason).
 top_PATCH := 1
