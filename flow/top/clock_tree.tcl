@@ -152,6 +152,67 @@ foreach inst $tracker {
 puts [format "clock tree: %d fill tracker cells drawn into x = %.1f to %.1f um" [llength $tracker] \
     [expr {$gap_west / double($dbu)}] [expr {$gap_east / double($dbu)}]]
 
+# Spine 0's first fill stage
+# Placement stands spine 0's first fill stage (264 registers, each with the inverter
+# that gives its Q) in the spine's foot, nearest the fill port. The rows there are full,
+# so the legalizer set 77 of the inverters in the south channel below, and the bits
+# that go round slice 0 to spine 3 leave for the channel as well. In the global route
+# of 93b626e, 509 wires crossed the spine just above its foot, where the router has 21
+# gcell columns of 21 to 27 tracks, and 209 of them were such trips down to the channel.
+# The registers of those bits go with their inverters into the channel right below the
+# spine, in the order they had, so that only their outputs climb the spine.
+set bottom_slices [lsort -integer -index 0 [lmap slice $slice_boxes {
+    expr {[lindex $slice 1] == $south_top ? $slice : [continue]}
+}]]
+set spine_west [lindex $bottom_slices 0 2]
+set spine_east [lindex $bottom_slices 1 0]
+set lowered {}
+foreach inst [$block getInsts] {
+    if {![string match {g_spine?0?.g_fill?0?.u_fill/stage*} [string map {\\ {}} [$inst getName]]]} {
+        continue
+    }
+    set inverter ""
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+        set other [$iterm getInst]
+        if {[string match INV* [[$other getMaster] getName]]
+                && [string match {g_spine?0?.g_fill?0?.u_fill/*} [string map {\\ {}} [$other getName]]]} {
+            set inverter $other
+        }
+    }
+    if {$inverter eq ""} {
+        continue
+    }
+    set low [expr {[lindex [$inverter getLocation] 1] < $south_top}]
+    foreach iterm [[[$inverter findITerm Y] getNet] getITerms] {
+        if {[lindex [[$iterm getInst] getLocation] 1] < $south_top} {
+            set low 1
+        }
+    }
+    if {$low} {
+        lappend lowered [list $inst $inverter]
+    }
+}
+set xs [lmap pair $lowered {lindex [[lindex $pair 0] getLocation] 0}]
+set ys [lmap pair $lowered {lindex [[lindex $pair 0] getLocation] 1}]
+set x_low [tcl::mathfunc::min {*}$xs]
+set x_span [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x_low)}]
+set y_low [tcl::mathfunc::min {*}$ys]
+set y_span [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y_low)}]
+set band_west [expr {$spine_west - round(2.0 * $dbu)}]
+set band_width [expr {$spine_east - $band_west - round(3.0 * $dbu)}]
+set band_bottom [expr {round(0.8 * $dbu)}]
+set band_height [expr {$south_top - round(0.6 * $dbu) - $band_bottom}]
+foreach pair $lowered {
+    lassign $pair register inverter
+    lassign [$register getLocation] x y
+    set x [expr {$band_west + round(double($x - $x_low) / $x_span * $band_width)}]
+    set y [expr {$band_bottom + round(double($y - $y_low) / $y_span * $band_height)}]
+    $register setLocation $x $y
+    $inverter setLocation [expr {$x + [[$register getMaster] getWidth]}] $y
+}
+puts [format "clock tree: %d of spine 0's first fill stage registers and their inverters moved\
+    below the spine, from x = %.1f um" [llength $lowered] [expr {$band_west / double($dbu)}]]
+
 set slice_lib [env_or EXTRA_LIBS_SS {}]
 if {$slice_lib eq ""} {
     error "clock_tree: EXTRA_LIBS_SS names no slice view"
