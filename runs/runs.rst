@@ -77,6 +77,11 @@ top global route, groups  93b626e global route   -0.3      -0.3      +10.0      
 top placement, fill feet  scratch placement      -48.6     -85.0     +17.4 (SS) not routed not routed 60% utilization
 top clock tree, fill feet scratch clock tree     -23.0     -23.0     +10.0      21 (d)     not routed 1,896 hold buffers
 top global route, fill f. scratch global route   +0.9      0         +10.0      17         not routed 5_global stage, 1,452 s
+top route probe, M8       scratch first route    not timed not timed not timed  20 (d)     not routed first route, 293 s
+top clock tree, band      scratch clock tree     -34.3     -34.3     +10.0      18 (d)     not routed 2,166 hold buffers
+top global route, band    scratch global route   -2.7      -2.7      +10.0      18         not routed 5_global stage, 980 s
+top clock tree, foot      8a2f539 clock tree     -34.3     -34.3     +10.0      1 (d)      not routed 2,171 hold buffers
+top global route, foot    8a2f539 global route   -1.1      -1.1      +10.0      1          not routed 5_global stage, 1,083 s
 ========================= ======= ============== ========= ========= ========== ========== ========== ====================
 
 The scratch top placement row comes from a top netlist older than cdd452b; its
@@ -135,4 +140,10 @@ with four threads, trial 1 with an earlier state of the tree stage's scripts. Th
 feet rows placed the top again at four threads with spine 0's fill stages centred, and
 that change was not kept. Their first global route's overflow is the router's own
 total, which reads 32 for the tree row of 6344ab2.
+
+The rows from the M8 probe on are in "Spine 0's foot", all at four threads on the
+placement of 6344ab2. The probe is a first global route alone, on the tree of a868d4c
+with M8 in the routing range at no capacity. The band rows are a scratch state of the
+tree stage that moved the whole of spine 0's first fill stage into the channel, and
+were not kept.
 

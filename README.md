@@ -243,6 +243,11 @@ Measured misses stand in `signoff/pending` with their figures. Known now:
     leaves and the L2 port's overflow", 93b626e, four threads). These changes came
     after the detailed route of 6344ab2 had started, so that route does not hold
     them. The reset controller's synchronizers (C4 in part) are still open.
+  - The tree stage also lowers the bits of spine 0's first fill stage that went down
+    to the south channel into the channel below the spine (8a2f539). On the placement
+    of 6344ab2 that left no overflow at spine 0's foot or the hub's corner, 1 in all
+    at the L2 port, and setup -1.1 ps at global route (record "Spine 0's foot"). The
+    global router gives the top no M7 over a slice, which the plan counts on.
 - Flat timing has not run on the new layouts; on those of 4452c79 it failed on
   181 to 202 ps of skew. The slice's own spread is now 40.7 ps (sign-off) and the
   top's own registers span 51.6 ps at SS at the tree stage. The slice's hold at FF
