@@ -78,6 +78,11 @@ top placement, fill feet  scratch placement      -48.6     -85.0     +17.4 (SS) 
 top clock tree, fill feet scratch clock tree     -23.0     -23.0     +10.0      21 (d)     not routed 1,896 hold buffers
 top global route, fill f. scratch global route   +0.9      0         +10.0      17         not routed 5_global stage, 1,452 s
 top detailed route, again 6344ab2 detailed route not timed not timed not timed  31         63 (g)     stopped in iteration 12
+top route probe, M8       scratch first route    not timed not timed not timed  20 (d)     not routed first route, 293 s
+top clock tree, band      scratch clock tree     -34.3     -34.3     +10.0      18 (d)     not routed 2,166 hold buffers
+top global route, band    scratch global route   -2.7      -2.7      +10.0      18         not routed 5_global stage, 980 s
+top clock tree, foot      8a2f539 clock tree     -34.3     -34.3     +10.0      1 (d)      not routed 2,171 hold buffers
+top global route, foot    8a2f539 global route   -1.1      -1.1      +10.0      1          not routed 5_global stage, 1,083 s
 ========================= ======= ============== ========= ========= ========== ========== ========== ====================
 
 The scratch top placement row comes from a top netlist older than cdd452b; its
@@ -138,7 +143,14 @@ that change was not kept. Their first global route's overflow is the router's ow
 total, which reads 32 for the tree row of 6344ab2.
 
 (g) The detailed route of 6344ab2 started again on the same global route: 86
-violations after its eleventh iteration, 63 halfway through the twelfth (the router's
+violations after iterations 0 to 11, 63 halfway through iteration 12 (the router's
 first "stubborn tiles" iteration), when we stopped it four hours in (record "Hub
 corner: shift-path hold buffers, spread trials", section "Detailed route of 6344ab2,
 second start").
+
+The rows from the M8 probe on are in "Spine 0's foot", all at four threads on the
+placement of 6344ab2. The probe is a first global route alone, on the tree of a868d4c
+with M8 in the routing range at no capacity. The band rows are a scratch state of the
+tree stage that moved the whole of spine 0's first fill stage into the channel, and
+were not kept.
+
