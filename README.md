@@ -34,7 +34,7 @@ Open (each stands in `signoff/pending` with its figure):
 - The top was rebuilt on the new slice and a new clock tree, but the rebuilt top has
   not yet been routed to the end, finished or signed off. Its detailed route on the
   global route of 6344ab2 came down to 63 violations in four hours and was stopped.
-  The current flow's global route leaves 14 overflow at slice edges. The last whole
+  The current flow's global route leaves 1 overflow, by the L2 port. The last whole
   sign-off run of the top (layout of 4452c79) failed on hold, clock slew, port skew, a
   few data slews and two routing spacings at the notch.
 - Flat timing through both levels and the IR drop through the hierarchy at 1.25 times
@@ -60,7 +60,7 @@ Figures come from the commits and runs named; run records are in `runs/`.
 | top setup at SS | met | -3.4 ps (sign-off; 1 endpoint), the same in the flow's final report (missed) | top sign-off, layout of 4452c79 |
 | top hold at FF | met | -27.3 ps (sign-off; 97 endpoints), the same in the flow's final report (missed) | top sign-off, layout of 4452c79 |
 | top routing | no overflow, no violation | 197 overflow after four rounds of global route, 2 spacing violations at the notch after detailed route (missed) | `make top-route` and top sign-off, layout of 4452c79 |
-| top global route, rebuilt | no overflow, timing nearly met, before the detailed route | 14 overflow (12 at spine 0's foot, 2 at the hub's corner, all on gcells at slice edges; none at the L2 port), setup -0.3 ps, hold +10.0 ps (missed) | `make top-global-route`, flow of 1340e62 on the placement of 6344ab2 (record "Fill port group, ring clock leaves and the L2 port's overflow") |
+| top global route, rebuilt | no overflow, timing nearly met, before the detailed route | 1 overflow (at the fill tracker's gap by the L2 port; 14 on 1340e62, 31 on 6344ab2), setup -1.1 ps, hold +10.0 ps (missed by one) | `make top-route` up to its global route, flow of 82f1a74 with 8a2f539's tree stage, on the placement of 6344ab2 (records "Fill port group, ring clock leaves and the L2 port's overflow" and "Spine 0's foot") |
 | top detailed route, rebuilt | no violation | on the global route of 6344ab2 (31 overflow): 86 violations after 12 iterations, 63 halfway through the 13th, stopped after four hours (missed, not routed) | `make top-route`, 6344ab2 (record "Hub corner: shift-path hold buffers, spread trials") |
 | SLVT share | at most 35% of cells | 16.3% slice, 20.0% top | `make check-slvt`, layouts of 3eee2ee and 4452c79 |
 | slice power and static IR drop | 0.6% per rail | 40.75 mW (an estimate: it rests on the macros' stated power), 0.34% VDD, 0.33% VSS, over the workload's steady window | slice sign-off of 8ca1002, layout of 0978f41 |
@@ -209,13 +209,12 @@ Measured misses stand in `signoff/pending` with their figures. Known now:
   FF together and balanced inside, the L2 port's round trip is gone from the RTL, a
   routing halo keeps wires off the notch, and the tree sits on the slice's new
   views. That top has reached global route only. Still open there:
-  - The current flow's global route (1340e62, on the placement of 6344ab2) leaves 14
-    overflow, 12 at spine 0's foot and 2 at the hub's corner, on gcells that straddle
-    a slice's edge, several of capacity 0 (31 on 6344ab2, 152 on 891c64d). The
-    detailed route is meant to start at none. On the global route of 6344ab2 it ran
-    four hours, came down from 17,465 violations to 86 after 12 iterations and 63
-    halfway through the 13th, and was stopped; the detailed route of 891c64d, started
-    at 152, had reached 241 after six iterations (3.3 hours).
+  - The current flow's global route (on the placement of 6344ab2) leaves 1 overflow,
+    at the fill tracker's gap by the L2 port (14 on 1340e62, 31 on 6344ab2, 152 on
+    891c64d). The detailed route is meant to start at none. On the global route of
+    6344ab2 it ran four hours, came down from 17,465 violations to 86 after 12
+    iterations and 63 halfway through the 13th, and was stopped; the detailed route
+    of 891c64d, started at 152, had reached 241 after six iterations (3.3 hours).
   - The padding is chosen on the placement estimate. On the global route's wires of
     891c64d the groups came 23 to 55 ps later at SS and spread over 29.2 ps at SS and
     44.2 ps at FF (15.1 and 27.1 at the estimate); on the routed top of 4452c79 they
