@@ -83,6 +83,8 @@ top clock tree, band      scratch clock tree     -34.3     -34.3     +10.0      
 top global route, band    scratch global route   -2.7      -2.7      +10.0      18         not routed 5_global stage, 980 s
 top clock tree, foot      8a2f539 clock tree     -34.3     -34.3     +10.0      1 (d)      not routed 2,171 hold buffers
 top global route, foot    8a2f539 global route   -1.1      -1.1      +10.0      1          not routed 5_global stage, 1,083 s
+top global route, 8 thr.  1340e62 global route   -0.3      -0.3      +10.0      14         not routed 5_global stage, 919 s
+top global route, 8 thr.  5aa0153 global route   -1.1      -1.1      +10.0      1          not routed 5_global stage, 1,050 s
 ========================= ======= ============== ========= ========= ========== ========== ========== ====================
 
 The scratch top placement row comes from a top netlist older than cdd452b; its
@@ -153,4 +155,9 @@ placement of 6344ab2. The probe is a first global route alone, on the tree of a8
 with M8 in the routing range at no capacity. The band rows are a scratch state of the
 tree stage that moved the whole of spine 0's first fill stage into the channel, and
 were not kept.
+
+The two rows at eight threads are ``make top-global-route`` and ``make top-route`` in
+the project's build, on the placement of 6344ab2, with the tree stage of 1340e62 (fill
+port group, ring clock leaves, fill bus spread) and of 5aa0153 (spine 0's first fill
+stage lowered as well). They repeat the four-thread figures of 93b626e and 8a2f539.
 
