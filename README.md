@@ -76,7 +76,8 @@ The whole run on the routed slice (`signoff run signoff/falconet_slice.toml -j 4
 --record`, recorded in 8ca1002: layout built with the structured clock tree of
 0978f41, RTL of 8aa7c67, bench of df54e43, power over the workload's steady window)
 ends in SIGNOFF PASS with 28 checks passed. Its figures are in `runs/signoff.csv`. The
-same layout had passed with the earlier workload (bench of 200f23f, 40.54 mW). The
+same layout had passed with the earlier workload (bench of 200f23f, 40.54 mW, an
+estimate). The
 slice's earlier layout (3eee2ee, builder's clock tree with 2,222 delay buffers) had passed as
 well, with 107 ps of register spread (record "Clock trees rebuilt, throughput met,
 slice signed off again").
@@ -119,7 +120,7 @@ first sign-off" in `runs/`).
 | slack | open: setup -3.4 ps at SS (1 endpoint), hold -7.6 ps at SS (6), -18.3 ps at TT (36) and -27.3 ps at FF (97) |
 | clocks | open: 101.7 ps of clock slew at TT on 48 pins of the south group; port skew 51.3 ps at TT and 55.0 ps at FF against 47.2 ps |
 | electrical | open: data slew over 0.32 ns at 6 pins at SS, worst 0.615 ns |
-| power | pass: 341.1 mW under the power-virus workload, each slice at the 39.23 mW of its own run |
+| power | pass: 341.1 mW under the power-virus workload, each slice at the 39.23 mW of its own run (estimates, from the macros' stated power) |
 | ir | pass: 1.70% VDD and 1.54% VSS against 1.8%, both at spine 0's foot |
 | levels | pass: the slice's whole run on the same GDS and RTL |
 | goals | open: bench_pixels_per_cycle 0.7508 against 0.78 |
@@ -262,7 +263,7 @@ Measured misses stand in `signoff/pending` with their figures. Known now:
   (`doc/integration.rst` proposes three rings of 16).
 - The workload now keeps L2 busy (0.9947 beats a cycle, 5 of 961 pacer slots
   dropped), and the pixel rate falls to 0.7807, 0.0007 above the goal. The slice's
-  sign-off ran again on it (8ca1002: 40.75 mW, IR 0.34% and 0.33%); the top's power
+  sign-off ran again on it (8ca1002: 40.75 mW, an estimate, IR 0.34% and 0.33%); the top's power
   and IR figures above still come from the earlier workload. A 16-entry result FIFO in the slice gave 0.786 to 0.792 pixels a cycle in a
   scratch build, but it would change the signed-off slice (record "Power virus:
   refills at the full L2 rate").
