@@ -10,11 +10,15 @@ The L1 cache meets the top on the notch's two inner edges, L2 on the south edge,
 and the register ring and the test controller on the west edge. Power comes only
 from bumps on M9.
 
-The top is **not signed off**. Its layout is that of commit 4452c79 (RTL of
-adac0bc), whose whole sign-off run ends in SIGNOFF FAIL, and the items still open
-are listed at the end. The slice has since been rebuilt with a structured clock tree
-(layout of 0978f41, RTL of 8aa7c67), and that layout passes its whole sign-off run;
-figures that name the slice of 3eee2ee come from its earlier layout. Every figure below names the run it comes from.
+The top is **not signed off**. Its last finished layout is that of commit 4452c79
+(RTL of adac0bc), whose whole sign-off run ends in SIGNOFF FAIL, and the items still
+open are listed at the end. The slice has since been rebuilt with a structured clock
+tree (layout of 0978f41, RTL of 8aa7c67), and that layout passes its whole sign-off
+run, last on the workload of df54e43 (8ca1002); figures that name the slice of
+3eee2ee come from its earlier layout. The top has been rebuilt on that slice with a
+new clock tree, but has reached global route only, so the top's figures below are
+still those of 4452c79. Its pins, outline and port budgets are unchanged. Every figure
+below names the run it comes from.
 Figures that rest on the SRAM macros' stated power (2.5 mW per
 ``fakeram_256x64`` and 1.6 mW per ``fakeregfile_64x64``) are marked as estimates.
 
@@ -625,8 +629,9 @@ run or from the project's own checks.
        (``make check-wells`` passes), held to be a fault of the check
      - none
    * - throughput goal
-     - 0.751 results per cycle against 0.78 (``+test=workload``, b38651f)
-     - fewer results per cycle under misses
+     - met since: 0.7807 results per cycle against 0.78 (``+test=workload`` in the
+       slice's sign-off of 8ca1002, RTL of 8aa7c67, with L2 at 0.9947 beats a cycle)
+     - none
    * - flat timing
      - setup -50.4 ps at SS, hold -27.8 ps at FF, skew 181.0 to 201.8 ps through
        the hierarchy against 100 ps
