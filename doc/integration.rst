@@ -17,7 +17,8 @@ tree (layout of 0978f41, RTL of 8aa7c67), and that layout passes its whole sign-
 run, last on the workload of df54e43 (8ca1002); figures that name the slice of
 3eee2ee come from its earlier layout. The top has been rebuilt on that slice with a
 new clock tree, but has reached global route only, so the top's figures below are
-still those of 4452c79. Its pins, outline and port budgets are unchanged. Every figure
+still those of 4452c79. Its outline, pins and port budgets are as given below (floorplan
+of 891c64d, which the rebuilt top keeps). Every figure
 below names the run it comes from.
 Figures that rest on the SRAM macros' stated power (2.5 mW per
 ``fakeram_256x64`` and 1.6 mW per ``fakeregfile_64x64``) are marked as estimates.
