@@ -176,5 +176,11 @@ Not done
   top-route`` repeated the tree stage and global route of 8a2f539 at eight threads in
   the project's build (setup -1.1 ps, hold +10.0 ps, the same single overflow) and
   started the detailed route at 11 threads with that overflow left, although the
-  plan asks for none, so that its course could be measured within the session. The spine 0 group's worst clock-pin slew in ``cts_groups.txt`` rose from 37.7
+  plan asks for none, so that its course could be measured within the session. It
+  left 16,898 violations after iteration 0 and 3,369 after iteration 1 (17,465 and
+  3,333 on 6344ab2), about 27 and 25 minutes each with a CI run beside the first, and
+  2,836 at 60% of iteration 2. We then stopped it and started it again with a
+  violation report after every iteration (3606398), since the route could not end
+  within the session and a stopped route had left no trace of where its last
+  violations lay. The spine 0 group's worst clock-pin slew in ``cts_groups.txt`` rose from 37.7
   to 41.6 ps at the tree stage, and the slew at global route was not measured.
