@@ -179,8 +179,10 @@ Not done
   plan asks for none, so that its course could be measured within the session. It
   left 16,898 violations after iteration 0 and 3,369 after iteration 1 (17,465 and
   3,333 on 6344ab2), about 27 and 25 minutes each with a CI run beside the first, and
-  2,836 at 60% of iteration 2. We then stopped it and started it again with a
-  violation report after every iteration (3606398), since the route could not end
-  within the session and a stopped route had left no trace of where its last
-  violations lay. The spine 0 group's worst clock-pin slew in ``cts_groups.txt`` rose from 37.7
+  2,836 at 60% of iteration 2. Since the route could not end within the session and
+  a stopped route leaves no trace of where its last violations lie, we stopped it and
+  started it again with the router's option for a violation report every iteration
+  (``-drc_report_iter_step 1``, 3606398). It repeated 16,898 and 3,369 exactly, but
+  wrote no report after either iteration, so that change was taken back (26691be).
+  Where a stopped route's violations lie is still not known. The spine 0 group's worst clock-pin slew in ``cts_groups.txt`` rose from 37.7
   to 41.6 ps at the tree stage, and the slew at global route was not measured.
