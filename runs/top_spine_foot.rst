@@ -162,6 +162,12 @@ the ring node's ``bus_addr_reg[0]`` to the configuration registers (``bus_rdata[
 away from the change. The stage's count of hold buffers doubled, but the stage added
 832 cells named ``hold`` against 806 in a868d4c. That difference was not looked into.
 
+The global route of 5aa0153 at eight threads in the project's build, drawn by
+``scripts/congestion_map.tcl`` (slices in light blue, the notch in dark blue, the one
+overflowing gcell edge in red at the fill tracker's gap by the L2 port):
+
+.. image:: falconet_tex_congestion_5aa0153.png
+
 Not done
 --------
 
