@@ -383,10 +383,10 @@ its own host port, or a wider hop field agreed before the next RTL change. The
 ring's latency per top has not been measured.
 
 While a top's core is in reset, a request executed there gets an error response
-(``cmd`` 4'hD, data 0) and has no effect, and the ring keeps forwarding. A request
-executed within 3 ``ring_clk`` cycles of the start or end of a core reset may get
-either outcome. The register map is in the falconet-tex interface specification,
-section Configuration registers. The address 0x01FF must never be written.
+(``cmd`` 4'hD, data 0) and has no effect, and the ring keeps forwarding. Near the
+start or end of a core reset either outcome is possible, as the falconet-tex
+interface specification, section Register ring, defines. The register map is in
+its section Configuration registers. The address 0x01FF must never be written.
 
 
 Scan

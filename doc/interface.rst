@@ -290,7 +290,8 @@ a result of zero in its place. There is no fixed latency. If ``res_ready`` stays
 low, requests back up inside the block and ``req_ready`` falls. The result port can
 send one result a cycle for as long as ``res_ready`` is high. ``req_ready`` is
 also low while an invalidation runs (see INVALIDATE under Configuration
-registers).
+registers). The block holds at most 273 requests that it has taken and not yet
+returned.
 
 L2 requests and fills
 ---------------------
@@ -335,7 +336,9 @@ or a read-only register is ignored. Both still get their normal response. While 
 core is in reset, each request that the node executes gets an error response
 (4'hD, data 0) and has no effect. The ring side learns of the core reset through a
 synchronizer, so a request executed within 3 ``ring_clk`` cycles of the start or
-the end of a core reset may get either outcome.
+the end of a core reset may get either outcome. Here a request counts as executed
+anywhere between its transfer at ``ring_in`` and its response's transfer at
+``ring_out``.
 
 Test ports
 ----------
@@ -465,8 +468,9 @@ ignore writes.
    * - 0x0001
      - STATUS
      - RW1C, RO
-     - [0] ``unknown_id`` (RW1C), set by a request whose ID matches no valid
-       descriptor. [1] ``INVALIDATE_BUSY`` (RO), 1 while an invalidation runs
+     - [0] ``unknown_id`` (RW1C), set at the third clk edge after the transfer of a
+       request whose ID matches no valid descriptor. [1] ``INVALIDATE_BUSY`` (RO), 1
+       while an invalidation runs
      - 0
    * - 0x0002
      - CONTROL

@@ -642,7 +642,7 @@ Top
    * - ``distributor``
      - quads of four known requests to one slice, round robin over the slices, and
        an order FIFO of 256 ``{null, slice}`` entries that also holds the null
-       requests, so that up to 256 requests are in flight
+       requests. After a core reset the first quad goes to slice 0.
    * - ``result_merge``
      - grants results in order-FIFO order, ORs the slices' result buses, output
        FIFO with credits so one result a cycle can leave, zero for null entries
@@ -876,8 +876,11 @@ cycles apart. A grant spends a taken token if its slice holds one when the grant
 counted, a cycle after the choice. The arbiter makes no grant while the L2 tracker drains or while the top's
 L2 request queue has no room for the request, counting the grants still in their
 round trip. Programmed shares should sum to at most 256. A larger sum oversubscribes
-the pacer, and the slices then get the rate in round robin rather than in
-proportion. A share of 0 is allowed, and such a slice is served by spare slots only.
+the pacer. Each slice then gets the smaller of its share and an even split of the
+rate that the slices with smaller shares leave. For example, with shares (255, 255,
+10, 10, 10, 10, 10, 10), slices 2 to 7 get 10/256 of the grants each and slices 0 and
+1 about 0.383 each. A share of 0 is allowed, and such a slice is served by spare
+slots only.
 
 With all slices backlogged and shares summing to S at most 256, slice s receives
 ``share_s / 256 + (1 - S/256) / 8`` of the grants. For example, with slice 0 at 128
@@ -910,7 +913,9 @@ slice at a time, each as soon as it is computed. The last one changes up to abou
 618 cycles after the end of the epoch. An epoch that ends while the unit is still
 busy is not evaluated, so EPOCH must exceed about 620 cycles for every epoch to be
 evaluated. The epoch counter and the request counts run in both modes. Clearing
-CONTROL bit 0 puts the programmed shares back in force in the next cycle.
+CONTROL bit 0 puts the programmed shares back in force in the next cycle. Setting
+CONTROL bit 0 keeps the programmed shares in force until the first epoch evaluated
+in adaptive mode.
 
 For example, with FLOOR = 8 and counts (200, 50, 0, 0, 0, 0, 0, 10), f is (34, 13,
 0, 0, 0, 0, 0, 4), F = 51, and the shares are (136, 56, 8, 8, 8, 8, 8, 23), which

@@ -34,7 +34,7 @@ module distributor (
     rst_n <= rst_ahead_n;
   end
 
-  // 256 requests in flight (32 a slice) let each slice fill its pixel queue, so
+  // 256 order entries (32 a slice) let each slice fill its pixel queue, so
   // that a tile miss is raised far enough ahead of the lanes. At 128 the workload
   // reached 0.751 pixels a cycle against 0.78.
   localparam ORDER_DEPTH = 256;
