@@ -27,7 +27,9 @@
       "+test=port_reset_edges +seed=8",
       "+test=shares +seed=9",
       "+test=adaptive +seed=10",
-      "+test=review_cases +seed=11"
+      "+test=review_cases +seed=11",
+      "+test=ring_write_reset +seed=12",
+      "+test=reset_pair +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

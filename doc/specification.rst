@@ -226,8 +226,11 @@ Minimum reset lengths
 
 ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``ring_rst_n`` for at
 least 8 ``ring_clk`` cycles. When both are asserted together they must be low
-together for at least 8 ``ring_clk`` cycles. Resets may be asserted at any time and
-in any order.
+together for at least 8 ``ring_clk`` cycles. Inside the block the tracker clear
+needs both synchronized resets low together for 16 consecutive ``clk`` cycles. Each
+of them rises three ``clk`` edges after its pin, so two resets that are never low
+together at the pins overlap inside for up to three cycles and leave the tracker
+alone. Resets may be asserted at any time and in any order.
 
 For the core reset the binding need is the ring node. Its ring side learns of a
 core reset only through a two-flop ``ring_clk`` synchronizer on a flag of the clk
@@ -274,8 +277,8 @@ two synchronizers.
      - 8
 
 Held together for 8 ``ring_clk`` cycles (80 ns), the two resets cover both tables,
-and the clk domain sees them overlap for more than 80 ``clk`` cycles, long enough
-to clear the tracker.
+and the clk domain sees them overlap for more than 80 ``clk`` cycles, well above
+the 16 that the tracker clear needs.
 
 
 Data formats and arithmetic
@@ -704,7 +707,8 @@ at ``l2_req_valid`` and ``l2_req_ready`` and subtracts 1 for each beat accepted,
 and both can happen in one cycle. A core reset alone leaves the count alone and
 starts a drain. While draining, beats are accepted and dropped and the arbiter
 grants nothing. The drain ends when the count reaches zero. The count is cleared
-only when both resets are asserted together.
+only when both resets are asserted together, once the clk domain has seen both
+synchronized resets low for 16 consecutive cycles.
 
 Cache invalidation
 ------------------
@@ -753,9 +757,13 @@ from waiting for the other forever.
 * The clk side raises a flag once it is out of reset and has seen the request low,
   and a core reset clears it. The ring side watches the flag through a two-flop
   synchronizer, and while it sees the flag low it answers the requests it executes
-  with 4'hD. If it
-  sees the core enter reset while an access is outstanding, it answers that access
-  with 4'hD and withdraws the request.
+  with 4'hD. If it sees the flag low for four ``ring_clk`` samples in a row while an
+  access is outstanding, it answers that access with 4'hD and withdraws the
+  request. A shorter dip can come from a core reset that the clk side left before
+  the request reached it, and the clk side then executes and acknowledges the
+  access.
+* The three synchronizers of the crossing have no reset, so each shows the other
+  side's present state from the first edge after a reset of its own side.
 * The ring side raises a new request only after it sees the acknowledge low.
 * On a ring reset the ring side's request falls. The clk side completes an access
   it has already seen, so a write it has seen takes effect, then drops the

@@ -257,6 +257,7 @@ module falconet_tb;
   int old_generation = -1;
   int old_results = 0;
   int either_results = 0;
+  longint results_wrong = 0;
 
   // Blocks held by requests in flight. Quad q goes to slice q mod 8 while every slice has
   // credit, so the figures per slice hold only then. An L2 request for a tile that no request
@@ -596,9 +597,11 @@ module falconet_tb;
         fail($sformatf("result %0d for request %h: expected %h (old data) or %h (new data), seen %h",
                        results_checked, entry.request, entry.result, entry.alternative, data));
     end
-    else if (data !== entry.result)
+    else if (data !== entry.result) begin
+      results_wrong++;
       fail($sformatf("result %0d for request %h (accepted at cycle %0d): expected %h, seen %h",
                      results_checked, entry.request, entry.accepted, entry.result, data));
+    end
   endfunction
 
   // L2: requests in, eight beats per tile out
@@ -631,6 +634,9 @@ module falconet_tb;
   longint slice_requests [8];
   longint core_epoch = 0;
   longint core_busy_until = 0;
+  int l2_early_requests = 0;
+  int l2_tag_reuses = 0;
+  string tracker_case = "";
 
   function automatic void l2_check_address(logic [35:0] address);
     for (int index = 0; index < known_textures.size(); index++) begin
@@ -653,11 +659,20 @@ module falconet_tb;
     int latency;
     bit held;
     last_progress = cycle;
-    if (l2_stale > 0 && !in_reset)
+    if (tracker_case != "" && ((l2_stale > 0 && !in_reset) || l2_left[tag] != 8'd0)) begin
+      fail($sformatf("%s: L2 request %h on tag %h while %0d beats from before the resets were due, %0d of them on this tag. A reset alone must keep the L2 tracker, which only both resets low together clear, and no L2 request may go out until its count is zero",
+                     tracker_case, address, tag, l2_stale, $countones(l2_left[tag])));
+      tracker_case = "";
+    end
+    if (l2_stale > 0 && !in_reset) begin
+      l2_early_requests++;
       fail($sformatf("L2 request %h tag %h while %0d beats of requests from before the core reset are outstanding",
                      address, tag, l2_stale));
-    if (l2_left[tag] != 8'd0)
+    end
+    if (l2_left[tag] != 8'd0) begin
+      l2_tag_reuses++;
       fail($sformatf("L2 request %h on tag %h, which still waits for beats %b of %h", address, tag, l2_left[tag], l2_address[tag]));
+    end
     l2_check_address(address);
     l2_outstanding += 8;
     l2_address[tag] = address;
@@ -863,6 +878,7 @@ module falconet_tb;
   ring_entry_t ring_offered;
   ring_entry_t ring_inside [$];
   logic [31:0] ring_data [int];
+  logic [3:0] ring_codes [int];
   int ring_next_id = 1;
   int ring_ready_pct = 100;
   longint ring_responses = 0;
@@ -870,6 +886,7 @@ module falconet_tb;
   longint ring_relayed = 0;
   longint ring_transfers [3][2] = '{default: '{default: 0}};
   longint ring_packets_sent = 0;
+  longint ring_packets_received = 0;
 
   function automatic bit is_request(logic [3:0] command);
     return command == 4'h1 || command == 4'h2;
@@ -888,6 +905,7 @@ module falconet_tb;
     logic [3:0] command;
     logic [31:0] value;
     command = packet[55:52];
+    ring_codes[entry.id] = command;
     ring_responses++;
     if (packet[51:32] != {4'd0, entry.packet[47:32]})
       fail($sformatf("ring response %h to %h has a hop count or another address", packet, entry.packet));
@@ -970,6 +988,7 @@ module falconet_tb;
     sent = ring_in_valid && ring_in_ready;
     received = ring_out_valid && ring_out_ready;
     if (sent) ring_packets_sent++;
+    if (received) ring_packets_received++;
     if (sent && ring_edge <= 2) ring_sent(ring_offered);
     else if (sent) ring_data[ring_offered.id] = 32'd0;
     if (received && ring_edge <= 2 && ring_started) ring_received(ring_out_data);
@@ -2310,6 +2329,294 @@ module falconet_tb;
     ring_read(16'h0000, value);
   endtask
 
+  // Ring write against a core reset
+  // The write is posted just after a ring edge, so the bench offers it at the next edge and the
+  // node takes it at the one after. rst_n falls offset_ns after that transfer (before it when
+  // negative) and stays low for exactly the minimum. The read back must then agree with the
+  // response. 4'hA with the reset value means that the write landed before the reset cleared
+  // the register. That needs the crossing request, raised at the earliest one ring edge after
+  // the transfer, to reach the clk side before the third clk edge of the reset, so it is only
+  // accepted from one ring period less three clk periods on.
+  task automatic write_meets_core_reset(logic [15:0] address, logic [31:0] data, logic [31:0] reset_value,
+                                        real offset_ns, output byte outcome);
+    int write_id;
+    int read_id;
+    int reads;
+    longint sent;
+    longint received;
+    longint start;
+    real transfer_ns;
+    logic [3:0] code;
+    logic [31:0] value;
+    string timing;
+    timing = $sformatf("rst_n fell %0.1f ns after the node took the write of %h to %h", offset_ns, data, address);
+
+    @(posedge ring_clk);
+    #1.0;
+    transfer_ns = $realtime + 19.0;
+    sent = ring_packets_sent;
+    received = ring_packets_received;
+    write_id = ring_post(4'h2, 4'h0, address, data);
+    fork
+      begin
+        #(19.0 + offset_ns) rst_n = 1'b0;
+        #(CORE_RESET_CYCLES * period_ns) rst_n = 1'b1;
+      end
+      begin
+        wait (ring_packets_sent == sent + 1);
+        if ($realtime > transfer_ns + 0.01 || $realtime < transfer_ns - 0.01)
+          fail($sformatf("write to %h taken at %0.3f ns, not at the planned %0.3f ns", address, $realtime, transfer_ns));
+      end
+    join
+
+    // One response to the write
+    start = cycle;
+    while (!ring_codes.exists(write_id) && cycle - start < 2000) @(posedge clk);
+    if (!ring_codes.exists(write_id)) begin
+      fail($sformatf("%s: no response to the write", timing));
+      finish_run();
+    end
+    code = ring_codes[write_id];
+
+    // Read back once the core answers again
+    reads = 0;
+    do begin
+      uncertain[address] = 1'b1;
+      read_id = ring_post(4'h1, 4'h0, address, 32'd0);
+      ring_wait(read_id);
+      reads++;
+    end while (ring_codes[read_id] == 4'hD && reads < 8);
+    value = ring_data[read_id];
+    repeat (2) @(posedge ring_clk);
+    if (ring_packets_received != received + 1 + reads)
+      fail($sformatf("%s: %0d packets left ring_out for the write and %0d reads", timing, ring_packets_received - received, reads));
+
+    if (ring_codes[read_id] != 4'h9) begin
+      outcome = "?";
+      fail($sformatf("%s: read back still answered %h after %0d tries", timing, ring_codes[read_id], reads));
+    end
+    else if (code == 4'hA && value == data)
+      outcome = "W";
+    else if (code == 4'hA && value == reset_value && offset_ns >= 10.0 - 3.0 * period_ns)
+      outcome = "C";
+    else if (code == 4'hD && value == reset_value)
+      outcome = "R";
+    else if (code == 4'hD && value == data) begin
+      outcome = "X";
+      fail($sformatf("%s: the write was answered 4'hD and still took effect (reads %h after the reset). A request answered with 4'hD must have no effect",
+                     timing, value));
+    end
+    else begin
+      outcome = "?";
+      fail($sformatf("%s: response %h and value %h after the reset. Expected 4'hA with %h or 4'hD with the reset value %h",
+                     timing, code, value, data, reset_value));
+    end
+
+    // The bench takes the value read as the register's own
+    register_written(address, value);
+  endtask
+
+  // Each offset goes to the next of the three registers, with data that changes every time,
+  // so that a value left from an earlier write cannot pass for this one.
+  task automatic test_ring_write_reset();
+    string names [3] = '{"FLOOR", "SHARE[5]", "DESC[13]"};
+    logic [15:0] addresses [3] = '{16'h0004, 16'h0015, 16'h002D};
+    logic [31:0] reset_values [3] = '{32'd8, 32'd32, 32'd0};
+    string letters = "WCRX?";
+    string labels [5] = '{"taken", "taken_then_cleared", "refused", "refused_but_written", "other"};
+    int counts [5] = '{default: 0};
+    string line;
+    line = "";
+
+    for (int step = 0; step <= 80; step++) begin
+      int target;
+      logic [31:0] data;
+      byte outcome;
+      target = step % 3;
+      if (target == 0) data = 32'h40 + 32'(step);
+      else if (target == 1) data = 32'h100 + 32'(step);
+      else data = descriptor(1, 3, 5, 6, 16'h7A00 + 16'(step));
+      write_meets_core_reset(addresses[target], data, reset_values[target], -16.0 + 0.5 * real'(step), outcome);
+      line = $sformatf("%s%c", line, outcome);
+      for (int kind = 0; kind < 5; kind++)
+        if (letters[kind] == outcome) counts[kind]++;
+    end
+    $display("rst_n from -16.0 to 24.0 ns after the write in 0.5 ns steps, to %s, %s and %s in turn: %s",
+             names[0], names[1], names[2], line);
+    $display("W: 4'hA and the written value, C: 4'hA and the reset value, R: 4'hD and the reset value, X: 4'hD and the written value");
+    foreach (labels[kind]) $display("FIGURE ring_write_reset_%s %0d", labels[kind], counts[kind]);
+
+    foreach (addresses[target]) ring_write(addresses[target], reset_values[target]);
+    configure_quick();
+    feed(40, RANDOM);
+    drain();
+  endtask
+
+  // Tracker across a ring reset and a core reset that never overlap
+  // Six misses on new tiles of TEX_FLAT row "row" leave 48 beats at L2, which holds them.
+  // With "together" both resets are low at once and L2 drops the beats, so the tracker must
+  // be clear. Otherwise the resets come "gap" clk cycles apart, the tracker must keep its
+  // 48, and L2 delivers the old beats only after the new misses are in. The old beats carry
+  // a pattern that no tile holds, so a slice that took one for a new tile returns a wrong
+  // result.
+  task automatic reset_pair_case(bit together, bit core_first, int gap, int row);
+    logic [31:0] entries [16];
+    logic [15:0] addresses [31];
+    logic [31:0] values [31];
+    logic [35:0] old_tiles [$];
+    logic [35:0] new_tiles [$];
+    logic [31:0] value;
+    string name;
+    string unit;
+    int errors_before;
+    int early_before;
+    int reuses_before;
+    longint wrong_before;
+    longint tiles_before;
+    longint beats_before;
+    longint start;
+    int polls;
+    int delay;
+    unit = "cycles";
+    if (gap == 1) unit = "cycle";
+    if (together) name = "both resets low together";
+    else if (core_first) name = $sformatf("rst_n then ring_rst_n, %0d clk %s apart", gap, unit);
+    else name = $sformatf("ring_rst_n then rst_n, %0d clk %s apart", gap, unit);
+    errors_before = errors;
+    early_before = l2_early_requests;
+    reuses_before = l2_tag_reuses;
+    wrong_before = results_wrong;
+    default_table(entries);
+
+    // Six misses, beats held
+    ring_write(16'h002A, entries[10]);
+    ring_idle();
+    for (int index = 0; index < 6; index++) begin
+      old_tiles.push_back({TEX_FLAT, 4'd0, 8'(row), 8'(index)});
+      l2_held.push_back(old_tiles[index]);
+      send(one_mip(TEX_FLAT, 12, 12, in_block(4 * index + 2), in_block(4 * row + 1)));
+    end
+    wait_requested(old_tiles);
+    tracker_case = name;
+
+    // The resets
+    if (together)
+      both_reset(RING_RESET_CYCLES, 0);
+    else if (core_first) begin
+      @(posedge clk);
+      #(period_ns * real'($urandom_range(85, 15)) / 100.0) rst_n = 1'b0;
+      #(CORE_RESET_CYCLES * period_ns) rst_n = 1'b1;
+      #(gap * period_ns) ring_rst_n = 1'b0;
+      #(RING_RESET_CYCLES * 10.0) ring_rst_n = 1'b1;
+    end
+    else begin
+      @(posedge ring_clk);
+      #(10.0 * real'($urandom_range(85, 15)) / 100.0) ring_rst_n = 1'b0;
+      #(RING_RESET_CYCLES * 10.0) ring_rst_n = 1'b1;
+      #(gap * period_ns) rst_n = 1'b0;
+      #(CORE_RESET_CYCLES * period_ns) rst_n = 1'b1;
+    end
+    wait_cycles(SETTLE_CYCLES);
+    l2_held.delete();
+    foreach (l2_pool[index]) l2_pool[index].marked = 1'b1;
+    if (!together && l2_pool.size() != 48)
+      fail($sformatf("%s: L2 holds %0d old beats, not 48", name, l2_pool.size()));
+
+    // Descriptor and weights that carry the texels through to the result
+    ring_write(16'h002A, entries[10]);
+    weight_registers(random_weights(), addresses, values);
+    foreach (addresses[index])
+      if (index == 0 || index == 2 || index == 16 || index == 18 || index == 30) ring_write(addresses[index], values[index]);
+    ring_idle();
+
+    // New misses. Slice 0 takes them in its slots 0 to 3, the tags of four old tiles.
+    tiles_before = tiles_requested;
+    for (int index = 0; index < 8; index++) begin
+      new_tiles.push_back({TEX_FLAT, 4'd0, 8'(row + 2), 8'(index)});
+      if (!together) l2_held.push_back(new_tiles[index]);
+      send(one_mip(TEX_FLAT, 12, 12, in_block(4 * index + 2), in_block(4 * (row + 2) + 1)));
+    end
+    while (request_queue.size() > 0 || req_valid) @(posedge clk);
+
+    // Old beats late, then the new tiles
+    if (!together) begin
+      wait_cycles(100);
+      beats_before = beats_taken;
+      delay = 0;
+      foreach (l2_pool[index])
+        if (l2_pool[index].marked) begin
+          l2_pool[index].ready = cycle + delay;
+          delay += 2;
+        end
+      wait_beats(beats_before + 48);
+      wait_requested(new_tiles);
+      foreach (new_tiles[index])
+        for (int beat = 0; beat < 8; beat++) l2_release(new_tiles[index], beat, cycle);
+      l2_held.delete();
+    end
+    start = cycle;
+    while (tiles_requested < tiles_before + 8 && cycle - start < 1000) @(posedge clk);
+    if (tiles_requested < tiles_before + 8)
+      fail($sformatf("%s: %0d of 8 new misses reached L2 within 1000 cycles. The tracker must count down to zero and let them out",
+                     name, tiles_requested - tiles_before));
+    else drain();
+
+    // A drained tracker lets INVALIDATE finish
+    if (tiles_requested >= tiles_before + 8) begin
+      ring_write(16'h0005, 32'd1);
+      ring_idle();
+      polls = 0;
+      do begin
+        ring_read(16'h0001, value);
+        polls++;
+      end while (value[1] === 1'b1 && polls < 8);
+      if (value[1] !== 1'b0)
+        fail($sformatf("%s: INVALIDATE_BUSY still set after %0d STATUS reads, so the L2 tracker count is not back at zero", name, polls));
+      invalidate_open = 1'b0;
+    end
+
+    // A core reset alone, then a miss
+    core_reset(CORE_RESET_CYCLES);
+    wait_cycles(SETTLE_CYCLES);
+    ring_write(16'h002A, entries[10]);
+    ring_idle();
+    tiles_before = tiles_requested;
+    send(one_mip(TEX_FLAT, 12, 12, in_block(2), in_block(4 * (row + 4) + 1)));
+    start = cycle;
+    while (tiles_requested == tiles_before && cycle - start < 1000) @(posedge clk);
+    if (tiles_requested == tiles_before)
+      fail($sformatf("%s: no L2 request for a miss after a later core reset alone, so the tracker count is not exact", name));
+    else drain();
+
+    tracker_case = "";
+    if (results_wrong != wrong_before)
+      fail($sformatf("%s: %0d wrong results after the resets", name, results_wrong - wrong_before));
+    $display("reset pair, %s: %0d L2 requests before the tracker drained, %0d on tags still owed, %0d wrong results, %0d failed checks",
+             name, l2_early_requests - early_before, l2_tag_reuses - reuses_before, results_wrong - wrong_before, errors - errors_before);
+
+    // A failed case can leave the tracker wrong, so the next one starts from both resets
+    // with L2 idle.
+    if (errors != errors_before) begin
+      request_queue.delete();
+      l2_held.delete();
+      both_reset(RING_RESET_CYCLES, 0);
+      wait_cycles(SETTLE_CYCLES);
+    end
+  endtask
+
+  task automatic test_reset_pair();
+    int gaps [5] = '{0, 1, 2, 3, 6};
+    int row;
+    row = 128;
+    for (int order = 0; order < 2; order++)
+      foreach (gaps[index]) begin
+        reset_pair_case(1'b0, order == 1, gaps[index], row);
+        row += 8;
+      end
+    reset_pair_case(1'b1, 1'b0, 0, row);
+    if (l2_stale != 0) fail($sformatf("%0d beats from before the resets were never taken", l2_stale));
+  endtask
+
   // Programmed L2 shares with every slice backlogged
   task automatic test_shares();
     longint counts [8];
@@ -2750,6 +3057,8 @@ module falconet_tb;
       "resets_both": test_resets_both();
       "reset_sweep": test_reset_sweep();
       "port_reset_edges": test_port_reset_edges();
+      "ring_write_reset": test_ring_write_reset();
+      "reset_pair": test_reset_pair();
       "shares": test_shares();
       "adaptive": test_adaptive();
       "review_cases": test_review_cases();

@@ -78,10 +78,19 @@ module reset_ctrl #(
   assign ring_rst_late_n = ring_delay[2];
 
   // L2 tracker clear, both resets asserted together
-  reg tracker_clear;
+  // Each synchronizer holds its reset three edges past the pin, so two resets
+  // a few cycles apart at the pins overlap here for up to three cycles. The
+  // clear waits for OVERLAP_CYCLES of overlap, far more than that and far less
+  // than the 80 cycles that 8 ring_clk cycles give. A shift register rather
+  // than a counter leaves the count defined from power-up.
+  localparam OVERLAP_CYCLES = 16;
+
+  reg [OVERLAP_CYCLES:1] tracker_overlap;
+  reg                    tracker_clear;
 
   always @(posedge clk) begin
-    tracker_clear <= !core_sync_n && !ring_in_core_n;
+    tracker_overlap <= {tracker_overlap[OVERLAP_CYCLES-1:1], !core_sync_n && !ring_in_core_n};
+    tracker_clear <= &tracker_overlap;
   end
 
   assign l2_tracker_clear = tracker_clear;

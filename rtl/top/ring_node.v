@@ -52,16 +52,19 @@ module ring_node (
   // ring_clk side
   //--------------------------------------------------------------------
 
+  // The crossing's synchronizers have no reset. A reset value would stand for
+  // the other side's state for two edges after a reset of this side, and a
+  // request still high would then look new to the clk side.
   synchronizer u_ack_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_late_n),
+    .rst_n (1'b1),
     .d     (access_ack),
     .q     (ack_seen)
   );
 
   synchronizer u_core_up_sync (
     .clk   (ring_clk),
-    .rst_n (ring_rst_late_n),
+    .rst_n (1'b1),
     .d     (armed),
     .q     (core_up_seen)
   );
@@ -105,11 +108,23 @@ module ring_node (
   wire        execute = is_request && hop == 4'd0;
   wire [3:0]  next_hop = is_request ? hop - 4'd1 : hop;
 
+  // Core down for four samples
+  // A raised request is answered with an error only once the core has looked
+  // down for four ring_clk samples. A shorter dip can come from a core reset
+  // that the clk side left before it saw the request, and it still executes it.
+  reg [3:1] core_up_history;
+
+  always @(posedge ring_clk) begin
+    core_up_history <= {core_up_history[2:1], core_up_seen};
+  end
+
+  wire core_down_held = !core_up_seen && !(|core_up_history);
+
   // Execution
   reg        out_valid;
   reg [55:0] out_packet;
   wire       out_free = in_valid && !out_valid;
-  wire       answer_error = out_free && execute && !core_up_seen;
+  wire       answer_error = out_free && execute && !core_up_seen && (!access_request || core_down_held);
   wire       start_access = out_free && execute && core_up_seen && !access_request && !ack_seen;
   wire       answer_access = out_free && execute && core_up_seen && access_request && ack_seen;
   wire       forward = out_free && !execute;
@@ -177,7 +192,7 @@ module ring_node (
 
   synchronizer u_request_sync (
     .clk   (clk),
-    .rst_n (core_rst_late_n),
+    .rst_n (1'b1),
     .d     (access_request),
     .q     (request_seen)
   );
