@@ -28,8 +28,7 @@
       "+test=shares +seed=9",
       "+test=adaptive +seed=10",
       "+test=review_cases +seed=11",
-      "+test=ring_write_reset +seed=12",
-      "+test=reset_pair +seed=13"
+      "+test=reset_crossings +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2500,8 +2500,16 @@ module falconet_tb;
     tracker_case = name;
 
     // The resets
-    if (together)
-      both_reset(RING_RESET_CYCLES, 0);
+    // Each reset falls between clk edges, so that the bench counts E1 where the block does.
+    if (together) begin
+      @(posedge clk);
+      #(period_ns * real'($urandom_range(85, 15)) / 100.0);
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      #(RING_RESET_CYCLES * 10.0);
+      ring_rst_n = 1'b1;
+      rst_n = 1'b1;
+    end
     else if (core_first) begin
       @(posedge clk);
       #(period_ns * real'($urandom_range(85, 15)) / 100.0) rst_n = 1'b0;
@@ -3059,6 +3067,10 @@ module falconet_tb;
       "port_reset_edges": test_port_reset_edges();
       "ring_write_reset": test_ring_write_reset();
       "reset_pair": test_reset_pair();
+      "reset_crossings": begin
+        test_ring_write_reset();
+        test_reset_pair();
+      end
       "shares": test_shares();
       "adaptive": test_adaptive();
       "review_cases": test_review_cases();
