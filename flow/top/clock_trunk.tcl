@@ -443,6 +443,19 @@ proc behind_clock_gate {net} {
 # The hub tree's two roots under the hub root: the builder's tree of the clock gates
 # and that of the free registers
 proc hub_subroots {hub_net} {
+    # The builder's clock net repair may put a repeater between the hub root and the
+    # two trees: look through it.
+    set loads [lmap iterm [$hub_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set iterm
+    }]
+    while {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set hub_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+        set loads [lmap iterm [$hub_net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set iterm
+        }]
+    }
     set found [dict create]
     foreach iterm [$hub_net getITerms] {
         if {[$iterm isOutputSignal]} {

@@ -151,7 +151,14 @@ proc reorder_top_chains_by_leaf {chain_ports report_file} {
         set head [[[lindex $old 0] findITerm SI] getNet]
         set last [lindex $old end]
         set tail_net [[$last findITerm QN] getNet]
-        if {$out_port ni [lindex [buffer_tree_loads $tail_net] 1]} {
+        # A chain of odd length ends on the inverter that flow/scan.tcl put before its port.
+        set end_net $tail_net
+        foreach iterm [lindex [buffer_tree_loads $tail_net] 2] {
+            if {[string match *_inverter [[$iterm getInst] getName]]} {
+                set end_net [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+        if {$out_port ni [lindex [buffer_tree_loads $end_net] 1]} {
             error "scan hops: $out_port is not reached from the last stage of its chain"
         }
 
@@ -265,7 +272,7 @@ proc reorder_top_chains_by_leaf {chain_ports report_file} {
         if {$check ne $order} {
             error "scan hops: chain $in_port lost flops in the new order"
         }
-        if {$out_port ni [lindex [buffer_tree_loads $tail_net] 1]} {
+        if {$out_port ni [lindex [buffer_tree_loads $end_net] 1]} {
             error "scan hops: $out_port lost its chain"
         }
         puts $report "chain $in_port $out_port length [llength $order] runs [llength $runs] leaf changes\
