@@ -938,10 +938,6 @@ part of the bounding box. The slices stand upright with their long edge, which
 carries all signal pins, facing a vertical spine. The slices stand in mirrored
 pairs, ``R0`` west of a spine and ``MY`` east of it. Over a slice the top can route
 only on M7, which runs vertically, so the top's horizontal runs use two channels.
-OpenROAD's global router takes every track of the layer just above a block's
-obstruction when that layer is the highest signal layer, so the top's flow reads a
-copy of the slice abstract without its M6 obstruction and puts an M6 obstruction of
-the same extent over each slice itself. The hand-off abstract keeps M6.
 The south channel carries the fill bus, L2 requests and configuration. The middle
 channel runs the full width between the bottom row and the left arm or the notch,
 and carries requests, results, grants and scan between the hub and the spines. The

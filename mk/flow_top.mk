@@ -7,7 +7,7 @@
 TOP_DIR := build/falconet_tex
 TOP_RTL = $(sort $(wildcard rtl/top/*.v rtl/common/*.v rtl/slice/*.v))
 TOP_SDC := constraints/falconet_tex.sdc
-TOP_SLICE_LEF ?= $(SLICE_HANDOFF_DIR)/falconet_slice_top.lef
+TOP_SLICE_LEF ?= $(SLICE_HANDOFF_DIR)/falconet_slice.lef
 TOP_SLICE_LIB ?= $(SLICE_HANDOFF_DIR)/falconet_slice_ss.lib
 TOP_SLICE_LIB_FF ?= $(SLICE_HANDOFF_DIR)/falconet_slice_ff.lib
 TOP_SLICE_LIB_TT ?= $(SLICE_HANDOFF_DIR)/falconet_slice_tt.lib
@@ -16,12 +16,6 @@ TOP_GEOMETRY := flow/top/geometry.tcl
 TOP_FLOW_ENV = FLOW_DESIGN=falconet_tex FLOW_SDC=$(TOP_SDC) FLOW_TOP_LAYER=M7 \
 	MACRO_LIB_DIR=$(MACRO_LIB_DIR) FLOW_REPORTS=$(TOP_DIR)/reports \
 	EXTRA_LEFS=$(TOP_SLICE_LEF) EXTRA_LIBS=$(TOP_SLICE_LIB)
-
-# The slice abstract that the top's flow reads has no M6 obstruction, since the global
-# router would take every M7 track above it. The top's floorplan obstructs M6 over
-# each slice instead (scripts/open_abstract.tcl gives the measure).
-$(SLICE_HANDOFF_DIR)/falconet_slice_top.lef: $(SLICE_HANDOFF_DIR)/falconet_slice.lef scripts/open_abstract.tcl
-	tclsh scripts/open_abstract.tcl $< $@ M6
 
 # Run a tool with its log under logs/, keeping its exit status and the time it took.
 define top_run

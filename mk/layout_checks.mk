@@ -197,30 +197,6 @@ write_db $$::env(BAD_OUT)
 endef
 export moved_slice_tcl
 
-# A placed top without its M6 obstructions over the slices
-define open_slice_tcl
-read_db $$::env(BAD_IN)
-set block [ord::get_db_block]
-set removed 0
-foreach inst [$$block getInsts] {
-    if {[[$$inst getMaster] getName] ne "falconet_slice"} continue
-    set slice [$$inst getBBox]
-    foreach obstruction [$$block getObstructions] {
-        set box [$$obstruction getBBox]
-        if {[[$$box getTechLayer] getName] eq "M6" && [$$box xMin] >= [$$slice xMin] && [$$box xMax] <= [$$slice xMax]
-                && [$$box yMin] >= [$$slice yMin] && [$$box yMax] <= [$$slice yMax]} {
-            odb::dbObstruction_destroy $$obstruction
-            incr removed
-        }
-    }
-}
-if {$$removed != 8} {
-    error "open_slice: removed $$removed M6 obstructions, expected 8"
-}
-write_db $$::env(BAD_OUT)
-endef
-export open_slice_tcl
-
 # $(1) Tcl variable, $(2) input database, $(3) output database
 define bad_database
 	@mkdir -p $(BAD_DIR)
@@ -236,9 +212,6 @@ $(BAD_DIR)/slice_extra_cells.odb: $(SLICE_PLACED_DB)
 
 $(BAD_DIR)/top_moved_slice.odb: $(TOP_PLACED_DB)
 	$(call bad_database,moved_slice_tcl,$<,$@)
-
-$(BAD_DIR)/top_open_slice.odb: $(TOP_PLACED_DB)
-	$(call bad_database,open_slice_tcl,$<,$@)
 
 # A top netlist whose u_slice3 names a module that does not exist
 $(BAD_DIR)/tex_broken_link.v: $(PLACED_DIR)/falconet_tex.v
@@ -326,8 +299,7 @@ FLAT_BAD_SETTINGS = FLAT_MODE=func FLAT_CORNER=SS MACRO_LIB_DIR=$(MACRO_LIB_DIR)
 
 layout-checks-bad: check-wells-bad ir-hierarchy-bad $(PLACED_DIR)/falconet_slice.v $(PLACED_DIR)/falconet_tex.v \
 		$(BAD_DIR)/tex_broken_link.v $(BAD_DIR)/tex_few_nets/SS.spef \
-		$(BAD_DIR)/slice_slvt.odb $(BAD_DIR)/slice_extra_cells.odb $(BAD_DIR)/top_moved_slice.odb \
-		$(BAD_DIR)/top_open_slice.odb
+		$(BAD_DIR)/slice_slvt.odb $(BAD_DIR)/slice_extra_cells.odb $(BAD_DIR)/top_moved_slice.odb
 	$(call expect_failure,flat_missing_netlist,env $(FLAT_BAD_SETTINGS) FLAT_REPORT_DIR=$(BAD_DIR)/flat \
 		FLAT_SLICE_NETLIST=$(BAD_DIR)/missing.v sta -no_splash -exit scripts/flat_timing.tcl)
 	$(call expect_failure,flat_broken_link,env $(FLAT_BAD_SETTINGS) FLAT_REPORT_DIR=$(BAD_DIR)/flat \
@@ -356,9 +328,6 @@ layout-checks-bad: check-wells-bad ir-hierarchy-bad $(PLACED_DIR)/falconet_slice
 		openroad -no_splash -exit scripts/check_top_floorplan.tcl)
 	$(call expect_failure,channels_missing_database,env CHECK_DB=$(BAD_DIR)/missing.odb \
 		openroad -no_splash -exit scripts/check_top_floorplan.tcl)
-	$(call expect_failure,slice_m6,env CHECK_DB=$(BAD_DIR)/top_open_slice.odb \
-		openroad -no_splash -exit scripts/check_top_floorplan.tcl)
-	grep -q "is open on M6" $(BAD_DIR)/slice_m6.log
 	$(call expect_failure,ir_map_no_voltages,env $(SLICE_FLOW_ENV) FLOW_IN=$(SLICE_PLACED_DB) \
 		$(PYTHON) scripts/ir_map.py --design falconet_slice --config signoff/falconet_slice.toml \
 		--source signoff --signoff-dir $(BAD_DIR)/no_signoff --work $(BAD_DIR)/ir \

@@ -226,48 +226,6 @@ foreach slice $slices {
     }
 }
 
-# M6 over the slices
-# The top reads a slice abstract without M6 in its obstruction, so each slice needs a
-# top obstruction on M6 over the extent of the abstract's obstruction.
-foreach slice $slices {
-    set inst [lindex $slice 5]
-    set master [$inst getMaster]
-    set covered 0
-    set extent {}
-    foreach box [$master getObstructions] {
-        set layer [$box getTechLayer]
-        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-        if {[$layer getName] eq "M6"} {
-            set covered 1
-        }
-        lappend extent $box
-    }
-    if {!$covered && [llength $extent]} {
-        set width [$master getWidth]
-        set placed [$inst getBBox]
-        set box [lindex $extent 0]
-        set x0 [$box xMin]
-        set x1 [$box xMax]
-        if {[$inst getOrient] eq "MY"} {
-            lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
-        }
-        set need [list [expr {[$placed xMin] + $x0}] [expr {[$placed yMin] + [$box yMin]}] \
-            [expr {[$placed xMin] + $x1}] [expr {[$placed yMin] + [$box yMax]}]]
-        foreach obstruction [$block getObstructions] {
-            set box [$obstruction getBBox]
-            if {[[$box getTechLayer] getName] ne "M6"} continue
-            lassign $need x0 y0 x1 y1
-            if {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} {
-                set covered 1
-                break
-            }
-        }
-    }
-    if {!$covered} {
-        fail "m6: [$inst getName] is open on M6"
-    }
-}
-
 dict for {name entry} $widths {
     lassign $entry width widest
     set status ok

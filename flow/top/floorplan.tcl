@@ -81,44 +81,6 @@ foreach name $slices slot $slice_slots {
     [$block findInst $name] setPlacementStatus FIRM
 }
 
-# M6 over the slices
-# The slice abstract read here leaves M6 out of its obstruction, because the global
-# router would otherwise give the top no M7 over a slice. Each slice gets an M6
-# obstruction over the extent of the abstract's other layers instead, which pdngen
-# and both routers honour.
-set m6 [$tech findLayer M6]
-foreach name $slices {
-    set inst [$block findInst $name]
-    set master [$inst getMaster]
-    set extent {}
-    foreach box [$master getObstructions] {
-        set layer [$box getTechLayer]
-        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-        if {[$layer getName] eq "M6"} {
-            error "floorplan: the abstract of $name still obstructs M6"
-        }
-        if {![llength $extent]} {
-            set extent [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-        lassign $extent x0 y0 x1 y1
-        set extent [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-    }
-    if {![llength $extent]} {
-        error "floorplan: the abstract of $name has no obstruction"
-    }
-    lassign $extent x0 y0 x1 y1
-    set width [$master getWidth]
-    switch [$inst getOrient] {
-        R0 {}
-        MY { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
-        default { error "floorplan: $name stands [$inst getOrient]" }
-    }
-    set placed [$inst getBBox]
-    odb::dbObstruction_create $block $m6 [expr {[$placed xMin] + $x0}] [expr {[$placed yMin] + $y0}] \
-        [expr {[$placed xMin] + $x1}] [expr {[$placed yMin] + $y1}]
-}
-
 # Ports
 # Pins sit four tracks apart, and those on the notch edges eight. Request pins climb
 # the notch's west edge and result pins run east along its south edge, both from the
