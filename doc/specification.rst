@@ -1392,6 +1392,17 @@ specification by someone other than the RTL's author.
        shares at the floor.
    * - ``+test=review_cases``
      - The directed cases of the design review.
+   * - ``+test=reset_crossings``
+     - A ring write to FLOOR, SHARE[5] or DESC[13] while ``rst_n`` falls from 16 ns
+       before to 24 ns after its transfer at ``ring_in``, in 0.5 ns steps, with
+       ``rst_n`` low for the minimum 16 cycles. A 4'hD response must leave the
+       register at its reset value, and 4'hA must leave the written value, or the
+       reset value where the write can have landed before the reset. Then a ring
+       reset and a core reset 0, 1, 2, 3 and 6 cycles apart in either order, never
+       low together, while L2 holds 48 beats, and once both together. Apart, no L2
+       request may go out before the old beats are in, nor on a tag still owed, and
+       INVALIDATE and a later miss must complete. Together, the tracker must be
+       cleared.
 
 Each run takes ``+seed=N``. In every run the testbench counts the transfers at E1
 and E2 of a reset on both sides, and fails on a ready or valid that the block

@@ -1,0 +1,126 @@
+Reset crossings mended, top rebuilt on them
+===========================================
+
+Two faults of the top's reset logic were mended in 39d806b, each with a bench test
+that fails on the RTL of 8cdae72. The slice's RTL did not change. The slice was built
+again from the committed files on a new machine and signed off, and the top was
+rebuilt up to global route on the mended RTL. This record covers the faults, the
+tests, the two stops of the tree stage that the new RTL brought out, and a trial that
+opened M7 over the slices to the top's global router and was taken back.
+
+Ring write answered 4'hD yet taken
+----------------------------------
+
+The clk side of the ring node cleared its request synchronizer with the core's late
+reset, so for two edges after the release it read 0 whatever the ring side's request
+was, armed itself at once and then executed a request that had been raised before the
+reset. The ring side had meanwhile seen the core down and answered 4'hD. With the
+synchronizer following the request through the reset, as first tried, a narrower
+window was left. A request that the ring side raises on its stale view of the core
+can reach a clk side that has already left a short reset and armed, while the ring
+side sees the core-up flag's late dip and answers 4'hD. The ring side now answers a
+raised request with 4'hD only once the flag has been low for four ``ring_clk``
+samples. The dip of a minimum-length core reset lasts at most three, so the clk side's
+acknowledge arrives first and the access is answered 4'hA. All three synchronizers
+of the crossing now have no reset.
+
+``+test=reset_crossings`` writes FLOOR, SHARE[5] and DESC[13] in turn while
+``rst_n`` falls from 16 ns before to 24 ns after the write's transfer, in 0.5 ns
+steps, with ``rst_n`` low for 16 cycles. The outcome line of each RTL (W: 4'hA with
+the written value, C: 4'hA with the reset value, R: 4'hD with the reset value, X: 4'hD
+with the written value)::
+
+    8cdae72        RRRRRRRXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXXCCCCCCCCCCCCCC
+    synchronizers  RRRRRRRXXXXRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRCCCCCCCCCCCCCC
+    39d806b        RRRRRRRWWWWWRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRRCCCCCCCCCCCCC
+
+The second row is the RTL with only the synchronizers mended. Its four X fall at
+-12.5 to -11.0 ns, and the first sweep that the test was written with (-4 to +24 ns)
+did not reach them.
+
+Two resets apart that cleared the L2 tracker
+--------------------------------------------
+
+Each synchronized reset falls with its pin and rises three clk edges after it, and
+the tracker clear took any overlap of the two. Resets 0, 1 or 2 clk cycles apart at
+the pins, never low together, therefore overlapped for 1 to 3 cycles inside and
+cleared the count while L2 still owed beats. The clear now needs both synchronized
+resets low for 16 consecutive cycles, from a shift register that is defined from
+power-up. Held together for the specified 8 ``ring_clk`` cycles they overlap for more
+than 80.
+
+The same run then holds 48 L2 beats across a ring reset and a core reset 0, 1, 2, 3
+and 6 cycles apart, in both orders, and once both together. On 8cdae72 the cases 0 to
+2 cycles apart fail in both orders, for example::
+
+    ERROR cycle 921 (868.031 ns): ring_rst_n then rst_n, 0 clk cycles apart: L2 request
+    0f1a08200 on tag 00 while 48 beats from before the resets were due, 8 of them on this tag.
+    ERROR cycle 1896 (1788.217 ns): ring_rst_n then rst_n, 0 clk cycles apart:
+    INVALIDATE_BUSY still set after 8 STATUS reads, so the L2 tracker count is not back at zero
+
+The whole run fails on 8cdae72 with 238 failed checks and passes on 39d806b. Sign-off
+allows 12 bench runs, so both parts are one run. Its joint case first used the
+bench's ``both_reset``, whose fall of ``rst_n`` landed exactly on a clk edge in this
+run (32,111.507 ns). The bench then counted that edge as E1 while the block took the
+next one, and the port check failed at E3. The case now lets both resets fall a
+fraction of a clk period after an edge (c80b732).
+
+======================= ============ ============== ===================================
+run                     RTL          bench          result
+======================= ============ ============== ===================================
+reset_crossings         8cdae72      c80b732        fail, 238 checks
+reset_crossings         39d806b      c80b732        pass, seeds 12, 13, 14
+all 12 bench runs       39d806b      c80b732        pass, 44.2 s of CPU (machine loaded)
+top lock, design, bench 39d806b      c80b732        pass, the runs took 55 s in all
+======================= ============ ============== ===================================
+
+Tree stage on the new RTL
+-------------------------
+
+The tree stage stopped twice on the rebuilt top. The builder's clock net repair put
+a repeater (``wire5977``, BUFx16f) between the hub root and the hub's gated and free
+trees, and ``hub_subroots`` found only one tree under the root. It now looks through
+a lone buffer. Then the 19 new flops made chains 32, 34 and 35 odd (2,877, 2,877 and
+175 flops), so ``flow/scan.tcl`` put an inverter before their ``scan_out``, and the
+scan hop walk did not reach the port. Its end checks now pass that inverter
+(1229d56).
+
+M7 over the slices
+------------------
+
+OpenROAD's global router takes tracks of the layer just above a block's
+obstruction, and all of them when that layer is the highest signal layer. On a small
+case with a stand-in slice of the same size and obstruction, M7 over the block had
+0.01 free tracks a gcell against 4.70 beside it. The loss followed the M6 obstruction
+alone: the power pins, the top's M7 straps, the layer adjustment and the macro
+extension changed nothing. With M6 left out of the abstract and a top-level M6
+obstruction of the same extent in its place, M7 over the block had 4.70, pdngen put
+the same M6 to M7 vias on the slice pins, and the detailed route had no violation and
+no M1 to M6 wire over the block.
+
+On the rebuilt top this was tried as c1087ac and taken back in e0abbb0:
+
+================================= ========= ========== =========== ====================
+run (RTL of 39d806b)              WNS (ps)  hold (ps)  overflow    M7 demand / capacity
+================================= ========= ========== =========== ====================
+placement, M7 open                -2.3      +17.3 (SS) not routed  not routed
+tree stage, M7 open               -33.4     +10.0      not routed  not routed
+first global route, M7 open       -85.9     -2.9       115         27,435 / 4,342,736
+global route after repair         0.0       +10.0      see below   not measured
+================================= ========= ========== =========== ====================
+
+The top's nets used 0.63% of M7, since placement's repeaters stand in the spines and
+no net runs straight across a slice. The overflow (M6 76, M4 32, M2 7) lay at the
+pin gcells of the R0 slices, x = 144, 431 and 718 um, on the spines' last stages,
+where the top-level obstruction replaced the block's. The congestion reports of the
+two incremental routes after repair were not written, so the overflow left after
+repair is not known. With nothing to gain on M7 and the pin gcells worse, the flow
+went back to the block's own obstruction.
+
+Not done
+--------
+
+- The rebuilt top has not been routed in detail, finished or signed off.
+- An M6 obstruction kept in the abstract along the pin edge only, with the top's own
+  obstruction over the rest, would keep the pin gcells as they were and open M7 over
+  the rest of the slice. It was not tried.
