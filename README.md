@@ -24,7 +24,12 @@ Closed:
 
 - The slice passes its whole sign-off run (SIGNOFF PASS, 28 checks) on its layout
   with the structured clock tree (0978f41), the RTL of 8aa7c67 and the bench of
-  df54e43, whose workload keeps L2 at its full rate.
+  df54e43, whose workload keeps L2 at its full rate. Built again from the committed
+  files on a new machine, the slice came out with the same figures and passed the
+  same run again, with every recorded figure unchanged.
+- The two reset-crossing faults of the top's RTL (a ring write answered 4'hD but
+  taken, and two separate resets clearing the L2 tracker) are mended in 39d806b, and
+  the bench run `reset_crossings` fails without the mend and passes with it.
 - The throughput goal is met in that run (0.7807 pixels a cycle against 0.78).
 - Scan shift through the routed slice's four chains and the slice's utilization
   pass (layout of 0978f41).
@@ -66,8 +71,8 @@ Figures come from the commits and runs named; run records are in `runs/`.
 | slice power and static IR drop | 0.6% per rail | 40.75 mW (an estimate: it rests on the macros' stated power), 0.34% VDD, 0.33% VSS, over the workload's steady window | slice sign-off of 8ca1002, layout of 0978f41 |
 | top static IR drop | 1.8% per rail | 1.70% VDD, 1.54% VSS | top sign-off, layout of 4452c79 |
 | line and branch coverage | 90% | 100% lines, 99.6% branches | slice sign-off of 8ca1002 (bench of df54e43) |
-| bench runs | all pass, under 40 s | 11 of 11 pass; 31.1 s of simulation | slice sign-off of 8ca1002 (bench of df54e43) |
-| mutants | 85% all, 70% control | slice 96.7% and 100%; top 93.3% and 95% | slice sign-off of 8ca1002; top `--only mutants` with the bench of df54e43 (record "Power virus: refills at the full L2 rate") |
+| bench runs | all pass, under 40 s | slice: 11 of 11 pass, 31.1 s of simulation; top: 12 of 12 pass, 55 s in all with the machine loaded (over the 40 s aim; 44.2 s of CPU in `make sim` beside other runs) | slice sign-off of 8ca1002 (bench of df54e43); top `--only lock,design,bench,mutants`, RTL of 39d806b, bench of c80b732 |
+| mutants | 85% all, 70% control | slice 96.7% and 100%; top 93.3% and 95% | slice sign-off of 8ca1002; top `--only lock,design,bench,mutants`, RTL of 39d806b, bench of c80b732 |
 | protocol models | no error or deadlock | both pass | `make model`, 784745d |
 
 ## Sign-off of the slice
@@ -130,14 +135,24 @@ first sign-off" in `runs/`).
 ## RTL freeze
 
 The RTL was frozen at commit e9855ce. A later change needs a reason from a report, a
-review or a failing test. Three have been made since. adac0bc keeps only the upper
+review or a failing test. Four have been made since. adac0bc keeps only the upper
 bits of the share adapter's cube_step and step_increase, for the top's `rtl` report.
 c808e27 lets the L2 port hand the arbiter its registered ready, for the top's last
 setup path and worst slew (the request FIFO's valid went to the port and back within
 one cycle). 8aa7c67 deepens the distributor's order FIFO from 128 to 256, for the
 throughput goal (0.751 against 0.78), and clears the fill check's assertion guard from
-the reset pin, so the bench can check from the first cycle. All 11 bench runs pass on
-8aa7c67.
+the reset pin, so the bench can check from the first cycle. 39d806b mends two faults
+of the top's reset crossings, each shown by a bench test that fails on the RTL before
+it (run `reset_crossings`). A ring write answered 4'hD across a minimum-length core
+reset took effect, because the clk side's request synchronizer was cleared by the core
+reset and a request still high looked new after it. The crossing's three
+synchronizers now have no reset, and the ring side answers a raised request with 4'hD
+only after the core has looked down for four ring_clk samples, since a shorter dip
+can come from a reset that the clk side left before it saw the request. Two resets
+0 to 2 clk cycles apart, never low together at the pins, cleared the L2 tracker,
+because each synchronized reset rises three edges after its pin. The clear now needs
+both low together for 16 clk cycles. All 12 bench runs pass on 39d806b with the bench
+of c80b732. The slice's RTL is unchanged.
 
 ## Using it
 
