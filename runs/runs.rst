@@ -85,6 +85,9 @@ top clock tree, foot      8a2f539 clock tree     -34.3     -34.3     +10.0      
 top global route, foot    8a2f539 global route   -1.1      -1.1      +10.0      1          not routed 5_global stage, 1,083 s
 top global route, 8 thr.  1340e62 global route   -0.3      -0.3      +10.0      14         not routed 5_global stage, 919 s
 top global route, 8 thr.  5aa0153 global route   -1.1      -1.1      +10.0      1          not routed 5_global stage, 1,050 s
+top placement, mended     6cb1b91 placement      -2.3      -2.3      +17.3 (SS) not routed not routed 3_place stage, 1,007 s
+top clock tree, mended    6cb1b91 clock tree     -33.4     -33.4     +10.0      9 (d)      not routed 2,314 hold buffers
+top global route, mended  6cb1b91 global route   -8.6      -12.5     +10.1      7          not routed 5_global stage, 1,662 s
 ========================= ======= ============== ========= ========= ========== ========== ========== ====================
 
 The scratch top placement row comes from a top netlist older than cdd452b; its
@@ -161,3 +164,6 @@ the project's build, on the placement of 6344ab2, with the tree stage of 1340e62
 port group, ring clock leaves, fill bus spread) and of 5aa0153 (spine 0's first fill
 stage lowered as well). They repeat the four-thread figures of 93b626e and 8a2f539.
 
+The three rows marked "mended" are ``make top-global-route`` at eight threads on a
+new machine, with the RTL of 39d806b and the flow of e0abbb0, in "Reset crossings
+mended, top rebuilt on them". Their first global route left 9 overflow.

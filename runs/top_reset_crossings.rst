@@ -117,6 +117,39 @@ two incremental routes after repair were not written, so the overflow left after
 repair is not known. With nothing to gain on M7 and the pin gcells worse, the flow
 went back to the block's own obstruction.
 
+The top built again on the mended RTL
+-------------------------------------
+
+The machine was replaced, and the build with it, before the run above had ended its
+global route. The slice and the top were built again from the committed files, the
+top with the block's own M6 obstruction (flow of e0abbb0, RTL of 39d806b, eight
+threads). The slice came out with the same final figures as before (setup +7.6 ps at
+SS), and the top's placement and tree stage repeated those of the M7 trial above:
+
+================================= ========= ========== ========== ====================
+stage (RTL of 39d806b)            WNS (ps)  hold (ps)  overflow   time
+================================= ========= ========== ========== ====================
+placement                         -2.3      +17.3 (SS) not routed 1,007 s
+tree stage (2,314 hold buffers)   -33.4     +10.0      not routed 414 s
+first global route                -92.1     -2.1       9          within the stage
+global route after repair         -8.6      +10.1      7          1,662 s in all
+================================= ========= ========== ========== ====================
+
+The worst setup path at global route runs from the ring node's ``bus_addr_reg[1]`` to
+the configuration registers' ``bus_rdata[13]``, the path that was worst in 8a2f539 at
+-1.1 ps. The repair added 377 and then 45 hold buffers for 847 endpoints under its
+margin.
+
+Six of the seven overflowing gcell edges (gcells of 0.57 um, capacity 20 or 21, usage
+one more) lie at x = 403.0 to 405.8 um and y = 4.0 to 7.4 um, in the last gap between
+M5 strap columns before the fill pins and the column east of it; the seventh is at
+slice 2's lower edge above it (capacity 5). The tree stage draws the fill tracker's 102
+cells into that gap (x = 400.5 to 404.9 um), where they keep their rows, y = 6.2 to
+11.3 um. The through traffic, most of it the fill bus on its way west, is then left the
+rows below them, and that is where the overflow lies. The gap's column is full over
+the channel's height, with the tracker's own wires in the upper rows, so moving the
+tracker's cells within the gap cannot lower its demand. This was not worked on.
+
 Not done
 --------
 

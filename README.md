@@ -36,12 +36,14 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The top was rebuilt on the new slice and a new clock tree, but the rebuilt top has
-  not yet been routed to the end, finished or signed off. Its detailed route on the
-  global route of 6344ab2 came down to 63 violations in four hours and was stopped.
-  The current flow's global route leaves 1 overflow, by the L2 port. The last whole
-  sign-off run of the top (layout of 4452c79) failed on hold, clock slew, port skew, a
-  few data slews and two routing spacings at the notch.
+- The top was rebuilt on the new slice, a new clock tree and the mended RTL of
+  39d806b, but the rebuilt top has not yet been routed to the end, finished or signed
+  off, so the top's layout does not yet carry the mend. Its global route on the
+  mended RTL leaves 7 overflow at the fill tracker's gap by the L2 port, with setup at
+  -8.6 ps and hold at +10.1 ps. The detailed route on the global route of 6344ab2 came
+  down to 63 violations in four hours and was stopped. The last whole sign-off run of
+  the top (layout of 4452c79) failed on hold, clock slew, port skew, a few data slews
+  and two routing spacings at the notch.
 - Flat timing through both levels and the IR drop through the hierarchy at 1.25 times
   the power virus wait for that sign-off.
 - Sign-off's n-well item, which we hold to be a fault of the check (`tool:` row).
@@ -65,7 +67,7 @@ Figures come from the commits and runs named; run records are in `runs/`.
 | top setup at SS | met | -3.4 ps (sign-off; 1 endpoint), the same in the flow's final report (missed) | top sign-off, layout of 4452c79 |
 | top hold at FF | met | -27.3 ps (sign-off; 97 endpoints), the same in the flow's final report (missed) | top sign-off, layout of 4452c79 |
 | top routing | no overflow, no violation | 197 overflow after four rounds of global route, 2 spacing violations at the notch after detailed route (missed) | `make top-route` and top sign-off, layout of 4452c79 |
-| top global route, rebuilt | no overflow, timing nearly met, before the detailed route | 1 overflow (at the fill tracker's gap by the L2 port; 14 on 1340e62, 31 on 6344ab2), setup -1.1 ps, hold +10.0 ps (missed by one) | `make top-route` up to its global route, flow of 82f1a74 with 8a2f539's tree stage, on the placement of 6344ab2 (records "Fill port group, ring clock leaves and the L2 port's overflow" and "Spine 0's foot") |
+| top global route, rebuilt | no overflow, timing nearly met, before the detailed route | 7 overflow (at the fill tracker's gap by the L2 port), setup -8.6 ps, hold +10.1 ps (missed); 1 overflow on the RTL before the mend (8a2f539), 14 on 1340e62, 31 on 6344ab2 | `make top-global-route`, RTL of 39d806b, flow of e0abbb0 (record "Reset crossings mended, top rebuilt on them"); earlier figures on the placement of 6344ab2 (records "Fill port group, ring clock leaves and the L2 port's overflow" and "Spine 0's foot") |
 | top detailed route, rebuilt | no violation | on the global route of 6344ab2 (31 overflow): 86 violations after 12 iterations, 63 halfway through the 13th, stopped after four hours (missed, not routed) | `make top-route`, 6344ab2 (record "Hub corner: shift-path hold buffers, spread trials") |
 | SLVT share | at most 35% of cells | 16.3% slice, 20.0% top | `make check-slvt`, layouts of 3eee2ee and 4452c79 |
 | slice power and static IR drop | 0.6% per rail | 40.75 mW (an estimate: it rests on the macros' stated power), 0.34% VDD, 0.33% VSS, over the workload's steady window | slice sign-off of 8ca1002, layout of 0978f41 |
