@@ -1,4 +1,5 @@
-# Picture of a global route's overflow over the top's outline
+# Picture of a global route's overflow, or of a detailed route's violations, over the
+# top's outline
 #
 #   CHECK_DB=build/falconet_tex/5_global.odb REPORT=build/falconet_tex/reports/grt_congestion.rpt \
 #     IMAGE=out.png openroad -no_splash -exit scripts/congestion_map.tcl
@@ -7,8 +8,11 @@
 # and each congested gcell edge of the global router's report as a square: red where the
 # edge has capacity, orange where its capacity is 0 (a gcell that an obstruction covers
 # beside a pin). A square grows with the edge's overflow, from 4 um wide at 1 to 9 um
-# at 6 and more. Writes a PPM and converts it with ImageMagick's convert. Fails when
-# the report has no entry or an entry that it cannot parse.
+# at 6 and more. REPORT may be the detailed router's violation report instead
+# (-output_drc, as scripts/route_probe.tcl writes it): each violation is then a magenta
+# square 3 um wide, and the counts by type and layer are printed. Writes a PPM and
+# converts it with ImageMagick's convert. Fails when the report has no entry or an
+# entry that it cannot parse.
 
 foreach name {CHECK_DB REPORT IMAGE} {
     if {![info exists ::env($name)]} {
@@ -70,29 +74,53 @@ set channel [open $::env(REPORT)]
 set text [read $channel]
 close $channel
 set entries 0
+set violations 0
 set overflow_with 0
 set overflow_without 0
+set kinds [dict create]
 set lines [split $text \n]
 for {set i 0} {$i < [llength $lines]} {incr i} {
     set line [lindex $lines $i]
-    if {![string match "violation type:*" $line]} {
+    if {![regexp {^violation type: *(.*)$} $line -> kind]} {
         continue
     }
-    set comment [lindex $lines [expr {$i + 2}]]
-    set bbox [lindex $lines [expr {$i + 3}]]
-    if {![regexp {capacity:(\d+) usage:(\d+) overflow:(\d+)} $comment -> capacity usage overflow]
-        || ![regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $bbox -> x0 y0 x1 y1]} {
-        error "congestion_map: entry at line [expr {$i + 1}] of $::env(REPORT) not understood"
+    # Global route: srcs, comment, bbox. Detailed route: srcs, bbox with its layer.
+    set comment ""
+    set bbox ""
+    for {set j [expr {$i + 1}]} {$j <= $i + 3 && $j < [llength $lines]} {incr j} {
+        set next [lindex $lines $j]
+        if {[string match "violation type:*" $next]} {
+            break
+        }
+        if {[string match "*comment:*" $next]} {
+            set comment $next
+        } elseif {[string match "*bbox =*" $next]} {
+            set bbox $next
+        }
     }
-    set half [expr {1.5 + 0.5 * min($overflow, 6)}]
+    set number {(-?[\d.]+)}
+    if {![regexp "bbox = \\( *$number, *$number *\\) - \\( *$number, *$number *\\)(?: on Layer (\\S+))?" \
+            $bbox -> x0 y0 x1 y1 layer]} {
+        error "congestion_map: entry at line [expr {$i + 1}] of $::env(REPORT) has no bbox that it understands"
+    }
     set cx [expr {($x0 + $x1) / 2.0}]
     set cy [expr {($y0 + $y1) / 2.0}]
-    if {$capacity > 0} {
-        set colour [binary format c3 {255 40 40}]
-        incr overflow_with $overflow
+    if {$comment eq ""} {
+        set half 1.5
+        set colour [binary format c3 {255 0 255}]
+        dict incr kinds "[string trim $kind] on $layer"
+        incr violations
+    } elseif {[regexp {capacity:(\d+) usage:(\d+) overflow:(\d+)} $comment -> capacity usage overflow]} {
+        set half [expr {1.5 + 0.5 * min($overflow, 6)}]
+        if {$capacity > 0} {
+            set colour [binary format c3 {255 40 40}]
+            incr overflow_with $overflow
+        } else {
+            set colour [binary format c3 {255 170 0}]
+            incr overflow_without $overflow
+        }
     } else {
-        set colour [binary format c3 {255 170 0}]
-        incr overflow_without $overflow
+        error "congestion_map: entry at line [expr {$i + 1}] of $::env(REPORT) has a comment that it does not understand"
     }
     fill_box [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}] $colour
     incr entries
@@ -114,4 +142,7 @@ close $channel
 exec convert $ppm $::env(IMAGE)
 file delete $ppm
 puts "congestion_map: $entries entries, overflow $overflow_with on edges with capacity and\
-    $overflow_without on edges of capacity 0, written to $::env(IMAGE)"
+    $overflow_without on edges of capacity 0, $violations routing violations, written to $::env(IMAGE)"
+dict for {kind count} $kinds {
+    puts [format "congestion_map: %6d %s" $count $kind]
+}
