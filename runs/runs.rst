@@ -88,6 +88,7 @@ top global route, 8 thr.  5aa0153 global route   -1.1      -1.1      +10.0      
 top placement, mended     6cb1b91 placement      -2.3      -2.3      +17.3 (SS) not routed not routed 3_place stage, 1,007 s
 top clock tree, mended    6cb1b91 clock tree     -33.4     -33.4     +10.0      9 (d)      not routed 2,314 hold buffers
 top global route, mended  6cb1b91 global route   -8.6      -12.5     +10.1      7          not routed 5_global stage, 1,662 s
+top route probe, mended   6cb1b91 detailed route not timed not timed not timed  7          2,557      iterations 0 to 2
 ========================= ======= ============== ========= ========= ========== ========== ========== ====================
 
 The scratch top placement row comes from a top netlist older than cdd452b; its

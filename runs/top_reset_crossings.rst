@@ -150,10 +150,42 @@ rows below them, and that is where the overflow lies. The gap's column is full o
 the channel's height, with the tracker's own wires in the upper rows, so moving the
 tracker's cells within the gap cannot lower its demand. This was not worked on.
 
+Detailed route probe
+--------------------
+
+A stopped route writes no violation report, so ``scripts/route_probe.tcl`` ran the
+flow's detailed route on this global route (7 overflow) at 11 threads with
+``-droute_end_iter 2``, which runs the router's iterations 0 to 2, and wrote the
+report (PROBE_ITERATIONS=2; the script's message then still said "after 2
+iterations"). Its database ran into a script edit made during the run and is not
+used.
+
+========== ============ =========================================================
+iteration  violations   earlier routes (5aa0153 / 6344ab2)
+========== ============ =========================================================
+0          15,886       16,898 / 17,465
+1          2,900        3,369 / 3,333
+2          2,557        2,836 at 60% / not reached
+========== ============ =========================================================
+
+The probe took 5,734 s with a CI run beside it for its last 45 minutes. Of the 2,557
+violations, 1,266 lie in one narrow column of the hub, x = 380.0 to 392.0 um and y =
+243.0 to 298.2 um, and most of the rest in the hub around it and along the spines'
+pin edges. By type: 531 end-of-line keep-outs on M2, 522 metal spacings on M3, 216 on
+M2, 267 shorts on M2 and M3, 100 cut spacings on V3. Drawn by
+``scripts/congestion_map.tcl`` (violations in magenta):
+
+.. image:: falconet_tex_violations_probe.png
+
+What stands in that hub column (clock trunk, hold buffers, scan hops or a pin
+cluster) was not looked into.
+
 Not done
 --------
 
-- The rebuilt top has not been routed in detail, finished or signed off.
+- The rebuilt top has not been routed in detail, finished or signed off, so the
+  top's layout does not carry the mend. The hub column where the probe's violations
+  gather and the fill tracker's gap were not worked on.
 - An M6 obstruction kept in the abstract along the pin edge only, with the top's own
   obstruction over the rest, would keep the pin gcells as they were and open M7 over
   the rest of the slice. It was not tried.

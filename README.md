@@ -40,7 +40,9 @@ Open (each stands in `signoff/pending` with its figure):
   39d806b, but the rebuilt top has not yet been routed to the end, finished or signed
   off, so the top's layout does not yet carry the mend. Its global route on the
   mended RTL leaves 7 overflow at the fill tracker's gap by the L2 port, with setup at
-  -8.6 ps and hold at +10.1 ps. The detailed route on the global route of 6344ab2 came
+  -8.6 ps and hold at +10.1 ps. A detailed route probe on it left 2,557 violations
+  after three iterations, half of them in one column of the hub (x = 380 to 392 um).
+  The detailed route on the global route of 6344ab2 came
   down to 63 violations in four hours and was stopped. The last whole sign-off run of
   the top (layout of 4452c79) failed on hold, clock slew, port skew, a few data slews
   and two routing spacings at the notch.
@@ -188,7 +190,10 @@ again while every other wire is held; the top now runs only its clock balance th
 `5_eco.odb` (threshold swaps only, on extracted parasitics), `6_final.odb` with its
 DEF, netlist, SDC and SPEF, and `6_final.gds`. `build/` holds every result and is
 rebuilt from the committed files; a stage reruns when the content of its inputs
-changes.
+changes. `scripts/route_probe.tcl` runs a level's detailed route for a set number of
+iterations on a copy and writes where its violations lie, since a stopped route
+writes nothing, and `scripts/congestion_map.tcl` draws a global route's overflow or
+such a violation report over the top's outline.
 
 The project's own checks cover what sign-off does not measure. Each fails when it
 can't run, and each has a `-bad` target that shows it failing on a bad input.
