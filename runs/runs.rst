@@ -89,6 +89,9 @@ top placement, mended     6cb1b91 placement      -2.3      -2.3      +17.3 (SS) 
 top clock tree, mended    6cb1b91 clock tree     -33.4     -33.4     +10.0      9 (d)      not routed 2,314 hold buffers
 top global route, mended  6cb1b91 global route   -8.6      -12.5     +10.1      7          not routed 5_global stage, 1,662 s
 top route probe, mended   6cb1b91 detailed route not timed not timed not timed  7          2,557      iterations 0 to 2
+top placement, FIFO pad   scratch placement      -1.9      -1.9      +17.3 (SS) not routed not routed padding not read
+top global route, rout.   scratch global route   -11.1     -11.1     +10.0      11         not routed routability mode
+top global route, pad 4   scratch global route   -59.9     -1,234.8  +10.0      6          not routed all cells padded
 ========================= ======= ============== ========= ========= ========== ========== ========== ====================
 
 The scratch top placement row comes from a top netlist older than cdd452b; its
@@ -168,3 +171,9 @@ stage lowered as well). They repeat the four-thread figures of 93b626e and 8a2f5
 The three rows marked "mended" are ``make top-global-route`` at eight threads on a
 new machine, with the RTL of 39d806b and the flow of e0abbb0, in "Reset crossings
 mended, top rebuilt on them". Their first global route left 9 overflow.
+
+The three scratch rows after them place that top again with the order FIFO spread
+(record "Reset crossings mended, top rebuilt on them", section "The hub column"): a
+padding on the FIFO's cells, which the global placer does not read (four threads,
+stopped after the tree stage), the global placer's routability mode (four threads)
+and a padding of 4 sites each side on every cell (three threads).

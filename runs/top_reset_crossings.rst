@@ -177,8 +177,44 @@ M2, 267 shorts on M2 and M3, 100 cut spacings on V3. Drawn by
 
 .. image:: falconet_tex_violations_probe.png
 
-What stands in that hub column (clock trunk, hold buffers, scan hops or a pin
-cluster) was not looked into.
+The hub column
+--------------
+
+The hub column holds the distributor's order FIFO (256 entries of 4 bits, each
+entry's four registers under a clock gate of their own, and a 256-to-1 read
+multiplexer). Read from the global route's database (``5_global.odb``): 2,294 cells
+stand in the column, 919 of them the FIFO's, 737 of them scan flops, and their area
+fills 447 of its 662 um2 (68%), while the hub's fence as a whole is 10.4% full (2,889
+um2 of cells in 27,824 um2, as the placer's log gives it). The FIFO's 1,305 cells lie
+in x = 376.0 to 399.5 um, y = 238.7 to 299.4 um. The placer packs this one densely
+wired cluster to its target density of 0.60 wherever it puts it, so the multiplexer's
+wires and the flops' pins crowd one narrow column of the hub's wide and nearly empty
+slot. The global router sees none of it: its overflow on this route lies at the fill
+tracker's gap alone.
+
+Three scratch placements of the same top tried to spread the FIFO (runs table, rows
+after "top route probe, mended"; the FIFO's cells counted in the column on each
+placement):
+
+- A padding of 8 sites each side on the FIFO's cells (``set_placement_padding
+  -instances``, set before global placement) left the FIFO where it was (914 cells in
+  the column, x = 375.8 to 399.5 um): the global placer of this kit's OpenROAD does not
+  read that padding. Stopped after the tree stage (-21.0 ps setup).
+- The global placer's routability mode (``-routability_driven``) inflated cells by
+  10% in all and moved the FIFO up to y = 249.2 to 326.7 um, 536 of its cells in the
+  column. It also pulled the reset controller's new overlap counter apart, 200 ps of
+  wire between its gates (-60.4 ps at placement, -62.9 ps after the tree, 3,348 hold
+  buffers). The global route left 11 overflow, all on the west strip at x = 10.8 to
+  12.0 um, y = 221.7 to 232.6 um, and setup -11.1 ps after its repair.
+- A padding of 4 sites each side on every cell (``global_placement -pad_left 4
+  -pad_right 4``) left 420 of the FIFO's cells in the column, but the read
+  multiplexer grew long: -84.4 ps at placement from the FIFO's read pointer to its
+  head register, -59.9 ps and TNS -1,234.8 ps after the global route, 6 overflow.
+
+None was adopted, and none was routed in detail. The FIFO's read path is short of
+slack when the FIFO is spread and its wires crowd the hub when it is packed, so the
+cure lies in the FIFO's structure or in a placement that keeps the read multiplexer
+together while the registers spread; neither was tried.
 
 Not done
 --------
