@@ -47,16 +47,17 @@ $(2)/5_global.odb: $(2)/global.hash
 		FLOW_IN=$(2)/4_cts.odb FLOW_OUT=$$@ openroad -no_splash -exit $$(or $$($(1)_GLOBAL_ROUTE_SCRIPT),flow/global_route.tcl))
 
 # Detailed route
-# A level may add settings of its own in LEVEL_ROUTE_ENV, and a thread count of its
-# own in LEVEL_ROUTE_THREADS (mk/flow_top.mk).
+# A level may add settings of its own in LEVEL_ROUTE_ENV, a thread count of its own in
+# LEVEL_ROUTE_THREADS, and a script of its own that wraps the flow's stage in
+# LEVEL_ROUTE_SCRIPT (mk/flow_top.mk).
 $(1)-route: $(2)/5_route.odb
 
-$(2)/route.hash: $(2)/5_global.odb flow/detail_route.tcl $(FLOW_COMMON) $(4) FORCE
+$(2)/route.hash: $(2)/5_global.odb flow/detail_route.tcl $$($(1)_ROUTE_SCRIPT) $(FLOW_COMMON) $(4) FORCE
 	$$(call stage_hash,$(3) $$(or $$($(1)_ROUTE_THREADS),$(8))$$(if $$($(1)_ROUTE_ENV), $$($(1)_ROUTE_ENV)))
 
 $(2)/5_route.odb: $(2)/route.hash
 	$$(call flow_run,$(2),5_route,$(3) $$($(1)_ROUTE_ENV) FLOW_THREADS=$$(or $$($(1)_ROUTE_THREADS),$(8)) \
-		FLOW_IN=$(2)/5_global.odb FLOW_OUT=$$@ openroad -no_splash -exit flow/detail_route.tcl)
+		FLOW_IN=$(2)/5_global.odb FLOW_OUT=$$@ openroad -no_splash -exit $$(or $$($(1)_ROUTE_SCRIPT),flow/detail_route.tcl))
 
 # Patch: hold buffers and setup resizing on the routed database. Only the nets whose
 # pins changed are routed again, while every other wire is held (flow/patch_route.tcl).

@@ -115,6 +115,8 @@ top_ROUTE_ENV := ROUTE_ALLOWED_VIOLATIONS=5000
 # threads. Its first iteration took 19 minutes at 11 threads against 31 at 8, on global
 # routes of the same placement.
 top_ROUTE_THREADS := 11
+# The top's detailed route stops after the router's iteration 12 (reason in the script).
+top_ROUTE_SCRIPT := flow/top/detail_route.tcl
 # The top's routed nets that share a buffer's name are renamed before the patch and
 # the ECO (flow/top/net_names.tcl gives the reason).
 top_PATCH := 1
