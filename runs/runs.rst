@@ -89,6 +89,7 @@ top placement, mended     6cb1b91 placement      -2.3      -2.3      +17.3 (SS) 
 top clock tree, mended    6cb1b91 clock tree     -33.4     -33.4     +10.0      9 (d)      not routed 2,314 hold buffers
 top global route, mended  6cb1b91 global route   -8.6      -12.5     +10.1      7          not routed 5_global stage, 1,662 s
 top route probe, mended   6cb1b91 detailed route not timed not timed not timed  7          2,557      iterations 0 to 2
+top detailed route, mend. 6cb1b91 detailed route not timed not timed not timed  7          75 (h)     stopped in iter. 13
 top placement, FIFO pad   scratch placement      -1.9      -1.9      +17.3 (SS) not routed not routed padding not read
 top global route, rout.   scratch global route   -11.1     -11.1     +10.0      11         not routed routability mode
 top global route, pad 4   scratch global route   -59.9     -1,234.8  +10.0      6          not routed all cells padded
@@ -168,9 +169,14 @@ the project's build, on the placement of 6344ab2, with the tree stage of 1340e62
 port group, ring clock leaves, fill bus spread) and of 5aa0153 (spine 0's first fill
 stage lowered as well). They repeat the four-thread figures of 93b626e and 8a2f539.
 
-The three rows marked "mended" are ``make top-global-route`` at eight threads on a
-new machine, with the RTL of 39d806b and the flow of e0abbb0, in "Reset crossings
-mended, top rebuilt on them". Their first global route left 9 overflow.
+The placement, clock tree and global route rows marked "mended" are ``make
+top-global-route`` at eight threads on a new machine, with the RTL of 39d806b and the
+flow of e0abbb0, in "Reset crossings mended, top rebuilt on them". Their first global
+route left 9 overflow. The probe row is ``scripts/route_probe.tcl`` on that global
+route, and the detailed route row ``make top-route`` on it, both at 11 threads. (h) Violations after
+the router's iteration 12 (about 3.2 hours); 52 at 70% of iteration 13, the first
+stubborn-tiles iteration, when we stopped it, so it wrote no database (section
+"Detailed route").
 
 The three scratch rows after them place that top again with the order FIFO spread
 (record "Reset crossings mended, top rebuilt on them", section "The hub column"): a

@@ -216,12 +216,59 @@ slack when the FIFO is spread and its wires crowd the hub when it is packed, so 
 cure lies in the FIFO's structure or in a placement that keeps the read multiplexer
 together while the registers spread; neither was tried.
 
+Detailed route
+--------------
+
+``make top-route`` on this global route (flow of e0abbb0, ``-droute_end_iter 64``, 11
+threads), started with the build's databases of the stages before it; for about two
+of its hours the scratch placements above ran beside it on four and three threads.
+Iterations 0 to 2 repeat the probe's counts exactly.
+
+========== ================ ============ ===========
+iteration  kind             violations   time (min)
+========== ================ ============ ===========
+0          optimization     15,886       23.7
+1          optimization     2,900        41.8
+2          optimization     2,557        33.6
+3          optimization     521          27.7
+4          optimization     191          19.3
+5          optimization     121          11.4
+6          optimization     93           9.3
+7          guides tiles     82           4.1
+8          guides tiles     79           4.0
+9          guides tiles     79           4.3
+10         guides tiles     78           2.9
+11         guides tiles     75           2.6
+12         guides tiles     75           2.7
+13         stubborn tiles   52 at 70%    28.8 at 70%
+========== ================ ============ ===========
+
+Iterations 0 to 12 took 187 minutes, about 3.2 hours with the stage's reading and
+track assignment. The first stubborn-tiles iteration reached 70% with 52 violations in
+28.8 minutes and had not passed it 30 minutes later, ten times as long as the
+guides-tiles iterations before it, as on the route of 6344ab2; the router goes on to
+iteration 64. So the route writes no database within a working session, and we
+stopped it 13,566 s after its start. The router
+writes its violation report only at the end, so where the last violations lie on
+this route is not known; on the probe, half of them lay in the hub column.
+
+The top's route stage now stops the router after iteration 12
+(``flow/top/detail_route.tcl`` wraps the flow's stage and sets
+``-droute_end_iter 12``), so that it writes its database with the violations left,
+about 75 on this global route, in about 3.3 hours. The later stages and
+sign-off then measure that layout, and sign-off's DRC check judges the route. The
+wrapper was seen to fail when the flow's stage gives no ``-droute_end_iter``. Its
+route has not been run yet.
+
 Not done
 --------
 
-- The rebuilt top has not been routed in detail, finished or signed off, so the
-  top's layout does not carry the mend. The hub column where the probe's violations
-  gather and the fill tracker's gap were not worked on.
+- The rebuilt top has not been routed in detail to a database, finished or signed
+  off, so the top's layout does not carry the mend. Next, on this global route:
+  ``make top-final`` with the slice's stage hashes held (the route stops after
+  iteration 12), then the top's sign-off run, flat timing and ``make ir-hierarchy``.
+- The hub column's density (the order FIFO) and the fill tracker's gap are not
+  mended; the three spreads tried above were not adopted.
 - An M6 obstruction kept in the abstract along the pin edge only, with the top's own
   obstruction over the rest, would keep the pin gcells as they were and open M7 over
   the rest of the slice. It was not tried.

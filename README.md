@@ -40,10 +40,15 @@ Open (each stands in `signoff/pending` with its figure):
   39d806b, but the rebuilt top has not yet been routed to the end, finished or signed
   off, so the top's layout does not yet carry the mend. Its global route on the
   mended RTL leaves 7 overflow at the fill tracker's gap by the L2 port, with setup at
-  -8.6 ps and hold at +10.1 ps. A detailed route probe on it left 2,557 violations
-  after three iterations, half of them in one column of the hub (x = 380 to 392 um).
-  The detailed route on the global route of 6344ab2 came
-  down to 63 violations in four hours and was stopped. The last whole sign-off run of
+  -8.6 ps and hold at +10.1 ps. Its detailed route came down to 75 violations after
+  the router's iteration 12 (about 3.2 hours at 11 threads) and ran on in the slow
+  stubborn-tiles iterations (52 at 70% of iteration 13 after about an hour in it)
+  until we stopped it, so it wrote no database. The top's route stage now stops
+  after iteration 12 and writes its database with the violations left; that route
+  has not been run. Half of the violations of the
+  earlier iterations lay in one column of the hub (x = 380 to 392 um), where the
+  distributor's order FIFO is packed to the placer's density; three scratch spreads
+  of it were not adopted. The last whole sign-off run of
   the top (layout of 4452c79) failed on hold, clock slew, port skew, a few data slews
   and two routing spacings at the notch.
 - Flat timing through both levels and the IR drop through the hierarchy at 1.25 times
@@ -70,7 +75,7 @@ Figures come from the commits and runs named; run records are in `runs/`.
 | top hold at FF | met | -27.3 ps (sign-off; 97 endpoints), the same in the flow's final report (missed) | top sign-off, layout of 4452c79 |
 | top routing | no overflow, no violation | 197 overflow after four rounds of global route, 2 spacing violations at the notch after detailed route (missed) | `make top-route` and top sign-off, layout of 4452c79 |
 | top global route, rebuilt | no overflow, timing nearly met, before the detailed route | 7 overflow (at the fill tracker's gap by the L2 port), setup -8.6 ps, hold +10.1 ps (missed); 1 overflow on the RTL before the mend (8a2f539), 14 on 1340e62, 31 on 6344ab2 | `make top-global-route`, RTL of 39d806b, flow of e0abbb0 (record "Reset crossings mended, top rebuilt on them"); earlier figures on the placement of 6344ab2 (records "Fill port group, ring clock leaves and the L2 port's overflow" and "Spine 0's foot") |
-| top detailed route, rebuilt | no violation | on the global route of 6344ab2 (31 overflow): 86 violations after 12 iterations, 63 halfway through the 13th, stopped after four hours (missed, not routed) | `make top-route`, 6344ab2 (record "Hub corner: shift-path hold buffers, spread trials") |
+| top detailed route, rebuilt | no violation | 75 violations after the router's iteration 12, 52 at 70% of the stubborn-tiles iteration 13 when stopped after 3.8 hours, no database written (missed, not routed); on the global route of 6344ab2 (31 overflow) 86 after 12 iterations | `make top-route`, RTL of 39d806b, flow of e0abbb0 (record "Reset crossings mended, top rebuilt on them", section "Detailed route"); 6344ab2 (record "Hub corner: shift-path hold buffers, spread trials") |
 | SLVT share | at most 35% of cells | 16.3% slice, 20.0% top | `make check-slvt`, layouts of 3eee2ee and 4452c79 |
 | slice power and static IR drop | 0.6% per rail | 40.75 mW (an estimate: it rests on the macros' stated power), 0.34% VDD, 0.33% VSS, over the workload's steady window | slice sign-off of 8ca1002, layout of 0978f41 |
 | top static IR drop | 1.8% per rail | 1.70% VDD, 1.54% VSS | top sign-off, layout of 4452c79 |
@@ -184,7 +189,8 @@ the slice through placement with its floorplan and scan check, and `signoff run
 Stages of a level, each saving its database in `build/LEVEL/`: `1_synth.v`,
 `2_floorplan.odb`, `2_pdn.odb`, `3_place.odb`, `4_cts.odb` (tree, leaf balancing,
 chains reordered by leaf, repair at SS and FF; the top builds its tree with
-`flow/top/clock_tree.tcl` and `flow/top/clock_trunk.tcl` instead), `5_global.odb`, `5_route.odb`,
+`flow/top/clock_tree.tcl` and `flow/top/clock_trunk.tcl` instead), `5_global.odb`, `5_route.odb`
+(the top's route stops after the router's iteration 12 and keeps the violations left),
 `5_patch.odb` (the top only: its own edits, and repairs whose nets alone are routed
 again while every other wire is held; the top now runs only its clock balance there),
 `5_eco.odb` (threshold swaps only, on extracted parasitics), `6_final.odb` with its
