@@ -211,7 +211,13 @@ placement):
   multiplexer grew long: -84.4 ps at placement from the FIFO's read pointer to its
   head register, -59.9 ps and TNS -1,234.8 ps after the global route, 6 overflow.
 
-None was adopted, and none was routed in detail. The FIFO's read path is short of
+``scripts/route_probe.tcl`` ran iterations 0 to 2 (11 threads, 5,262 s) on the
+routability mode's global route: 15,511 / 2,425 / 1,853 violations, against 15,886 /
+2,900 / 2,557 on the packed FIFO. Counted from the two reports by the lower-left
+corner of each violation, 1,089 of the 1,853 lie in the FIFO's box x = 376 to 400 um,
+y = 238 to 335 um (1,622 of 2,557 before), and 524 in the old column (1,269 before).
+
+None was adopted, and none was routed to the end. The FIFO's read path is short of
 slack when the FIFO is spread and its wires crowd the hub when it is packed, so the
 cure lies in the FIFO's structure or in a placement that keeps the read multiplexer
 together while the registers spread; neither was tried.
