@@ -335,10 +335,10 @@ slice register or an unmapped address returns 0, and a write to an unmapped addr
 or a read-only register is ignored. Both still get their normal response. While the
 core is in reset, each request that the node executes gets an error response
 (4'hD, data 0) and has no effect. The ring side learns of the core reset through a
-synchronizer, so a request executed within 3 ``ring_clk`` cycles of the start or
-the end of a core reset may get either outcome. Here a request counts as executed
-anywhere between its transfer at ``ring_in`` and its response's transfer at
-``ring_out``.
+synchronizer, so a request executed within 3 ``ring_clk`` cycles of the start of a
+core reset, or within 6 of its end, may get either outcome. Here a request counts
+as executed anywhere between its transfer at ``ring_in`` and its response's
+transfer at ``ring_out``.
 
 Test ports
 ----------

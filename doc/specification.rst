@@ -198,7 +198,8 @@ What each reset does
      - Clears
      - Keeps
    * - ``rst_n`` alone
-     - All ``clk`` flops of the top and the slices except the L2 tracker.
+     - All ``clk`` flops of the top and the slices except the L2 tracker and the
+       synchronizers of the ring crossing.
        Requests and results in flight are lost. Latent lines and tile slots become
        invalid, and an invalidation in progress is dropped. Token buckets, epoch
        counts and every configuration register (descriptors, shares, control,
@@ -207,8 +208,8 @@ What each reset does
        forwarding packets, and answers requests to this node with an error
        response while the core is in reset.
    * - ``ring_rst_n`` alone
-     - The ring ports, the packet path and the ring side of the crossing. Packets
-       held in the node are lost.
+     - The ring ports, the packet path and the ring side of the crossing apart from
+       its synchronizers. Packets held in the node are lost.
      - All ``clk`` flops, configuration included. An access that the clk side has
        already seen completes there, and its response is not sent.
    * - Both together
