@@ -125,9 +125,11 @@ top_PATCH_INPUT := $(TOP_DIR)/5_route_named.odb
 # Its repairs stay off until the patch's routing rounds converge: on the slice the
 # rounds still left violations against held wires (record "Routed patch stage, clock
 # groups on the routed parasitics, ring node trial").
+# It first takes out the power via stacks that the router's supply violations at the
+# ports name (flow/top/pin_vias.tcl), so it reads the router's report.
 top_PATCH_SCRIPT := flow/top/patch.tcl
-top_PATCH_DEPS := flow/top/patch_clock.tcl
-top_PATCH_ENV := PATCH_REPAIRS=0
+top_PATCH_DEPS := flow/top/patch_clock.tcl flow/top/pin_vias.tcl $(TOP_DIR)/reports/route_drc.rpt
+top_PATCH_ENV := PATCH_REPAIRS=0 PATCH_ROUTE_REPORT=$(TOP_DIR)/reports/route_drc.rpt
 # The top's routed picture is drawn at 0.125 um a pixel (the drawing caps it at
 # 7,200 pixels) and scaled to 1,600.
 top_IMAGE_ENV := IMAGE_RESOLUTION=0.125 IMAGE_WIDTH=1600
@@ -142,6 +144,10 @@ $(eval $(call backend_stages,top,$(TOP_DIR),$(TOP_BACKEND_ENV),$(TOP_SDC) $(MACR
 .PHONY: top-clock-image
 top-clock-image: $(TOP_DIR)/4_cts.odb
 	CHECK_DB=$< IMAGE=$(TOP_DIR)/reports/clock_tree.png openroad -no_splash -exit flow/top/clock_image.tcl
+
+# The router's violation report comes with the routed database.
+$(TOP_DIR)/reports/route_drc.rpt: $(TOP_DIR)/5_route.odb
+	test -f $@
 
 # Routed nets renamed where they share an instance's name, for the ECO and the stages
 # after it
