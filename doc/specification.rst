@@ -1130,6 +1130,11 @@ A slice has M1 and M2 rails, M5 and M6 straps, and its power pins on M6. The kit
 macros bring VDD and VSS out on M4 stripes, which the M5 straps pick up. The top has
 M1 and M2 rails and an M5 and M6 grid where its cells are, M7 straps that drop
 onto the slices' M6 pins, and an M8 and M9 mesh. M8 and M9 carry power only.
+Where a port's routed wire meets the top's grid at the die's edge, the via stack
+from a rail to the M5 strap there is left out, or the strap's end is cut back, and
+that rail is joined on M3 to the next stack of its net on the same strap. Rails that
+stop short of a strap of their net, at the edges of the spines, reach out to it
+where the signal wires leave room.
 
 Power enters from bumps. VDD and VSS each sit on a 50 um array, the two arrays offset
 by half a pitch in both directions, with 16 um pads. There are bumps over the L

@@ -126,9 +126,11 @@ top_PATCH_INPUT := $(TOP_DIR)/5_route_named.odb
 # rounds still left violations against held wires (record "Routed patch stage, clock
 # groups on the routed parasitics, ring node trial").
 # It first takes out the power via stacks that the router's supply violations at the
-# ports name (flow/top/pin_vias.tcl), so it reads the router's report.
+# ports name (flow/top/pin_vias.tcl), so it reads the router's report, and then adds
+# the rail feeds and joins that the router's checker passes (flow/top/rail_feeds.tcl).
 top_PATCH_SCRIPT := flow/top/patch.tcl
-top_PATCH_DEPS := flow/top/patch_clock.tcl flow/top/pin_vias.tcl $(TOP_DIR)/reports/route_drc.rpt
+top_PATCH_DEPS := flow/top/patch_clock.tcl flow/top/pin_vias.tcl flow/top/rail_feeds.tcl \
+	$(TOP_DIR)/reports/route_drc.rpt
 top_PATCH_ENV := PATCH_REPAIRS=0 PATCH_ROUTE_REPORT=$(TOP_DIR)/reports/route_drc.rpt
 # The top's routed picture is drawn at 0.125 um a pixel (the drawing caps it at
 # 7,200 pixels) and scaled to 1,600.

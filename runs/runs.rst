@@ -93,6 +93,10 @@ top detailed route, mend. 6cb1b91 detailed route not timed not timed not timed  
 top placement, FIFO pad   scratch placement      -1.9      -1.9      +17.3 (SS) not routed not routed padding not read
 top global route, rout.   scratch global route   -11.1     -11.1     +10.0      11         not routed routability mode
 top global route, pad 4   scratch global route   -59.9     -1,234.8  +10.0      6          not routed all cells padded
+top routed, 12 iter.      0c2ed84 ECO, GDS       +5.6      0         -3.3 (FF)  7          75         route 10,191 s
+top sign-off, bounded     0c2ed84 sign-off       +5.6      0         -3.3 (FF)  7          fail (i)   IR 2.02% / 1.84%
+top routed, port edits    b67e7f9 ECO, GDS       +5.6      0         -3.3 (FF)  7          75 (j)     283 vias, 15 straps
+top sign-off, port edits  b67e7f9 sign-off       +5.6      0         -3.3 (FF)  7          pass (k)   VSS 2.02, VDD 3.73%
 ========================= ======= ============== ========= ========= ========== ========== ========== ====================
 
 The scratch top placement row comes from a top netlist older than cdd452b; its
@@ -183,3 +187,13 @@ The three scratch rows after them place that top again with the order FIFO sprea
 padding on the FIFO's cells, which the global placer does not read (four threads,
 stopped after the tree stage), the global placer's routability mode (four threads)
 and a padding of 4 sites each side on every cell (three threads).
+
+The last four rows are ``make top-final`` (slice stage hashes held) and the top's
+whole sign-off run, at 11 threads for the route and eight for the other stages, in
+"Reset crossings mended, top rebuilt on them", sections "Bounded route and finish" to
+"Sign-off after the port edits". The route stops after the router's iteration 12.
+(i) Sign-off's DRC deck found 59 markers, all at the west edge's ports, in 801 of
+4,002 windows. (j) The router's count; the patch stage then removes the power via
+stacks and strap ends at 69 of them. (k) Sign-off's DRC deck found no marker in its
+801 windows; its routing check read one M5 spacing, at a strap end that the cut
+missed.

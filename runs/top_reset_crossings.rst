@@ -263,18 +263,164 @@ The top's route stage now stops the router after iteration 12
 ``-droute_end_iter 12``), so that it writes its database with the violations left,
 about 75 on this global route, in about 3.3 hours. The later stages and
 sign-off then measure that layout, and sign-off's DRC check judges the route. The
-wrapper was seen to fail when the flow's stage gives no ``-droute_end_iter``. Its
-route has not been run yet.
+wrapper was seen to fail when the flow's stage gives no ``-droute_end_iter``.
 
-Not done
---------
+Bounded route and finish
+------------------------
 
-- The rebuilt top has not been routed in detail to a database, finished or signed
-  off, so the top's layout does not carry the mend. Next, on this global route:
-  ``make top-final`` with the slice's stage hashes held (the route stops after
-  iteration 12), then the top's sign-off run, flat timing and ``make ir-hierarchy``.
-- The hub column's density (the order FIFO) and the fill tracker's gap are not
-  mended; the three spreads tried above were not adopted.
-- An M6 obstruction kept in the abstract along the pin edge only, with the top's own
-  obstruction over the rest, would keep the pin gcells as they were and open M7 over
-  the rest of the slice. It was not tried.
+``make top-final`` with the slice's stage hashes held, on the same global route (flow
+of 0c2ed84, which differs from e0abbb0 only in the route stage's wrapper), 11 threads
+for the route and eight for the rest, alone on the machine. The route repeats the
+counts of the stopped route exactly: 15,886, 2,900, 2,557, 521, 191, 121, 93, 82, 79,
+79, 78, 75 and 75 violations after iterations 0 to 12, 10,191 s for the stage (2 h 47
+min in the router, 22.9 GB at its peak), and the database is written with 75 left.
+
+================ ===========================================================
+where            violations of the router's report (75)
+================ ===========================================================
+west edge        56: shorts, spacing and end-of-line items on M4 (one on M3
+                 and V3) between the ring, ring_clk and scan ports and VDD,
+                 x = 0.43 to 0.54 um, y = 1 to 23 and 221 to 235 um
+south edge       12: l2_fill_data ports on M5 against the ends of VDD straps,
+                 y = 0.47 to 0.52 um
+order FIFO       6: M2 spacing inside the packed flops of the hub column
+elsewhere        1: res_data[7] on M5 against a strap end at (448.6, 233.4) um
+================ ===========================================================
+
+On the west edge the first M5 strap runs 0.43 um in from the die's edge and drops
+onto every rail through a stack of VIA23, an M3 pad, VIA34 and VIA45, one stack every
+0.54 um, so each port on M4 meets a column of pads as it leaves its pin. On the south
+edge some L2 fill ports sit on M5 right under a strap, which starts 0.52 um in from
+the edge. The patch stage (clock balance only, as before) and the ECO then ran, and
+the flow's final report read setup +5.6 ps at SS and hold -3.3 ps at FF (TNS -10.0
+ps), after 39 padding swaps in the patch and 130 threshold swaps in the ECO (setup
+-36.7 ps before them).
+
+Sign-off of the routed top
+--------------------------
+
+``signoff run signoff/falconet_tex.toml -j 12 --record`` on that layout (about 58
+minutes, alone on the machine) ended in SIGNOFF FAIL with 22 checks passed. ir, drc,
+lvs and clocks failed; routing, slack and electrical stood on their pending rows.
+
+============ ===================================================================
+check        result (layout of 0c2ed84, before the port edits below)
+============ ===================================================================
+slack        setup met in every mode and corner (+5.6 ps at SS); hold -3.3 ps
+             at FF, 5 of 21,103 endpoints: scan shift paths from the result
+             merge's port registers through three hold buffers of the slowest
+             flavour into spine 1's first stage, whose clock arrives 78 ps
+             later at FF; the launching register is also the end of the
+             worst setup path (+5.6 ps), so a slower flavour there is ruled out
+clocks       every item met: clock slew 54.7 ps at TT against 60 ps, port skew
+             28.6 ps at FF against 47.2 ps; the check failed only because its
+             pending row, which no longer had anything under it, was still there
+electrical   data slew over 0.32 ns at 21 pins at SS, worst 0.3405 ns, on the L2
+             arbiter's long wire toward the L2 port and spine 3's fill heads
+ir           2.02% on VSS and 1.84% on VDD against 1.8%, at the fill router's
+             cells by the L2 port (442.7, 12.2 um)
+routing      the router's violations at both edges, and 19 shorts to VDD
+lvs          1 short (VDD to three ring ports), and the wells item (``tool:``
+             row): 6,424 n-wells without a tap
+drc          59 markers in 801 of 4,002 windows, all at the west edge's ports
+             (M4 bends, M4 and V3 spacing)
+power        361.97 mW under the power-virus workload (an estimate, from the
+             macros' stated power)
+goals        bench_pixels_per_cycle 0.7807, met
+============ ===================================================================
+
+Power vias and strap ends at the ports
+--------------------------------------
+
+The patch stage's top hook now starts with ``flow/top/pin_vias.tcl``. It reads the
+router's report and, for each violation between a signal and a supply on M3, M4 or
+their cuts, deletes the power or ground via stacks within 0.3 um of it; for each on
+M5, it deletes the VIA45 at the end of the strap that the violation touches and cuts
+the strap back to its next via. The rails keep their stacks on the other straps (one
+every 5.4 um) and the straps their vias to M6, and the stage checks both grids after
+the edit. On the route above it removed 283 stack shapes and cut back 15 strap ends
+at 69 of the 75 violations. The router's checker, run in a fresh session on copies
+of the route, found 56 violations in the west edge's two port groups before and none
+after, and 11 along the L2 port before and none after (4 self-spacing items on one
+net there are found with that check box on the unedited copy as well; the router's
+own report does not list them). The step fails on a report that is missing or that it
+cannot parse in full (both seen).
+
+The ECO's SS session also swaps to SLVT the driver of each data net with a pin above
+300 ps of slew. On this layout that was 17 drivers: 200 pins above 300 ps before, 21
+after, with setup and hold as before (+5.6 and +7.0 ps at SS). The worst pins (spine
+3's fill heads at 337.6 ps, the L2 arbiter's wire at 332.3 ps) are left; their
+repeaters need a larger size, that is a new route.
+
+
+Sign-off after the port edits
+-----------------------------
+
+``make top-final`` from the patch stage on (flow of b67e7f9), then ``signoff run
+signoff/falconet_tex.toml -j 12 --record`` (about 60 minutes, alone on the machine):
+SIGNOFF OPEN, 24 checks passed; routing, ir, lvs, slack and electrical stood on their
+pending rows.
+
+============ ===================================================================
+check        result (layout of b67e7f9)
+============ ===================================================================
+drc          passed: no marker in the 801 windows that the deck ran on
+lvs          the short to VDD is gone; the wells item (``tool:`` row) reads
+             6,424 n-wells without a tap as before
+routing      one item left: res_data[7] on M5 against the VDD strap end at
+             (448.6, 233.4) um, which the cut missed because the strap's last
+             via there is a VIA56 that the cut did not count
+slack        as before: setup +5.6 ps at SS, hold -3.3 ps at FF on 5 endpoints
+electrical   5 pins over 0.32 ns at SS (worst spine3_fill_head76/A 0.3376 ns), 1
+             at TT and FF (wire5970/A 0.3286 and 0.3281 ns)
+ir           VSS 2.02% at the fill router's cells (442.7, 12.2 um), as before;
+             VDD 3.73% at the L2 fill ports' input buffers (464.3, 0.54 um),
+             against 1.84% before the edits
+power        361.97 mW; goals met (bench_pixels_per_cycle 0.7807)
+============ ===================================================================
+
+The VDD figure came from the edits themselves. The eleven VDD straps along the L2
+port had each lost the VIA45 on the first VDD rail (y = 0.54 um), so that rail was fed
+only from the straps at 432.4 and 497.2 um, 55 um apart; 169 cell pins on it read over
+1.8%. The stack removal at the west edge had taken every stack within 0.3 um of a
+violation, on both straps and on the neighbouring rails of both nets, and the rails
+there read 2.06% (VDD) and 1.99% (VSS) at (0.8, 227.9) um. The VSS figure at the fill
+router is the old one: the spine's rows run from 433.19 to 443.02 um, while its outer
+straps stand at 432.24 and 443.04 um (VSS) and 432.43 and 443.23 um (VDD), just
+outside the rails, so each rail of a spine hangs from the one strap of its net in the
+middle of the spine; the drop rises from 1.32% at that strap (437.7 um) to 2.02% at
+the rail's east end.
+
+Narrower stack cuts, M3 joins and rail feeds
+--------------------------------------------
+
+The patch stage's power edits were changed on the cause of each figure above, in
+``flow/top/pin_vias.tcl`` and the new ``flow/top/rail_feeds.tcl``:
+
+- A violation on M3, M4 or their cuts now removes only the stacks whose pieces its
+  box touches (within 2 nm), not every stack within 0.3 um: 140 shapes of 35 stacks
+  on the route above, against 283.
+- A violation on M5 cuts back only the strap whose end it touches, until that end
+  lies 0.08 um from it (a wide M5 wire's spacing is 0.072 um), with every via that
+  reaches into the cut, a VIA56 included. The strap beside res_data[7] is now cut to
+  233.303 um.
+- Each rail that lost its stack on a strap (43 on the route above: 32 at the west
+  edge, 11 along the L2 port) gets an M3 join of the kit's least width from its pad,
+  rebuilt where it went, to the nearest whole stack of its net on the same strap,
+  within three rails.
+- Each M2 rail whose end stops short of a strap of its net within 1.2 um gets an
+  extension to that strap and the strap's stack of VIA23, M3 pad, VIA34 and VIA45,
+  copied from pdngen's own stacks: 4,674 such rail ends at the spines' edges.
+
+Every new shape is then checked by the router's checker, in a fresh session on a copy
+of the edited database (the checker keeps the design it first read), on tiles of up to
+20 um around the new shapes. A feed with a supply violation at it is taken out; a join
+is moved across the pads (centre, east, west) and then taken out; the check repeats
+until no supply violation touches a new shape. In a scratch session on the route
+above (eight threads, 27 minutes; the patch stage of the flow repeated every count), the first check found 5,145 supply violations,
+nearly all shorts and spacings between the extensions or M3 pads and signal wires in
+the margins between the spines' rows and the slices; 2,523 of the 4,674 feeds and 38
+of the 43 joins (15 of them moved across the pads) were kept after four checks, with
+none left at them. At spine 1's foot, where the fill router's cells read the VSS
+figure, the east-edge feeds from 12.15 to about 98 um were all taken out: M3 signal
+wires run along the spine's edge there.
