@@ -49,28 +49,47 @@ proc pin_vias::supply_markers {path} {
     if {![file readable $path]} {
         error "pin_vias: router report $path not readable"
     }
+    set items [supply_items $path]
+    set markers {}
+    foreach item [lindex $items 1] {
+        lassign $item layer
+        if {[lsearch -exact [concat $marker_layers $strap_layers] $layer] >= 0} {
+            lappend markers $item
+        }
+    }
+    return [list [lindex $items 0] $markers]
+}
+
+# A violation report of the router or its checker: {count items}, each item
+# {layer x1 y1 x2 y2} in um, for the violations with a supply among their sources.
+# A report that cannot be parsed in full is an error.
+proc pin_vias::supply_items {path} {
     set channel [open $path]
     set text [read $channel]
     close $channel
-    set markers {}
+    set items {}
     set count 0
     foreach {all sources x1 y1 x2 y2 layer} [regexp -all -inline \
             {violation type: [^\n]*\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\w+)} \
             $text] {
         incr count
-        if {[lsearch -exact [concat $marker_layers $strap_layers] $layer] < 0} {
-            continue
+        if {[regexp {net:(VDD|VSS)( |$)} $sources]} {
+            lappend items [list $layer $x1 $y1 $x2 $y2]
         }
-        if {![regexp {net:(VDD|VSS)( |$)} $sources]} {
-            continue
-        }
-        lappend markers [list $layer $x1 $y1 $x2 $y2]
     }
     set listed [regexp -all {violation type:} $text]
     if {$listed != $count} {
         error "pin_vias: $listed violations in $path, $count parsed"
     }
-    return [list $count $markers]
+    return [list $count $items]
+}
+
+# A marker's box grown by touch, in dbu: {x1 y1 x2 y2}
+proc pin_vias::marker_box {marker dbu} {
+    variable touch
+    lassign $marker layer x1 y1 x2 y2
+    return [list [expr {round(($x1 - $touch) * $dbu)}] [expr {round(($y1 - $touch) * $dbu)}] \
+        [expr {round(($x2 + $touch) * $dbu)}] [expr {round(($y2 + $touch) * $dbu)}]]
 }
 
 proc pin_vias::via_of {box} {
@@ -110,14 +129,9 @@ proc pin_vias::describe {name box dbu} {
 # same net whose centre lies within 0.07 um across and 0.03 um along of a touched
 # piece's centre.
 proc pin_vias::remove_stacks {block marker log} {
-    variable touch
     variable orphans
     set dbu [$block getDbUnitsPerMicron]
-    lassign $marker layer x1 y1 x2 y2
-    set bx1 [expr {round(($x1 - $touch) * $dbu)}]
-    set by1 [expr {round(($y1 - $touch) * $dbu)}]
-    set bx2 [expr {round(($x2 + $touch) * $dbu)}]
-    set by2 [expr {round(($y2 + $touch) * $dbu)}]
+    lassign [marker_box $marker $dbu] bx1 by1 bx2 by2
     set removed 0
     foreach name {VDD VSS} {
         set centres {}
@@ -189,10 +203,7 @@ proc pin_vias::trim_strap {block marker log} {
     variable orphans
     set dbu [$block getDbUnitsPerMicron]
     lassign $marker layer x1 y1 x2 y2
-    set mx1 [expr {round(($x1 - $touch) * $dbu)}]
-    set my1 [expr {round(($y1 - $touch) * $dbu)}]
-    set mx2 [expr {round(($x2 + $touch) * $dbu)}]
-    set my2 [expr {round(($y2 + $touch) * $dbu)}]
+    lassign [marker_box $marker $dbu] mx1 my1 mx2 my2
     set tolerance [expr {round($touch * $dbu)}]
     set clearance [expr {round($strap_clearance * $dbu)}]
     set trimmed 0

@@ -24,14 +24,6 @@ namespace eval rail_feeds {
     variable tile 20.0
 }
 
-proc rail_feeds::via_of {box} {
-    set via [$box getTechVia]
-    if {$via eq "NULL"} {
-        set via [$box getBlockVia]
-    }
-    return $via
-}
-
 # The stack that pdngen built on one of the net's straps (its longest), as offsets from
 # the strap's left edge and the rail's centre: {via VIA dx dy} for each via and
 # {pad LAYER x1 y1 x2 y2 TYPE} for the M3 pad
@@ -52,7 +44,7 @@ proc rail_feeds::template {net straps} {
             }
             set cy [expr {([$box yMin] + [$box yMax]) / 2}]
             if {[$box isVia]} {
-                set via [via_of $box]
+                set via [pin_vias::via_of $box]
                 set bottom [[$via getBottomLayer] getName]
                 if {[lsearch -exact {M2 M3 M4} $bottom] < 0} {
                     continue
@@ -208,23 +200,11 @@ proc rail_feeds::check {block groups work_dir round} {
     if {![file readable $report_path]} {
         error "rail_feeds: the checker wrote no report"
     }
-    set channel [open $report_path]
-    set text [read $channel]
-    close $channel
     set violations {}
-    set count 0
-    foreach {all sources x1 y1 x2 y2 layer} [regexp -all -inline \
-            {violation type: [^\n]*\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\w+)} \
-            $text] {
-        incr count
-        if {[regexp {net:(VDD|VSS)( |$)} $sources]} {
-            lappend violations [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-                [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
-        }
-    }
-    set listed [regexp -all {violation type:} $text]
-    if {$listed != $count} {
-        error "rail_feeds: $listed violations in $report_path, $count parsed"
+    foreach item [lindex [pin_vias::supply_items $report_path] 1] {
+        lassign $item layer x1 y1 x2 y2
+        lappend violations [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+            [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
     }
     file delete $odb_path
     return $violations
