@@ -97,6 +97,8 @@ top routed, 12 iter.      0c2ed84 ECO, GDS       +5.6      0         -3.3 (FF)  
 top sign-off, bounded     0c2ed84 sign-off       +5.6      0         -3.3 (FF)  7          fail (i)   IR 2.02% / 1.84%
 top routed, port edits    b67e7f9 ECO, GDS       +5.6      0         -3.3 (FF)  7          75 (j)     283 vias, 15 straps
 top sign-off, port edits  b67e7f9 sign-off       +5.6      0         -3.3 (FF)  7          pass (k)   VSS 2.02, VDD 3.73%
+top routed, rail feeds    93d9ebf ECO, GDS       +5.6      0         -3.3 (FF)  7          75 (j)     2,523 rail feeds
+top sign-off, rail feeds  93d9ebf sign-off       +5.6      0         -3.3 (FF)  7          pass (l)   VSS 2.02, VDD 1.82%
 ========================= ======= ============== ========= ========= ========== ========== ========== ====================
 
 The scratch top placement row comes from a top netlist older than cdd452b; its
@@ -188,12 +190,12 @@ padding on the FIFO's cells, which the global placer does not read (four threads
 stopped after the tree stage), the global placer's routability mode (four threads)
 and a padding of 4 sites each side on every cell (three threads).
 
-The last four rows are ``make top-final`` (slice stage hashes held) and the top's
-whole sign-off run, at 11 threads for the route and eight for the other stages, in
+The last six rows are ``make top-final`` (slice stage hashes held) and the top's
+whole sign-off runs, at 11 threads for the route and eight for the other stages, in
 "Reset crossings mended, top rebuilt on them", sections "Bounded route and finish" to
-"Sign-off after the port edits". The route stops after the router's iteration 12.
+"Sign-off after the rail feeds". The route stops after the router's iteration 12.
 (i) Sign-off's DRC deck found 59 markers, all at the west edge's ports, in 801 of
 4,002 windows. (j) The router's count; the patch stage then removes the power via
 stacks and strap ends at 69 of them. (k) Sign-off's DRC deck found no marker in its
 801 windows; its routing check read one M5 spacing, at a strap end that the cut
-missed.
+missed. (l) No marker from the deck in its 801 windows, and no item from the routing check.

@@ -125,7 +125,7 @@ falconet_tex,hold_slack_ns,-0.003335
 falconet_tex,max_delays_ns,10.943
 falconet_tex,multicycles,3
 falconet_tex,period_ns,0.943
-falconet_tex,power_mw,361.972
+falconet_tex,power_mw,361.973
 falconet_tex,setup_slack_ns,0.005575
 falconet_tex,synth_cells,31025
 falconet_tex,timed_endpoints,42639

@@ -417,10 +417,77 @@ of the edited database (the checker keeps the design it first read), on tiles of
 20 um around the new shapes. A feed with a supply violation at it is taken out; a join
 is moved across the pads (centre, east, west) and then taken out; the check repeats
 until no supply violation touches a new shape. In a scratch session on the route
-above (eight threads, 27 minutes; the patch stage of the flow repeated every count), the first check found 5,145 supply violations,
+above (eight threads, 27 minutes; the patch stage of the flow repeated every count),
+the first check found 5,145 supply violations,
 nearly all shorts and spacings between the extensions or M3 pads and signal wires in
 the margins between the spines' rows and the slices; 2,523 of the 4,674 feeds and 38
 of the 43 joins (15 of them moved across the pads) were kept after four checks, with
 none left at them. At spine 1's foot, where the fill router's cells read the VSS
 figure, the east-edge feeds from 12.15 to about 98 um were all taken out: M3 signal
 wires run along the spine's edge there.
+
+.. image:: falconet_tex_route_rebuilt.png
+
+The routed top of 93d9ebf (``make top-final``, reports/route.png, 0.125 um a pixel
+scaled to 1,600 pixels).
+
+Sign-off after the rail feeds
+-----------------------------
+
+``make top-final`` from the patch stage on (flow of 93d9ebf, eight threads; the patch
+stage's edit session took 1,633 s, most of it in the four checks), then ``signoff run
+signoff/falconet_tex.toml -j 12 --record`` (alone on the machine but for a flat timing
+run at its end): SIGNOFF FAIL, 24 checks
+passed; routing failed only on its pending row, which no longer had anything under it
+(now removed), and ir, lvs, slack and electrical stood on their pending rows. The flow's final report read setup +5.6 ps at SS and
+hold -3.3 ps at FF, as before; the ECO made the same 130 threshold swaps and 17 slew
+swaps.
+
+============ ===================================================================
+check        result (layout of 93d9ebf)
+============ ===================================================================
+routing      every item met; it failed only because its pending row, which no
+             longer had anything under it, was still there (the row is removed)
+drc          passed: no marker in the 801 windows that the deck ran on
+ir           VSS 2.02% at the fill router's cells at spine 1's east edge (442.7,
+             12.2 um), unchanged; VDD 1.82% at spine 1's west edge (433.5, 19.4
+             um), against 3.73% along the L2 port on b67e7f9 and 1.84% before the
+             port edits
+lvs          only the wells item (``tool:`` row), 6,424 n-wells without a tap
+slack        setup +5.6 ps at SS; hold -3.3 ps at FF on the same 5 endpoints
+electrical   5 pins over 0.32 ns at SS (worst 0.3377 ns), 1 at TT and FF
+power        361.97 mW; goals met (bench_pixels_per_cycle 0.7807)
+============ ===================================================================
+
+Both IR figures now lie at spine 1's foot, where every feed from the spine's outer
+straps was taken out at a violation. The rows of a spine would need to reach the outer
+straps in the floorplan, or the straps to stand over the rows, and either means a new
+placement and route of the top.
+
+Not done
+--------
+
+- IR at spine 1's foot (2.02% VSS, 1.82% VDD): the floorplan's spine rows and outer
+  straps are not moved, since that needs a new placement and a route of about three
+  hours.
+- Hold -3.3 ps at FF on 5 scan shift endpoints: the hold buffers there are of the
+  slowest flavour already, the launching register ends the worst setup path, and the
+  patch stage's hold repair stays off.
+- Data slew over 0.32 ns on 5 pins at SS: the drivers are SLVT already; a larger
+  repeater needs a new route.
+- The router's report keeps 6 M2 items inside the order FIFO's packed flops in the
+  hub column; sign-off's routing and DRC checks do not report them, and the hub
+  column's density is not mended.
+- The route stops after the router's iteration 12; a route to no violation was not
+  reached.
+- Sign-off's wells item (``tool:`` row) was run again on each new GDS and still
+  reports 6,424 n-wells; ``make check-wells`` passes on the GDS of b67e7f9.
+- Flat timing (``make flat-timing``) on the sign-off outputs of 93d9ebf and of the
+  slice of 0978f41 had not finished when this record was written.
+
+``make ir-hierarchy`` on the same sign-off outputs (the slice's of 8ca1002) passed:
+worst 2.529% at 1.25 times the power-virus power, on VSS at the top's cells at spine
+1's foot, against 3%; each slice's pins plus its own drop read 0.735% to 1.468%. It is
+an estimate, from the macros' stated power. The top's solver gives one voltage a slice
+and rail, at one terminal node; had u_slice3's pins seen the worst top cell within 5 um
+of it, its VSS sum would have been 2.940%.

@@ -40,19 +40,17 @@ Open (each stands in `signoff/pending` with its figure):
 
 - The top, rebuilt on the new slice, a new clock tree and the mended RTL of 39d806b,
   is routed, finished and signed off with misses: the whole sign-off run on the
-  layout of b67e7f9 ends in SIGNOFF OPEN, 24 checks passed (section "Sign-off of the
-  top"). Its detailed route stops after the router's iteration 12 with 75 violations,
-  and the patch stage removes the power via stacks and strap ends that 69 of them
-  name. Open there: one M5 spacing at a strap end (routing), static drop 2.02% on
-  VSS at spine 1's foot and 3.73% on VDD along the L2 port (ir), hold -3.3 ps at FF
-  on 5 scan shift endpoints (slack), and data slew over 0.32 ns on 5 pins (electrical).
-- The patch stage of the current flow cuts only the via stacks that a violation
-  touches, joins each rail that lost its stack on M3 to the next stack of its strap,
-  and feeds the spines' rails from their outer straps wherever the router's checker
-  finds room; its layout and sign-off are in the record "Reset crossings mended, top
-  rebuilt on them".
-- Flat timing through both levels and the IR drop through the hierarchy at 1.25 times
-  the power virus have not run on the rebuilt layouts.
+  layout of 93d9ebf ends in SIGNOFF FAIL on one item only, a pending row
+  for routing that no longer had anything under it and is now removed (section
+  "Sign-off of the top"). Its detailed route stops after the router's iteration 12 with 75 violations;
+  the patch stage takes out the power via stacks and strap ends that 69 of them name,
+  joins the rails that lost a stack on M3, and feeds the spines' rails from their
+  outer straps where the router's checker finds room. Open there: static drop 2.02%
+  on VSS and 1.82% on VDD at spine 1's foot (ir), hold -3.3 ps at FF on 5 scan shift
+  endpoints (slack), and data slew over 0.32 ns on 5 pins (electrical).
+- Flat timing through both levels has not run to the end on the rebuilt layouts. The
+  IR drop through the hierarchy at 1.25 times the power virus passes (2.529% worst
+  against 3%, an estimate).
 - Sign-off's n-well item, which we hold to be a fault of the check (`tool:` row).
 
 ## Targets and measured results
@@ -71,15 +69,15 @@ Figures come from the commits and runs named; run records are in `runs/`.
 | slice clock skew, routed | within the 100 ps budget with the top | 40.7 ps (sign-off; 107 ps before) | slice sign-off, layout of 0978f41 |
 | power-virus parts | every lane busy, L2 at full rate | lanes 97.59%, L2 0.9947 beats a cycle, 256x64 writes 0.1243 a macro a cycle, 64x64 reads 0.0976, lane operand toggle rate 0.460 (L2 0.964 and writes 0.1205 with the earlier workload) | bench figures in the slice's sign-off run of 8ca1002 (record "Power virus: refills at the full L2 rate") |
 | slice utilization | `make check-utilization` | 54% within a point, placed; the routed figure reported | 53.80% placed (pass), 55.35% routed (layout of 0978f41) |
-| top setup at SS | met | +5.6 ps (sign-off), the same in the flow's final report (met; -3.4 ps on the layout of 4452c79) | top sign-off, layout of b67e7f9 |
-| top hold at FF | met | -3.3 ps (sign-off; 5 scan shift endpoints, 10.0 ps in all), the same in the flow's final report (missed; -27.3 ps on 97 endpoints on the layout of 4452c79) | top sign-off, layout of b67e7f9 |
-| top routing | no overflow, no violation | 7 overflow at global route; 75 violations after the router's iteration 12, of which the patch stage clears 68; sign-off's routing check finds 1 (an M5 spacing at a strap end) and its DRC deck none (missed) | `make top-final` and top sign-off, layout of b67e7f9 |
+| top setup at SS | met | +5.6 ps (sign-off), the same in the flow's final report (met; -3.4 ps on the layout of 4452c79) | top sign-off, layout of 93d9ebf |
+| top hold at FF | met | -3.3 ps (sign-off; 5 scan shift endpoints, 10.0 ps in all), the same in the flow's final report (missed; -27.3 ps on 97 endpoints on the layout of 4452c79) | top sign-off, layout of 93d9ebf |
+| top routing | no overflow, no violation | 7 overflow at global route; 75 violations after the router's iteration 12, of which the patch stage's power edits clear the 69 at supply shapes; sign-off's routing check finds none and its DRC deck none in 801 of 4,002 windows; 6 M2 items inside the order FIFO's flops stay in the router's report (missed) | `make top-final` and top sign-off, layout of 93d9ebf |
 | top global route, rebuilt | no overflow, timing nearly met, before the detailed route | 7 overflow (at the fill tracker's gap by the L2 port), setup -8.6 ps, hold +10.1 ps (missed); 1 overflow on the RTL before the mend (8a2f539), 14 on 1340e62, 31 on 6344ab2 | `make top-global-route`, RTL of 39d806b, flow of e0abbb0 (record "Reset crossings mended, top rebuilt on them"); earlier figures on the placement of 6344ab2 (records "Fill port group, ring clock leaves and the L2 port's overflow" and "Spine 0's foot") |
 | top detailed route, rebuilt | no violation | 75 violations after the router's iteration 12 (10,191 s at 11 threads), the database written with them (missed); 52 at 70% of iteration 13 in an earlier run that was not bounded and wrote nothing; on the global route of 6344ab2 (31 overflow) 86 after 12 iterations | `make top-final`, flow of 0c2ed84 (record "Reset crossings mended, top rebuilt on them", section "Bounded route and finish"); 6344ab2 (record "Hub corner: shift-path hold buffers, spread trials") |
 | SLVT share | at most 35% of cells | 16.3% slice, 20.0% top | `make check-slvt`, layouts of 3eee2ee and 4452c79 |
 | slice power and static IR drop | 0.6% per rail | 40.75 mW (an estimate: it rests on the macros' stated power), 0.34% VDD, 0.33% VSS, over the workload's steady window | slice sign-off of 8ca1002, layout of 0978f41 |
-| top power | none set | 361.97 mW under the power-virus workload over its steady window, each slice at the 40.75 mW of its own run (an estimate, from the macros' stated power) | top sign-off, layout of b67e7f9 |
-| top static IR drop | 1.8% per rail | 3.73% VDD along the L2 port, where the patch stage's strap cuts left the first VDD rail without a VIA45 over 55 um; 2.02% VSS at spine 1's foot (missed; 1.84% and 2.02% before the port edits, 1.70% and 1.54% on the layout of 4452c79 with the earlier workload) | top sign-off, layout of b67e7f9 |
+| top power | none set | 361.97 mW under the power-virus workload over its steady window, each slice at the 40.75 mW of its own run (an estimate, from the macros' stated power) | top sign-off, layout of 93d9ebf |
+| top static IR drop | 1.8% per rail | 1.82% VDD and 2.02% VSS, both at spine 1's foot (missed; 3.73% VDD along the L2 port on b67e7f9 from the strap cuts, 1.84% and 2.02% before the port edits, 1.70% and 1.54% on the layout of 4452c79 with the earlier workload) | top sign-off, layout of 93d9ebf |
 | line and branch coverage | 90% | 100% lines, 99.6% branches | slice sign-off of 8ca1002 (bench of df54e43) |
 | bench runs | all pass, under 40 s | slice: 11 of 11 pass, 31.1 s of simulation; top: 12 of 12 pass, 55 s in all with the machine loaded (over the 40 s aim; 44.2 s of CPU in `make sim` beside other runs) | slice sign-off of 8ca1002 (bench of df54e43); top `--only lock,design,bench,mutants`, RTL of 39d806b, bench of c80b732 |
 | mutants | 85% all, 70% control | slice 96.7% and 100%; top 93.3% and 95% | slice sign-off of 8ca1002; top `--only lock,design,bench,mutants`, RTL of 39d806b, bench of c80b732 |
@@ -114,29 +112,38 @@ slice signed off again").
 ## Sign-off of the top
 
 The whole run on the routed top (`signoff run signoff/falconet_tex.toml -j 12
---record`, layout of b67e7f9: RTL of 39d806b, the slice of 0978f41 in its eight
-places, power over the workload's steady window) ends in SIGNOFF OPEN with 24 checks
-passed; every failing item stands on its pending row. Its figures are in
-`runs/signoff.csv`. The run before the patch stage's port edits (layout of 0c2ed84)
-failed drc and lvs on the ports of the west edge; the run on the layout of 4452c79,
-before the rebuild, failed hold, clock slew, port skew and the goal (records "Reset
-crossings mended, top rebuilt on them" and "Top rebuilt after its first sign-off" in
-`runs/`).
+--record`, layout of 93d9ebf: RTL of 39d806b, the slice of 0978f41 in its eight
+places, power over the workload's steady window) ends in
+SIGNOFF FAIL with 24 checks passed, on one item only: the routing check met every
+rule and failed because its pending row, which no longer had anything under it, was
+still there (the row is now removed); ir, lvs, slack and electrical stand on their
+pending rows. Its figures are in
+`runs/signoff.csv`. The run on the layout of b67e7f9, before the rail feeds and M3
+joins, read 3.73% of VDD drop along the L2 port and one routing spacing; the run
+before the port edits (layout of 0c2ed84) failed drc and lvs on the ports of the west
+edge; the run on the layout of 4452c79, before the rebuild, failed hold, clock slew,
+port skew and the goal (records "Reset crossings mended, top rebuilt on them" and "Top
+rebuilt after its first sign-off" in `runs/`).
 
 | check | result |
 |---|---|
 | lock, design, bench, coverage, mutants, gatesim, rtl | pass |
 | size, equiv, structure, crossings, placement, macros, grid | pass |
 | corners, parasitics, sdc, constrained, exceptions, clocks | pass (clock slew and port skew within their limits) |
+| routing | every item met (the run failed the check on its stale pending row, now removed) |
 | drc | pass (801 of 4,002 windows; the stock blocks' classes of marker are not judged) |
-| routing | open: 1 M5 spacing between res_data[7] and a VDD strap end at (448.6, 233.4) um |
 | lvs | open: only the `wells` item, 6,424 n-wells without a tap in the mirrored slices; each n-well of the GDS holds one (`make check-wells`), so the item stands as a fault of the check |
 | slack | open: setup met in every mode and corner (+5.6 ps at SS); hold -3.3 ps at FF on 5 scan shift endpoints into spine 1's first stage |
-| electrical | open: data slew over 0.32 ns at 5 pins at SS (worst 0.3376 ns) and 1 at TT and FF |
+| electrical | open: data slew over 0.32 ns at 5 pins at SS (worst 0.3377 ns) and 1 at TT and FF |
 | power | pass: 361.97 mW under the power-virus workload (an estimate, from the macros' stated power) |
-| ir | open: 3.73% VDD along the L2 port and 2.02% VSS at spine 1's foot, against 1.8% |
+| ir | open: 2.02% VSS and 1.82% VDD at spine 1's foot, against 1.8% |
 | levels | pass: the slice's whole run on the same GDS and RTL |
 | goals | pass: bench_pixels_per_cycle 0.7807 |
+
+![routed top](runs/falconet_tex_route_rebuilt.png)
+
+The routed top of 93d9ebf: slices in light blue, the notch in purple, the hub's cells
+above slice 2 and spine 1, the spines and channels, the L2 pins on the south edge.
 
 The IR map below is that of the layout of 4452c79; `make ir-maps` has not been run
 on the rebuilt top.
@@ -222,7 +229,7 @@ can't run, and each has a `-bad` target that shows it failing on a bad input.
 | top channel widths | `make check-channels` | at most 12 um | pass on the routed top of b67e7f9: up to 11.952 um |
 | n-well taps of the top (stands in for sign-off's `wells` item) | `make check-wells` (`check-wells-bad`) | every n-well holds a tap | pass on the GDS of b67e7f9: 9,761 n-wells, 51,661 taps (23 s) |
 | IR maps | `make ir-maps` | a picture of each level | both drawn from the levels' sign-off runs: slice (above), top (below) |
-| IR drop through the hierarchy at 1.25 times the power virus | `make ir-hierarchy` (`ir-hierarchy-bad`) | each slice's pins plus its own drop, and the top's cells, at most 3% per rail | fails until both levels are signed off with power over the steady window (the slice is; the top is not). An earlier version, which scaled the whole-run results of 4452c79 and 3eee2ee by its own measured window ratio, gave 2.635% worst (VDD, a top cell at spine 0's foot), an estimate |
+| IR drop through the hierarchy at 1.25 times the power virus | `make ir-hierarchy` (`ir-hierarchy-bad`) | each slice's pins plus its own drop, and the top's cells, at most 3% per rail | pass on the sign-off outputs of 93d9ebf (top) and 8ca1002 (slice, layout of 0978f41): worst 2.529% (VSS, the top's cells at spine 1's foot), slices up to 1.468% (VDD, u_slice6); an estimate, from the macros' stated power. The top's solver gives one voltage a slice and rail; had u_slice3's pins seen the worst top cell within 5 um of it, its VSS sum would be 2.940% |
 | hand-off views against the routed timing | `make handoff` (`handoff-compare-bad`) | every view readable, every compared port timed | views of the layouts of 4452c79 and 3eee2ee compared: input setup of the top's Liberty up to 70.2 ps optimistic at SS (no OCV in the views) |
 
 ## Documents
@@ -238,22 +245,21 @@ can't run, and each has a `-bad` target that shows it failing on a bad input.
 
 Measured misses stand in `signoff/pending` with their figures. Known now:
 
-- The top is not signed off. On its rebuilt layout (b67e7f9) sign-off leaves open:
+- The top is not signed off. On its rebuilt layout (93d9ebf) sign-off leaves open:
   - IR: the rows of a spine stop about a micron short of the slices, while the
     spine's outer straps stand in that margin, so each spine rail hangs from the one
     strap of its net in the spine's middle; at spine 1's foot, where the fill
-    router's cells draw the most, VSS reads 2.02% at the rail's east end. The patch
-    stage now feeds rails from those outer straps where the router's checker finds
-    room; at spine 1's foot the signal wires on M3 leave none, and a cure there needs
-    the rows, or the straps, moved in the floorplan, that is a new placement and
-    route. On b67e7f9 VDD read 3.73% along the L2 port, from the patch stage's own
-    strap cuts; the current patch stage joins those rails on M3 to the next stack.
+    router's cells draw the most, VSS reads 2.02% at the rail's east end and VDD
+    1.82% at its west end. The patch stage feeds rails from those outer straps where
+    the router's checker finds room (2,523 rail ends); at spine 1's foot the signal
+    wires on M3 leave none, and a cure there needs the rows, or the straps, moved in
+    the floorplan, that is a new placement and route.
   - Hold -3.3 ps at FF on 5 scan shift endpoints from the result merge's port
     registers into spine 1's first stage, whose clock arrives about 80 ps later. The
     hold buffers on them are already of the slowest flavour, the launching register
     ends the worst setup path, and the patch stage's hold repair is off, because its
     routing rounds among held wires did not converge on the slice.
-  - Data slew up to 0.3376 ns against 0.32 at SS on spine 3's fill heads and the L2
+  - Data slew up to 0.3377 ns against 0.32 at SS on spine 3's fill heads and the L2
     arbiter's wire; their drivers are SLVT already, and a larger repeater needs a new
     route.
   - The detailed route stops after the router's iteration 12 with 75 violations; the
@@ -261,12 +267,12 @@ Measured misses stand in `signoff/pending` with their figures. Known now:
     flops in the hub column stay in the router's report, though sign-off's routing
     and DRC checks do not report them. The hub column's density was not mended; three
     spreads were tried and not adopted.
-- Flat timing has not run on the new layouts; on those of 4452c79 it failed on
+- Flat timing has not run to the end on the new layouts; on those of 4452c79 it failed on
   181 to 202 ps of skew. The slice's own spread is now 40.7 ps (sign-off) and the
   top's own registers span 51.6 ps at SS at the tree stage. The slice's hold at FF
   is +0.9 ps alone, and flat timing has read a block's hold 4 to 6 ps worse.
 - Sign-off's `wells` item reports 6,424 n-wells without a tap in the mirrored slices
-  of b67e7f9 (6,408 on 4452c79), while each n-well of the GDS holds one; `make
+  of 93d9ebf and b67e7f9 (6,408 on 4452c79), while each n-well of the GDS holds one; `make
   check-wells` stands in and the item stays open as a fault of the check.
 - The register ring's hop field has 4 bits, so one host reaches 16 tops, not 48
   (`doc/integration.rst` proposes three rings of 16).
