@@ -482,8 +482,11 @@ Not done
   reached.
 - Sign-off's wells item (``tool:`` row) was run again on each new GDS and still
   reports 6,424 n-wells; ``make check-wells`` passes on the GDS of b67e7f9.
-- Flat timing (``make flat-timing``) on the sign-off outputs of 93d9ebf and of the
-  slice of 0978f41 had not finished when this record was written.
+- Flat timing (``make flat-timing``, 33 minutes beside other runs) on the sign-off
+  outputs of 93d9ebf and of the slice of 0978f41 fails at FF in func and shift mode,
+  on the same hold miss of -3.3 ps; the other four sessions pass (setup +5.6 ps at SS,
+  hold +7.0 ps at SS and +5.9 ps at TT, skew 64.8, 71.4 and 79.8 ps at SS, TT and FF
+  against 100 ps).
 
 ``make ir-hierarchy`` on the same sign-off outputs (the slice's of 8ca1002) passed:
 worst 2.529% at 1.25 times the power-virus power, on VSS at the top's cells at spine

@@ -48,7 +48,8 @@ Open (each stands in `signoff/pending` with its figure):
   outer straps where the router's checker finds room. Open there: static drop 2.02%
   on VSS and 1.82% on VDD at spine 1's foot (ir), hold -3.3 ps at FF on 5 scan shift
   endpoints (slack), and data slew over 0.32 ns on 5 pins (electrical).
-- Flat timing through both levels has not run to the end on the rebuilt layouts. The
+- Flat timing through both levels fails only on the top's hold miss at FF (-3.3 ps,
+  the same 5 endpoints); skew through the hierarchy is 64.8 to 79.8 ps against 100. The
   IR drop through the hierarchy at 1.25 times the power virus passes (2.529% worst
   against 3%, an estimate).
 - Sign-off's n-well item, which we hold to be a fault of the check (`tool:` row).
@@ -223,7 +224,7 @@ can't run, and each has a `-bad` target that shows it failing on a bad input.
 | scan shift through every chain | `make scan-sim` (`scan-sim-bad`) | every chain returns its pattern | routed slice of 0978f41: four chains of 3,241 and 3,242 pass; routed top of 4452c79 with the slice netlist in each slice: all 36 chains pass (94 s) |
 | four-state reset run (Icarus) | `make xprop` (`xprop-bad`) | no control output unknown after reset | pass on the RTL of adac0bc |
 | coverage | `make coverage` (`coverage-bad`) | 90% of lines and branches | 100% and 99.6% in the slice's sign-off run (RTL of 8aa7c67, bench of 200f23f) |
-| flat timing across the hierarchy | `make flat-timing` (bad inputs in `layout-checks-bad`) | every mode and corner met, skew 100 ps, every `clk` flop clocked | fails on the sign-off outputs of 4452c79: func setup -50.4 ps at SS, hold -27.8 ps at FF, skew 181.0 to 201.8 ps; every session fails on skew and hold. The unclocked-flop rule fails as it should with the kit's clock gate unmended (87,665 flops, shift mode, placed netlists) and finds none with it mended. Port budgets now count from the registers that the top's own sign-off picked (review C11) |
+| flat timing across the hierarchy | `make flat-timing` (bad inputs in `layout-checks-bad`) | every mode and corner met, skew 100 ps, every `clk` flop clocked | fails at FF in func and shift mode on the top's own hold miss (-3.3 ps, the 5 endpoints of sign-off's slack item), on the sign-off outputs of 93d9ebf and the slice of 0978f41; the other four sessions pass: setup +5.6 ps at SS, hold +7.0 ps at SS, skew 64.8 to 79.8 ps, every flop clocked (181.0 to 201.8 ps of skew and hold -27.8 ps on 4452c79). The unclocked-flop rule fails as it should with the kit's clock gate unmended (87,665 flops, shift mode, placed netlists) and finds none with it mended |
 | SLVT share | `make check-slvt` | at most 35% | slice 16.3% (layout of 3eee2ee); top 20.0% (layout of 4452c79) |
 | slice utilization | `make check-utilization` | 54% within a point, placed; the routed figure reported | 53.80% placed (pass), 55.35% routed (layout of 0978f41) |
 | top channel widths | `make check-channels` | at most 12 um | pass on the routed top of b67e7f9: up to 11.952 um |
@@ -267,10 +268,9 @@ Measured misses stand in `signoff/pending` with their figures. Known now:
     flops in the hub column stay in the router's report, though sign-off's routing
     and DRC checks do not report them. The hub column's density was not mended; three
     spreads were tried and not adopted.
-- Flat timing has not run to the end on the new layouts; on those of 4452c79 it failed on
-  181 to 202 ps of skew. The slice's own spread is now 40.7 ps (sign-off) and the
-  top's own registers span 51.6 ps at SS at the tree stage. The slice's hold at FF
-  is +0.9 ps alone, and flat timing has read a block's hold 4 to 6 ps worse.
+- Flat timing on the new layouts fails only at FF, on the top's hold miss above: its
+  hold TNS there, -10.0 ps, equals sign-off's for the top alone, so no slice endpoint
+  adds to it.
 - Sign-off's `wells` item reports 6,424 n-wells without a tap in the mirrored slices
   of 93d9ebf and b67e7f9 (6,408 on 4452c79), while each n-well of the GDS holds one; `make
   check-wells` stands in and the item stays open as a fault of the check.
