@@ -447,7 +447,8 @@ swaps.
 check        result (layout of 93d9ebf)
 ============ ===================================================================
 routing      every item met; it failed only because its pending row, which no
-             longer had anything under it, was still there (the row is removed)
+             longer had anything under it, was still there (the row is removed;
+             ``signoff run --only routing`` afterwards passed, 1 check)
 drc          passed: no marker in the 801 windows that the deck ran on
 ir           VSS 2.02% at the fill router's cells at spine 1's east edge (442.7,
              12.2 um), unchanged; VDD 1.82% at spine 1's west edge (433.5, 19.4

@@ -117,8 +117,8 @@ The whole run on the routed top (`signoff run signoff/falconet_tex.toml -j 12
 places, power over the workload's steady window) ends in
 SIGNOFF FAIL with 24 checks passed, on one item only: the routing check met every
 rule and failed because its pending row, which no longer had anything under it, was
-still there (the row is now removed); ir, lvs, slack and electrical stand on their
-pending rows. Its figures are in
+still there (the row is now removed; `signoff run --only routing` afterwards passed);
+ir, lvs, slack and electrical stand on their pending rows. Its figures are in
 `runs/signoff.csv`. The run on the layout of b67e7f9, before the rail feeds and M3
 joins, read 3.73% of VDD drop along the L2 port and one routing spacing; the run
 before the port edits (layout of 0c2ed84) failed drc and lvs on the ports of the west
