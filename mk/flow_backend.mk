@@ -120,6 +120,7 @@ $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef &: $(2)/finis
 $(1)-gds: $(2)/6_final.gds
 
 $(2)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt $(5)
+	@mkdir -p $(2)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
 		--lef-files $(KIT_LEFS) $(5) --reference-dir $(2)
 
