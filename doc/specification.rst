@@ -1427,6 +1427,14 @@ simulation through every chain, a short four-state Icarus run in which no contro
 output is unknown after reset, flat timing across the hierarchy, the SLVT share,
 and a CI check of the placed design against the floorplan and scan targets.
 
+The four-state run also holds every chain output at 0 in every cycle, at the top's
+ports and at the ports of a 20-lane slice that runs idle beside the top, since the
+RTL ties them (the chains are stitched after synthesis). Without the tie a slice's
+``scan_out`` is undriven: the bench, built by Verilator, reads an undriven output
+as 0, so no bench run can show the difference, while the four-state run reads it as
+z and fails (``make xprop-bad-scan``, which runs it on a copy of the slice without
+the tie). CI runs the four-state run and both of its bad copies.
+
 The slow and fast macro views described under SRAM timing views are built at the
 flow's macro-library step, and timing sign-off checks them at both corners. That step
 does not scale the views yet, so timing on SRAM paths so far rests on the typical

@@ -6,7 +6,7 @@ DFT_CELLS := $(DFT_DIR)/models/asap7_cells.v
 DFT_FAKERAM := $(DFT_DIR)/models/fakeram_256x64.v
 DFT_MACROS := $(DFT_FAKERAM) tb/models/fakeregfile_64x64.v
 
-.PHONY: dft-force scan-sim scan-sim-slice scan-sim-top scan-sim-bad xprop xprop-bad
+.PHONY: dft-force scan-sim scan-sim-slice scan-sim-top scan-sim-bad xprop xprop-bad xprop-bad-scan
 dft-force:
 
 # Simulation models
@@ -162,6 +162,28 @@ $(XPROP_BAD_FILE): rtl/top/req_intake.v
 
 $(XPROP_BAD_DIR)/xprop.vvp: tb/xprop/xprop_tb.v $(XPROP_RTL) $(XPROP_BAD_FILE) $(DFT_CELLS) $(DFT_MACROS)
 	$(call xprop_build,$(filter-out rtl/top/req_intake.v,$(XPROP_RTL)) $(XPROP_BAD_FILE))
+
+# The same run with the tie of the slice's chain outputs removed from a copy of the
+# slice must report the chain outputs as not 0 and fail.
+XPROP_SCAN_DIR := $(DFT_DIR)/xprop_scan
+XPROP_SCAN_FILE := $(XPROP_SCAN_DIR)/falconet_slice.v
+
+$(XPROP_SCAN_FILE): rtl/slice/falconet_slice.v
+	mkdir -p $(@D)
+	sed '/^ *assign scan_out = 4.d0;$$/d' $< > $@
+	! cmp -s $< $@
+	diff $< $@ || true
+
+$(XPROP_SCAN_DIR)/xprop.vvp: tb/xprop/xprop_tb.v $(XPROP_RTL) $(XPROP_SCAN_FILE) $(DFT_CELLS) $(DFT_MACROS)
+	$(call xprop_build,$(filter-out rtl/slice/falconet_slice.v,$(XPROP_RTL)) $(XPROP_SCAN_FILE))
+
+xprop-bad-scan: $(XPROP_SCAN_DIR)/xprop.vvp
+	! timeout $(XPROP_TIMEOUT) vvp -n $< > $(XPROP_SCAN_DIR)/run.log 2>&1
+	head -n 5 $(XPROP_SCAN_DIR)/run.log
+	grep -A 1 '^XPROP FAIL' $(XPROP_SCAN_DIR)/run.log
+	grep -q ': scan_out is 0\{4\}z\{32\}, not 0' $(XPROP_SCAN_DIR)/run.log
+	grep -q '20-lane slice scan_out is 0\{32\}z\{4\}, not 0' $(XPROP_SCAN_DIR)/run.log
+	@echo "xprop-bad-scan: the untied chain outputs were found"
 
 xprop-bad: $(XPROP_BAD_DIR)/xprop.vvp
 	! timeout $(XPROP_TIMEOUT) vvp -n $< > $(XPROP_BAD_DIR)/run.log 2>&1

@@ -1,4 +1,5 @@
-// Four-state run of the RTL top: no control signal unknown once the resets end
+// Four-state run of the RTL top and of a 20-lane slice beside it: no control signal
+// unknown once the resets end, and every chain output 0 (tied in the RTL)
 `timescale 1ns/1ps
 module xprop_tb;
 
@@ -58,6 +59,43 @@ module xprop_tb;
         .test_mode      (1'b0),
         .scan_in        (36'd0),
         .scan_out       (scan_out)
+    );
+
+    // A slice of 20 lanes, the other end of the lane count's range, beside the top
+    // and held idle on the same clock and reset
+    wire         wide_req_credit;
+    wire         wide_res_avail;
+    wire [63:0]  wide_res_data;
+    wire         wide_l2_req_pending;
+    wire [35:0]  wide_l2_req_addr;
+    wire [4:0]   wide_l2_req_slot;
+    wire [3:0]   wide_scan_out;
+
+    falconet_slice #(
+        .LANES          (20)
+    ) wide_slice (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (1'b0),
+        .scan_in        (4'd0),
+        .scan_out       (wide_scan_out),
+        .req_valid      (1'b0),
+        .req_data       (108'd0),
+        .req_credit     (wide_req_credit),
+        .res_avail      (wide_res_avail),
+        .res_grant      (1'b0),
+        .res_data       (wide_res_data),
+        .l2_req_pending (wide_l2_req_pending),
+        .l2_req_grant   (1'b0),
+        .l2_req_addr    (wide_l2_req_addr),
+        .l2_req_slot    (wide_l2_req_slot),
+        .l2_fill_valid  (1'b0),
+        .l2_fill_slot   (5'd0),
+        .l2_fill_beat   (3'd0),
+        .l2_fill_data   (256'd0),
+        .cfg_valid      (1'b0),
+        .cfg_addr       (8'd0),
+        .cfg_data       (32'd0)
     );
 
     // Clocks
@@ -131,6 +169,27 @@ module xprop_tb;
         end
     endtask
 
+    // Chain outputs are tied to 0 in the RTL (chains are stitched after synthesis), at
+    // the top's ports and at every slice's, in every cycle from time 0.
+    integer scan_out_faults = 0;
+
+    task check_scan_out;
+        input [8*24-1:0] name;
+        input [35:0] value;
+        begin
+            if (value !== 36'd0) begin
+                if (scan_out_faults < 20)
+                    $display("%t: %0s is %b, not 0", $realtime, name, value);
+                scan_out_faults = scan_out_faults + 1;
+            end
+        end
+    endtask
+
+    always @(posedge clk) begin
+        check_scan_out("scan_out", scan_out);
+        check_scan_out("20-lane slice scan_out", {32'd0, wide_scan_out});
+    end
+
     always @(posedge clk) begin
         if (core_checking) begin
             core_samples = core_samples + 1;
@@ -148,6 +207,9 @@ module xprop_tb;
             check_known("slice l2_req_grant", slice_l2_grant, 8);
             check_known("slice l2_fill_valid", slice_fill_valid, 8);
             check_known("slice cfg_valid", slice_cfg_valid, 8);
+            check_known("20-lane req_credit", wide_req_credit, 1);
+            check_known("20-lane res_avail", wide_res_avail, 1);
+            check_known("20-lane l2_req_pending", wide_l2_req_pending, 1);
         end
     end
 
@@ -347,6 +409,10 @@ module xprop_tb;
         ring_access(4'h1, 16'h0000, 32'd0);
         wait_clk(300);
 
+        if (scan_out_faults != 0) begin
+            $display("XPROP FAIL: %0d clk edges with a chain output not 0", scan_out_faults);
+            $fatal(1);
+        end
         if (unknown_count != 0) begin
             $display("XPROP FAIL: %0d unknown control samples", unknown_count);
             $fatal(1);
