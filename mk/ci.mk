@@ -1,15 +1,20 @@
 # Landing checks
-# The RTL checks of both levels, the slice's placement and, from the RTL freeze on,
-# line and branch coverage (mk/coverage.mk) run side by side.
+# The RTL checks of both levels, the slice's placement, the four-state run, the metal
+# gap check on drawn inputs and, from the RTL freeze on, line and branch coverage
+# (mk/coverage.mk) run side by side.
 
 CI_DIR := build/ci
 CI_JOBS := 5
 CI_RTL_CHECKS := lock,design,bench,mutants
 
-.PHONY: ci ci-rtl-slice ci-rtl-tex ci-flow ci-early
+.PHONY: ci ci-rtl-slice ci-rtl-tex ci-flow ci-early ci-xprop
 
 ci:
-	$(MAKE) -j 4 ci-rtl-slice ci-rtl-tex ci-flow coverage
+	$(MAKE) -j 4 ci-rtl-slice ci-rtl-tex ci-flow coverage ci-xprop check-metal-gaps-drawn
+
+# The four-state run, and its two runs on a copy of the RTL made wrong on purpose
+ci-xprop:
+	$(MAKE) xprop xprop-bad xprop-bad-scan
 
 # Bench and mutants on the RTL, once for each level's configuration
 ci-rtl-slice:

@@ -1,4 +1,5 @@
-# Layout checks of both levels: flat timing, SLVT share, floorplan targets, IR maps, n-well taps
+# Layout checks of both levels: flat timing, SLVT share, floorplan targets, IR maps, n-well
+# taps, metal gaps
 #
 # These read the final databases and the sign-off outputs, so they run outside CI,
 # after both levels have passed through sign-off. layout-checks-bad shows each check
@@ -14,9 +15,11 @@ SLICE_PLACED_DB ?= $(SLICE_DIR)/3_place.odb
 TOP_PLACED_DB ?= $(TOP_DIR)/3_place.odb
 
 .PHONY: layout-checks flat-timing flat-timing-placed check-slvt check-utilization \
-	check-channels ir-maps check-wells layout-checks-bad check-wells-bad
+	check-channels ir-maps check-wells layout-checks-bad check-wells-bad \
+	check-metal-gaps check-metal-gaps-drawn
 
-layout-checks: flat-timing check-slvt check-utilization check-channels ir-maps check-wells
+layout-checks: flat-timing check-slvt check-utilization check-channels ir-maps check-wells \
+	check-metal-gaps
 
 # Flat timing
 # Each session loads one mode at one corner, with both levels' netlists and SPEF files
@@ -149,6 +152,40 @@ TOP_GDS ?= $(TOP_DIR)/6_final.gds
 
 check-wells:
 	$(PYTHON) scripts/check_wells.py $(TOP_GDS) falconet_tex $(LAYOUT_CHECKS_DIR)/wells.txt
+
+# Metal gaps of both levels, over the whole die
+# Sign-off's DRC deck reads M1 to M3 spacing through rules that leave out the gaps at
+# short edges (a line end facing another wire, two line ends on a track), and it
+# reads a large die on some of its windows only; this check measures every gap on
+# M1 to M9 against the layer's least spacing. The top's GDS holds the slices' cells.
+SLICE_GDS ?= $(SLICE_DIR)/6_final.gds
+METAL_GAP_THREADS ?= 8
+
+check-metal-gaps:
+	$(PYTHON) scripts/check_metal_gaps.py $(SLICE_GDS) falconet_slice \
+		$(LAYOUT_CHECKS_DIR)/metal_gaps_slice.txt $(METAL_GAP_THREADS)
+	$(PYTHON) scripts/check_metal_gaps.py $(TOP_GDS) falconet_tex \
+		$(LAYOUT_CHECKS_DIR)/metal_gaps_tex.txt $(METAL_GAP_THREADS)
+
+# The check on drawn inputs (CI): M3 gaps of 10 nm at short edges must fail, the same
+# drawing at 18 nm must pass, and a missing GDS must fail.
+METAL_GAP_DRAWN_DIR := $(LAYOUT_CHECKS_DIR)/metal_gaps_drawn
+
+check-metal-gaps-drawn:
+	@mkdir -p $(METAL_GAP_DRAWN_DIR)
+	$(PYTHON) scripts/metal_gap_cases.py 10 $(METAL_GAP_DRAWN_DIR)/gaps_10nm.gds
+	$(PYTHON) scripts/metal_gap_cases.py 18 $(METAL_GAP_DRAWN_DIR)/gaps_18nm.gds
+	$(PYTHON) scripts/check_metal_gaps.py $(METAL_GAP_DRAWN_DIR)/gaps_18nm.gds falconet_tex \
+		$(METAL_GAP_DRAWN_DIR)/gaps_18nm.txt
+	! $(PYTHON) scripts/check_metal_gaps.py $(METAL_GAP_DRAWN_DIR)/gaps_10nm.gds falconet_tex \
+		$(METAL_GAP_DRAWN_DIR)/gaps_10nm.txt
+	grep -q '^M3 .* edge pairs under it 4$$' $(METAL_GAP_DRAWN_DIR)/gaps_10nm.txt
+	grep -q '^  M3 gap 10.0 nm at (0.009, 0.505) um$$' $(METAL_GAP_DRAWN_DIR)/gaps_10nm.txt
+	grep -q '^  M3 gap 10.0 nm at (1.009, 0.505) um$$' $(METAL_GAP_DRAWN_DIR)/gaps_10nm.txt
+	! $(PYTHON) scripts/check_metal_gaps.py $(METAL_GAP_DRAWN_DIR)/missing.gds falconet_tex \
+		$(METAL_GAP_DRAWN_DIR)/missing.txt
+	grep -q 'FAIL no GDS' $(METAL_GAP_DRAWN_DIR)/missing.txt
+	@echo "check-metal-gaps-drawn: the gaps at short edges were found, the legal drawing passed"
 
 # Bad inputs
 # Each check runs on an input made wrong on purpose, and on a missing input, and must
@@ -297,7 +334,7 @@ FLAT_BAD_SETTINGS = FLAT_MODE=func FLAT_CORNER=SS MACRO_LIB_DIR=$(MACRO_LIB_DIR)
 	FLAT_TOP_NETLIST=$(PLACED_DIR)/falconet_tex.v FLAT_SLICE_NETLIST=$(PLACED_DIR)/falconet_slice.v \
 	FLAT_TOP_PARASITICS=$(PLACED_DIR)/falconet_tex FLAT_SLICE_PARASITICS=$(PLACED_DIR)/falconet_slice
 
-layout-checks-bad: check-wells-bad ir-hierarchy-bad $(PLACED_DIR)/falconet_slice.v $(PLACED_DIR)/falconet_tex.v \
+layout-checks-bad: check-wells-bad check-metal-gaps-drawn ir-hierarchy-bad $(PLACED_DIR)/falconet_slice.v $(PLACED_DIR)/falconet_tex.v \
 		$(BAD_DIR)/tex_broken_link.v $(BAD_DIR)/tex_few_nets/SS.spef \
 		$(BAD_DIR)/slice_slvt.odb $(BAD_DIR)/slice_extra_cells.odb $(BAD_DIR)/top_moved_slice.odb
 	$(call expect_failure,flat_missing_netlist,env $(FLAT_BAD_SETTINGS) FLAT_REPORT_DIR=$(BAD_DIR)/flat \
