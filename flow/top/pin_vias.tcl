@@ -38,8 +38,11 @@ namespace eval pin_vias {
     variable orphans {}
     # An M3 join is the kit's least M3 width (0.018 um), at one of three places across
     # the pads (centre, east, west), tried in turn where the checker finds a violation.
+    # The places stand 0.036 um apart, so that two joins of one net that run side by
+    # side over the same rails, at neighbouring places, leave 0.018 um between them, M3's
+    # least spacing; the east and west places reach the pads' edges (0.09 um wide).
     variable join_width 0.018
-    variable join_offsets {0 0.027 -0.027}
+    variable join_offsets {0 0.036 -0.036}
 }
 
 # Violation markers with a supply among their sources: {layer x1 y1 x2 y2} in um
