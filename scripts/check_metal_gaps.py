@@ -19,6 +19,8 @@ from pathlib import Path
 
 import klayout.db as db
 
+import gds_check
+
 # Layer, GDS layer and datatype, least spacing in nm (the deck's M*.S.1)
 LAYERS = [
     ("M1", 19, 0, 18),
@@ -37,25 +39,14 @@ LISTED = 20
 
 
 def fail(message, report=None, details=()):
-    lines = [f"check_metal_gaps: FAIL {message}", *details]
-    print("\n".join(lines))
-    if report:
-        report.write_text("\n".join(lines) + "\n")
-    sys.exit(1)
+    gds_check.fail("check_metal_gaps", message, report, details)
 
 
 def main(gds, top_name, report, threads):
     start = time.time()
     report = Path(report)
     report.parent.mkdir(parents=True, exist_ok=True)
-    if not Path(gds).is_file():
-        fail(f"no GDS {gds}", report)
-
-    layout = db.Layout()
-    layout.read(gds)
-    top = layout.cell(top_name)
-    if top is None:
-        fail(f"no cell {top_name} in {gds}", report)
+    layout, top = gds_check.open_top("check_metal_gaps", gds, top_name, report)
     dbu = layout.dbu
 
     store = db.DeepShapeStore()

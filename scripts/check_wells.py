@@ -9,17 +9,15 @@ from pathlib import Path
 
 import klayout.db as db
 
+import gds_check
+
 NWELL = (1, 0)
 TAP_CELLS = "TAPCELL_ASAP7_75t_*"
 LISTED = 20
 
 
 def fail(message, report=None, details=()):
-    lines = [f"check_wells: FAIL {message}", *details]
-    print("\n".join(lines))
-    if report:
-        report.write_text("\n".join(lines) + "\n")
-    sys.exit(1)
+    gds_check.fail("check_wells", message, report, details)
 
 
 def instance_name(instance):
@@ -31,14 +29,7 @@ def main(gds, top_name, report):
     start = time.time()
     report = Path(report)
     report.parent.mkdir(parents=True, exist_ok=True)
-    if not Path(gds).is_file():
-        fail(f"no GDS {gds}", report)
-
-    layout = db.Layout()
-    layout.read(gds)
-    top = layout.cell(top_name)
-    if top is None:
-        fail(f"no cell {top_name} in {gds}", report)
+    layout, top = gds_check.open_top("check_wells", gds, top_name, report)
     own_rows = f"{top_name} (own rows)"
 
     # Merged n-wells

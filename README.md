@@ -48,6 +48,13 @@ Open (each stands in `signoff/pending` with its figure):
   outer straps where the router's checker finds room. Open there: static drop 2.02%
   on VSS and 1.82% on VDD at spine 1's foot (ir), hold -3.3 ps at FF on 5 scan shift
   endpoints (slack), and data slew over 0.32 ns on 5 pins (electrical).
+- Built again from the committed files on a new machine (652705c), the top repeats
+  every stage's recorded figures through its route, patch and ECO. The patch stage's
+  M3 joins now stand 36 nm apart across the pads, not 27: on the layout of 3d829d4
+  two VDD joins side by side at the west edge left a 9 nm gap, at (0.506, 225.990)
+  um, which sign-off's DRC deck does not read (record "Metal gaps at short edges, and
+  the chain outputs' tie"). `make check-metal-gaps` finds no gap on either level of
+  652705c. The whole sign-off run has not been repeated on that layout.
 - Flat timing through both levels fails only on the top's hold miss at FF (-3.3 ps,
   the same 5 endpoints); skew through the hierarchy is 64.8 to 79.8 ps against 100. The
   IR drop through the hierarchy at 1.25 times the power virus passes (2.529% worst
@@ -75,6 +82,7 @@ Figures come from the commits and runs named; run records are in `runs/`.
 | top routing | no overflow, no violation | 7 overflow at global route; 75 violations after the router's iteration 12, of which the patch stage's power edits clear the 69 at supply shapes; sign-off's routing check finds none and its DRC deck none in 801 of 4,002 windows; 6 M2 items inside the order FIFO's flops stay in the router's report (missed) | `make top-final` and top sign-off, layout of 93d9ebf |
 | top global route, rebuilt | no overflow, timing nearly met, before the detailed route | 7 overflow (at the fill tracker's gap by the L2 port), setup -8.6 ps, hold +10.1 ps (missed); 1 overflow on the RTL before the mend (8a2f539), 14 on 1340e62, 31 on 6344ab2 | `make top-global-route`, RTL of 39d806b, flow of e0abbb0 (record "Reset crossings mended, top rebuilt on them"); earlier figures on the placement of 6344ab2 (records "Fill port group, ring clock leaves and the L2 port's overflow" and "Spine 0's foot") |
 | top detailed route, rebuilt | no violation | 75 violations after the router's iteration 12 (10,191 s at 11 threads), the database written with them (missed); 52 at 70% of iteration 13 in an earlier run that was not bounded and wrote nothing; on the global route of 6344ab2 (31 overflow) 86 after 12 iterations | `make top-final`, flow of 0c2ed84 (record "Reset crossings mended, top rebuilt on them", section "Bounded route and finish"); 6344ab2 (record "Hub corner: shift-path hold buffers, spread trials") |
+| metal gaps | none under the layer's least spacing (M1.S.1 to M9.S.1), at edges of any length | none on the slice or the top of 652705c, over the whole die; one M3 gap of 9.0 nm on the patch of 3d829d4 (missed there) | `make check-metal-gaps`, layout of 652705c; scratch patch of 3d829d4 (record "Metal gaps at short edges, and the chain outputs' tie") |
 | SLVT share | at most 35% of cells | 16.3% slice, 20.0% top | `make check-slvt`, layouts of 3eee2ee and 4452c79 |
 | slice power and static IR drop | 0.6% per rail | 40.75 mW (an estimate: it rests on the macros' stated power), 0.34% VDD, 0.33% VSS, over the workload's steady window | slice sign-off of 8ca1002, layout of 0978f41 |
 | top power | none set | 361.97 mW under the power-virus workload over its steady window, each slice at the 40.75 mW of its own run (an estimate, from the macros' stated power) | top sign-off, layout of 93d9ebf |
@@ -132,7 +140,7 @@ rebuilt after its first sign-off" in `runs/`).
 | size, equiv, structure, crossings, placement, macros, grid | pass |
 | corners, parasitics, sdc, constrained, exceptions, clocks | pass (clock slew and port skew within their limits) |
 | routing | every item met (the run failed the check on its stale pending row, now removed) |
-| drc | pass (801 of 4,002 windows; the stock blocks' classes of marker are not judged) |
+| drc | pass (801 of 4,002 windows; the stock blocks' classes of marker are not judged). The deck's M1 to M3 spacing rules leave out gaps at short edges, such as a line end or a notch's bottom; `make check-metal-gaps` measures those over the whole die |
 | lvs | open: only the `wells` item, 6,424 n-wells without a tap in the mirrored slices; each n-well of the GDS holds one (`make check-wells`), so the item stands as a fault of the check |
 | slack | open: setup met in every mode and corner (+5.6 ps at SS); hold -3.3 ps at FF on 5 scan shift endpoints into spine 1's first stage |
 | electrical | open: data slew over 0.32 ns at 5 pins at SS (worst 0.3377 ns) and 1 at TT and FF |
@@ -183,8 +191,10 @@ models. `.ci/run` installs the Debian packages it uses and checks for the rest.
 
 The test command is `make ci`. It runs `signoff run --only lock,design,bench,mutants`
 for both levels, line and branch coverage (`make coverage`, from the RTL freeze on),
-the slice through placement with its floorplan and scan check, and `signoff run
---early` on the placed slice and on the top's netlist.
+the four-state run with its two bad copies (`make xprop xprop-bad xprop-bad-scan`),
+the metal gap check on drawn inputs (`make check-metal-gaps-drawn`), the slice
+through placement with its floorplan and scan check, and `signoff run --early` on
+the placed slice and on the top's netlist.
 
 | command | what it does |
 |---|---|
@@ -222,13 +232,14 @@ can't run, and each has a `-bad` target that shows it failing on a bad input.
 | check | target | bar | last result |
 |---|---|---|---|
 | scan shift through every chain | `make scan-sim` (`scan-sim-bad`) | every chain returns its pattern | routed slice of 0978f41: four chains of 3,241 and 3,242 pass; routed top of 4452c79 with the slice netlist in each slice: all 36 chains pass (94 s) |
-| four-state reset run (Icarus) | `make xprop` (`xprop-bad`) | no control output unknown after reset | pass on the RTL of adac0bc |
+| four-state reset run (Icarus) | `make xprop` (`xprop-bad`, `xprop-bad-scan`) | no control output unknown after reset; every chain output 0 in every cycle (tied in the RTL), at the top's ports and at a 20-lane slice's beside it | pass on the RTL of 39d806b (1,462 clk and 138 ring_clk edges sampled); `xprop-bad-scan`, on a copy of the slice without the tie of `scan_out`, fails on the top's 32 slice chain outputs and the 20-lane slice's 4, all z. The Verilator bench reads an undriven output as 0, so no bench run can show that copy |
 | coverage | `make coverage` (`coverage-bad`) | 90% of lines and branches | 100% and 99.6% in the slice's sign-off run (RTL of 8aa7c67, bench of 200f23f) |
 | flat timing across the hierarchy | `make flat-timing` (bad inputs in `layout-checks-bad`) | every mode and corner met, skew 100 ps, every `clk` flop clocked | fails at FF in func and shift mode on the top's own hold miss (-3.3 ps, the 5 endpoints of sign-off's slack item), on the sign-off outputs of 93d9ebf and the slice of 0978f41; the other four sessions pass: setup +5.6 ps at SS, hold +7.0 ps at SS, skew 64.8 to 79.8 ps, every flop clocked (181.0 to 201.8 ps of skew and hold -27.8 ps on 4452c79). The unclocked-flop rule fails as it should with the kit's clock gate unmended (87,665 flops, shift mode, placed netlists) and finds none with it mended |
 | SLVT share | `make check-slvt` | at most 35% | slice 16.3% (layout of 3eee2ee); top 20.0% (layout of 4452c79) |
 | slice utilization | `make check-utilization` | 54% within a point, placed; the routed figure reported | 53.80% placed (pass), 55.35% routed (layout of 0978f41) |
 | top channel widths | `make check-channels` | at most 12 um | pass on the routed top of b67e7f9: up to 11.952 um |
-| n-well taps of the top (stands in for sign-off's `wells` item) | `make check-wells` (`check-wells-bad`) | every n-well holds a tap | pass on the GDS of b67e7f9: 9,761 n-wells, 51,661 taps (23 s) |
+| n-well taps of the top (stands in for sign-off's `wells` item) | `make check-wells` (`check-wells-bad`) | every n-well holds a tap | pass on the GDS of 652705c: 9,761 n-wells, 51,661 taps (26 s), as on b67e7f9 |
+| metal gaps of both levels (stands in for the deck's M1 to M3 spacing at short edges, and covers the windows sign-off does not read) | `make check-metal-gaps` (`check-metal-gaps-drawn`, in CI) | no gap on M1 to M9 under the layer's least spacing, at edges of any length and between corners, over the whole die | pass on the GDS of 652705c: slice (86 s) and top (202 s), none on any layer; the GDS of the patch of 3d829d4 fails with one M3 gap of 9.0 nm at (0.506, 225.990) um |
 | IR maps | `make ir-maps` | a picture of each level | both drawn from the levels' sign-off runs: slice (above), top (below) |
 | IR drop through the hierarchy at 1.25 times the power virus | `make ir-hierarchy` (`ir-hierarchy-bad`) | each slice's pins plus its own drop, and the top's cells, at most 3% per rail | pass on the sign-off outputs of 93d9ebf (top) and 8ca1002 (slice, layout of 0978f41): worst 2.529% (VSS, the top's cells at spine 1's foot), slices up to 1.468% (VDD, u_slice6); an estimate, from the macros' stated power. The top's solver gives one voltage a slice and rail; had u_slice3's pins seen the worst top cell within 5 um of it, its VSS sum would be 2.940% |
 | hand-off views against the routed timing | `make handoff` (`handoff-compare-bad`) | every view readable, every compared port timed | views of the layouts of 4452c79 and 3eee2ee compared: input setup of the top's Liberty up to 70.2 ps optimistic at SS (no OCV in the views) |
@@ -271,6 +282,12 @@ Measured misses stand in `signoff/pending` with their figures. Known now:
 - Flat timing on the new layouts fails only at FF, on the top's hold miss above: its
   hold TNS there, -10.0 ps, equals sign-off's for the top alone, so no slice endpoint
   adds to it.
+- Sign-off's DRC deck reads M1 to M3 spacing through rules that leave out every gap
+  touching an edge of 36 nm or less (and, for the wider spacings, every gap touching
+  a longer edge), and it reads the top on 801 of its 4,002 windows. `make
+  check-metal-gaps` measures every metal gap against the layer's least spacing over
+  the whole die; the deck's other rules, and the wider spacings of M1 to M3 for short
+  edges, are read on sign-off's windows only.
 - Sign-off's `wells` item reports 6,424 n-wells without a tap in the mirrored slices
   of 93d9ebf and b67e7f9 (6,408 on 4452c79), while each n-well of the GDS holds one; `make
   check-wells` stands in and the item stays open as a fault of the check.
