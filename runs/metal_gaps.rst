@@ -96,10 +96,21 @@ in all. On the RTL of 39d806b it passes (1,462 clk and 138 ring_clk edges sample
 now runs ``make xprop xprop-bad xprop-bad-scan``; the whole of ``.ci/run`` on a clean
 clone of f7d55b3, with an empty HOME, passed in 14.5 minutes.
 
+Sign-off's layout checks on 652705c
+-----------------------------------
+
+``signoff run signoff/falconet_tex.toml --only drc,lvs,routing -j 12`` on the layout
+of 652705c (about 14 minutes, beside the scratch runs' last steps): SIGNOFF PARTIAL,
+routing passed (5 of 5 items) and drc passed (801 of 4,002 windows, no marker); lvs
+stood on its ``tool:`` row alone, the wells item reading 6,424 n-wells without a tap in
+the mirrored slice copies as on 93d9ebf, while ``make check-wells`` passes on the same
+GDS (9,761 n-wells, 51,661 taps). The row stays.
+
 Not done
 --------
 
 The whole sign-off run has not been repeated on the layout of 652705c; its other
-figures are those of 93d9ebf, from which it differs by the place of one M3 join.
-Sign-off's drc, lvs and routing checks were started on it (section below, when they
-end). Rules other than spacing are read by sign-off's deck on its windows only.
+figures are those of 93d9ebf, from which it differs by the place of one M3 join (the
+flow's final report reads the same slack). Rules other than spacing, and M1 to M3's
+wider spacings between short edges (M3.S.4-5, 31 nm), are read by sign-off's deck on
+its windows only.

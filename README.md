@@ -54,7 +54,9 @@ Open (each stands in `signoff/pending` with its figure):
   two VDD joins side by side at the west edge left a 9 nm gap, at (0.506, 225.990)
   um, which sign-off's DRC deck does not read (record "Metal gaps at short edges, and
   the chain outputs' tie"). `make check-metal-gaps` finds no gap on either level of
-  652705c. The whole sign-off run has not been repeated on that layout.
+  652705c. On that layout sign-off's drc (801 windows) and routing checks pass and
+  lvs stands on its `tool:` row alone; the whole sign-off run has not been repeated
+  there.
 - Flat timing through both levels fails only on the top's hold miss at FF (-3.3 ps,
   the same 5 endpoints); skew through the hierarchy is 64.8 to 79.8 ps against 100. The
   IR drop through the hierarchy at 1.25 times the power virus passes (2.529% worst
