@@ -99,8 +99,8 @@ top routed, port edits    b67e7f9 ECO, GDS       +5.6      0         -3.3 (FF)  
 top sign-off, port edits  b67e7f9 sign-off       +5.6      0         -3.3 (FF)  7          pass (k)   VSS 2.02, VDD 3.73%
 top routed, rail feeds    93d9ebf ECO, GDS       +5.6      0         -3.3 (FF)  7          75 (j)     2,523 rail feeds
 top sign-off, rail feeds  93d9ebf sign-off       +5.6      0         -3.3 (FF)  7          pass (l)   VSS 2.02, VDD 1.82%
-top patch, 3d829d4 joins  scratch patch edit     not timed not timed not timed  7          1 (m)      edited database
-top routed, join places   652705c ECO, GDS       +5.6      0         -3.3 (FF)  7          0 (m)      route 9,841 s
+top patch, 3d829d4 joins  scratch patch edit     not timed not timed not timed  7          75 (j)     1 M3 gap (m)
+top routed, join places   652705c ECO, GDS       +5.6      0         -3.3 (FF)  7          75 (j)     no metal gap (m)
 ========================= ======= ============== ========= ========= ========== ========== ========== ====================
 
 The scratch top placement row comes from a top netlist older than cdd452b; its
@@ -205,6 +205,6 @@ missed. (l) No marker from the deck in its 801 windows, and no item from the rou
 The last two rows are in "Metal gaps at short edges, and the chain outputs' tie": the
 patch stage's edit session of 3d829d4 in a scratch folder on the route of 652705c,
 streamed to GDS, and ``make top-final`` of 652705c built from an empty folder on a new
-machine. (m) Gaps under the layer's least spacing found by ``make check-metal-gaps``
-over the whole die: one M3 gap of 9.0 nm between two M3 joins of VDD at (0.506,
-225.990) um before, none after.
+machine; the route stage took 9,841 s. (m) Gaps under the layer's least spacing found
+by ``make check-metal-gaps`` over the whole die: one M3 gap of 9.0 nm between two M3
+joins of VDD at (0.506, 225.990) um before, none after.
